@@ -1,0 +1,464 @@
+Pienza-PE interface
+===================
+
+This note defines what is seen at the ports and registers of ``pe_tile`` and ``pe_array``,
+fully enough to verify from. The plan and the reasons behind it are in ``doc/spec.rst``.
+Where two requests can meet on one address or resource, the outcome is stated, or the
+order is declared free.
+
+Engines and tags
+----------------
+
+The array is an 8 x 8 grid of engine positions with the north-east 4 x 4 quadrant (the
+notch) left to the global buffer (GB). An engine has coordinates (X, Y), three bits each,
+X counted from the west and Y from the south. Engines exist where X <= 3 or Y <= 3, which
+gives 48 engines in twelve tiles.
+
+Tile ``u_tile_x{tx}_y{ty}`` holds four engines:
+
+========  ==========  ================
+engine    corner      coordinates
+========  ==========  ================
+EE0       south-west  (2 tx, 2 ty)
+EE1       south-east  (2 tx + 1, 2 ty)
+EE2       north-west  (2 tx, 2 ty + 1)
+EE3       north-east  (2 tx + 1, 2 ty + 1)
+========  ==========  ================
+
+A link word is 16 bits of data and an 8-bit tag. The tag is ``{x[2:0], y[2:0], ctx[1:0]}``.
+The decode is total, so no tag is an error:
+
+=======================  ======================================================
+tag x, y                 meaning
+=======================  ======================================================
+x <= 3 or y <= 3         engine (x, y), node context ``ctx``
+x = 4 or 5, y >= 4       GB channel c = {x[0], y[1:0]}; ``ctx`` passes to the GB
+x = 6, y >= 4            acknowledgement; its target is ``data[7:0]`` read as a tag
+                         {x, y, node}; ``data[15:8]`` and ``tag[4:0]`` are ignored
+x = 7, y >= 4            broadcast; ``tag[0]`` holds the tree orientation
+=======================  ======================================================
+
+Links and credits
+-----------------
+
+Each link runs one way. Data, tag and valid go from sender to receiver, and a one-cycle
+credit pulse goes back for every input-buffer entry the receiver frees. The sender keeps a
+count of free entries and sends only while it is non-zero.
+
+* Every sender leaves reset with zero credits. This holds for router outputs, for the GB
+  side of ``gb_in`` and for the array side of ``gb_out``.
+* A receiver returns its initial credits, one pulse a cycle, only after it has been out of
+  reset for 8 consecutive cycles and holds its coordinates. The 8 cycles cover the worst
+  release skew between the two ends of any link (four chain stages and the GB's window of
+  one cycle each way).
+* Every mesh port of a tile is registered at the tile boundary. Router outputs and credit
+  outputs leave from registers, and inputs (data, tag, valid and credit) are captured in a
+  port register before use.
+* The input buffers cover the credit round trip of a tile-to-tile link, so a link carries
+  one word every cycle. A word crosses a tile, port to port, in at most 5 cycles without
+  contention.
+* Outer-edge lanes that face no tile and no GB channel are tied off at the top, with valid
+  and credit held at 0.
+
+Lanes
+~~~~~
+
+Each tile edge carries two lanes. Lane ``l`` of edge ``E`` uses ``E_*_data[16l+15:16l]``,
+``E_*_tag[8l+7:8l]``, ``E_*_valid[l]`` and ``E_*_credit[l]``.
+
+=====  ======  ======
+edge   lane 0  lane 1
+=====  ======  ======
+west   EE0     EE2
+south  EE0     EE1
+east   EE1     EE3
+north  EE2     EE3
+=====  ======  ======
+
+Routing
+-------
+
+Each engine has a micro-router with ports N, E, S, W and local. A hop takes one cycle.
+
+Unicast to engine (dx, dy) at router (x, y) is negative-first:
+
+1. west while dx < x,
+2. then south while dy < y,
+3. then east while dx > x,
+4. then north while dy > y,
+5. then eject.
+
+A path between two engines of the L never enters the notch.
+
+A word for GB channel c is routed negative-first to the channel's exit engine, which is
+(3, 4 + c) for channels 0 to 3 and (c, 3) for channels 4 to 7. Only there does it turn
+east (channels 0 to 3) or north (channels 4 to 7) into the notch. An acknowledgement is
+routed negative-first to the engine named in its data and delivered there on the ack port.
+
+Broadcast tree
+~~~~~~~~~~~~~~
+
+A broadcast word from the GB is ejected into the stream buffer of every engine and is
+forwarded over a fixed spanning tree. The router that receives it from the notch writes
+the orientation into ``tag[0]``: 0 (V) when it enters from the east at (3, 4 + c), 1 (H)
+when it enters from the north at (c, 3). Elsewhere ``tag[0]`` is kept.
+
+============  ==========================  =============================================
+orientation   router                      forwarded to
+============  ==========================  =============================================
+V             x = 3, from the notch       N if y < 7, S if y > 0, W, E if y <= 3
+V             x = 3, from S               N if y < 7, W, E if y <= 3
+V             x = 3, from N               S if y > 0, W, E if y <= 3
+V             x < 3                       W if x > 0
+V             x > 3                       E if x < 7
+H             y = 3, from the notch       W if x > 0, E if x < 7, S, N if x <= 3
+H             y = 3, from W               E if x < 7, S, N if x <= 3
+H             y = 3, from E               W if x > 0, S, N if x <= 3
+H             y < 3                       S if y > 0
+H             y > 3                       N if y < 7
+============  ==========================  =============================================
+
+A broadcast word moves only in a cycle in which every one of its outputs has a credit and
+the stream buffer has room. It is never split over two cycles.
+
+Arbitration
+~~~~~~~~~~~
+
+Each cycle, broadcast words at the heads of the input buffers are served first, in the
+fixed order N, E, S, W, each taking all of its outputs or none. Unicast words and the
+local inject then take the remaining outputs, round-robin per output. Words are single
+flits, so nothing is held from one cycle to the next. Words from one input to one output
+stay in order. Only one GB channel may carry broadcast words at a time; the order in which
+two overlapping broadcast streams reach an engine is not defined.
+
+Eject
+~~~~~
+
+* A data word for the engine's own coordinates is written into context ``ctx`` through the
+  operand store's load port. It waits in its router buffer only in a cycle in which a
+  fan-out from the cluster leader writes that load port (see Clusters).
+* An acknowledgement is always accepted.
+* A broadcast word goes to the stream buffer and waits while it is full.
+
+Engine
+------
+
+Operand store
+~~~~~~~~~~~~~
+
+``OPERAND_DEPTH`` entries of 16 bits (16 in this build; 8 to 32 are supported). Store
+addresses in instructions and configuration are five bits, taken modulo ``OPERAND_DEPTH``.
+The store has two FU read ports, a read port for FLOW and ST, an FU write port (W stage,
+also used by configuration) and a load write port. When the FU and the load port write one
+entry in the same cycle, the load word is stored and the FU result is lost. Programs must
+avoid this.
+
+Contexts
+~~~~~~~~
+
+Every engine has four contexts, written by configuration:
+
+=======  =====  ================================================
+bits     field  meaning
+=======  =====  ================================================
+31:27    base   first entry
+26:21    length entries (1 to 32)
+20       shared fanned out to every member when the leader ejects into it
+19:12    tag    producer to acknowledge when the context is freed
+11       ack    send that acknowledgement
+=======  =====  ================================================
+
+A fill pointer per context starts at 0. A word for context c is written at
+``(base + fill) mod OPERAND_DEPTH``, and the pointer steps, wrapping at ``length``. When
+the owning node finishes an instance's CAL stage, the context is freed: the fill pointer
+returns to 0 and, with ``ack`` set, an acknowledgement word goes to the producer. Its tag is
+``{3'd6, 3'd4, 2'd0}`` and its data ``{8'd0, producer tag}``.
+
+A producer sends the words of instance i + 1 to a consumer's context only after that
+context's acknowledgement for instance i has arrived, so an eject never finds a context in
+use. Each producer of a node writes its own context, which fixes the entry every arrival
+lands in, whatever their order.
+
+Stream buffer and instruction store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream buffer holds four 16-bit words from broadcasts and is read only by the FU
+(B operand). The instruction store holds eight 32-bit instructions, written by
+configuration. In a cluster only the leader's store is read.
+
+Instructions
+~~~~~~~~~~~~
+
+=======  ======  ===============================================================
+bits     field   meaning
+=======  ======  ===============================================================
+31:28    op      operation
+27       last    last instruction of its block
+26:22    rep     repeats minus one (1 to 32 operations)
+21       inc     A and B store addresses step each repeat; an ALU destination too
+20:16    a       store address of A; first word of a SEND
+15       bs      B is popped from the stream buffer, one word a repeat
+14       keep    MAC: no drain at the end; the sum carries into the next MAC
+13:9     b       store address of B
+8        route   result goes to the router with tag ``dst``, else to the store
+7:0      dst     store address (bits 4:0) or tag
+=======  ======  ===============================================================
+
+====  =======  ====================================================================
+op    name     operation
+====  =======  ====================================================================
+0     NOP      rep + 1 idle issue cycles
+1     ADD      a + b, 16-bit wrap
+2     SUB      a - b
+3     SHL      a << b[3:0]
+4     SHR      a >>> b[3:0] (arithmetic)
+5     LT       1 if a < b (signed), else 0
+6     MAX      signed maximum
+7     MAC8     acc += sext(a[7:0]) * sext(b[7:0]), 32-bit wrap; drain gives
+               sat16(acc >>> OUT_SHIFT) and restarts acc at 0
+8     MACBF    BF16 a times BF16 b, exact into FP32, added with RNE into partial
+               sum p[j mod 3], j counting repeats since the last drain; drain gives
+               bf16_rne(fp32_add(fp32_add(p0, p1), p2))
+9     SEND     rep + 1 store words from a, a + 1, ... to tag ``dst``
+10-15 (none)   behave as NOP
+====  =======  ====================================================================
+
+* CAL blocks run ops 0 to 8, and a SEND there is a NOP. FLOW and ST blocks run SEND, and
+  every other op there is a NOP.
+* A MAC instruction drains at its end unless ``keep`` is set. The drain costs no issue
+  slot, so back-to-back dot products run at one MAC a cycle. INT8 and BF16 accumulations
+  must not be interleaved.
+* ``OUT_SHIFT`` (0 to 31) is an engine setting written by configuration.
+* The store has no forwarding or interlock. An instruction that reads an entry written at
+  an earlier instruction's W stage must issue at least 6 cycles later.
+
+Arithmetic
+~~~~~~~~~~
+
+* FP32 and BF16 subnormal inputs and results are flushed to zero, keeping the sign.
+* Every FP32 add rounds to nearest even. An exact cancellation gives +0.
+* inf - inf and inf * 0 give NaN, and a NaN input gives NaN. NaN is always canonical:
+  0x7FC00000 in FP32 and 0x7FC0 in BF16.
+* The BF16 product is exact in FP32, except that an exponent overflow gives infinity and a
+  result below the normal range gives a zero of the product's sign.
+* ``bf16_rne`` keeps the top 16 bits of the FP32 value, rounding to nearest even on the
+  lower 16. A carry out of the largest finite value gives infinity.
+* ``sat16`` clamps to -32768 and 32767.
+
+The FU pipeline is I, X1, X2, X3, X4, W. ALU and MAC8 results are written at W, five
+cycles after I. A BF16 drain leaves the drain adder later, and the FU delays a later issue
+rather than write two results in one cycle.
+
+Clusters and scheduling
+-----------------------
+
+Mode word
+~~~~~~~~~
+
+========  ==================================================
+MODE      clusters
+========  ==================================================
+0         four clusters of one
+1         EE0 leads EE0 and EE1; EE2 leads EE2 and EE3
+2         EE0 leads all four
+3         as 0
+========  ==================================================
+
+The mode word may change only while every scheduler of the tile is idle. It is decoded into
+the mode-set selects S1 to S8, which choose each engine's instruction source and load-port
+fan-in source.
+
+Member offset
+~~~~~~~~~~~~~
+
+An engine's member index is ``m = EE index XOR leader's EE index``. Every word a member
+injects is adjusted by m:
+
+==================  ================================================
+destination         adjustment
+==================  ================================================
+engine              x + m[0], y + m[1]
+GB channel          tag[1:0] + m (mod 4)
+acknowledgement     producer tag in data: x + m[0], y + m[1]
+broadcast           none
+==================  ================================================
+
+Shared contexts
+~~~~~~~~~~~~~~~
+
+When the leader of a cluster of more than one engine ejects a word into a context that it
+marks shared, the word is written in the same cycle into that context at every member and
+counts as an arrival at each. A private word waiting at a member's eject in that cycle
+waits one more cycle, so the fan-out is written first. A private word reaches only the
+engine it addresses, the leader included.
+
+Kernel table
+~~~~~~~~~~~~
+
+Each cluster has one scheduler, the one at its leader's slot. A scheduler tracks four
+nodes, each with a kernel entry:
+
+=======  ================================================================
+bits     field
+=======  ================================================================
+31:24    instances (0 leaves the node unused)
+23:21    CAL block address
+20:18    FLOW block address
+17       FLOW enable
+16:14    ST block address
+13       ST enable
+12:7     operands: words each member receives per instance
+6:3      context mask: contexts the node owns
+2:0      acknowledgements each member waits for before every FLOW but the first
+=======  ================================================================
+
+Node stages
+~~~~~~~~~~~
+
+A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
+
+1. START moves every node with instances > 0 to WAIT, with its arrival count per member
+   set to ``operands`` and its acknowledgement count at 0. Other nodes stay IDLE.
+2. A word written into a context counts as an arrival for the node that owns the
+   context, at that member. The node may enter CAL once every member's count is 0.
+3. Every cycle the scheduler grants at most one node in CAL, lowest index first, when the
+   cluster can take an instruction. A grant fetches one instruction from the leader's
+   store, and every member issues it in the same cycle. A node can be granted in
+   consecutive cycles, including one-instruction instances back to back.
+4. After the last CAL instruction is granted the node waits in DRAIN until none of its
+   operations is in issue or in any member's FU. Its contexts are then freed at every
+   member, and its arrival counts are reloaded, so words that arrive from then on count
+   for the next instance.
+5. FLOW, if enabled, waits until every member's acknowledgement count is 0, runs its
+   block, and then sets the counts to the kernel's value. ST, if enabled, runs its block.
+   FLOW and ST of different nodes share one fetch port, lowest node first, and a block
+   runs to its end before another starts. A block ends when its last instruction has been
+   handed over and every member's send unit is idle.
+6. At the end of an instance the instance count drops by one. At zero the node is DONE
+   and one node-done event is reported; otherwise it returns to WAIT.
+
+An acknowledgement for node n decrements that member's count for n, stopping at 0.
+
+Configuration chain
+-------------------
+
+Each column has one chain of 32-bit words with a valid bit, moving one tile a cycle from
+south to north. Every tile forwards every word one cycle later, except a COORD word that it
+consumes. The reset travels with the chain: ``rst_n_out`` is ``rst_n`` registered once, and
+the same register resets the tile.
+
+A transfer is a header word followed by ``count`` data words. Every tile tracks the framing.
+
+=======  ========================================
+bits     header field
+=======  ========================================
+31:28    kind
+27:26    row of the tile in its column
+25       all rows of the column
+24:23    engine, or scheduler slot
+22:16    first entry
+15:8     count of data words
+7:0      immediate
+=======  ========================================
+
+=====  =======  ============================================================
+kind   name     effect
+=====  =======  ============================================================
+0      COORD    immediate[3:2] = tx, [1:0] = ty; no data; taken and removed
+                by the first tile that has no coordinates
+1      ISTORE   data words into the engine's instruction store
+2      KERNEL   data words into kernel entries of the scheduler slot
+3      CONTEXT  data words into the engine's contexts
+4      OPSTORE  data[15:0] into the engine's operand store
+5      MODE     immediate[1:0] is the mode word
+6      START    starts the task in the addressed tiles
+7      ENGCFG   immediate[4:0] is the engine's OUT_SHIFT
+8-15   (none)   ignored with their data words
+=====  =======  ============================================================
+
+A tile applies a transfer addressed to its row, or to all rows. A transfer of kinds 1 to 7
+addressed to a tile with any node outside IDLE and DONE is refused as a whole: nothing is
+written and one refusal event is reported.
+
+Status path
+-----------
+
+Each column has one status path of 8-bit events with a valid bit, moving north to south.
+A tile forwards the event from ``sts_in`` one cycle later and inserts its own only into an
+empty slot. Counts build up in wide counters and are sent in chunks of up to 63.
+
+==========  ======================  =============================================
+bits 7:6    event                   bits 5:0
+==========  ======================  =============================================
+00          stored words            words injected with a GB destination
+01          node done               0
+10          channel words           words that left through the tile's GB ports
+11          configuration refused   0
+==========  ======================  =============================================
+
+Top ports
+---------
+
+=================  =====  ======  ================================================
+port               dir    clock   use
+=================  =====  ======  ================================================
+core_clk           in             850 MHz, tiles and most of the strip
+fab_clk            in             500 MHz, asynchronous to core_clk, AHB side
+core_rst_n         in     async   core domain reset, active low
+fab_rst_n          in     async   fabric domain reset, active low
+ahb_*              both   fab     32-bit AHB-Lite slave
+irq                out    fab     task done and enabled, from a fab_clk register
+gb_in_*            in     core    channel c: data[16c+15:16c], tag[8c+7:8c], valid[c]
+gb_in_credit       out    core    one per channel
+gb_out_*           out    core    same layout as gb_in
+gb_out_credit      in     core    one per channel
+scan_en            in             shift enable; also the clock gates' test enable
+scan_mode          in             bypasses the reset synchronisers
+scan_in, scan_out  both           18 chains
+=================  =====  ======  ================================================
+
+GB channels 0 to 3 are the east lanes of ``u_tile_x1_y2`` (lanes 0 and 1) and
+``u_tile_x1_y3``. Channels 4 to 7 are the north lanes of ``u_tile_x2_y1`` and
+``u_tile_x3_y1``. No channel takes a word while the core domain is in reset, because its
+credits are 0 then.
+
+Registers
+---------
+
+The AHB-Lite slave runs on ``fab_clk``. Transfers cross into ``core_clk`` through an
+asynchronous FIFO with Gray pointers, and read data comes back through a second one. Writes
+are posted while the request FIFO has room. Reads hold ``ahb_hreadyout`` low until the data
+returns. Unmapped addresses read 0, ignore writes and answer OKAY.
+
+=============  ==============  ======  ==================================================
+offset         name            access  meaning
+=============  ==============  ======  ==================================================
+0x000          ID              RO      0x50450100
+0x004          CTRL            WO      bit 0 START: START to every tile, counters cleared
+0x008          STATUS          RO/W1C  bit 0 busy, bit 1 done (W1C), bit 2 refusal seen (W1C)
+0x00C          IRQ_EN          RW      bit 0 enables ``irq``
+0x010          EXPECTED_NODES  RW      node-done events that complete a task
+0x014          NODES_DONE      RO      node-done events since START
+0x018          STORED_WORDS    RO      sum of stored-word counts
+0x01C          CHANNEL_WORDS   RO      sum of channel-word counts
+0x020          CFG_ERRORS      RO      refusal events
+0x100 + 4 col  CFG_PUSH        WO      one chain word into column ``col``'s head FIFO
+=============  ==============  ======  ==================================================
+
+A task completes when it is busy, NODES_DONE equals EXPECTED_NODES and STORED_WORDS equals
+CHANNEL_WORDS. Done is then set, and ``irq`` is done AND IRQ_EN. Because the channel count
+is taken where the words leave the array, ``irq`` cannot rise while stored words are still
+on their way to the GB.
+
+After core reset the chain head of each column sends one COORD word per tile, row 0 first,
+and only then words from its FIFO.
+
+Resets
+------
+
+Each domain has its own asynchronous reset, synchronised with a ``scan_mode`` bypass.
+All other logic resets synchronously.
+
+The reset handshake across the crossing is described in ``doc/spec.rst`` (Resets of one
+domain). Until it has completed, the slave answers every transfer with ERROR, and this
+includes a transfer in the first cycle after either reset ends.

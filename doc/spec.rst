@@ -1,0 +1,307 @@
+Pienza-PE specification
+=======================
+
+Pienza-PE is one dataflow array of a reconfigurable CNN and vision accelerator. Twelve
+copies of a four-engine processing-element tile (``pe_tile``) sit on a 4 x 4 grid whose
+north-east 2 x 2 quadrant is left to the chip's global buffer (GB). A control top
+(``pe_array``) drives them from a strip along the south edge. We harden the array on ASAP7
+at 850 MHz in the SS corner (0.63 V, 100 C). The tile is hardened once and placed twelve
+times. The architecture follows "Improving Utilization of Dataflow Unit for Multi-Batch
+Processing" (Section 4.2, Inter-PE Design, and Section 4.3, Inner-PE Design): ganged
+execution engines, mode-set muxes that form clusters, and decoupled LD, CAL, FLOW and ST
+stages of graph nodes under a per-engine scheduler.
+
+What is seen at the ports and registers is defined in ``doc/interface.rst``. This note
+gives the structure, the clocking and resets, the floorplan and power plan, and the
+derivation of the main sizes and margins.
+
+Levels
+------
+
+=======  ==========  ======  ============  ===========  =======================
+level    module      copies  planned size  signal       supply
+=======  ==========  ======  ============  ===========  =======================
+tile     pe_tile     12      30,000 cells  M1 to M5     M1, M2, M5, M6 (pins M6)
+top      pe_array    1       12,000 own    M1 to M7     M8 and M9 over all
+=======  ==========  ======  ============  ===========  =======================
+
+The sign-off size figures are twice these estimates (60,000 and 24,000), and synthesis may
+reach 1.5 times that figure.
+
+Clocks and modes
+----------------
+
+* ``core_clk`` runs at 850 MHz (1.17647 ns) and clocks every tile and most of the strip.
+* ``fab_clk`` runs at 500 MHz, asynchronous to ``core_clk``. It clocks the AHB-Lite slave
+  and its side of the crossing.
+* Two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and
+  both clocks run at 100 MHz from their own ports. Capture uses the functional clocks and
+  is timed in ``func``.
+* SDC clock names equal the port names.
+
+Tile
+----
+
+Units
+~~~~~
+
+=================  ==================  =================================================
+unit               module              contents
+=================  ==================  =================================================
+engine (x4)        pe_engine           EE0 south-west, EE1 south-east, EE2 north-west,
+                                       EE3 north-east
+function unit      pe_fu               INT8 MAC, BF16 MAC into FP32, ALU, drain adder
+operand store      pe_opstore          OPERAND_DEPTH x 16 flip-flops, 3 read, 2 write ports
+stream buffer      pe_stream_buffer    4 x 16 broadcast words for the FU
+instruction store  pe_istore           8 x 32, CAL port and FLOW/ST port
+micro-router       pe_router           N, E, S, W and local
+mode engine        pe_mode_engine      mode word, mode-set muxes, fetch and broadcast
+scheduler (x4)     pe_sched            four nodes each, one-cycle wakeup and select
+chain node         pe_chain_node       chain stage, status path, reset pipeline
+=================  ==================  =================================================
+
+``OPERAND_DEPTH`` is the only sizing parameter. It is planned at 16 and accepted from 8 to
+32. An engine issues one MAC a cycle at any depth. The workload's channel loads set its
+floor at 12 (see Workload link loads).
+
+Function unit pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ==================================================================
+stage  work
+=====  ==================================================================
+I      instruction in the issue stage, operand store and stream buffer read
+X1     8 x 8 multiply (INT8, or BF16 mantissas with exponent sum and sign);
+       add, shift and compare finish
+X2     INT8 accumulate (one-cycle 32-bit loop); BF16 alignment against the
+       partial sum
+X3     FP32 add with leading-zero anticipation
+X4     normalise, round to nearest even, flush subnormals
+W      write to the operand store or the router
+=====  ==================================================================
+
+FP32 accumulation keeps three partial sums that take MACs in turn, so each partial sum's
+loop (X2 to X4) spans three cycles while the engine still issues one MAC a cycle. At the
+end of a dot product the sums go to a drain adder of their own, which forms
+``(p0 + p1) + p2`` with each add rounded to FP32 while the next dot product starts from
+zero. The result leaves as one 16-bit word (BF16, or the INT8 sum shifted and saturated).
+This order of rounding is part of the specification and of the reference model.
+
+Clusters
+~~~~~~~~
+
+The mode word gangs the engines into four clusters of one, two of two or one of four, and
+each cluster gets one instruction stream. The cluster's instruction is read from the
+leader's instruction store, registered in the mode engine and registered again in every
+member's issue stage. The broadcast therefore has its own cycle on the wire, and the
+pipeline length is the same in every mode.
+
+Scheduler
+~~~~~~~~~
+
+A scheduler tracks four graph nodes. Wakeup and select take one cycle: each node's next
+ready value is computed for both outcomes (granted and not) ahead of the pick, and the
+grant selects between them. The loop is register, 4-way pick, 2-way select, register, so a
+node can be granted in consecutive cycles. The grant is registered before it leaves the
+scheduler.
+
+Mesh
+~~~~
+
+Routers form an 8 x 8 engine grid with its north-east 4 x 4 missing. Unicast routing is
+negative-first, which stays inside the L for every pair of engines and is free of
+deadlock. A word for the GB goes negative-first to its channel's exit engine and only there
+turns east or north into the notch. That last turn is positive to positive, so the routing
+stays free of deadlock.
+
+The link rules were model-checked before the router was written. ``doc/link_model.rst``
+describes the models, what they cover and what they leave out.
+
+Tile ports and budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ==============================================  =====================
+interface           ports                                           edge
+==================  ==============================================  =====================
+clock               core_clk                                        south, centre
+reset               rst_n (synchronous, active low), rst_n_out      south in, north out
+mesh, E in n e s w  E_in_data[31:0], E_in_tag[15:0], E_in_valid[1:0],  own edge
+                    E_in_credit[1:0] (out), E_out_data[31:0],
+                    E_out_tag[15:0], E_out_valid[1:0],
+                    E_out_credit[1:0] (in)
+chain               cfg_in_valid, cfg_in_data[31:0], cfg_out_valid,  south in, north out
+                    cfg_out_data[31:0]
+status              sts_in_valid, sts_in_data[7:0], sts_out_valid,   north in, south out
+                    sts_out_data[7:0]
+scan                scan_en, scan_in[3:0], scan_out[3:0]             south in, north out
+==================  ==============================================  =====================
+
+West and east pins are on M4 and share y, north and south pins are on M5 and share x, so
+the lanes of facing tiles line up across the channel.
+
+Every registered tile port has a budget of 0.65 ns of outside delay, in and out. For a
+path between two facing tiles the sender's output logic may use ``T - 0.65`` and the
+receiver's input logic ``T - 0.65``, with T = 1.176 ns. Both together take
+``2T - 1.30 = 1.053`` ns, which leaves 0.123 ns of the period for the 6 um channel wire
+and its buffer. At a GB channel the top's budget is 0.47 ns outside the array, so the top's
+port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
+
+Top
+---
+
+==========================================  ===================  =====================
+unit                                        module               clock
+==========================================  ===================  =====================
+AHB-Lite slave, 32-bit                      pe_ahb_slave         fab_clk
+crossing, both directions                   pe_cdc_fifo,         both
+                                            pe_sync
+registers, task start and completion, irq   pe_csr,              core_clk (irq from a
+                                            pe_task_tracker      fab_clk register)
+configuration chain heads, one a column     pe_chain_head        core_clk
+reset synchronisers with scan bypass        pe_reset_sync        each domain
+==========================================  ===================  =====================
+
+Each column has its own configuration chain (south to north) and status path (north to
+south). Columns 0 and 1 hold four tiles, columns 2 and 3 two. The reset travels with the
+chain, so a tile leaves reset before any configuration word can reach it, and the chain
+head sends each tile its coordinates right behind the reset.
+
+The GB is in the core reset domain and follows the same credit rule as a tile. A GB
+channel accepts nothing while ``core_rst_n`` is asserted.
+
+Resets of one domain
+--------------------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous active-low inputs. Each passes a reset
+synchroniser (asynchronous assertion, release after two ``core_clk`` or ``fab_clk`` edges)
+that ``scan_mode`` bypasses. Everything else resets synchronously.
+
+A core reset alone clears the tiles, the chain heads, the registers and the task tracker.
+The tiles leave reset in chain order, 1 to 4 cycles after the strip. Every sender in the
+array and the GB starts with zero credits, and every receiver returns credits only once it
+has been out of reset for 8 cycles and holds its coordinates, so no word is lost to a tile
+that is still in reset.
+
+A fab reset alone clears the AHB-Lite slave and its side of the crossing. The registers
+keep their values.
+
+Either reset starts a four-phase handshake across the crossing, so that neither side ever
+compares its pointer with a pointer the other side has cleared on its own:
+
+1. The side entering reset freezes its FIFO pointers and raises a request.
+2. The other side ends any data phase in progress with ERROR and acknowledges.
+3. Both sides clear their pointers.
+4. Each side leaves pointer reset after it has seen the other side's release.
+
+The slave answers ERROR until the handshake has completed. This also fixes the outcome of
+an access in the first cycle after either reset ends.
+
+Scan and clock gating
+---------------------
+
+* Every flip-flop but those of the reset synchronisers is a scan flop. ASAP7's
+  ``SDFHx1`` has only a QN output, so the chains invert. There is no ASAP7 scan flop with
+  an asynchronous reset, which is why the design resets synchronously.
+* Clock gates are instantiated through ``pe_clock_gate`` around ``ICGx1``, with SE on
+  ``scan_en``. They gate operand-store entry groups, instruction stores, router buffers,
+  FU stages and the top's registers.
+* A tile has four chains of about equal length, stitched by location after global
+  placement, each ending on a ``DLLx1`` lockup latch before ``scan_out``. At the top,
+  chain k of each column passes south to north through the column's tiles, giving 16
+  chains. The strip adds one ``core_clk`` chain and one ``fab_clk`` chain. No chain
+  crosses a clock domain, and none ends on a synchroniser's first stage.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+* The outline is near-square, sized so that the scan netlist's cells and taps fill 58% of
+  the core at the floorplan. With about 6,000 scan flops among 30,000 cells we expect
+  about 86 x 86 um. The trial netlist's figures and the outline derived from them are
+  recorded in ``runs/``.
+* Each engine takes its quadrant. Its router sits at the tile's outer corner beside its
+  two lanes, the operand store and the FU lie between the router and the centre, and the
+  FU's issue stage faces the centre.
+* The mode engine occupies a cross at the centre, so every broadcast wire is shorter than
+  half a tile. The chain node sits at the south centre beside ``core_clk``, ``rst_n`` and
+  ``cfg_in``, with a feed-through column to the north centre.
+* Each engine's operand-store bits, FU pipeline registers and router port registers are
+  placed by script in 16 bit-ordered slices (bit 0 nearest the tile's horizontal centre
+  line, mirrored between north and south engines). Each such register stays within 2 um
+  of its scripted site through routing.
+
+Top
+~~~
+
+* Tiles sit on a grid with 6 um channels (at most 10 um). The strip lies under row 0 along
+  the whole bottom arm, with the AHB slave, the crossing and the registers at its west end
+  and each chain head under its column.
+* A 6 um ring with rows and taps runs outside the outer tile edges (west, north of the west
+  arm, east of the bottom arm) and along both notch edges. It holds the top's port
+  buffers, the tie cells of the outer lanes and of the column-top ``sts_in`` pins, and the
+  scan returns from the column tops to the west edge.
+* With 86 um tiles the die is ``6 + 4 x 86 + 3 x 6 + 6 = 374`` um wide. Its height adds
+  the strip under row 0. The notch gets hard placement and routing blockages on every layer
+  and no rows, and the GDS and LEF outline are the L.
+* ``core_clk`` enters on the west edge. A trunk takes it to the inner corner of the L,
+  near ``u_tile_x1_y1``, and a tree reaches the twelve tile clock pins and the strip. The
+  tree is balanced at the registers: each tile clock pin is driven earlier by the tile's
+  insertion delay from its Liberty view, so strip and tile registers share one mean
+  arrival. The target is 20 ps between tile clock pins.
+
+Power
+-----
+
+Power bumps, assumed from the chip's bump plan, lie on a 50 um lattice for each rail, with
+the VDD and VSS lattices offset by 25 um and a 16 um pad over the M9 straps. M8 and M9
+straps cover the array and drop through M7 to the tiles' M6 pins and the strip's grid.
+
+The static IR-drop limit of 3% of the supply is shared out between the levels, because
+their drops add: 1.0% inside the tile and 2.0% in the top's grid.
+
+Workload link loads
+-------------------
+
+The workload is a batched matrix multiply. Each engine holds a stationary vector of
+``OPERAND_DEPTH`` (K) entries. The other operand arrives as one broadcast word a cycle
+through GB channel 4, so it enters at engine (4, 3) and spreads over the H tree (spine row
+3, then every column). One inbound word thus feeds 48 MACs. Each engine emits one 16-bit
+result every K cycles. A broadcast stream fills every link of its tree, so results use only
+links outside it. The result channel of each engine is:
+
+======================  ==============
+engines                 result channel
+======================  ==============
+x <= 3, y >= 4          y - 4
+x <= 3, y <= 2          4 + x
+x <= 3, y = 3           4
+x >= 4                  x
+======================  ==============
+
+The loads at K = 16, from ``scripts/link_loads.py``:
+
+=======  =======  ===========
+channel  engines  words/cycle
+=======  =======  ===========
+0 to 3   4 each   0.250
+4        11       0.688
+5 to 7   7 each   0.438
+=======  =======  ===========
+
+The busiest mesh link outside the tree, (4, 2) to (4, 3), carries 0.375 words a cycle, and
+no result path uses a tree link. At K = 12 channel 4 carries 0.917 words a cycle. At K = 11
+it would carry one word a cycle and the broadcast would stall, so a depth below 12 reopens
+the plan.
+
+Verification
+------------
+
+* ``model/pe_model_pkg.sv`` is the reference model, exact in arithmetic, and covers
+  routing, the broadcast tree and scheduling at transaction level.
+* ``pe_tile_tb`` and ``pe_array_tb`` are self-checking and written from this specification
+  and the interface note. Each has at most twelve runs and stays under 40 s in total. The
+  array's workload run measures MACs a cycle over a steady-state window of at least 1,000
+  cycles (goal 48) and gives the activity for power. The tile's workload run gives the
+  same figure for one tile (goal 4).

@@ -385,7 +385,9 @@ Status path
 
 Each column has one status path of 8-bit events with a valid bit, moving north to south.
 A tile forwards the event from ``sts_in`` one cycle later and inserts its own only into an
-empty slot. Counts build up in wide counters and are sent in chunks of up to 63.
+empty slot. Counts build up in wide counters and are sent in chunks of up to 63. A tile sends the
+stored-word count of its engines before any node-done event that follows those words, so
+that the tracker never sees a node done while its stored words are uncounted.
 
 ==========  ======================  =============================================
 bits 7:6    event                   bits 5:0
@@ -428,7 +430,8 @@ Registers
 The AHB-Lite slave runs on ``fab_clk``. Transfers cross into ``core_clk`` through an
 asynchronous FIFO with Gray pointers, and read data comes back through a second one. Writes
 are posted while the request FIFO has room. Reads hold ``ahb_hreadyout`` low until the data
-returns. Unmapped addresses read 0, ignore writes and answer OKAY.
+returns. The slave decodes ``HADDR[11:2]``. Unmapped addresses read 0, ignore writes and
+answer OKAY. A transfer with HSIZE other than 32 bits is answered with ERROR.
 
 =============  ==============  ======  ==================================================
 offset         name            access  meaning
@@ -445,8 +448,10 @@ offset         name            access  meaning
 0x100 + 4 col  CFG_PUSH        WO      one chain word into column ``col``'s head FIFO
 =============  ==============  ======  ==================================================
 
-A task completes when it is busy, NODES_DONE equals EXPECTED_NODES and STORED_WORDS equals
-CHANNEL_WORDS. Done is then set, and ``irq`` is done AND IRQ_EN. Because the channel count
+START clears the four counters (not done). Events that arrive in the cycle of START are
+dropped. The counters are 32 bits wide and wrap. A task completes when it is busy,
+NODES_DONE equals EXPECTED_NODES and STORED_WORDS equals CHANNEL_WORDS, so
+EXPECTED_NODES = 0 completes in the cycle after START. Done is then set, and ``irq`` is done AND IRQ_EN. Because the channel count
 is taken where the words leave the array, ``irq`` cannot rise while stored words are still
 on their way to the GB.
 
@@ -459,6 +464,7 @@ Resets
 Each domain has its own asynchronous reset, synchronised with a ``scan_mode`` bypass.
 All other logic resets synchronously.
 
-The reset handshake across the crossing is described in ``doc/spec.rst`` (Resets of one
-domain). Until it has completed, the slave answers every transfer with ERROR, and this
-includes a transfer in the first cycle after either reset ends.
+The reset handshake across the crossing and the outcome of a transfer in each of its
+phases are given in ``doc/spec.rst`` (Resets of one domain). Until the handshake has
+completed, the slave answers every transfer with ERROR, and this includes a transfer in the
+first cycle after either reset ends.

@@ -177,24 +177,67 @@ synchroniser (asynchronous assertion, release after two ``core_clk`` or ``fab_cl
 that ``scan_mode`` bypasses. Everything else resets synchronously.
 
 A core reset alone clears the tiles, the chain heads, the registers and the task tracker.
-The tiles leave reset in chain order, 1 to 4 cycles after the strip. Every sender in the
-array and the GB starts with zero credits, and every receiver returns credits only once it
-has been out of reset for 8 cycles and holds its coordinates, so no word is lost to a tile
-that is still in reset.
+The tiles leave reset in chain order, 2 to 5 cycles after the strip (the chain head's
+register and the tile's own registered reset). Every sender in the array and the GB starts
+with zero credits, and every receiver returns credits only once it has been out of reset
+for 8 cycles and holds its coordinates, so no word is lost to a tile that is still in
+reset. The top also holds the GB channels' valid and credit at 0 while the strip is in
+reset, because the tiles enter and leave reset later than the strip.
 
 A fab reset alone clears the AHB-Lite slave and its side of the crossing. The registers
 keep their values.
 
 Either reset starts a four-phase handshake across the crossing, so that neither side ever
-compares its pointer with a pointer the other side has cleared on its own:
+compares its pointer with a pointer the other side has cleared on its own. Each side has a
+registered request line, which reaches the other side through ``pe_sync``, and one of five
+states:
 
-1. The side entering reset freezes its FIFO pointers and raises a request.
-2. The other side ends any data phase in progress with ERROR and acknowledges.
-3. Both sides clear their pointers.
-4. Each side leaves pointer reset after it has seen the other side's release.
+=====  =======  ============  ==========================================================
+state  request  own pointers  entered when
+=====  =======  ============  ==========================================================
+RUN    0        live          normal operation
+REQ    1        frozen        the side's own reset is asserted
+HELD   1        cleared       in REQ, once the other side's request is seen
+ACK    1        cleared       in RUN, once the other side's request has been seen for 3
+                              cycles and (core side) the request FIFO is drained
+WAIT   0        cleared       HELD after the side's own reset has ended; RUN follows once
+                              the other side's request is low (ACK also returns to RUN then)
+=====  =======  ============  ==========================================================
 
-The slave answers ERROR until the handshake has completed. This also fixes the outcome of
-an access in the first cycle after either reset ends.
+Outside RUN the pointer synchronisers are held in reset and the FIFOs read full and empty.
+
+* Fab reset alone. A push in progress is cut, the slave resets at the next ``fab_clk``
+  edge and its side enters REQ. The core side sees the request two edges later, waits two
+  more, executes what is queued until the FIFO is empty and enters ACK. The fab side moves
+  to HELD, to WAIT two edges after its reset ends, and both return to RUN once each sees
+  the other's request fall. Every write that was answered OKAY before the reset is
+  executed exactly once. A write whose data phase was open is dropped. A pending read is
+  abandoned, and the core may still execute it, which is harmless because reads have no
+  side effects.
+* Core reset alone. A ``fab_clk`` copy of the core reset drops at once, any open data
+  phase (a write waiting, a read pending, read data held) is answered with ERROR from that
+  cycle, and the GB channels' valid and credit are forced to 0. The fab side sees the
+  request, clears its requests and read data and enters ACK. Requests not yet executed are
+  discarded. The chain heads send the coordinates again after the core reset ends.
+
+The outcome of an AHB-Lite transfer:
+
+================================================================  ===============================
+when                                                              outcome
+================================================================  ===============================
+address phase while the fab side is not in RUN, or the core side  two-cycle ERROR
+is in reset, including the first cycle after either reset ends
+data phase open when the core reset asserts                       ERROR from that cycle
+data phase open when the fab reset asserts                        abandoned
+HSIZE other than 32 bits                                          two-cycle ERROR
+any other                                                         OKAY (posted write, or read
+                                                                  with wait states)
+================================================================  ===============================
+
+Both clocks must run during reset, and at power-up both resets must be held for at least 4
+cycles of the slower clock so that the handshake starts from a known state. The ordering
+argument (a frozen pointer is seen before the acknowledgement, because the request changes
+at least one ``fab_clk`` cycle after the last push) is not shown by RTL simulation.
 
 Scan and clock gating
 ---------------------

@@ -1,0 +1,165 @@
+// AHB-Lite slave that posts requests into the host crossing and answers from its read-data FIFO.
+module pe_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_up,          // core reset released, asserted asynchronously
+  input  logic        link_up,
+
+  input  logic        hsel,
+  input  logic [31:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  output logic        request_push,
+  output logic [42:0] request_data,     // {write, word address, data}
+  input  logic        request_full,
+
+  input  logic        response_empty,
+  input  logic [31:0] response_data,
+  output logic        response_pop
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE,
+    READ_PUSH,
+    READ_WAIT,
+    READ_DONE,
+    ERROR_FIRST,
+    ERROR_SECOND
+  } state_t;
+
+  state_t      state_q;
+  state_t      state_next;
+  state_t      address_next;
+  logic [9:0]  address_q;
+  logic [31:0] rdata_q;
+  logic        ready;
+  logic        transfer;
+  logic        live_phase;
+
+  // CORE STATE
+  // A short core reset can be over, and core_up high again, before this side has taken part in the
+  // handshake. The loss is held until the link drops, so no write is taken into pointers that are
+  // about to be cleared.
+  logic core_lost_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_lost_q <= 1'b0;
+    end else begin
+      core_lost_q <= !core_up || (core_lost_q && link_up);
+    end
+  end
+
+  assign ready      = core_up & !core_lost_q & link_up;
+  assign transfer   = hsel & htrans[1] & hready;
+  assign live_phase = state_q == WRITE || state_q == READ_PUSH || state_q == READ_WAIT || state_q == READ_DONE;
+
+  // ADDRESS PHASE
+  always_comb begin
+    if (!transfer) begin
+      address_next = IDLE;
+    end else if (!ready || hsize != 3'b010) begin
+      address_next = ERROR_FIRST;
+    end else if (hwrite) begin
+      address_next = WRITE;
+    end else begin
+      address_next = READ_PUSH;
+    end
+  end
+
+  // DATA PHASE
+  always_comb begin
+    state_next = state_q;
+    case (state_q)
+      WRITE: begin
+        if (!ready) begin
+          state_next = ERROR_SECOND;
+        end else if (!request_full) begin
+          state_next = address_next;
+        end
+      end
+      READ_PUSH: begin
+        if (!ready) begin
+          state_next = ERROR_SECOND;
+        end else if (!request_full) begin
+          state_next = READ_WAIT;
+        end
+      end
+      READ_WAIT: begin
+        if (!ready) begin
+          state_next = ERROR_SECOND;
+        end else if (!response_empty) begin
+          state_next = READ_DONE;
+        end
+      end
+      READ_DONE: begin
+        if (!ready) begin
+          state_next = ERROR_SECOND;
+        end else begin
+          state_next = address_next;
+        end
+      end
+      ERROR_FIRST: begin
+        state_next = ERROR_SECOND;
+      end
+      default: begin
+        state_next = address_next;
+      end
+    endcase
+  end
+
+  // The synchronised reset is released two edges after the port. A transfer sampled in that
+  // window is answered with ERROR rather than dropped behind an OKAY.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= transfer ? ERROR_FIRST : IDLE;
+    end else begin
+      state_q <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      address_q <= haddr[11:2];
+    end
+  end
+
+  // CROSSING
+  // The reset is asserted asynchronously but the state clears at the next edge, so the push is
+  // also cut by the reset itself. A write caught in its data phase by a fab reset is dropped.
+  assign request_push = (state_q == WRITE || state_q == READ_PUSH) && ready && !request_full && rst_n;
+  assign request_data = {state_q == WRITE, address_q, hwdata};
+  assign response_pop = state_q == READ_WAIT && ready && !response_empty;
+
+  always_ff @(posedge clk) begin
+    if (response_pop) begin
+      rdata_q <= response_data;
+    end
+  end
+
+  // RESPONSE
+  // A core reset that asserts during a data phase turns it into the first error cycle at once,
+  // read data already held included. No transfer then completes with OKAY at an edge after the
+  // core reset was asserted.
+  always_comb begin
+    if (live_phase && !ready) begin
+      hreadyout = 1'b0;
+      hresp     = 1'b1;
+    end else begin
+      hreadyout = !(state_q == ERROR_FIRST || state_q == READ_PUSH || state_q == READ_WAIT ||
+                    (state_q == WRITE && request_full));
+      hresp     = state_q == ERROR_FIRST || state_q == ERROR_SECOND;
+    end
+  end
+
+  assign hrdata = rdata_q;
+
+endmodule

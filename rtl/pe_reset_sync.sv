@@ -1,0 +1,24 @@
+// Reset synchroniser with asynchronous assertion and synchronous release.
+module pe_reset_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic [STAGES-1:0] stage_q;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage_q <= '0;
+    end else begin
+      stage_q <= {stage_q[STAGES-2:0], 1'b1};
+    end
+  end
+
+  // Scan shifts must not see a reset generated from the shifted state.
+  assign rst_n = scan_mode ? arst_n : stage_q[STAGES-1];
+
+endmodule

@@ -266,7 +266,20 @@ MODE      clusters
 
 The mode word may change only while every scheduler of the tile is idle. It is decoded into
 the mode-set selects S1 to S8, which choose each engine's instruction source and load-port
-fan-in source.
+fan-in source:
+
+======  ===========================  ============
+select  meaning                      set in MODE
+======  ===========================  ============
+S1      EE1 issues from slot 0       1, 2
+S2      EE2 issues from slot 0       2
+S3      EE3 issues from slot 2       1
+S4      EE3 issues from slot 0       2
+S5      EE1 fan-in from EE0          1, 2
+S6      EE2 fan-in from EE0          2
+S7      EE3 fan-in from EE2          1
+S8      EE3 fan-in from EE0          2
+======  ===========================  ============
 
 Member offset
 ~~~~~~~~~~~~~
@@ -317,10 +330,15 @@ Node stages
 
 A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
 
-1. START moves every node with instances > 0 to WAIT, with its arrival count per member
-   set to ``operands`` and its acknowledgement count at 0. Other nodes stay IDLE.
+1. START moves every node with instances > 0 of the schedulers at the current mode's leader
+   slots to WAIT, with its arrival count per member set to ``operands`` and its
+   acknowledgement count at 0. Other nodes, and every entry of a slot that leads no
+   cluster, stay IDLE.
 2. A word written into a context counts as an arrival for the node that owns the
    context, at that member. The node may enter CAL once every member's count is 0.
+   Words that arrive before START, or while their node is in CAL or DRAIN, are not
+   counted. The acknowledgement rule keeps producers from sending in those windows, and a
+   producer must not send its first words before the consumer's tile has started.
 3. Every cycle the scheduler grants at most one node in CAL, lowest index first, when the
    cluster can take an instruction. A grant fetches one instruction from the leader's
    store, and every member issues it in the same cycle. A node can be granted in
@@ -329,13 +347,15 @@ A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
    operations is in issue or in any member's FU. Its contexts are then freed at every
    member, and its arrival counts are reloaded, so words that arrive from then on count
    for the next instance.
-5. FLOW, if enabled, waits until every member's acknowledgement count is 0, runs its
-   block, and then sets the counts to the kernel's value. ST, if enabled, runs its block.
-   FLOW and ST of different nodes share one fetch port, lowest node first, and a block
-   runs to its end before another starts. A block ends when its last instruction has been
-   handed over and every member's send unit is idle.
+5. FLOW, if enabled, waits until every member's acknowledgement count is 0, loads the
+   counts with the kernel's value as its block starts, and runs its block. Loading at the
+   start lets an acknowledgement that comes back during the block count. ST, if enabled,
+   runs its block. FLOW and ST of different nodes share one fetch port, lowest node first,
+   and a block runs to its end before another starts. A block ends when its last
+   instruction has been handed over and every member's send unit is idle.
 6. At the end of an instance the instance count drops by one. At zero the node is DONE
-   and one node-done event is reported; otherwise it returns to WAIT.
+   and one node-done event is reported. Otherwise it goes to CAL at once if no arrival is
+   missing, else to WAIT.
 
 An acknowledgement for node n decrements that member's count for n, stopping at 0.
 
@@ -376,16 +396,22 @@ kind   name     effect
 8-15   (none)   ignored with their data words
 =====  =======  ============================================================
 
-A tile applies a transfer addressed to its row, or to all rows. A transfer of kinds 1 to 7
-addressed to a tile with any node outside IDLE and DONE is refused as a whole: nothing is
-written and one refusal event is reported.
+A tile applies a transfer addressed to its row, or to all rows, and applies nothing before
+it holds its coordinates. The count field of a COORD word is ignored, so the framing stays
+the same in every tile. Entry indices wrap at the size of their target (8 instructions, 4
+kernel nodes, 4 contexts, 32 operand-store entries). A transfer of kinds 1 to 7 addressed
+to a tile with any node outside IDLE and DONE is refused as a whole: nothing is written and
+one refusal event is reported.
 
 Status path
 -----------
 
 Each column has one status path of 8-bit events with a valid bit, moving north to south.
 A tile forwards the event from ``sts_in`` one cycle later and inserts its own only into an
-empty slot. Counts build up in wide counters and are sent in chunks of up to 63. A tile sends the
+empty slot. Counts build up in wide counters and are sent in chunks of up to 63. A full chunk is
+sent at once, and a partial one after 15 cycles without a new word. A tile inserts at most
+one event of its own every second cycle, and a node-done event follows its node's end by
+one cycle, so a task's completion can trail its last word by about 17 cycles. A tile sends the
 stored-word count of its engines before any node-done event that follows those words, so
 that the tracker never sees a node done while its stored words are uncounted.
 

@@ -230,7 +230,8 @@ op    name     operation
   must not be interleaved.
 * ``OUT_SHIFT`` (0 to 31) is an engine setting written by configuration.
 * The store has no forwarding or interlock. An instruction that reads an entry written at
-  an earlier instruction's W stage must issue at least 6 cycles later.
+  an earlier instruction's W stage must issue at least 6 cycles after the writing repeat,
+  and at least 14 cycles after the last repeat of a MACBF that drains into the store.
 
 Arithmetic
 ~~~~~~~~~~
@@ -246,8 +247,10 @@ Arithmetic
 * ``sat16`` clamps to -32768 and 32767.
 
 The FU pipeline is I, X1, X2, X3, X4, W. ALU and MAC8 results are written at W, five
-cycles after I. A BF16 drain leaves the drain adder later, and the FU delays a later issue
-rather than write two results in one cycle.
+cycles after I. A BF16 drain result leaves the drain adder 12 cycles after the I stage of
+the instruction's last repeat. When that cycle is taken by an ALU or MAC8 result, the drain
+result waits one cycle in a holding register, and the FU delays a later issue only if that
+register would still be full. BF16-only and INT8-only streams therefore never stall.
 
 Clusters and scheduling
 -----------------------

@@ -174,6 +174,11 @@ the owning node finishes an instance's CAL stage, the context is freed: the fill
 returns to 0 and, with ``ack`` set, an acknowledgement word goes to the producer. Its tag is
 ``{3'd6, 3'd4, 2'd0}`` and its data ``{8'd0, producer tag}``.
 
+When a context is freed in the same cycle as a word is loaded into it, the word is
+written at the old position and the fill pointer restarts at 0. A context must not be freed
+again before its previous acknowledgement has left the engine; a second free in that window
+sends only one acknowledgement.
+
 A producer sends the words of instance i + 1 to a consumer's context only after that
 context's acknowledgement for instance i has arrived, so an eject never finds a context in
 use. Each producer of a node writes its own context, which fixes the entry every arrival
@@ -229,6 +234,11 @@ op    name     operation
   slot, so back-to-back dot products run at one MAC a cycle. INT8 and BF16 accumulations
   must not be interleaved.
 * ``OUT_SHIFT`` (0 to 31) is an engine setting written by configuration.
+* Store addresses are reduced modulo ``OPERAND_DEPTH`` when an instruction or a
+  configuration word is loaded, and stepping wraps at ``OPERAND_DEPTH``. A configuration
+  preload wins over a W-stage write to the same entry in the same cycle.
+* An engine injects acknowledgements first, then routed results, then SEND words. The
+  order between these sources is otherwise free.
 * The store has no forwarding or interlock. An instruction that reads an entry written at
   an earlier instruction's W stage must issue at least 6 cycles after the writing repeat,
   and at least 14 cycles after the last repeat of a MACBF that drains into the store.
@@ -304,8 +314,10 @@ Shared contexts
 
 When the leader of a cluster of more than one engine ejects a word into a context that it
 marks shared, the word is written in the same cycle into that context at every member and
-counts as an arrival at each. A private word waiting at a member's eject in that cycle
-waits one more cycle, so the fan-out is written first. A private word reaches only the
+counts as an arrival at each. The fan-out is written one cycle after the leader's router
+ejects the word, in the same cycle at the leader and at every member. A private word
+waiting at a member's eject waits while fan-outs continue, so the fan-out is written
+first. A private word reaches only the
 engine it addresses, the leader included.
 
 Kernel table

@@ -1,0 +1,135 @@
+// Inject arbiter with the routed-result queue of one engine.
+module pe_inject #(
+  parameter int RESULT_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  member_index,
+  output logic        result_room,
+  input  logic        result_reserve,
+  input  logic        result_valid,
+  input  logic [15:0] result_data,
+  input  logic [7:0]  result_tag,       // member offset already applied
+  input  logic [1:0]  result_node,
+  output logic [3:0]  node_busy,
+  input  logic        ack_valid,
+  input  logic [15:0] ack_data,
+  input  logic [7:0]  ack_tag,
+  output logic        ack_grant,
+  input  logic        send_valid,
+  input  logic [15:0] send_data,
+  input  logic [7:0]  send_tag,
+  output logic        send_grant,
+  output logic        inj_valid,
+  output logic [15:0] inj_data,
+  output logic [7:0]  inj_tag,
+  input  logic        inj_ready,
+  output logic        stored_valid
+);
+
+  localparam int PTR_BITS = $clog2(RESULT_DEPTH);
+
+  logic [15:0]             queue_data_q [RESULT_DEPTH];
+  logic [7:0]              queue_tag_q [RESULT_DEPTH];
+  logic [1:0]              queue_node_q [RESULT_DEPTH];
+  logic [RESULT_DEPTH-1:0] queue_valid_q;
+  logic [PTR_BITS-1:0]     write_ptr_q;
+  logic [PTR_BITS-1:0]     read_ptr_q;
+  logic [PTR_BITS:0]       reserved_q;  // issued routed results not yet injected
+  logic                    queue_head;
+  logic                    result_grant;
+  logic                    fire;
+  logic [15:0]             offset_data;
+  logic [7:0]              unused_tag;
+
+  // RESERVATION
+  // A routed result cannot wait in the FU, so issue takes a queue entry for
+  // it first and the entry is returned when the word is injected.
+  assign result_room = (reserved_q != (PTR_BITS + 1)'(RESULT_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= reserved_q + (PTR_BITS + 1)'(result_reserve) - (PTR_BITS + 1)'(result_grant);
+    end
+  end
+
+  // RESULT QUEUE
+  pe_member_offset u_offset (
+    .member_index (member_index),
+    .tag_in       (result_tag),
+    .data_in      (result_data),
+    .tag_out      (unused_tag),
+    .data_out     (offset_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      queue_valid_q <= '0;
+    end else begin
+      if (result_valid) begin
+        write_ptr_q <= write_ptr_q + PTR_BITS'(1);
+        queue_valid_q[write_ptr_q] <= 1'b1;
+      end
+      if (result_grant) begin
+        read_ptr_q <= read_ptr_q + PTR_BITS'(1);
+        queue_valid_q[read_ptr_q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      queue_data_q[write_ptr_q] <= offset_data;
+      queue_tag_q[write_ptr_q] <= result_tag;
+      queue_node_q[write_ptr_q] <= result_node;
+    end
+  end
+
+  assign queue_head = queue_valid_q[read_ptr_q];
+
+  always_comb begin
+    node_busy = '0;
+    for (int entry = 0; entry < RESULT_DEPTH; entry++) begin
+      if (queue_valid_q[entry]) begin
+        node_busy[queue_node_q[entry]] = 1'b1;
+      end
+    end
+  end
+
+  // ARBITRATION
+  // Fixed priority: acknowledgements, then routed results, then SEND words.
+  assign inj_valid = ack_valid || queue_head || send_valid;
+  assign fire = inj_valid && inj_ready;
+  assign ack_grant = fire && ack_valid;
+  assign result_grant = fire && !ack_valid && queue_head;
+  assign send_grant = fire && !ack_valid && !queue_head;
+
+  always_comb begin
+    if (ack_valid) begin
+      inj_data = ack_data;
+      inj_tag = ack_tag;
+    end else if (queue_head) begin
+      inj_data = queue_data_q[read_ptr_q];
+      inj_tag = queue_tag_q[read_ptr_q];
+    end else begin
+      inj_data = send_data;
+      inj_tag = send_tag;
+    end
+  end
+
+  // STORED EVENT
+  // Registered to keep the router's ready out of the tile's word counter, so
+  // the event follows its injection by one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_valid <= 1'b0;
+    end else begin
+      stored_valid <= fire && (inj_tag[7:6] == 2'b10) && inj_tag[4];
+    end
+  end
+
+endmodule

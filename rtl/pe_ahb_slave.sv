@@ -117,10 +117,17 @@ module pe_ahb_slave (
   end
 
   // The synchronised reset is released two edges after the port. A transfer sampled in that
-  // window is answered with ERROR rather than dropped behind an OKAY.
+  // window is answered with ERROR rather than dropped behind an OKAY, and its second error
+  // cycle is kept even while the reset lasts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= transfer ? ERROR_FIRST : IDLE;
+      if (state_q == ERROR_FIRST) begin
+        state_q <= ERROR_SECOND;
+      end else if (transfer) begin
+        state_q <= ERROR_FIRST;
+      end else begin
+        state_q <= IDLE;
+      end
     end else begin
       state_q <= state_next;
     end

@@ -1,7 +1,5 @@
 // Pienza-PE array: twelve tiles on an L around the GB, with the host strip along the south edge.
-module pe_array #(
-  parameter int OPERAND_DEPTH = 16
-) (
+module pe_array (
   input  logic         core_clk,
   input  logic         fab_clk,
   input  logic         core_rst_n,
@@ -375,9 +373,7 @@ module pe_array #(
   assign scan_out = '0;
 
   // TILES
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x0_y0 (
+  pe_tile u_tile_x0_y0 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[0][0]),
     .rst_n_out     (tile_rst_n_out[0][0]),
@@ -426,9 +422,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x1_y0 (
+  pe_tile u_tile_x1_y0 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[1][0]),
     .rst_n_out     (tile_rst_n_out[1][0]),
@@ -477,9 +471,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x2_y0 (
+  pe_tile u_tile_x2_y0 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[2][0]),
     .rst_n_out     (tile_rst_n_out[2][0]),
@@ -528,9 +520,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x3_y0 (
+  pe_tile u_tile_x3_y0 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[3][0]),
     .rst_n_out     (tile_rst_n_out[3][0]),
@@ -579,9 +569,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x0_y1 (
+  pe_tile u_tile_x0_y1 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[0][1]),
     .rst_n_out     (tile_rst_n_out[0][1]),
@@ -630,9 +618,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x1_y1 (
+  pe_tile u_tile_x1_y1 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[1][1]),
     .rst_n_out     (tile_rst_n_out[1][1]),
@@ -681,9 +667,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x2_y1 (
+  pe_tile u_tile_x2_y1 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[2][1]),
     .rst_n_out     (tile_rst_n_out[2][1]),
@@ -732,9 +716,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x3_y1 (
+  pe_tile u_tile_x3_y1 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[3][1]),
     .rst_n_out     (tile_rst_n_out[3][1]),
@@ -783,9 +765,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x0_y2 (
+  pe_tile u_tile_x0_y2 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[0][2]),
     .rst_n_out     (tile_rst_n_out[0][2]),
@@ -834,9 +814,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x1_y2 (
+  pe_tile u_tile_x1_y2 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[1][2]),
     .rst_n_out     (tile_rst_n_out[1][2]),
@@ -885,9 +863,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x0_y3 (
+  pe_tile u_tile_x0_y3 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[0][3]),
     .rst_n_out     (tile_rst_n_out[0][3]),
@@ -936,9 +912,7 @@ module pe_array #(
     .scan_out      ()
   );
 
-  pe_tile #(
-    .OPERAND_DEPTH (OPERAND_DEPTH)
-  ) u_tile_x1_y3 (
+  pe_tile u_tile_x1_y3 (
     .core_clk      (core_clk),
     .rst_n         (tile_rst_n[1][3]),
     .rst_n_out     (tile_rst_n_out[1][3]),

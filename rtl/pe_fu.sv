@@ -710,7 +710,7 @@ module pe_fu (
   end
 
   // CHECKS
-  a_issue_ready : assert property (@(posedge clk) disable iff (!rst_n) issue_valid |-> issue_ready);
-  a_held_room : assert property (@(posedge clk) disable iff (!rst_n) !(x4_result && held_valid && drain_valid[7]));
+  a_issue_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_valid |-> issue_ready);
+  a_held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(x4_result && held_valid && drain_valid[7]));
 
 endmodule

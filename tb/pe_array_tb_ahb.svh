@@ -1,0 +1,226 @@
+  // REGISTER MAP
+  localparam logic [31:0] REG_ID = 32'h000;
+  localparam logic [31:0] REG_CTRL = 32'h004;
+  localparam logic [31:0] REG_STATUS = 32'h008;
+  localparam logic [31:0] REG_IRQ_EN = 32'h00C;
+  localparam logic [31:0] REG_EXPECTED_NODES = 32'h010;
+  localparam logic [31:0] REG_NODES_DONE = 32'h014;
+  localparam logic [31:0] REG_STORED_WORDS = 32'h018;
+  localparam logic [31:0] REG_CHANNEL_WORDS = 32'h01C;
+  localparam logic [31:0] REG_CFG_ERRORS = 32'h020;
+  localparam logic [31:0] REG_CFG_PUSH = 32'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5045_0100;
+
+  localparam logic [31:0] STATUS_DONE = 32'h2;
+  localparam logic [31:0] STATUS_REFUSED = 32'h4;
+
+  // AHB MASTER
+  // Transfers queue up and go out back to back, one address phase a cycle. The master is in
+  // the fab_clk reset domain: fab_rst_n forces htrans to IDLE and drops whatever is in
+  // flight, except a probe armed to appear in the first cycle after the reset ends.
+  typedef enum logic [1:0] {RESP_PENDING, RESP_OKAY, RESP_ERROR, RESP_DROPPED} ahb_resp_t;
+
+  typedef struct packed {
+    logic        write;
+    logic [31:0] address;
+    logic [31:0] wdata;
+    logic [15:0] id;
+  } ahb_op_t;
+
+  localparam int AHB_IDS = 65536;
+
+  ahb_op_t     ahb_queue [$];
+  ahb_op_t     ahb_address_op;
+  ahb_op_t     ahb_data_op;
+  ahb_op_t     ahb_probe_op;
+  bit          ahb_address_busy = 1'b0;
+  bit          ahb_data_busy = 1'b0;
+  bit          ahb_probe_armed = 1'b0;
+  ahb_resp_t   ahb_resp [AHB_IDS];
+  logic [31:0] ahb_rdata [AHB_IDS];
+  realtime     ahb_accepted_at [AHB_IDS];
+  int          ahb_next_id = 0;
+  logic        master_hsel = 1'b0;
+  logic [1:0]  master_htrans = 2'b00;
+
+  assign ahb_hsel = fab_rst_n & master_hsel;
+  assign ahb_htrans = fab_rst_n ? master_htrans : 2'b00;
+  assign ahb_hready = ahb_hreadyout;
+  assign ahb_hsize = 3'b010;
+  assign ahb_hburst = 3'b000;
+  assign ahb_hprot = 4'b0011;
+
+  task automatic ahb_drive(bit busy, ahb_op_t op);
+    master_hsel <= busy;
+    master_htrans <= busy ? 2'b10 : 2'b00;
+    ahb_haddr <= op.address;
+    ahb_hwrite <= busy & op.write;
+  endtask
+
+  always @(posedge fab_clk) begin
+    ahb_op_t dropped;
+    if (!fab_rst_n) begin
+      if (ahb_data_busy) ahb_resp[ahb_data_op.id] = RESP_DROPPED;
+      if (ahb_address_busy && !(ahb_probe_armed && ahb_address_op.id == ahb_probe_op.id))
+        ahb_resp[ahb_address_op.id] = RESP_DROPPED;
+      while (ahb_queue.size() > 0) begin
+        dropped = ahb_queue.pop_front();
+        ahb_resp[dropped.id] = RESP_DROPPED;
+      end
+      ahb_data_busy = 1'b0;
+      ahb_address_busy = ahb_probe_armed;
+      ahb_address_op = ahb_probe_op;
+      ahb_drive(ahb_probe_armed, ahb_probe_op);
+    end else begin
+      ahb_probe_armed = 1'b0;
+      if (ahb_hreadyout) begin
+        if (ahb_data_busy) begin
+          ahb_resp[ahb_data_op.id] = ahb_hresp ? RESP_ERROR : RESP_OKAY;
+          ahb_rdata[ahb_data_op.id] = ahb_hrdata;
+        end
+        ahb_data_busy = ahb_address_busy;
+        ahb_data_op = ahb_address_op;
+        if (ahb_address_busy) begin
+          ahb_accepted_at[ahb_address_op.id] = $realtime;
+          ahb_hwdata <= ahb_address_op.wdata;
+        end
+        ahb_address_busy = ahb_queue.size() > 0;
+        if (ahb_address_busy) ahb_address_op = ahb_queue.pop_front();
+        ahb_drive(ahb_address_busy, ahb_address_op);
+      end
+    end
+  end
+
+  // Register access goes through a class so that Verilator compiles each task once
+  // instead of inlining it at every call.
+  class register_port;
+
+    function ahb_op_t new_op(bit write, logic [31:0] address, logic [31:0] wdata);
+      ahb_op_t op;
+      op.write = write;
+      op.address = address;
+      op.wdata = wdata;
+      op.id = 16'(ahb_next_id);
+      ahb_resp[ahb_next_id] = RESP_PENDING;
+      ahb_next_id = (ahb_next_id + 1) % AHB_IDS;
+      return op;
+    endfunction
+
+    task issue(bit write, logic [31:0] address, logic [31:0] wdata, output int id);
+      ahb_op_t op;
+      op = new_op(write, address, wdata);
+      id = int'(op.id);
+      ahb_queue.push_back(op);
+    endtask
+
+    // A transfer to be sampled in the first fab_clk cycle after fab_rst_n rises
+    task arm_probe(bit write, logic [31:0] address, logic [31:0] wdata, output int id);
+      ahb_probe_op = new_op(write, address, wdata);
+      id = int'(ahb_probe_op.id);
+      ahb_probe_armed = 1'b1;
+    endtask
+
+    task wait_for(int id, output ahb_resp_t resp, output logic [31:0] rdata);
+      int cycles;
+      cycles = 0;
+      while (ahb_resp[id] == RESP_PENDING && cycles < 2000) begin
+        @(posedge fab_clk);
+        cycles++;
+      end
+      if (ahb_resp[id] == RESP_PENDING) fail($sformatf("AHB transfer %0d never completed", id));
+      resp = ahb_resp[id];
+      rdata = ahb_rdata[id];
+    endtask
+
+    task write(logic [31:0] address, logic [31:0] data);
+      int id;
+      ahb_resp_t resp;
+      logic [31:0] rdata;
+      issue(1'b1, address, data, id);
+      wait_for(id, resp, rdata);
+      if (resp != RESP_OKAY) fail($sformatf("write of %h to %h answered %s", data, address, resp.name()));
+    endtask
+
+    task read(logic [31:0] address, output logic [31:0] data);
+      int id;
+      ahb_resp_t resp;
+      issue(1'b0, address, 32'd0, id);
+      wait_for(id, resp, data);
+      if (resp != RESP_OKAY) fail($sformatf("read of %h answered %s", address, resp.name()));
+    endtask
+
+    task expect_value(logic [31:0] address, logic [31:0] expected, string name);
+      logic [31:0] data;
+      read(address, data);
+      if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+    endtask
+
+    // Reads ID until the slave answers OKAY, which it does once the reset handshake is over
+    task await_handshake(string where, output int errors);
+      int id;
+      ahb_resp_t resp;
+      logic [31:0] data;
+      errors = 0;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        issue(1'b0, REG_ID, 32'd0, id);
+        wait_for(id, resp, data);
+        if (resp == RESP_OKAY) begin
+          if (data !== ID_VALUE) fail($sformatf("%s: ID reads %h", where, data));
+          return;
+        end
+        errors++;
+      end
+      fail($sformatf("%s: slave still answers ERROR after 100 transfers", where));
+    endtask
+
+  endclass
+
+  register_port host = new;
+
+  // Drives an address phase at once, between clock edges. A data phase may still be open.
+  task automatic ahb_present_now(bit write, logic [31:0] address, logic [31:0] wdata, output int id);
+    ahb_op_t op;
+    if (ahb_address_busy || ahb_queue.size() > 0) fail("AHB address phase busy for a probe");
+    op = host.new_op(write, address, wdata);
+    id = int'(op.id);
+    ahb_address_op = op;
+    ahb_address_busy = 1'b1;
+    ahb_drive(1'b1, op);
+  endtask
+
+  // AHB PROTOCOL MONITOR
+  bit ahb_error_first = 1'b0;
+  int ahb_wait_cycles = 0;
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("AHB response or irq unknown out of reset");
+      if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
+        fail("ERROR response lasted one cycle");
+      if (ahb_hresp && ahb_hreadyout && !ahb_error_first)
+        fail("ERROR response without its first cycle");
+      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+      ahb_wait_cycles = ahb_hreadyout ? 0 : ahb_wait_cycles + 1;
+      if (ahb_wait_cycles == 500) fail("ahb_hreadyout low for 500 cycles");
+    end else begin
+      ahb_error_first = 1'b0;
+      ahb_wait_cycles = 0;
+    end
+  end
+
+  // IRQ MONITOR
+  // irq may rise only once every stored word has reached the GB, and only while a task
+  // with the interrupt enabled is running.
+  bit irq_expected = 1'b0;
+  bit irq_last = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n && irq && !irq_last) begin
+      if (!irq_expected) fail("irq rose with no task running");
+      if (outstanding != 0) begin
+        fail($sformatf("irq rose while %0d result words were still on their way to the GB", outstanding));
+        results.report_missing();
+      end
+    end
+    irq_last = fab_rst_n && irq;
+  end

@@ -1,0 +1,721 @@
+  // A result on the engine's workload channel
+  function automatic void expect_result(int engine, logic [15:0] value);
+    results.expect_word(engine, workload_channel(engine), workload_tag(engine), value);
+  endfunction
+
+  // A result on the channel of the engine's column and slot
+  function automatic void expect_column_result(int engine, logic [15:0] value);
+    int column;
+    column = tile_column(engine / 4);
+    results.expect_word(engine, column_channel(column, engine_slot(engine)), column_tag(column, engine_slot(engine)),
+                        value);
+  endfunction
+
+  // WORKLOAD
+  // Batched matrix multiply: every engine keeps a 16-entry INT8 vector, the other operand
+  // streams in over the H tree of channel 4, and each dot product leaves as one word.
+  localparam int WORKLOAD_DOTS = 100;       // dot products per engine, 25 for each node
+  localparam int WINDOW_DELAY = 256;        // cycles from the first result to the window
+  localparam int WINDOW_CYCLES = 1024;
+
+  // Under Verilator 5.046 the queues of a local unpacked array of queues alias one another,
+  // so per-engine data is kept in fixed arrays and copied into a queue where one is needed.
+  task automatic run_workload();
+    logic [15:0] weights [ENGINES][STORE_ENTRIES];
+    logic [15:0] known [0:83];
+    logic [15:0] vector [$];
+    logic [15:0] stream [$];
+    logic [15:0] operand [$];
+    logic [31:0] instructions [$];
+    logic [15:0] expected;
+    longint start_cycle;
+    longint window_start;
+    longint count_start;
+    real macs;
+
+    bench_reset();
+
+    // Engines 0 to 3 start from known answers worked out by hand
+    $readmemh("tests/cases/pe_array_workload_kat.hex", known);
+    for (int e = 0; e < engine_count; e++) begin
+      for (int i = 0; i < STORE_ENTRIES; i++)
+        weights[e][i] = (e < 4) ? known[STORE_ENTRIES * e + i] : random16();
+      instructions.delete();
+      instructions.push_back(instr(OP_MAC8, 1'b1, STORE_ENTRIES - 1, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1,
+                                   gb_tag(workload_channel(e), workload_tag(e))));
+      load_istore(e, 0, instructions);
+    end
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
+        load_column_shift(column, slot, slot);
+      end
+    load_uniform_kernels(4, WORKLOAD_DOTS / 4);
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      vector.delete();
+      for (int i = 0; i < STORE_ENTRIES; i++) vector.push_back(weights[e][i]);
+      gb_load(e, 0, vector);
+    end
+    wait_gb_loaded();
+
+    // operand stream and expected dot products
+    for (int j = 0; j < WORKLOAD_DOTS * STORE_ENTRIES; j++)
+      stream.push_back((j < STORE_ENTRIES) ? known[4 * STORE_ENTRIES + j] : random16());
+    for (int e = 0; e < engine_count; e++) begin
+      vector.delete();
+      for (int i = 0; i < STORE_ENTRIES; i++) vector.push_back(weights[e][i]);
+      for (int dot = 0; dot < WORKLOAD_DOTS; dot++) begin
+        operand.delete();
+        for (int i = 0; i < STORE_ENTRIES; i++) operand.push_back(stream[STORE_ENTRIES * dot + i]);
+        expected = mac8_dot(vector, operand, 5'(e % 4));
+        if (e < 4 && dot == 0 && expected !== known[5 * STORE_ENTRIES + e])
+          fail($sformatf("model gives %h for known answer %0d", expected, e));
+        expect_result(e, expected);
+      end
+    end
+
+    // The sender's orientation bit is left at V on purpose: the entry router must set H.
+    start_task(ENGINES * 4);
+    start_cycle = core_cycle;
+    foreach (stream[j]) gb_offer(4, stream[j], broadcast_tag(1'b0));
+
+    // steady-state window
+    while (first_arrival_cycle < 0 && core_cycle < start_cycle + 5000) @(posedge core_clk);
+    while (core_cycle < first_arrival_cycle + WINDOW_DELAY) @(posedge core_clk);
+    window_start = core_cycle;
+    count_start = arrivals;
+    repeat (WINDOW_CYCLES) @(posedge core_clk);
+    macs = real'(STORE_ENTRIES) * real'(arrivals - count_start) / real'(WINDOW_CYCLES);
+    if (outstanding == 0) fail("workload ended inside the measuring window");
+    $display("workload: %0d results in cycles %0d to %0d", arrivals - count_start, window_start,
+             window_start + WINDOW_CYCLES);
+    $display("FIGURE macs_per_cycle %0.2f", macs);
+    $display("FIGURE window_start_ns %0.1f", $realtime - WINDOW_CYCLES * core_period_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+
+    finish_task(ENGINES * WORKLOAD_DOTS, 0, 20000, "workload");
+    $display("FIGURE cycles %0d", last_arrival_cycle - start_cycle);
+    check_quiet("workload");
+  endtask
+
+  // CHANNELS
+  task automatic run_channels();
+    logic [15:0] values [$];
+    logic [31:0] instructions [$];
+    logic [15:0] data;
+    logic [31:0] count;
+
+    bench_reset();
+
+    // GB words looped back across the notch, every channel to every other one
+    for (int from = 0; from < channel_count; from++)
+      for (int to = 0; to < channel_count; to++)
+        if (to != from) begin
+          data = random16();
+          gb_offer(from, data, gb_tag(to, from % 4));
+          results.expect_word(ENGINES + from, to, from % 4, data);
+        end
+    wait_arrivals(2000, "loopback");
+    for (int poll = 0; poll < 20; poll++) begin
+      host.read(REG_CHANNEL_WORDS, count);
+      if (count == CHANNELS * (CHANNELS - 1)) break;
+    end
+    if (count != CHANNELS * (CHANNELS - 1)) fail($sformatf("CHANNEL_WORDS %0d after the loopback", count));
+    host.expect_value(REG_STORED_WORDS, 32'd0, "STORED_WORDS after the loopback");
+    check_quiet("loopback");
+
+    // every engine stores one sum to every channel, the tag naming its slot
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        instructions.delete();
+        for (int channel = 0; channel < channel_count; channel++)
+          instructions.push_back(instr(OP_ADD, channel == CHANNELS - 1, 0, 1'b0, channel, 1'b0, 1'b0, 8, 1'b1,
+                                       gb_tag(channel, slot)));
+        load_column_istore(column, slot, instructions);
+        load_column_context(column, slot, 0, context_word(0, 9, 1'b0, 8'd0, 1'b0));
+      end
+    load_uniform_kernels(1, 1);
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      values.delete();
+      for (int i = 0; i < 9; i++) values.push_back(random16());
+      gb_load(e, 0, values);
+      for (int channel = 0; channel < channel_count; channel++)
+        results.expect_word(e, channel, engine_slot(e), values[channel] + values[8]);
+    end
+    wait_gb_loaded();
+    start_task(ENGINES);
+    finish_task(ENGINES * CHANNELS, 0, 5000, "channels");
+    check_quiet("channels");
+  endtask
+
+  // WITHHELD CREDITS
+  // The GB takes its first six words on every channel and returns no credit, so most results
+  // are stuck in the mesh. irq must wait until the last of them has reached the GB.
+  task automatic run_withhold();
+    logic [15:0] values [$];
+    logic [31:0] instructions [$];
+    logic [31:0] status;
+    logic [31:0] stored;
+    logic [31:0] channel_words;
+    logic [31:0] nodes_done;
+    longint arrivals_before;
+
+    bench_reset();
+
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        instructions.delete();
+        for (int i = 0; i < 2; i++)
+          instructions.push_back(instr(OP_ADD, i == 1, 0, 1'b0, i, 1'b0, 1'b0, 2, 1'b1,
+                                       gb_tag(column_channel(column, slot), column_tag(column, slot))));
+        load_column_istore(column, slot, instructions);
+        load_column_context(column, slot, 0, context_word(0, 3, 1'b0, 8'd0, 1'b0));
+      end
+    load_uniform_kernels(1, 1);
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      values.delete();
+      for (int i = 0; i < 3; i++) values.push_back(random16());
+      gb_load(e, 0, values);
+      for (int i = 0; i < 2; i++) expect_column_result(e, values[i] + values[2]);
+    end
+    wait_gb_loaded();
+
+    for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 0;
+    arrivals_before = arrivals;
+    start_task(ENGINES);
+    repeat (600) @(posedge core_clk);
+
+    if (arrivals - arrivals_before != CHANNELS * GB_CREDITS)
+      fail($sformatf("GB took %0d words on %0d credits", arrivals - arrivals_before, CHANNELS * GB_CREDITS));
+    host.read(REG_STATUS, status);
+    if (status[1:0] != 2'b01) fail($sformatf("STATUS %h while results are held back", status));
+    host.read(REG_NODES_DONE, nodes_done);
+    host.read(REG_STORED_WORDS, stored);
+    host.read(REG_CHANNEL_WORDS, channel_words);
+    $display("withhold: %0d nodes done, %0d words stored, %0d left the array, %0d at the GB", nodes_done,
+             stored, channel_words, arrivals - arrivals_before);
+    if (channel_words != 32'(arrivals - arrivals_before))
+      fail($sformatf("CHANNEL_WORDS %0d with %0d words at the GB", channel_words, arrivals - arrivals_before));
+    if (stored < channel_words || stored > 2 * ENGINES) fail($sformatf("STORED_WORDS %0d", stored));
+    if (nodes_done > ENGINES) fail($sformatf("NODES_DONE %0d", nodes_done));
+
+    // release one channel at a time
+    for (int c = 0; c < channel_count; c++) begin
+      gb_drain_percent[c] = 100;
+      if (c < CHANNELS - 1) repeat (100) @(posedge core_clk);
+    end
+    finish_task(2 * ENGINES, 0, 5000, "withhold");
+    check_quiet("withhold");
+  endtask
+
+  // RESET PROGRAM
+  // Every engine adds its own base to two broadcast words an instance and sends both sums
+  // to its column's channel, so a task keeps the mesh and all eight channels busy.
+  localparam int RESET_INSTANCES = 4;
+  localparam int RESET_WORDS = 2 * RESET_INSTANCES;
+
+  logic [15:0] engine_base [ENGINES];
+
+  task automatic load_broadcast_add();
+    logic [15:0] values [$];
+    logic [31:0] instructions [$];
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        instructions.delete();
+        instructions.push_back(instr(OP_ADD, 1'b1, 1, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1,
+                                     gb_tag(column_channel(column, slot), column_tag(column, slot))));
+        load_column_istore(column, slot, instructions);
+        load_column_context(column, slot, 0, context_word(0, 1, 1'b0, 8'd0, 1'b0));
+      end
+    load_uniform_kernels(1, RESET_INSTANCES);
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      engine_base[e] = random16();
+      values.delete();
+      values.push_back(engine_base[e]);
+      gb_load(e, 0, values);
+    end
+    wait_gb_loaded();
+  endtask
+
+  function automatic void expect_broadcast_add(logic [15:0] word);
+    for (int e = 0; e < engine_count; e++) expect_column_result(e, engine_base[e] + word);
+  endfunction
+
+  task automatic wait_task_arrivals(longint from, int count, string where);
+    int cycles;
+    cycles = 0;
+    while (arrivals - from < count && cycles < 3000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (arrivals - from < count)
+      fail($sformatf("%s: only %0d results before the reset", where, arrivals - from));
+  endtask
+
+  task automatic wait_read_pending(int id, string where);
+    int cycles;
+    cycles = 0;
+    while (!(ahb_data_busy && ahb_data_op.id == 16'(id) && !ahb_hreadyout) && cycles < 50) begin
+      @(posedge fab_clk);
+      cycles++;
+    end
+    if (cycles == 50) fail($sformatf("%s: read never waited for its data", where));
+  endtask
+
+  // FAB RESET ALONE
+  task automatic run_fab_reset();
+    int durations [4] = '{1, 3, 8, 20};
+    int ids [8];
+    int read_id;
+    int probe;
+    int errors;
+    int duration;
+    bit during_read;
+    ahb_resp_t resp;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] again;
+    logic [31:0] burst_base;
+    logic [15:0] word;
+    longint task_start;
+    bit allowed;
+    string where;
+
+    bench_reset();
+    load_broadcast_add();
+
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      duration = durations[iteration / 2];
+      during_read = iteration % 2 == 0;
+      burst_base = 32'h0001_0000 + 32'(16 * iteration);
+      where = $sformatf("fab reset of %0d cycles during a %s", duration,
+                        during_read ? string'("read") : "write burst");
+
+      start_task(ENGINES);
+      task_start = arrivals;
+      for (int j = 0; j < RESET_WORDS; j++) begin
+        word = random16();
+        gb_offer(iteration % CHANNELS, word, broadcast_tag(1'b0));
+        expect_broadcast_add(word);
+      end
+      wait_task_arrivals(task_start, ENGINES * RESET_WORDS / 4, where);
+
+      if (during_read) begin
+        host.issue(1'b0, REG_NODES_DONE, 32'd0, read_id);
+        wait_read_pending(read_id, where);
+      end else begin
+        for (int k = 0; k < 8; k++) host.issue(1'b1, REG_EXPECTED_NODES, burst_base + 32'(k), ids[k]);
+        while (ahb_resp[ids[2]] == RESP_PENDING) @(posedge fab_clk);
+      end
+
+      @(posedge fab_clk);
+      #0.3 fab_rst_n = 1'b0;
+      host.arm_probe(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
+      repeat (duration) @(posedge fab_clk);
+      #0.3 fab_rst_n = 1'b1;
+
+      host.wait_for(probe, resp, rdata);
+      if (resp != RESP_ERROR) fail($sformatf("%s: access in the first cycle answered %s", where, resp.name()));
+      host.await_handshake(where, errors);
+      $display("%s: %0d ERROR answers after the first", where, errors);
+
+      // only completed writes may have landed, each once and in order
+      host.read(REG_EXPECTED_NODES, value);
+      allowed = value == ENGINES;
+      if (!during_read)
+        for (int k = 0; k < 8; k++)
+          if (ahb_resp[ids[k]] == RESP_OKAY && value == burst_base + 32'(k)) allowed = 1'b1;
+      if (!allowed) fail($sformatf("%s: EXPECTED_NODES reads %h", where, value));
+      repeat (100) @(posedge fab_clk);
+      host.read(REG_EXPECTED_NODES, again);
+      if (again != value) fail($sformatf("%s: EXPECTED_NODES changed to %h later", where, again));
+
+      host.write(REG_EXPECTED_NODES, ENGINES);
+      finish_task(ENGINES * RESET_WORDS, 0, 4000, where);
+    end
+    check_quiet("fab reset");
+  endtask
+
+  // CORE RESET ALONE
+  task automatic run_core_reset();
+    int durations [4] = '{1, 2, 5, 20};
+    int ids [8];
+    int read_id;
+    int probe;
+    int errors;
+    int duration;
+    int early_channel;
+    int from;
+    int to;
+    bit during_read;
+    bit at_release;
+    int stale_before;
+    logic [31:0] burst_base;
+    ahb_resp_t resp;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [15:0] word;
+    logic [15:0] early_words [$];
+    realtime asserted_at;
+    realtime released_at;
+    longint task_start;
+    string where;
+
+    bench_reset();
+    load_broadcast_add();
+    early_channel = 0;
+
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      duration = durations[iteration / 2];
+      during_read = iteration % 2 == 0;
+      burst_base = 32'h0002_0000 + 32'(16 * iteration);
+      where = $sformatf("core reset of %0d cycles during a %s, GB released %s", duration,
+                        during_read ? string'("read") : "write burst",
+                        (iteration % 4 < 2) ? string'("early") : "late");
+
+      // words left in the stream buffers after the last reset come first
+      start_task(ENGINES);
+      task_start = arrivals;
+      foreach (early_words[j]) expect_broadcast_add(early_words[j]);
+      for (int j = early_words.size(); j < RESET_WORDS; j++) begin
+        word = random16();
+        gb_offer(early_channel, word, broadcast_tag(1'b0));
+        expect_broadcast_add(word);
+      end
+      early_words.delete();
+      wait_task_arrivals(task_start, ENGINES * RESET_WORDS / 4, where);
+
+      if (during_read) begin
+        host.issue(1'b0, REG_STATUS, 32'd0, read_id);
+        wait_read_pending(read_id, where);
+      end else begin
+        for (int k = 0; k < 4; k++) host.issue(1'b1, REG_EXPECTED_NODES, burst_base + 32'(k), ids[k]);
+        while (ahb_resp[ids[2]] == RESP_PENDING) @(posedge fab_clk);
+      end
+
+      @(posedge core_clk);
+      stale_before = gb_stale_words;
+      #0.2 core_rst_n = 1'b0;
+      asserted_at = $realtime;
+      results.clear();
+      gb_flush();
+      irq_expected = 1'b0;
+      gb_release_delay = (iteration % 4 < 2) ? 1 : 3;
+
+      // A long reset also gets writes while it lasts, once the fab side has had time to see it
+      if (duration >= 20) begin
+        repeat (8) @(posedge core_clk);
+        for (int k = 4; k < 6; k++) host.issue(1'b1, REG_EXPECTED_NODES, burst_base + 32'(k), ids[k]);
+        repeat (duration - 8) @(posedge core_clk);
+      end else begin
+        repeat (duration) @(posedge core_clk);
+      end
+
+      // The probe goes on the bus at the instant of release, so that the slave samples it on
+      // the first fab_clk edge after core_rst_n rises, or as soon as a stalled data phase ends.
+      #0.2;
+      released_at = $realtime;
+      at_release = !ahb_address_busy && ahb_queue.size() == 0;
+      if (at_release) ahb_present_now(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
+      else host.issue(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
+      core_rst_n = 1'b1;
+
+      // GB words offered at once must wait for credits
+      from = iteration % CHANNELS;
+      to = (iteration + 3) % CHANNELS;
+      word = random16();
+      gb_offer(from, word, gb_tag(to, 1));
+      results.expect_word(ENGINES + from, to, 1, word);
+      early_channel = (iteration + 1) % CHANNELS;
+      for (int j = 0; j < 2; j++) begin
+        early_words.push_back(random16());
+        gb_offer(early_channel, early_words[j], broadcast_tag(1'b0));
+      end
+
+      host.wait_for(probe, resp, rdata);
+      if (resp != RESP_ERROR) fail($sformatf("%s: access after release answered %s", where, resp.name()));
+      if (during_read) begin
+        host.wait_for(read_id, resp, rdata);
+        if (resp != RESP_ERROR) fail($sformatf("%s: pending read answered %s", where, resp.name()));
+      end
+      for (int k = during_read ? 4 : 0; k < ((duration >= 20) ? 6 : 4); k++) begin
+        host.wait_for(ids[k], resp, rdata);
+        if (ahb_accepted_at[ids[k]] > asserted_at + 8.0 && ahb_accepted_at[ids[k]] < released_at &&
+            resp != RESP_ERROR)
+          fail($sformatf("%s: write %0d during the reset answered %s", where, k, resp.name()));
+      end
+      host.await_handshake(where, errors);
+      $display("%s: probe %s, %0d ERROR answers after it, %0d words from running tiles", where,
+               at_release ? string'("at release") : "behind a transfer", errors, gb_stale_words - stale_before);
+
+      // the registers start afresh and nothing from before the reset is replayed
+      host.expect_value(REG_STATUS, 32'h0, "STATUS after core reset");
+      host.expect_value(REG_IRQ_EN, 32'h0, "IRQ_EN after core reset");
+      host.expect_value(REG_NODES_DONE, 32'h0, "NODES_DONE after core reset");
+      host.expect_value(REG_STORED_WORDS, 32'h0, "STORED_WORDS after core reset");
+      host.expect_value(REG_CFG_ERRORS, 32'h0, "CFG_ERRORS after core reset");
+      host.expect_value(REG_EXPECTED_NODES, 32'h0, "EXPECTED_NODES after core reset");
+
+      wait_arrivals(1000, where);
+      for (int poll = 0; poll < 20; poll++) begin
+        host.read(REG_CHANNEL_WORDS, value);
+        if (value == 1) break;
+      end
+      if (value != 1) fail($sformatf("%s: CHANNEL_WORDS %0d after one looped-back word", where, value));
+
+      load_broadcast_add();
+      check_quiet(where);
+    end
+
+    start_task(ENGINES);
+    foreach (early_words[j]) expect_broadcast_add(early_words[j]);
+    for (int j = early_words.size(); j < RESET_WORDS; j++) begin
+      word = random16();
+      gb_offer(early_channel, word, broadcast_tag(1'b0));
+      expect_broadcast_add(word);
+    end
+    finish_task(ENGINES * RESET_WORDS, 0, 4000, "after the core resets");
+    check_quiet("core reset");
+    $display("core reset: %0d words and %0d credits reached the GB within 8 cycles of its reset",
+             gb_stale_words, gb_stale_credits);
+  endtask
+
+  // PROGRAMS
+  // Phase one pairs engine e with engine e + 24, across the notch for most pairs. Node 0 of
+  // each computes a - b and sends it to its partner's context, whose freeing acknowledges
+  // it. Node 1 takes the partner's words into a BF16 dot product and a MAX, and stores one
+  // of its own words. Phase two runs the remaining ALU operations, a MAC8 sum carried over
+  // two instructions, and a reserved opcode as a NOP, with column 3 in mode 3.
+  function automatic int partner(int engine);
+    return (engine + ENGINES / 2) % ENGINES;
+  endfunction
+
+  task automatic run_programs();
+    logic [15:0] store [ENGINES][16];
+    logic [15:0] received [$];
+    logic [15:0] own [$];
+    logic [31:0] instructions [$];
+    logic [31:0] contexts [$];
+    logic [31:0] nodes [4];
+    logic [31:0] acc;
+    logic [7:0] tag;
+    int channel;
+    int low;
+    int other;
+
+    bench_reset();
+
+    for (int e = 0; e < engine_count; e++) begin
+      other = partner(e);
+      channel = workload_channel(e);
+      low = workload_tag(e);
+      tag = gb_tag(channel, low);
+      for (int i = 0; i < 8; i++) store[e][i] = random16();
+      instructions.delete();
+      instructions.push_back(instr(OP_SUB, 1'b1, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b0, 8'd8));
+      instructions.push_back(instr(OP_SEND, 1'b1, 3, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1,
+                                   engine_tag(engine_x(other), engine_y(other), 0)));
+      instructions.push_back(instr(OP_MAX, 1'b0, 3, 1'b1, 12, 1'b0, 1'b0, 0, 1'b1, tag));
+      instructions.push_back(instr(OP_NOP, 1'b0, 5, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+      instructions.push_back(instr(OP_MACBF, 1'b1, 3, 1'b1, 12, 1'b0, 1'b0, 4, 1'b1, tag));
+      instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 9, 1'b0, 1'b0, 0, 1'b1, tag));
+      load_istore(e, 0, instructions);
+      contexts.delete();
+      contexts.push_back(context_word(12, 4, 1'b0, engine_tag(engine_x(other), engine_y(other), 0), 1'b1));
+      contexts.push_back(context_word(0, 8, 1'b0, 8'd0, 1'b0));
+      load_contexts(e, contexts);
+    end
+    nodes[0] = kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 0, 4'b0000, 1);
+    nodes[1] = kernel_entry(2, 2, 0, 1'b0, 5, 1'b1, 4, 4'b0001, 0);
+    nodes[2] = 32'd0;
+    nodes[3] = 32'd0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      load_column_mode(column, 0);
+      for (int slot = 0; slot < 4; slot++) begin
+        load_column_kernel(column, slot, nodes);
+        load_column_shift(column, slot, slot);
+      end
+    end
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      own.delete();
+      for (int i = 0; i < 8; i++) own.push_back(store[e][i]);
+      gb_load(e, 1, own);
+    end
+    wait_gb_loaded();
+
+    for (int e = 0; e < engine_count; e++) begin
+      other = partner(e);
+      received.delete();
+      own.delete();
+      for (int i = 0; i < 4; i++) begin
+        received.push_back(store[other][i] - store[other][4 + i]);
+        own.push_back(store[e][4 + i]);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 4; i++)
+          expect_result(e, alu_result(OP_MAX, received[i], store[e][i]));
+        expect_result(e, macbf_dot(received, own));
+        expect_result(e, store[e][1] - store[e][5]);
+      end
+    end
+    start_task(2 * ENGINES);
+    finish_task(12 * ENGINES, 0, 5000, "programs, phase one");
+
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
+        instructions.delete();
+        instructions.push_back(instr(OP_SHL, 1'b0, 1, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, tag));
+        instructions.push_back(instr(OP_SHR, 1'b0, 1, 1'b1, 2, 1'b0, 1'b0, 6, 1'b1, tag));
+        instructions.push_back(instr(OP_LT, 1'b0, 1, 1'b1, 0, 1'b0, 1'b0, 2, 1'b1, tag));
+        instructions.push_back(instr(OP_MAC8, 1'b0, 1, 1'b1, 0, 1'b0, 1'b1, 4, 1'b1, tag));
+        instructions.push_back(instr(OP_MAC8, 1'b0, 1, 1'b1, 2, 1'b0, 1'b0, 6, 1'b1, tag));
+        instructions.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b0, 8'd10));
+        instructions.push_back(instr(4'd12, 1'b1, 5, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 10, 1'b0, 1'b0, 0, 1'b1, tag));
+        load_column_istore(column, slot, instructions);
+      end
+    for (int e = 0; e < engine_count; e++) begin
+      for (int i = 0; i < 2; i++) expect_column_result(e, alu_result(OP_SHL, store[e][i], store[e][4 + i]));
+      for (int i = 0; i < 2; i++) expect_column_result(e, alu_result(OP_SHR, store[e][2 + i], store[e][6 + i]));
+      for (int i = 0; i < 2; i++) expect_column_result(e, alu_result(OP_LT, store[e][i], store[e][2 + i]));
+      acc = 32'd0;
+      for (int i = 0; i < 4; i++) acc = mac8_step(acc, store[e][i], store[e][4 + i]);
+      expect_column_result(e, mac8_drain(acc, 5'(engine_slot(e))));
+      expect_column_result(e, store[e][0] + store[e][1]);
+    end
+    nodes[0] = kernel_entry(1, 0, 0, 1'b0, 7, 1'b1, 0, 4'b0000, 0);
+    nodes[1] = 32'd0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      load_column_mode(column, (column == 3) ? 3 : 0);
+      for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
+    end
+    chain_send();
+    start_task(ENGINES);
+    finish_task(8 * ENGINES, 0, 5000, "programs, phase two");
+    check_quiet("programs");
+  endtask
+
+  // MODES
+  // Clusters of one, two and four side by side. Each member multiplies the leader's shared
+  // vector, fanned out to it, by a private vector of its own and stores the sum to its
+  // tile's channel, the member index added to the tag.
+  int refused_total = 0;
+
+  task automatic modes_phase(int column_mode [COLUMNS], int instances, bit refuse, string where);
+    int mode;
+    int leader_slot [ENGINES];
+    int base_tag [ENGINES];
+    int shift [ENGINES];
+    int leaders;
+    int leader;
+    logic [15:0] shared [ENGINES][4];
+    logic [15:0] own [ENGINES][4];
+    logic [15:0] shared_vector [$];
+    logic [15:0] own_vector [$];
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    logic [31:0] status;
+    logic [31:0] count;
+    int tile;
+
+    leaders = 0;
+    for (int e = 0; e < engine_count; e++) begin
+      tile = e / 4;
+      mode = column_mode[tile_column(tile)];
+      leader_slot[e] = (mode == 1) ? (engine_slot(e) & 2) : (mode == 2) ? 0 : engine_slot(e);
+      base_tag[e] = (mode == 2) ? 0 : leader_slot[e];
+      shift[e] = tile_column(tile) + 1;
+      if (leader_slot[e] == engine_slot(e)) begin
+        leaders++;
+        instructions.delete();
+        instructions.push_back(instr(OP_MAC8, 1'b1, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b0, 8'd8));
+        instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1,
+                                     gb_tag(tile % 8, base_tag[e])));
+        load_istore(e, 0, instructions);
+      end
+    end
+
+    // Modes go by column, so every slot of a column has the same kernel, contexts and shift
+    for (int column = 0; column < COLUMNS; column++) begin
+      load_column_mode(column, column_mode[column]);
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int node = 0; node < 4; node++) nodes[node] = 32'd0;
+        if (leader_slot[4 * tile_at(column, 0) + slot] == slot)
+          nodes[0] = kernel_entry(instances, 0, 0, 1'b0, 1, 1'b1, 8, 4'b0011, 0);
+        load_column_kernel(column, slot, nodes);
+        load_column_context(column, slot, 0, context_word(0, 4, 1'b1, 8'd0, 1'b0));
+        load_column_context(column, slot, 1, context_word(4, 4, 1'b0, 8'd0, 1'b0));
+        load_column_shift(column, slot, column + 1);
+      end
+    end
+    chain_send();
+    start_task(leaders);
+
+    // Every tile now has nodes waiting for operands, so each of these transfers is refused
+    // by every tile it addresses. Applied, each would change a result.
+    if (refuse) begin
+      repeat (60) @(posedge core_clk);
+      instructions.delete();
+      instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1, gb_tag(1, 0)));
+      load_istore(0, 1, instructions);
+      load_column_mode(2, 0);
+      engine_header(CFG_CONTEXT, 4 * tile_at(1, 3) + 1, 1, 1, 8'd0);
+      engine_data(4 * tile_at(1, 3) + 1, context_word(12, 4, 1'b0, 8'd0, 1'b0));
+      nodes[0] = kernel_entry(5, 0, 0, 1'b0, 1, 1'b1, 8, 4'b0011, 0);
+      load_tile_kernel(tile_at(3, 1), 0, nodes);
+      load_shift(4 * tile_at(0, 2) + 3, 9);
+      chain_send();
+      repeat (60) @(posedge core_clk);
+      refused_total += 6;                   // ISTORE, MODE in two tiles, CONTEXT, KERNEL, ENGCFG
+      host.expect_value(REG_CFG_ERRORS, 32'(refused_total), "CFG_ERRORS after refused transfers");
+      host.read(REG_STATUS, status);
+      if (status[2:0] != 3'b101) fail($sformatf("%s: STATUS %h after refused transfers", where, status));
+    end
+
+    for (int round = 0; round < instances; round++) begin
+      for (int e = 0; e < engine_count; e++)
+        for (int i = 0; i < 4; i++) begin
+          shared[e][i] = random16();
+          own[e][i] = random16();
+        end
+      for (int e = 0; e < engine_count; e++) begin
+        leader = 4 * (e / 4) + leader_slot[e];
+        if (leader == e)
+          for (int i = 0; i < 4; i++) gb_offer(e % 8, shared[e][i], engine_tag(engine_x(e), engine_y(e), 0));
+        for (int i = 0; i < 4; i++) gb_offer(e % 8, own[e][i], engine_tag(engine_x(e), engine_y(e), 1));
+        shared_vector.delete();
+        own_vector.delete();
+        for (int i = 0; i < 4; i++) begin
+          shared_vector.push_back(shared[leader][i]);
+          own_vector.push_back(own[e][i]);
+        end
+        results.expect_word(e, (e / 4) % 8, (base_tag[e] + (engine_slot(e) ^ leader_slot[e])) % 4,
+                            mac8_dot(shared_vector, own_vector, 5'(shift[e])));
+      end
+      wait_arrivals(4000, where);
+    end
+
+    // START may or may not clear CFG_ERRORS, so the count is checked apart
+    finish_task(ENGINES * instances, -1, 4000, where);
+    host.read(REG_CFG_ERRORS, count);
+    if (count != refused_total && count != 0) fail($sformatf("%s: CFG_ERRORS %0d", where, count));
+    host.write(REG_STATUS, STATUS_REFUSED);
+    host.expect_value(REG_STATUS, 32'h0, "STATUS after clearing the refusal bit");
+  endtask
+
+  task automatic run_modes();
+    int first [COLUMNS] = '{0, 1, 2, 2};
+    int second [COLUMNS] = '{2, 0, 1, 0};
+    bench_reset();
+    for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 35;
+    modes_phase(first, 2, 1'b1, "modes 0, 1, 2, 2");
+    modes_phase(second, 1, 1'b0, "modes 2, 0, 1, 0");
+    for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
+    check_quiet("modes");
+  endtask

@@ -1,0 +1,199 @@
+  // CHAIN WORDS
+  // Words collect per column and go out together, one CFG_PUSH a cycle, taking the columns in
+  // turn so that all four chains fill at once.
+  logic [31:0] chain_words [COLUMNS][$];
+
+  function automatic void chain_add(int column, logic [31:0] word);
+    chain_words[column].push_back(word);
+  endfunction
+
+  function automatic void engine_header(logic [3:0] kind, int engine, int index, int count,
+                                        logic [7:0] immediate);
+    int tile;
+    tile = engine / 4;
+    chain_add(tile_column(tile), chain_header(kind, tile_row(tile), 1'b0, engine_slot(engine), index, count,
+                                              immediate));
+  endfunction
+
+  function automatic void engine_data(int engine, logic [31:0] word);
+    chain_add(tile_column(engine / 4), word);
+  endfunction
+
+  function automatic void column_header(logic [3:0] kind, int column, int slot, int index, int count,
+                                        logic [7:0] immediate);
+    chain_add(column, chain_header(kind, 0, 1'b1, slot, index, count, immediate));
+  endfunction
+
+  task automatic chain_send();
+    int ids [$];
+    int id;
+    bit more;
+    ahb_resp_t resp;
+    logic [31:0] rdata;
+    more = 1'b1;
+    while (more) begin
+      more = 1'b0;
+      for (int column = 0; column < COLUMNS; column++)
+        if (chain_words[column].size() > 0) begin
+          host.issue(1'b1, REG_CFG_PUSH + 32'(4 * column), chain_words[column].pop_front(), id);
+          ids.push_back(id);
+          more = 1'b1;
+        end
+    end
+    foreach (ids[i]) begin
+      host.wait_for(ids[i], resp, rdata);
+      if (resp != RESP_OKAY) fail($sformatf("CFG_PUSH answered %s", resp.name()));
+    end
+    // Nothing orders CTRL.START behind words still in a column FIFO, so let the chains drain
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  // PROGRAM PIECES
+  function automatic void load_istore(int engine, int index, logic [31:0] words [$]);
+    engine_header(CFG_ISTORE, engine, index, words.size(), 8'd0);
+    foreach (words[i]) engine_data(engine, words[i]);
+  endfunction
+
+  function automatic void load_contexts(int engine, logic [31:0] words [$]);
+    engine_header(CFG_CONTEXT, engine, 0, words.size(), 8'd0);
+    foreach (words[i]) engine_data(engine, words[i]);
+  endfunction
+
+  function automatic void load_shift(int engine, int shift);
+    engine_header(CFG_ENGCFG, engine, 0, 0, 8'(shift));
+  endfunction
+
+  // Kernel entries for all four nodes of one scheduler slot in every tile of a column
+  function automatic void load_column_kernel(int column, int slot, logic [31:0] nodes [4]);
+    column_header(CFG_KERNEL, column, slot, 0, 4, 8'd0);
+    for (int node = 0; node < 4; node++) chain_add(column, nodes[node]);
+  endfunction
+
+  function automatic void load_tile_kernel(int tile, int slot, logic [31:0] nodes [4]);
+    chain_add(tile_column(tile), chain_header(CFG_KERNEL, tile_row(tile), 1'b0, slot, 0, 4, 8'd0));
+    for (int node = 0; node < 4; node++) chain_add(tile_column(tile), nodes[node]);
+  endfunction
+
+  // The same entry for the engine at one slot in every tile of a column
+  function automatic void load_column_istore(int column, int slot, logic [31:0] words [$]);
+    column_header(CFG_ISTORE, column, slot, 0, words.size(), 8'd0);
+    foreach (words[i]) chain_add(column, words[i]);
+  endfunction
+
+  function automatic void load_column_context(int column, int slot, int index, logic [31:0] word);
+    column_header(CFG_CONTEXT, column, slot, index, 1, 8'd0);
+    chain_add(column, word);
+  endfunction
+
+  function automatic void load_column_shift(int column, int slot, int shift);
+    column_header(CFG_ENGCFG, column, slot, 0, 0, 8'(shift));
+  endfunction
+
+  function automatic void load_column_mode(int column, int mode);
+    column_header(CFG_MODE, column, 0, 0, 0, 8'(mode));
+  endfunction
+
+  // Mode 0 everywhere and the same kernel in every scheduler: nodes 0 to used - 1 each run
+  // CAL block 0 for a number of instances and wait for no operands.
+  function automatic void load_uniform_kernels(int used, int instances);
+    logic [31:0] nodes [4];
+    for (int node = 0; node < 4; node++)
+      nodes[node] = (node < used) ? kernel_entry(instances, 0, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0) : 32'd0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      load_column_mode(column, 0);
+      for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
+    end
+  endfunction
+
+  // LOADS THROUGH THE GB
+  // Operands go in as data words through the GB, far faster than CFG_PUSH. All words for
+  // one engine take one channel, so they fill its context in order.
+  function automatic void gb_load(int engine, int context_index, logic [15:0] words [$]);
+    foreach (words[i])
+      gb_offer(engine % CHANNELS, words[i], engine_tag(engine_x(engine), engine_y(engine), context_index));
+  endfunction
+
+  // The last credit returns as the word leaves the exit router, so the wait allows for the
+  // longest path through the L after it.
+  task automatic wait_gb_loaded();
+    bit busy;
+    int cycles;
+    busy = 1'b1;
+    cycles = 0;
+    while (busy && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+      busy = 1'b0;
+      for (int c = 0; c < channel_count; c++)
+        if (gb_queue[c].size() > 0 || gb_in_credits[c] != gb_in_credit_level[c]) busy = 1'b1;
+    end
+    if (busy) fail("operand words through the GB never all went in");
+    repeat (60) @(posedge core_clk);
+  endtask
+
+  // TASK CONTROL
+  int task_nodes = 0;
+
+  task automatic start_task(int nodes);
+    task_nodes = nodes;
+    host.write(REG_EXPECTED_NODES, 32'(nodes));
+    host.write(REG_IRQ_EN, 32'h1);
+    irq_expected = 1'b1;
+    host.write(REG_CTRL, 32'h1);
+  endtask
+
+  // Waits for irq, then checks the completion registers and clears done. A negative
+  // refusal count leaves CFG_ERRORS to the caller.
+  task automatic finish_task(int stored_words, int refused, int timeout_cycles, string where);
+    int cycles;
+    logic [31:0] status;
+    cycles = 0;
+    while (!irq && cycles < timeout_cycles) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!irq) begin
+      fail($sformatf("%s: no irq after %0d cycles, %0d result words missing", where, timeout_cycles,
+                     outstanding));
+      results.report_missing();
+    end
+    host.read(REG_STATUS, status);
+    if (status[1:0] != 2'b10) fail($sformatf("%s: STATUS %h after irq", where, status));
+    host.expect_value(REG_NODES_DONE, 32'(task_nodes), "NODES_DONE");
+    host.expect_value(REG_STORED_WORDS, 32'(stored_words), "STORED_WORDS");
+    host.expect_value(REG_CHANNEL_WORDS, 32'(stored_words), "CHANNEL_WORDS");
+    if (refused >= 0) begin
+      if (status[2] != (refused > 0)) fail($sformatf("%s: STATUS refusal bit %0d", where, status[2]));
+      host.expect_value(REG_CFG_ERRORS, 32'(refused), "CFG_ERRORS");
+    end
+
+    host.write(REG_STATUS, STATUS_DONE);
+    cycles = 0;
+    while (irq && cycles < 20) begin
+      @(posedge fab_clk);
+      cycles++;
+    end
+    if (irq) fail($sformatf("%s: irq still high after done was cleared", where));
+    irq_expected = 1'b0;
+    host.read(REG_STATUS, status);
+    if (status[1:0] != 2'b00) fail($sformatf("%s: STATUS %h after done was cleared", where, status));
+  endtask
+
+  // Both resets from power-up, then the checks every run starts from
+  task automatic bench_reset();
+    int errors;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (12) @(posedge fab_clk);
+    #0.3 fab_rst_n = 1'b1;
+    @(posedge core_clk);
+    #0.2 core_rst_n = 1'b1;
+    host.await_handshake("power-up", errors);
+    host.expect_value(REG_STATUS, 32'h0, "STATUS after reset");
+    host.expect_value(REG_EXPECTED_NODES, 32'h0, "EXPECTED_NODES after reset");
+    host.expect_value(REG_CFG_ERRORS, 32'h0, "CFG_ERRORS after reset");
+    host.expect_value(32'h040, 32'h0, "unmapped address");
+    host.write(32'h040, 32'hFFFF_FFFF);
+    host.expect_value(32'h040, 32'h0, "unmapped address after a write");
+    check_quiet("after reset");
+  endtask

@@ -168,7 +168,8 @@ bits     field  meaning
 11       ack    send that acknowledgement
 =======  =====  ================================================
 
-A fill pointer per context starts at 0. A word for context c is written at
+A fill pointer per context starts at 0. A word for a context that no node owns is stored
+like any other and counts for no node, which is how operands can be loaded from the GB. A word for context c is written at
 ``(base + fill) mod OPERAND_DEPTH``, and the pointer steps, wrapping at ``length``. When
 the owning node finishes an instance's CAL stage, the context is freed: the fill pointer
 returns to 0 and, with ``ack`` set, an acknowledgement word goes to the producer. Its tag is
@@ -233,7 +234,8 @@ op    name     operation
 * A MAC instruction drains at its end unless ``keep`` is set. The drain costs no issue
   slot, so back-to-back dot products run at one MAC a cycle. INT8 and BF16 accumulations
   must not be interleaved.
-* ``OUT_SHIFT`` (0 to 31) is an engine setting written by configuration.
+* ``OUT_SHIFT`` (0 to 31) is an engine setting written by configuration. Every engine of
+  a cluster drains with its own setting.
 * Store addresses are reduced modulo ``OPERAND_DEPTH`` when an instruction or a
   configuration word is loaded, and stepping wraps at ``OPERAND_DEPTH``. A configuration
   preload wins over a W-stage write to the same entry in the same cycle.
@@ -472,7 +474,8 @@ The AHB-Lite slave runs on ``fab_clk``. Transfers cross into ``core_clk`` throug
 asynchronous FIFO with Gray pointers, and read data comes back through a second one. Writes
 are posted while the request FIFO has room. Reads hold ``ahb_hreadyout`` low until the data
 returns. The slave decodes ``HADDR[11:2]``. Unmapped addresses read 0, ignore writes and
-answer OKAY. A transfer with HSIZE other than 32 bits is answered with ERROR.
+answer OKAY. A transfer with HSIZE other than 32 bits is answered with ERROR. A write
+answered with ERROR has no effect. A core reset returns every register to 0.
 
 =============  ==============  ======  ==================================================
 offset         name            access  meaning
@@ -489,12 +492,17 @@ offset         name            access  meaning
 0x100 + 4 col  CFG_PUSH        WO      one chain word into column ``col``'s head FIFO
 =============  ==============  ======  ==================================================
 
-START clears the four counters (not done). Events that arrive in the cycle of START are
-dropped. The counters are 32 bits wide and wrap. A task completes when it is busy,
-NODES_DONE equals EXPECTED_NODES and STORED_WORDS equals CHANNEL_WORDS, so
-EXPECTED_NODES = 0 completes in the cycle after START. Done is then set, and ``irq`` is done AND IRQ_EN. Because the channel count
-is taken where the words leave the array, ``irq`` cannot rise while stored words are still
-on their way to the GB.
+START is queued in every column's head FIFO behind the CFG_PUSH words written before it,
+so it reaches each tile after them. START clears NODES_DONE, STORED_WORDS, CHANNEL_WORDS and
+CFG_ERRORS (not done). Events that arrive in the cycle of START are dropped. The counters
+are 32 bits wide and wrap.
+
+A task completes when it is busy, NODES_DONE equals EXPECTED_NODES and STORED_WORDS equals
+CHANNEL_WORDS, so EXPECTED_NODES = 0 completes in the cycle after START. Done is then set,
+and ``irq`` is done AND IRQ_EN. Because the channel count is taken where the words leave
+the array, ``irq`` cannot rise while stored words are still on their way to the GB. A word
+that the GB addresses to a GB channel crosses the array and counts in CHANNEL_WORDS but
+never in STORED_WORDS, so the GB must not send such words while a task runs.
 
 After core reset the chain head of each column sends one COORD word per tile, row 0 first,
 and only then words from its FIFO.

@@ -1,0 +1,27 @@
+# TOOLS
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+SIM_TOOL ?= poppy
+THREADS ?= 4
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_SLVT_PRICE ?= 0.04
+SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# The hook holds the router's own settings, which plain OpenROAD would refuse.
+PNR_HOOK := tools/pnr_hook.tcl
+PNR_EFFORT ?= normal
+PNR_CMD = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -effort $(PNR_EFFORT)
+
+# EQUIVALENCE
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_WALL ?= 900
+
+# SIMULATION
+SIM_CMD = $(SIM_TOOL) sim
+
+export SYNTH_TOOL PNR_TOOL EQUIV_TOOL PNR_HOOK SYNTH_EFFORT SYNTH_SLVT_PRICE PNR_EFFORT EQUIV_WALL

@@ -1,0 +1,36 @@
+# CLOCK
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode: scan enable high, so flops take SI and clock gates stay open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# mesh links, configuration chain, status path and reset
+set budget_inputs [get_ports -filter "direction == input" {n_* e_* s_* w_* cfg_in_* sts_in_* rst_n}]
+set budget_outputs [get_ports -filter "direction == output" {n_* e_* s_* w_* cfg_out_* sts_out_* rst_n_out}]
+set_input_delay {*}$outside -max 650 $budget_inputs
+set_input_delay {*}$outside -min 0 $budget_inputs
+set_output_delay {*}$outside -max 650 $budget_outputs
+set_output_delay {*}$outside -min 0 $budget_outputs
+
+# scan chain ends
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

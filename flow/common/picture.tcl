@@ -1,0 +1,12 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Cells, regions and blocks only: the supply straps would hide them.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(PNG)

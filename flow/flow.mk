@@ -1,0 +1,218 @@
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VTS := LVT SLVT
+VT_TAG_LVT := L
+VT_TAG_SLVT := SL
+SC_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+kit_libs = $(foreach vt,$(VTS),\
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+# RVT only for the instantiated clock gate and the port drivers that the constraints name.
+rvt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+LIBS_SS := $(call kit_libs,SS) $(call rvt_libs,SS)
+LIBS_TT := $(call kit_libs,TT) $(call rvt_libs,TT)
+LIBS_FF := $(call kit_libs,FF) $(call rvt_libs,FF)
+
+# CELL CHOICE
+# Synthesis may use no flop without a scan twin, no latch and no RVT cell. Placement and repair
+# keep to the same cells and may also size the scan flops.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+
+export PLATFORM_DIR TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF SYNTH_DONT_USE PNR_DONT_USE
+export THREADS
+
+# DESIGN
+RTL_DIR ?= rtl
+RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/pe_*.sv))
+BUILD_DIR ?= build
+SIGNOFF_SDC_DIR := /opt/signoff
+TILE_DIR := $(BUILD_DIR)/pe_tile
+TILE_SDC_FUNC ?= constraints/pe_tile.func.sdc
+TILE_SDC_SHIFT ?= constraints/pe_tile.shift.sdc
+ARRAY_DIR := $(BUILD_DIR)/pe_array
+ARRAY_SDC_FUNC ?= constraints/pe_array.func.sdc
+ARRAY_SDC_SHIFT ?= constraints/pe_array.shift.sdc
+TILE_UNITS := pe_engine pe_fu pe_router pe_opstore pe_istore pe_stream_buffer pe_mode_engine pe_sched pe_chain_node
+TILE_KEEP := $(foreach unit,$(TILE_UNITS),$(if $(wildcard $(RTL_DIR)/$(unit).sv),$(unit)))
+# The reset synchronisers keep their bypass mux as a cell of its own, so that scan_mode held low
+# cuts the asynchronous reset from the logic behind it in the timer.
+ARRAY_KEEP := pe_reset_sync
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and settings. Its rule always runs but rewrites the
+# file only when the sums change, so a stage is redone only when its inputs' content changes.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+define run_logged
+	@mkdir -p $(dir $(2))
+	@echo "run: $(2)"
+	@start=$$(date +%s); ( $(1) ) > $(2) 2>&1; status=$$?; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(2).time; \
+	  if [ $$status -ne 0 ]; then tail -40 $(2); echo "failed: $(2) ($$status)"; exit $$status; fi
+endef
+
+# A constraint that names nothing only warns in the timer, so the stage log is searched for it.
+define sdc_match_check
+	@if grep -E "STA-0(36[0-9]|471)" $(1); then echo "failed: a constraint matches nothing ($(1))"; exit 1; fi
+endef
+
+FLOW_COMMON := flow/common/kit.tcl flow/common/util.tcl flow/common/parasitics.tcl flow/common/reports.tcl
+TILE_FLOOR_SCRIPTS := $(FLOW_COMMON) flow/common/scan_swap.tcl \
+  $(addprefix flow/pe_tile/,settings.tcl geometry.tcl floorplan.tcl pins.tcl pdn.tcl regions.tcl slices.tcl)
+TILE_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/stage_checks.tcl \
+  $(addprefix flow/pe_tile/,settings.tcl place.tcl)
+
+# A stage that fails leaves no result behind, so the next make redoes it.
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile \
+        synth-pe_array floorplan-pe_array place-pe_array check-pe_array early-pe_array flow-ci \
+        picture-pe_tile picture-pe_array
+FORCE:
+
+# PE_TILE: SYNTHESIS
+$(TILE_DIR)/synth.stamp: $(RTL_FILES) $(TILE_SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/flow.mk FORCE
+	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(TILE_KEEP) $(LIBS_SS))
+
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
+	$(call run_logged,SYNTH_TOP=pe_tile SYNTH_OUT=$(TILE_DIR) SYNTH_RTL="$(RTL_FILES)" \
+	  SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_KEEP="$(TILE_KEEP)" SYNTH_KEEP_MODE=-ports \
+	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  $(SYNTH_CMD),$(TILE_DIR)/logs/1_synth.log)
+
+synth-pe_tile: $(TILE_DIR)/synth.v
+
+# PE_TILE: FLOORPLAN, PINS, GRID, SCAN SWAP, REGIONS, SLICES
+$(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/synth.v $(TILE_SDC_FUNC) $(TILE_FLOOR_SCRIPTS) $(PNR_HOOK) FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.stamp
+	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC) \
+	  $(PNR_CMD) flow/pe_tile/floorplan.tcl,$(TILE_DIR)/logs/2_floorplan.log)
+
+floorplan-pe_tile: $(TILE_DIR)/2_floorplan.odb
+
+# PE_TILE: GLOBAL PLACEMENT, SCAN STITCH
+$(TILE_DIR)/place.stamp: $(TILE_DIR)/2_floorplan.odb $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) \
+                         $(TILE_PLACE_SCRIPTS) $(PNR_HOOK) FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+
+$(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.stamp
+	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC) \
+	  SDC_SHIFT=$(TILE_SDC_SHIFT) $(PNR_CMD) flow/pe_tile/place.tcl,$(TILE_DIR)/logs/3_place.log)
+	$(call sdc_match_check,$(TILE_DIR)/logs/3_place.log)
+
+place-pe_tile: $(TILE_DIR)/3_place.odb
+
+# PE_TILE: FLOORPLAN AND SCAN CHECK
+check-pe_tile: $(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/3_place.odb
+	$(call run_logged,LEVEL=pe_tile STAGE=floorplan DEF=$(TILE_DIR)/2_floorplan.def RESULTS_DIR=$(TILE_DIR) \
+	  $(PNR_CMD) scripts/check_floorplan.tcl,$(TILE_DIR)/logs/check_floorplan.log)
+	$(call run_logged,LEVEL=pe_tile STAGE=placed DEF=$(TILE_DIR)/3_place.def RESULTS_DIR=$(TILE_DIR) \
+	  $(PNR_CMD) scripts/check_floorplan.tcl,$(TILE_DIR)/logs/check_placed.log)
+	@grep -h -E "^(FAIL|[0-9]+ passed)" $(TILE_DIR)/logs/check_floorplan.log $(TILE_DIR)/logs/check_placed.log
+
+# PE_TILE: EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
+equiv-pe_tile: $(TILE_DIR)/3_place.odb
+	$(call run_logged,FLOW_DIR=flow sh $(EQUIV_SCRIPT) pe_tile $(TILE_DIR)/synth.v $(TILE_DIR)/stages \
+	  $(TILE_DIR)/3_place.odb $(TILE_DIR)/equiv $(RTL_FILES),$(TILE_DIR)/logs/5_equiv.log)
+
+# PE_TILE: EARLY SIGN-OFF ON THE PLACED LAYOUT
+early-pe_tile: $(TILE_DIR)/3_place.odb
+	$(call run_logged,signoff run signoff/pe_tile.toml --early $(TILE_DIR)/3_place.def,$(TILE_DIR)/logs/early.log)
+	@tail -3 $(TILE_DIR)/logs/early.log
+
+# PE_TILE: ABSTRACT AND TIMING VIEWS FOR THE TOP
+# One session a corner, so that no view takes another corner's clock-to-output.
+TILE_ABSTRACT = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) flow/pe_tile/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(TILE_DIR)/views/pe_tile.lef: $(TILE_DIR)/abstract.stamp
+	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=SS $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/4_abstract_SS.log)
+	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=TT $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/4_abstract_TT.log)
+	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=FF $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/4_abstract_FF.log)
+
+$(TILE_DIR)/views/pe_tile_SS.lib $(TILE_DIR)/views/pe_tile_TT.lib $(TILE_DIR)/views/pe_tile_FF.lib: $(TILE_DIR)/views/pe_tile.lef ;
+
+abstract-pe_tile: $(TILE_DIR)/views/pe_tile.lef
+
+# PE_ARRAY: SYNTHESIS
+# The tiles stay instances of the hardened block.
+$(ARRAY_DIR)/synth.stamp: $(RTL_FILES) $(ARRAY_SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/flow.mk FORCE
+	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(ARRAY_KEEP) $(LIBS_SS))
+
+$(ARRAY_DIR)/synth.v: $(ARRAY_DIR)/synth.stamp
+	$(call run_logged,SYNTH_TOP=pe_array SYNTH_OUT=$(ARRAY_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX=pe_tile \
+	  SYNTH_SDC=$(ARRAY_SDC_FUNC) SYNTH_KEEP="$(ARRAY_KEEP)" SYNTH_KEEP_MODE=-ports \
+	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  $(SYNTH_CMD),$(ARRAY_DIR)/logs/1_synth.log)
+
+synth-pe_array: $(ARRAY_DIR)/synth.v
+
+ARRAY_BLOCKS = BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef BLOCK_LIBS_SS=$(TILE_DIR)/views/pe_tile_SS.lib
+ARRAY_BLOCK_VIEWS := $(TILE_DIR)/views/pe_tile.lef $(TILE_DIR)/views/pe_tile_SS.lib
+ARRAY_FLOOR_SCRIPTS := $(FLOW_COMMON) flow/common/scan_swap.tcl \
+  $(addprefix flow/pe_array/,settings.tcl geometry.tcl floorplan.tcl pins.tcl pdn.tcl)
+ARRAY_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/stage_checks.tcl \
+  $(addprefix flow/pe_array/,settings.tcl place.tcl)
+
+# PE_ARRAY: FLOORPLAN, TILES, PINS, GRID, SCAN SWAP
+$(ARRAY_DIR)/floorplan.stamp: $(ARRAY_DIR)/synth.v $(ARRAY_BLOCK_VIEWS) $(ARRAY_SDC_FUNC) \
+                              $(ARRAY_FLOOR_SCRIPTS) $(PNR_HOOK) FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+
+$(ARRAY_DIR)/2_floorplan.odb: $(ARRAY_DIR)/floorplan.stamp
+	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
+	  $(PNR_CMD) flow/pe_array/floorplan.tcl,$(ARRAY_DIR)/logs/2_floorplan.log)
+
+floorplan-pe_array: $(ARRAY_DIR)/2_floorplan.odb
+
+# PE_ARRAY: GLOBAL PLACEMENT, SCAN STITCH
+$(ARRAY_DIR)/place.stamp: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_BLOCK_VIEWS) $(ARRAY_SDC_FUNC) $(ARRAY_SDC_SHIFT) \
+                          $(ARRAY_PLACE_SCRIPTS) $(PNR_HOOK) FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+
+$(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/place.stamp
+	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
+	  $(PNR_CMD) flow/pe_array/place.tcl,$(ARRAY_DIR)/logs/3_place.log)
+	$(call sdc_match_check,$(ARRAY_DIR)/logs/3_place.log)
+
+place-pe_array: $(ARRAY_DIR)/3_place.odb
+
+# PE_ARRAY: FLOORPLAN AND SCAN CHECK
+check-pe_array: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_DIR)/3_place.odb
+	$(call run_logged,LEVEL=pe_array STAGE=floorplan DEF=$(ARRAY_DIR)/2_floorplan.def RESULTS_DIR=$(ARRAY_DIR) \
+	  $(ARRAY_BLOCKS) $(PNR_CMD) scripts/check_floorplan.tcl,$(ARRAY_DIR)/logs/check_floorplan.log)
+	$(call run_logged,LEVEL=pe_array STAGE=placed DEF=$(ARRAY_DIR)/3_place.def RESULTS_DIR=$(ARRAY_DIR) \
+	  $(ARRAY_BLOCKS) $(PNR_CMD) scripts/check_floorplan.tcl,$(ARRAY_DIR)/logs/check_placed.log)
+	@grep -h -E "^(FAIL|[0-9]+ passed)" $(ARRAY_DIR)/logs/check_floorplan.log $(ARRAY_DIR)/logs/check_placed.log
+
+# PE_ARRAY: EARLY SIGN-OFF ON THE PLACED LAYOUT
+early-pe_array: $(ARRAY_DIR)/3_place.odb
+	$(call run_logged,signoff run signoff/pe_array.toml --early $(ARRAY_DIR)/3_place.def,$(ARRAY_DIR)/logs/early.log)
+	@tail -3 $(ARRAY_DIR)/logs/early.log
+
+# CI
+flow-ci: place-pe_tile check-pe_tile equiv-pe_tile early-pe_tile place-pe_array check-pe_array early-pe_array
+
+# PICTURES
+# Layout pictures for the documents, drawn by OpenROAD without a display.
+picture-pe_tile: $(TILE_DIR)/3_place.odb
+	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/3_place.def PNG=$(TILE_DIR)/pe_tile.png RESOLUTION=0.1 \
+	  openroad -no_splash -exit flow/common/picture.tcl,$(TILE_DIR)/logs/picture.log)
+
+picture-pe_array: $(ARRAY_DIR)/3_place.odb
+	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(ARRAY_DIR)/3_place.def PNG=$(ARRAY_DIR)/pe_array.png RESOLUTION=0.4 \
+	  BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef openroad -no_splash -exit flow/common/picture.tcl,$(ARRAY_DIR)/logs/picture.log)

@@ -1,0 +1,58 @@
+# OUTLINE
+set top(channel) 6.0                  ;# between tiles, and between the strip and row 0
+set top(ring) 6.0                     ;# rows outside the outer tile edges and along the notch
+set top(strip_utilization) 0.40       ;# the strip's scan cells over its rows
+set top(strip_least) 8.64
+set top(site_width) 0.054
+set top(row_height) 0.27
+set top(tile_cell) pe_tile
+set top(tile_pattern) {u_tile_x([0-9])_y([0-9])}
+set top(columns) 4
+set top(rows) 4
+set top(notch) {2 2}                  ;# first column and row of the north-east quadrant left to the GB
+
+# PORTS
+set top(asynchronous_inputs) {core_rst_n fab_rst_n}   ;# bounded by set_max_delay, with no input delay
+
+# TAPS
+set top(tap_cell) TAPCELL_ASAP7_75t_L
+set top(tap_distance) 25
+
+# ROUTING
+set top(signal_layers) M2-M7
+set top(clock_layers) M4-M7
+set top(pin_layer_side) M4
+set top(pin_layer_end) M5
+set top(blocked_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set top(pin_pitch) 0.192
+
+# GB CHANNELS
+# channel: tile, tile edge and lane
+set top(gb_channels) {
+  0 {u_tile_x1_y2 e 0}
+  1 {u_tile_x1_y2 e 1}
+  2 {u_tile_x1_y3 e 0}
+  3 {u_tile_x1_y3 e 1}
+  4 {u_tile_x2_y1 n 0}
+  5 {u_tile_x2_y1 n 1}
+  6 {u_tile_x3_y1 n 0}
+  7 {u_tile_x3_y1 n 1}
+}
+set top(gb_fields) {data 16 tag 8 valid 1 credit 1}
+
+# POWER BUMPS
+# Each rail's bumps lie on a 50 um lattice, VSS offset by 25 um from VDD in both axes, with a 16 um
+# pad over a group of M9 straps and the matching M8 straps below.
+set top(bump_pitch) 50.0
+set top(bump_offset) 25.0
+set top(pad_width) 16.0
+set top(upper_strap_width) 1.6
+set top(upper_strap_pitch) 3.6       ;# within a pad's group
+
+# PLACEMENT
+set top(place_density) 0.55
+
+# SCAN
+set top(lockup_cell) DLLx1_ASAP7_75t_L
+set top(tile_chains) 4
+set top(strip_chains) {16 core_clk 17 fab_clk}

@@ -1,0 +1,30 @@
+set flow $::env(FLOW_DIR)
+set results $::env(RESULTS_DIR)
+source $flow/common/util.tcl
+source $flow/common/kit.tcl
+
+read_db $results/3_place.odb
+
+# TIMING VIEW
+# The view is written from the constraints without their driving cells: the timer would count the
+# port driver into every arc of the model.
+set source [open $::env(SDC_FUNC)]
+set text [read $source]
+close $source
+set channel [open $results/abstract.sdc w]
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $channel $line
+  }
+}
+close $channel
+read_sdc $results/abstract.sdc
+source $flow/common/parasitics.tcl
+estimate_parasitics -placement
+file mkdir $results/views
+write_timing_model -library_name pe_tile_$corner -cell_name pe_tile $results/views/pe_tile_$corner.lib
+
+# PHYSICAL VIEW
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/views/pe_tile.lef
+}

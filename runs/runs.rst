@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run that decided something, and its record gives the paths, the diagnosis and
+the figures before and after. Timing is at SS (0.63 V, 100 C) with 5 % OCV and the
+specification's uncertainty, on wires estimated from placement and with ideal clocks. Overflow
+is the placer's density overflow until the flow reaches global routing. Hold and DRC are given
+from the clock tree and routing on.
+
+==================  ========  ================  ===============  ========  ====  ========  ===  ================
+Record              Level     Stage reached     WNS (ps)         TNS (ps)  Hold  Overflow  DRC  Area (um2)
+==================  ========  ================  ===============  ========  ====  ========  ===  ================
+synthesis_01        pe_tile   synthesis         +4 (estimate)    --        --    --        --   8,400 of cells
+synthesis_01        pe_array  synthesis         -109 (estimate)  --        --    --        --   556 of cells
+pe_tile_place_01    pe_tile   global placement  +18.5            0         --    0.099     --   16,587 die
+pe_tile_equiv_01    pe_tile   global placement  --               --        --    --        --   --
+check_floorplan_01  both      global placement  --               --        --    --        --   --
+pe_array_place_01   pe_array  legal placement   -121.3 core_clk  -499.5    --    0.099     --   302,092 die
+                                                +545.1 fab_clk
+==================  ========  ================  ===============  ========  ====  ========  ===  ================
+
+The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
+core_clk miss comes from the register file's write into the far chain heads
+(``pe_array_place_01``).

@@ -138,7 +138,7 @@ The last columns name the test or run that covers each row and where it stands.
      - minor
      - Outline derived from the first scan netlist at 58%.
      - CI floorplan check of utilization
-     - open
+     - passed: 57.99% at the floorplan of a 129.06 x 128.52 um tile (``pe_tile_place_01``)
    * - DR-16
      - The budget table called the locked size figures limits, while the size check allows
        1.5 times them.

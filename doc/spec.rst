@@ -18,15 +18,19 @@ derivation of the main sizes and margins.
 Levels
 ------
 
-=======  ==========  ======  ============  ===========  =======================
-level    module      copies  planned size  signal       supply
-=======  ==========  ======  ============  ===========  =======================
-tile     pe_tile     12      30,000 cells  M1 to M5     M1, M2, M5, M6 (pins M6)
-top      pe_array    1       12,000 own    M1 to M7     M8 and M9 over all
-=======  ==========  ======  ============  ===========  =======================
+=======  ==========  ======  ============  ======================  ===========  ========================
+level    module      copies  planned size  first synthesis         signal       supply
+=======  ==========  ======  ============  ======================  ===========  ========================
+tile     pe_tile     12      30,000 cells  56,949 cells            M1 to M5     M1, M2, M5, M6 (pins M6)
+top      pe_array    1       12,000 own    3,234 own               M1 to M7     M8 and M9 over all
+=======  ==========  ======  ============  ======================  ===========  ========================
 
-The sign-off size figures are twice these estimates (60,000 and 24,000), and synthesis may
-reach 1.5 times that figure.
+The sign-off size figures are twice the planned sizes (60,000 and 24,000), and synthesis may
+reach 1.5 times that figure. The first synthesis of each level (``runs/synthesis_01.rst``) is
+far from the plan. In the tile, the four function units take 21,800 cells and the four
+routers 12,400, so no operand-store depth brings it near 30,000. The nearest depth would be 8,
+below the workload's floor of 12, so ``OPERAND_DEPTH`` stays at 16. The top's own logic needs
+3,234 cells, and nothing was added to reach its estimate.
 
 Clocks and modes
 ----------------
@@ -261,9 +265,10 @@ Tile
 ~~~~
 
 * The outline is near-square, sized so that the scan netlist's cells and taps fill 58% of
-  the core at the floorplan. With about 6,000 scan flops among 30,000 cells we expect
-  about 86 x 86 um. The trial netlist's figures and the outline derived from them are
-  recorded in ``runs/``.
+  the core at the floorplan. The plan expected about 86 x 86 um for 30,000 cells. The first
+  scan netlist has 9,395.6 um2 of cells and 62.1 um2 of taps, so the core is
+  ``(9,395.6 + 62.1) / 0.58 = 16,306`` um2, 127.98 x 127.44 um (472 rows), and with two rows
+  of margin the die is 129.06 x 128.52 um (``runs/pe_tile_place_01.rst``).
 * Each engine takes its quadrant. Its router sits at the tile's outer corner beside its
   two lanes, the operand store and the FU lie between the router and the centre, and the
   FU's issue stage faces the centre.
@@ -285,8 +290,10 @@ Top
   arm, east of the bottom arm) and along both notch edges. It holds the top's port
   buffers, the tie cells of the outer lanes and of the column-top ``sts_in`` pins, and the
   scan returns from the column tops to the west edge.
-* With 86 um tiles the die is ``6 + 4 x 86 + 3 x 6 + 6 = 374`` um wide. Its height adds
-  the strip under row 0. The notch gets hard placement and routing blockages on every layer
+* With the 129.06 um tile the die is ``6 + 4 x 129.06 + 3 x 6.01 + 6 = 546.32`` um wide.
+  Its height is the 8.64 um strip, a 6 um channel, four 128.52 um tiles, three 6.07 um
+  channels and the 6 um ring, 552.96 um (``runs/pe_array_place_01.rst``). Channels are a
+  little over 6 um so that every tile origin falls on the top's M4 and M5 tracks. The notch gets hard placement and routing blockages on every layer
   and no rows, and the GDS and LEF outline are the L.
 * ``core_clk`` enters on the west edge. A trunk takes it to the inner corner of the L,
   near ``u_tile_x1_y1``, and a tree reaches the twelve tile clock pins and the strip. The

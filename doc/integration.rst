@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+These notes are for the chip team that places the array beside its global buffer. The
+array is one L-shaped hard block, ``pe_array``, with twelve copies of the hard tile
+``pe_tile`` inside it. The chip carries eight such arrays.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off set into ``build/handoff/``:
+
+============================  ================================================
+view                          contents
+============================  ================================================
+``pe_array.gds``              top merged with the tile's GDS, outline the L
+``pe_array.lef``              L-shaped abstract, pins on the west and notch edges
+``pe_array.v``                final netlist of the top, tiles as instances
+``pe_array_{SS,FF}.spef``     top parasitics
+``pe_array_{func,shift}.sdc`` constraints by mode
+``pe_tile.gds``, ``.lef``     tile views
+``pe_tile_{SS,TT,FF}.lib``    tile timing models, each written with one corner loaded
+``pe_tile.v``                 final tile netlist
+``pe_tile_{SS,FF}.spef``      tile parasitics
+============================  ================================================
+
+The state of each view (built, signed off or not) is in the README.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` (850 MHz) and ``fab_clk`` (500 MHz) enter on the west edge and are
+  asynchronous to each other. Both must run while either reset is asserted.
+* ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. At power-up both must
+  be held for at least 4 cycles of the slower clock. Either may later be asserted alone;
+  the crossing's handshake then keeps the other domain consistent (``doc/spec.rst``,
+  Resets of one domain).
+* In scan shift both clocks run at 100 MHz from their own ports, with ``scan_en`` and
+  ``scan_mode`` at 1.
+
+Global-buffer channels
+----------------------
+
+* The eight channels sit on the two inner edges of the notch, channels 0 to 3 on its west
+  edge (south to north) and 4 to 7 on its south edge (west to east), each in line with its
+  tile's pins.
+* Budgets are 0.47 ns of outside delay in and out, on ``core_clk``, against the mean clock
+  arrival at the array's registers. The GB side drives with at most a BUFx4 and loads each
+  output with at most 4 fF.
+* The GB is in the core reset domain and follows the array's link rules: it leaves reset
+  with zero credits on ``gb_in``, and returns initial credits on ``gb_out`` only after it
+  has been out of reset for 8 cycles. Its release may differ from the array's by one cycle
+  either way.
+* Only one channel may carry broadcast words at a time.
+
+Host port
+---------
+
+AHB-Lite, 32-bit, on ``fab_clk``, with 1.1 ns of outside delay in and out. Only 32-bit
+transfers are accepted. The register map is in ``doc/interface.rst``.
+
+Power
+-----
+
+* The top's grid takes power from bumps on a 50 um lattice for each rail, with the VDD and
+  VSS lattices offset by 25 um and a 16 um pad over the M9 straps. This lattice is assumed
+  from the chip's bump plan and must be confirmed by the chip team.
+* M8 and M9 carry power over the whole block and are not available to chip routing over
+  it. Signal routing inside the block uses M1 to M7.
+* The static IR-drop share of the block is 2.0% of the supply in the top's grid and 1.0%
+  inside each tile.

@@ -26,9 +26,20 @@ bench:
 
 CI_CHECKS ?= lock,design,bench
 
-# LINK PROTOCOL MODELS (outside CI)
+# LINK PROTOCOL MODELS (outside CI; needs the rumur package)
+MODELS := link_messages router_pipeline
+
+# Deadlock detection is off because the pipeline model's finished state repeats itself; the
+# models' liveness properties check for deadlock instead.
 model:
-	$(MAKE) -C formal
+	mkdir -p $(BUILD_DIR)/model
+	for m in $(MODELS); do \
+	  rumur --deadlock-detection off --threads 4 --pack-state off --output $(BUILD_DIR)/model/$$m.c formal/$$m.m && \
+	  cc -O2 -mcx16 -o $(BUILD_DIR)/model/$$m $(BUILD_DIR)/model/$$m.c -lpthread && \
+	  $(BUILD_DIR)/model/$$m > $(BUILD_DIR)/model/$$m.log 2>&1; status=$$?; \
+	  grep -E "states, |No error|error\(s\) found" $(BUILD_DIR)/model/$$m.log; \
+	  [ $$status -eq 0 ] || { tail -40 $(BUILD_DIR)/model/$$m.log; exit 1; }; \
+	done
 
 # LAYOUT
 synth: synth-pe_tile synth-pe_array

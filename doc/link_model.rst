@@ -115,6 +115,15 @@ The models settled the following points of the router and the link rules.
   stream output. The fixed order N, E, S, W, local decides between two of them.
 * An engine's acknowledgement count for a FLOW is loaded when the FLOW starts, not when it
   ends (see the first counterexample).
+* The eject, acknowledgement and stream outputs are registered like the mesh outputs. The
+  eject and stream registers hold their word while ``ej_ready`` or ``bc_ready`` is low, and
+  the words behind it wait in the input buffer.
+* The local port has a 2-entry inject buffer. ``inj_ready`` depends only on that buffer,
+  the reset and ``coord_valid``. A broadcast-coded word from the local port goes to the
+  engine's own stream buffer and nowhere else, which keeps the tag decode total.
+* A word spends one cycle in each router and one on each link, plus one in each tile port
+  register. A tile crossing in a straight line passes two routers and takes 5 cycles port
+  to port. A crossing that turns inside the tile passes three routers and takes 7.
 
 Counterexamples
 ---------------

@@ -45,6 +45,9 @@ Each link runs one way. Data, tag and valid go from sender to receiver, and a on
 credit pulse goes back for every input-buffer entry the receiver frees. The sender keeps a
 count of free entries and sends only while it is non-zero.
 
+* Credit pulses are never merged. Each receiver input counts the credits it owes
+  (``BUF_DEPTH`` at reset, plus one for every word that leaves its buffer) and, once it may
+  return credits, sends one pulse a cycle while that count is above zero.
 * Every sender leaves reset with zero credits. This holds for router outputs, for the GB
   side of ``gb_in`` and for the array side of ``gb_out``.
 * A receiver returns its initial credits, one pulse a cycle, only after it has been out of
@@ -138,7 +141,18 @@ Eject
   operand store's load port. It waits in its router buffer only in a cycle in which a
   fan-out from the cluster leader writes that load port (see Clusters).
 * An acknowledgement is always accepted.
-* A broadcast word goes to the stream buffer and waits while it is full.
+* A broadcast word goes to the stream buffer and waits while it is full. It then holds
+  every word behind it in its input buffer.
+* The eject, acknowledgement and stream outputs of the router are registered. A word held
+  at the eject waits in that register, and the words behind it wait in the buffer.
+
+While a broadcast stream is open, a word that a node popping that stream waits for (an
+arrival, or an acknowledgement that its FLOW waits for) must not use a link of the tree.
+Otherwise the stream buffer fills, the broadcast word holds the tree link, and nothing
+moves again (a program rule found by the link model).
+
+A broadcast-coded word injected at an engine's local port goes only to that engine's own
+stream buffer.
 
 Engine
 ------

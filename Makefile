@@ -5,12 +5,12 @@ include flow/flow.mk
 
 LEVELS := pe_tile pe_array
 
-.PHONY: all ci bench lock model synth place check early signoff clean
+.PHONY: all ci bench lock model model-check synth place check early signoff clean
 
 all: place
 
 # CHECKS RUN ON EVERY LANDING
-ci: lock bench flow-ci
+ci: lock model-check bench flow-ci
 
 lock:
 	signoff lock
@@ -25,6 +25,13 @@ bench:
 	done; exit $$status
 
 CI_CHECKS ?= lock,design,bench
+
+# REFERENCE MODEL AGAINST THE HOST'S IEEE ARITHMETIC
+model-check:
+	@mkdir -p $(BUILD_DIR)/model
+	$(SIM_CMD) model/pe_model_pkg.sv model/pe_model_check.sv model/fp_reference.c --top pe_model_check \
+	  > $(BUILD_DIR)/model/model_check.log 2>&1 || { tail -20 $(BUILD_DIR)/model/model_check.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/model/model_check.log
 
 # LINK PROTOCOL MODELS (outside CI; needs the rumur package)
 MODELS := link_messages router_pipeline
@@ -49,3 +56,9 @@ early: early-pe_tile early-pe_array
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# README PICTURE
+# Drawn at 0.3 um a pixel, where the placer's regions show and single cells do not.
+doc/images/pe_tile_placed.png: $(TILE_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/3_place.def PNG=$@ RESOLUTION=0.3 \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(TILE_DIR)/logs/readme_picture.log 2>&1

@@ -45,12 +45,19 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/pe_tile_arith.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith",
+      "+test=batch",
+      "+test=schedule",
+      "+test=mesh",
+      "+test=config",
+      "+test=reset",
+      "+test=notch_h"
     ]
   },
   "spec": "doc/spec.rst",

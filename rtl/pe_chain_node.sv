@@ -69,6 +69,8 @@ module pe_chain_node (
   // CHAIN INPUT
   // Framing and the coordinate capture act on the word as it enters, so the forwarded word
   // leaves straight from its register. A COORD word never has data words in any tile.
+  // This stage follows the port's rst_n rather than the registered reset, so a word in the
+  // first cycle with rst_n high is taken while the rest of the tile leaves reset one edge later.
   logic        word_valid_q;
   logic [31:0] word_q;
   logic        header_q;
@@ -85,7 +87,7 @@ module pe_chain_node (
   assign coord_take = cfg_in_valid && header_in && coord_in && !coord_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (!rst_n) begin
       word_valid_q <= 1'b0;
       header_q <= 1'b0;
       words_left_q <= 8'd0;

@@ -1,0 +1,863 @@
+  // LANES OF TILE (1,2)
+  // EE0 (2,4) has W0 and S0, EE1 (3,4) has S1 and E0 (channel 0), EE2 (2,5) has W1 and N0,
+  // EE3 (3,5) has N1 and E1 (channel 1).
+  localparam int N0 = 0;
+  localparam int N1 = 1;
+  localparam int E0 = 2;
+  localparam int E1 = 3;
+  localparam int S0 = 4;
+  localparam int S1 = 5;
+  localparam int W0 = 6;
+  localparam int W1 = 7;
+
+  // Result tags that leave tile (1,2) on a lane of each engine's own
+  function automatic logic [7:0] result_tag(int engine, int sub);
+    case (engine)
+      0: return engine_tag(0, 4, sub);      // W0
+      1: return engine_tag(3, 0, sub);      // S1
+      2: return engine_tag(2, 7, sub);      // N0
+      default: return gb_tag(1, sub);       // E1
+    endcase
+  endfunction
+
+  // WORKLOAD
+  // Each engine keeps a 16-entry stationary vector and four nodes take 16-word dot products from
+  // one broadcast stream, so that the nodes that drain leave the issue slots to the others. The
+  // nodes share one instruction, and each engine's results follow the stream in issue order
+  // whichever node takes a block.
+  task automatic test_workload();
+    int instances;
+    int results;
+    int first;
+    int last;
+    longint span;
+    real figure;
+    logic [31:0] words[$];
+    logic [15:0] weights[$];
+
+    watchdog_cycle = 20000;
+    instances = 24;
+    bring_up(1, 2);
+    add_mode(0);
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      words.delete();
+      words.push_back(instr(OP_MACBF, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(e / 2, 2 * (e % 2))));
+      add_istore(e, 0, words);
+      words.delete();
+      for (int n = 0; n < 4; n++) words.push_back(kernel_entry(instances, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(e, words);
+      weights.delete();
+      for (int i = 0; i < 16; i++) weights.push_back(random_bf16());
+      add_opstore(e, 0, weights);
+    end
+    add_start();
+    send_program();
+
+    result_cycles.delete();
+    for (int i = 0; i < 4 * 16 * instances; i++) send_word(E0, broadcast_tag(1'b0), random_bf16());
+    wait_quiet(8000, "workload");
+
+    results = 16 * instances;
+    if (result_cycles.size() != results)
+      fail($sformatf("workload gave %0d results, expected %0d", result_cycles.size(), results));
+    first = 32;
+    last = results - 32;
+    span = result_cycles[last] - result_cycles[first];
+    if (span < 1000) fail($sformatf("steady-state window of %0d cycles is too short", span));
+    figure = real'((last - first) * 16) / real'(span);
+    $display("workload: %0d results, window %0d cycles", results, span);
+    $display("FIGURE macs_per_cycle %0.2f", figure);
+    if (figure < 3.95) fail($sformatf("throughput %0.2f MAC a cycle, the tile issues 4", figure));
+  endtask
+
+  // ARITHMETIC CORNERS
+  // Hand-computed cases from tests/cases/pe_tile_arith.hex, four at a time (one an engine),
+  // then random programs over corner operands.
+  logic [15:0] arith_file[4096];
+
+  task automatic arith_round(int instances[4], int shift[4], logic [31:0] cal[4][$], logic [15:0] values[4][$],
+                             bit store_block, int node[4]);
+    logic [31:0] words[$];
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      add_opstore(e, 0, values[e]);
+      add_shift(e, shift[e]);
+      words = cal[e];
+      if (store_block) begin
+        bit two;
+        two = $urandom_range(0, 1);
+        while (words.size() < 6) words.push_back(32'd0);
+        words.push_back(instr(OP_SEND, !two, $urandom_range(0, 3), 1'b0, 12 + $urandom_range(0, 3), 1'b0, 1'b0, 0,
+                              1'b0, result_tag(e, 3)));
+        if (two) words.push_back(instr(OP_SEND, 1'b1, $urandom_range(0, 7), 1'b0, $urandom_range(0, 15), 1'b0, 1'b0, 0,
+                                       1'b0, result_tag(e, 3)));
+      end
+      add_istore(e, 0, words);
+      words.delete();
+      for (int n = 0; n < 4; n++)
+        words.push_back((n == node[e]) ? kernel_entry(instances[e], 0, 0, 1'b0, 6, store_block, 0, 4'd0, 0) : 32'd0);
+      add_kernel(e, words);
+    end
+    add_start();
+    send_program();
+  endtask
+
+  task automatic test_arith();
+    int position;
+    int cases;
+    int instances[4];
+    int shift[4];
+    int node[4];
+    logic [15:0] expected_value[4];
+    logic [31:0] cal[4][$];
+    logic [15:0] values[4][$];
+    logic [15:0] head;
+    int length;
+    int engine;
+    int k;
+
+    watchdog_cycle = 30000;
+    bring_up(1, 2);
+    add_mode(0);
+    send_program();
+
+    for (int i = 0; i < 4096; i++) arith_file[i] = 16'hFFFF;
+    $readmemh("tests/cases/pe_tile_arith.hex", arith_file);
+    if (arith_file[0] === 16'hFFFF || $isunknown(arith_file[0])) fail("tests/cases/pe_tile_arith.hex not read");
+
+    // Hand-computed cases
+    position = 0;
+    cases = 0;
+    while (arith_file[position] != 16'h0000) begin
+      engine = cases % 4;
+      head = arith_file[position];
+      length = int'(head[6:0]);
+      expected_value[engine] = arith_file[position + 1];
+      values[engine].delete();
+      for (int i = 0; i < 16; i++) values[engine].push_back(16'h0000);
+      for (int i = 0; i < length; i++) begin
+        values[engine][i] = arith_file[position + 2 + i];
+        values[engine][8 + i] = arith_file[position + 2 + length + i];
+      end
+      cal[engine].delete();
+      cal[engine].push_back(instr(head[15:12], 1'b1, length - 1, 1'b1, 0, 1'b0, 1'b0, 8, 1'b1,
+                                  result_tag(engine, 0)));
+      shift[engine] = int'(head[11:7]);
+      position += 2 + 2 * length;
+      cases++;
+      if (engine == 3 || arith_file[position] == 16'h0000) begin
+        for (int e = 0; e < 4; e++) begin
+          instances[e] = (e <= engine) ? 1 : 0;
+          node[e] = 0;
+        end
+        arith_round(instances, shift, cal, values, 1'b0, node);
+
+        // The model must agree with the hand-computed value before the tile is judged
+        for (int e = 0; e <= engine; e++) begin
+          k = (e == 0) ? W0 : (e == 1) ? S1 : (e == 2) ? N0 : E1;
+          if (expected[k].size() != 1 || expected[k][0].data !== expected_value[e])
+            fail($sformatf("case %0d: model gives %h, the case file %h", cases - engine + e,
+                           (expected[k].size() > 0) ? expected[k][0].data : 16'hxxxx, expected_value[e]));
+        end
+        wait_quiet(500, $sformatf("arithmetic case %0d", cases));
+      end
+    end
+    $display("arith: %0d hand-computed cases", cases);
+
+    // Random programs on any node, against stalling receivers. Reads stay in entries 0 to 11
+    // and store writes go to 12 to 15, which only the store block reads, so no read comes
+    // within 6 cycles of its write.
+    set_receivers(30);
+    for (int round = 0; round < 40; round++) begin
+      for (int e = 0; e < 4; e++) begin
+        bit keeping;
+        logic [3:0] mac_op;
+        int blocks;
+        values[e].delete();
+        for (int i = 0; i < 16; i++) values[e].push_back(corner_value());
+        shift[e] = $urandom_range(0, 31);
+        instances[e] = $urandom_range(1, 3);
+        node[e] = $urandom_range(0, 3);
+        cal[e].delete();
+        blocks = $urandom_range(1, 5);
+        keeping = 1'b0;
+        mac_op = OP_MAC8;
+        for (int i = 0; i < blocks; i++) begin
+          logic [3:0] op;
+          int rep;
+          int a;
+          int b;
+          bit route;
+          bit keep;
+          int destination;
+          op = 4'($urandom_range(0, 11));
+          if (keeping) op = mac_op;
+          rep = $urandom_range(0, 7);
+          a = $urandom_range(0, 11 - rep);
+          b = $urandom_range(0, 11 - rep);
+          route = $urandom_range(0, 3) != 0;
+          keep = (op == OP_MAC8 || op == OP_MACBF) && i < blocks - 1 && $urandom_range(0, 2) == 0;
+          if (op == OP_MAC8 || op == OP_MACBF) begin
+            mac_op = op;
+            keeping = keep;
+          end
+          // FP drains write late, so they get entry 15 to themselves
+          if (op == OP_MACBF) destination = 15;
+          else if (op == OP_MAC8) destination = $urandom_range(12, 14);
+          else if (rep > 2) destination = 12;
+          else destination = 12 + $urandom_range(0, 2 - rep);
+          if (!route && op != OP_MAC8 && op != OP_MACBF && rep > 2) route = 1'b1;
+          // BF16 results leave the drain adder out of issue order, so they get a tag of their own
+          cal[e].push_back(instr(op, i == blocks - 1, rep, 1'b1, a, 1'b0, keep, b, route,
+                                 route ? result_tag(e, (op == OP_MACBF) ? 2 : $urandom_range(0, 1))
+                                       : 8'(destination)));
+        end
+      end
+      arith_round(instances, shift, cal, values, 1'b1, node);
+      wait_quiet(2000, $sformatf("random arithmetic round %0d", round));
+    end
+    set_receivers(0);
+  endtask
+
+  // BATCH MODES
+  // Two nodes a cluster combine a shared block with a private block: node A over contexts 0
+  // and 1 (four words each), node B over contexts 2 and 3 (two words each). Shared words enter
+  // the leader from the west while private words enter the members from the south and north,
+  // so a fan-out meets a private word at a member. Node A ends its CAL block with an 8-cycle
+  // NOP, during which node B's instruction waits in the fetch path. Node A also sends an
+  // acknowledgement word of its own from entry 14, once as an ALU result and once from its
+  // store block, and each member offsets it. Receivers stall, so that results queue at the
+  // engines while their nodes drain.
+  function automatic int member_of(int mode, int engine);
+    case (mode)
+      1: return engine & 1;
+      2: return engine;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] offset_base(logic [7:0] final_tag, int member);
+    return {final_tag[7:5] - 3'(member & 1), final_tag[4:2] - 3'(member >> 1), final_tag[1:0]};
+  endfunction
+
+  task automatic batch_phase(int mode, logic [3:0] op, int instances, int node_a);
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    int leader;
+    int member;
+    int private_lane[4];
+    int shared_lane;
+
+    private_lane = '{S0, S1, N0, N1};
+    add_mode(mode);
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      member = member_of(mode, e);
+      leader = e ^ member;
+      if (leader == e) begin
+        words.delete();
+        words.push_back(instr(op, 1'b0, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, engine_tag(0, 4 + e / 2, 1 + e % 2)));
+        words.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 14, 1'b0, 1'b0, 15, 1'b1, ACK_TAG));
+        words.push_back(instr(OP_NOP, 1'b1, 7, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        words.push_back(instr(op, 1'b1, 1, 1'b1, 8, 1'b0, 1'b0, 10, 1'b1,
+                              (node_a == 0) ? engine_tag(0, 4 + e / 2, (3 + e % 2) % 4) : gb_tag(1, e)));
+        words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 14, 1'b0, 1'b0, 0, 1'b1, ACK_TAG));
+        add_istore(e, 0, words);
+        words.delete();
+        for (int n = 0; n < 4; n++) begin
+          if (n == node_a) words.push_back(kernel_entry(instances, 0, 0, 1'b0, 4, 1'b1, 8, 4'b0011, 0));
+          else if (n == node_a + 1) words.push_back(kernel_entry(instances, 3, 0, 1'b0, 0, 1'b0, 4, 4'b1100, 0));
+          else words.push_back(32'd0);
+        end
+        add_kernel(e, words);
+      end
+      add_shift(e, 3);
+      words.delete();
+      words.push_back(context_word(0, 4, 1'b1, engine_tag(1, 4 + e / 2, e % 2), leader == e));
+      words.push_back(context_word(4, 4, 1'b0, offset_base(engine_tag(e % 2, e / 2, 1), member), 1'b1));
+      words.push_back(context_word(8, 2, 1'b1, engine_tag(1, 4 + e / 2, 2 + e % 2), leader == e));
+      words.push_back(context_word(10, 2, 1'b0, offset_base(engine_tag(e % 2, e / 2, 3), member), 1'b1));
+      add_context(e, 0, words);
+      values.delete();
+      values.push_back({8'd0, offset_base(engine_tag(e % 2, 1 + 2 * (e / 2), 2), member)});
+      values.push_back(16'd0);
+      add_opstore(e, 14, values);
+    end
+    add_start();
+    send_program();
+
+    for (int e = 0; e < 4; e++) begin
+      member = member_of(mode, e);
+      leader = e ^ member;
+      shared_lane = (e / 2 == 0) ? W0 : W1;
+      if (leader == e) begin
+        add_producer(shared_lane, engine_tag(2 + e % 2, 4 + e / 2, 0), engine_tag(1, 4 + e / 2, e % 2), 4, instances);
+        add_producer(shared_lane, engine_tag(2 + e % 2, 4 + e / 2, 2), engine_tag(1, 4 + e / 2, 2 + e % 2), 2,
+                     instances);
+      end
+      add_producer(private_lane[e], engine_tag(2 + e % 2, 4 + e / 2, 1), engine_tag(e % 2, e / 2, 1), 4, instances);
+      add_producer(private_lane[e], engine_tag(2 + e % 2, 4 + e / 2, 3), engine_tag(e % 2, e / 2, 3), 2, instances);
+    end
+    drive_producers(6000);
+    wait_quiet(2000, $sformatf("mode %0d", mode));
+  endtask
+
+  task automatic test_batch();
+    watchdog_cycle = 40000;
+    bring_up(1, 2);
+    set_receivers(40);
+    batch_phase(2, OP_MAC8, 8, 0);
+    batch_phase(1, OP_ADD, 6, 2);
+    batch_phase(0, OP_SUB, 6, 0);
+    batch_phase(2, OP_MACBF, 6, 2);
+    batch_phase(3, OP_MAX, 4, 2);
+    batch_phase(1, OP_MAC8, 6, 0);
+    set_receivers(0);
+  endtask
+
+  // SCHEDULING
+  typedef struct {
+    longint cycle;
+    int lane;
+    logic [7:0] tag;
+  } arrival_t;
+
+  arrival_t arrival_log[$];
+  bit log_arrivals;
+
+  always @(posedge core_clk) begin
+    if (log_arrivals && rst_prev && rst_now) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (mesh_out_valid[k / 2][k % 2] === 1'b1) begin
+          arrival_t item;
+          item.cycle = cycle;
+          item.lane = k;
+          item.tag = mesh_out_tag[k / 2][8 * (k % 2) +: 8];
+          arrival_log.push_back(item);
+        end
+      end
+    end
+  end
+
+  // First result of each of four one-instruction nodes on one lane must come in
+  // consecutive cycles, give or take one
+  task automatic check_back_to_back(int lane, string what);
+    longint first_seen[4];
+    longint low;
+    longint high;
+    for (int n = 0; n < 4; n++) first_seen[n] = -1;
+    foreach (arrival_log[i])
+      if (arrival_log[i].lane == lane && first_seen[arrival_log[i].tag[1:0]] < 0)
+        first_seen[arrival_log[i].tag[1:0]] = arrival_log[i].cycle;
+    low = first_seen[0];
+    high = first_seen[0];
+    for (int n = 0; n < 4; n++) begin
+      if (first_seen[n] < 0) fail($sformatf("%s: node %0d gave no result", what, n));
+      if (first_seen[n] < low) low = first_seen[n];
+      if (first_seen[n] > high) high = first_seen[n];
+    end
+    $display("%s: first results of four nodes span %0d cycles", what, high - low);
+    if (high - low > 4) fail($sformatf("%s: four ready nodes took %0d cycles to issue", what, high - low + 1));
+  endtask
+
+  task automatic test_schedule();
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    int acks_sent;
+    int flow_words;
+    int flow_base;
+    int ack_base;
+    longint ack_due[$];
+
+    watchdog_cycle = 30000;
+    bring_up(1, 2);
+    add_mode(0);
+    add_clear_kernels();
+
+    // EE2 adds into its own stream buffer and pops the sum in the next instruction
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, broadcast_tag(1'b0)));
+    words.push_back(instr(OP_SUB, 1'b1, 0, 1'b0, 2, 1'b1, 1'b0, 0, 1'b1, engine_tag(0, 5, 3)));
+    add_istore(2, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(3, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    add_kernel(2, words);
+    values.delete();
+    for (int i = 0; i < 3; i++) values.push_back(corner_value());
+    add_opstore(2, 0, values);
+
+    // Four nodes of one-instruction instances on EE0 (ADD) and EE1 (one-MAC MAC8)
+    words.delete();
+    for (int n = 0; n < 4; n++) words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, n, 1'b0, 1'b0, n + 4, 1'b1, engine_tag(0, 4, n)));
+    add_istore(0, 0, words);
+    words.delete();
+    for (int n = 0; n < 4; n++) words.push_back(instr(OP_MAC8, 1'b1, 0, 1'b0, n, 1'b0, 1'b0, n + 4, 1'b1, engine_tag(3, 0, n)));
+    add_istore(1, 0, words);
+    for (int e = 0; e < 2; e++) begin
+      words.delete();
+      for (int n = 0; n < 4; n++) words.push_back(kernel_entry(6, n, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(e, words);
+      values.delete();
+      for (int i = 0; i < 8; i++) values.push_back(corner_value());
+      add_opstore(e, 0, values);
+    end
+    add_shift(1, 0);
+    arrival_log.delete();
+    log_arrivals = 1'b1;
+    add_start();
+    send_program();
+    wait_quiet(1000, "back-to-back instances");
+    log_arrivals = 1'b0;
+    check_back_to_back(W0, "ADD instances");
+    check_back_to_back(S1, "MAC8 instances");
+
+    // Two-producer subtract on EE2 with arrivals in either order, and a consumer on EE3 whose
+    // fast producer A shares link N1 with a slow producer D
+    add_clear_kernels();
+    words.delete();
+    words.push_back(instr(OP_SUB, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, engine_tag(0, 5, 2)));
+    add_istore(2, 0, words);
+    words.delete();
+    words.push_back(context_word(0, 1, 1'b0, engine_tag(1, 5, 0), 1'b1));
+    words.push_back(context_word(1, 1, 1'b0, engine_tag(2, 6, 0), 1'b1));
+    add_context(2, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(10, 0, 0, 1'b0, 0, 1'b0, 2, 4'b0011, 0));
+    add_kernel(2, words);
+
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 15, 1'b0, 1'b0, 2, 1'b1, engine_tag(3, 7, 2)));
+    words.push_back(instr(OP_SUB, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 2, 1'b1, engine_tag(3, 7, 2)));
+    add_istore(3, 0, words);
+    words.delete();
+    words.push_back(context_word(15, 2, 1'b0, engine_tag(3, 7, 0), 1'b1));
+    words.push_back(context_word(2, 1, 1'b0, engine_tag(3, 6, 1), 1'b1));
+    add_context(3, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(6, 0, 0, 1'b0, 0, 1'b0, 3, 4'b0011, 0));
+    add_kernel(3, words);
+
+    // EE1 produces for a slow consumer: its CAL adds into entry 0, its FLOW sends entries 0 to 3,
+    // and each FLOW after the first waits for one acknowledgement
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b0, 8'd0));
+    words.push_back(instr(OP_SEND, 1'b1, 3, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, engine_tag(3, 0, 2)));
+    add_istore(1, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(6, 0, 1, 1'b1, 0, 1'b0, 0, 4'd0, 1));
+    add_kernel(1, words);
+    values.delete();
+    for (int i = 0; i < 4; i++) values.push_back(16'(i + 1));
+    add_opstore(1, 0, values);
+    add_start();
+    send_program();
+
+    // A's word comes late in odd instances and B's in even ones
+    add_producer(W1, engine_tag(2, 5, 0), engine_tag(1, 5, 0), 1, 10, 12, 1);
+    add_producer(N0, engine_tag(2, 5, 1), engine_tag(2, 6, 0), 1, 10, 12, 0);
+    add_producer(N1, engine_tag(3, 5, 0), engine_tag(3, 7, 0), 2, 6, 0);
+    add_producer(N1, engine_tag(3, 5, 1), engine_tag(3, 6, 1), 1, 6, 80);
+
+    acks_sent = 0;
+    flow_words = 0;
+    flow_base = received_count[S1];
+    ack_base = sent_count[S1];
+    for (int waited = 0; waited < 6000; waited++) begin
+      bit busy;
+      run_producers(busy);
+      while (received_count[S1] - flow_base > flow_words) begin
+        // Words of FLOW instance i may leave only after i acknowledgements have gone in
+        if (flow_words / 4 > sent_count[S1] - ack_base)
+          fail($sformatf("FLOW instance %0d left before its acknowledgement", flow_words / 4));
+        flow_words++;
+        if (flow_words % 4 == 0) ack_due.push_back(cycle + $urandom_range(30, 90));
+      end
+      if (ack_due.size() > 0 && cycle >= ack_due[0]) begin
+        void'(ack_due.pop_front());
+        send_word(S1, ACK_TAG, ack_data(3, 4, 0));
+        acks_sent++;
+      end
+      if (!busy && flow_words == 24 && ack_due.size() == 0) break;
+      @(negedge core_clk);
+    end
+    producers.delete();
+    if (flow_words != 24) fail($sformatf("slow consumer got %0d of 24 words", flow_words));
+    wait_quiet(2000, "producers and consumers");
+  endtask
+
+  // MESH
+  typedef struct {
+    int lane;
+    logic [7:0] tag;
+    logic [15:0] data;
+  } route_case_t;
+
+  route_case_t routes[$];
+
+  task automatic add_route(int lane, logic [7:0] tag, logic [15:0] data = 16'h0000);
+    route_case_t item;
+    item.lane = lane;
+    item.tag = tag;
+    item.data = data;
+    routes.push_back(item);
+  endtask
+
+  // Words that pass tile (1,2) in every direction that negative-first routing allows
+  task automatic tile_routes();
+    routes.delete();
+    add_route(W0, engine_tag(2, 6, 0));
+    add_route(W1, engine_tag(2, 7, 1));
+    add_route(W0, engine_tag(3, 6, 2));
+    add_route(W0, gb_tag(0, 1));
+    add_route(W1, gb_tag(1, 2));
+    add_route(W1, gb_tag(0, 3));
+    add_route(E0, engine_tag(0, 4, 0));
+    add_route(E0, engine_tag(2, 0, 1));
+    add_route(E0, engine_tag(3, 0, 2));
+    add_route(E0, engine_tag(3, 7, 3));
+    add_route(E1, engine_tag(0, 5, 0));
+    add_route(E1, engine_tag(3, 1, 1));
+    add_route(E1, engine_tag(1, 0, 2));
+    add_route(N0, engine_tag(2, 0, 0));
+    add_route(N0, engine_tag(0, 5, 1));
+    add_route(N0, engine_tag(0, 4, 2));
+    add_route(N0, gb_tag(1, 0));
+    add_route(N1, engine_tag(3, 0, 1));
+    add_route(N1, engine_tag(1, 5, 2));
+    add_route(N1, gb_tag(0, 2));
+    add_route(S0, engine_tag(2, 7, 3));
+    add_route(S1, engine_tag(3, 7, 0));
+    add_route(S1, gb_tag(0, 0));
+    add_route(S1, gb_tag(1, 1));
+    add_route(W0, ACK_TAG, ack_data(3, 7, 1));
+    add_route(N1, ACK_TAG, ack_data(0, 0, 2));
+    add_route(E1, ACK_TAG, ack_data(1, 4, 3));
+    add_route(S0, {3'd6, 3'd7, 2'd3}, {8'h5A, ack_data(2, 7, 0)});
+  endtask
+
+  task automatic stream_consumers(int instances, logic [3:0] op);
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      words.delete();
+      words.push_back(instr(op, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(e / 2, e % 2)));
+      add_istore(e, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(instances, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(e, words);
+      values.delete();
+      for (int i = 0; i < 16; i++) values.push_back(corner_value());
+      add_opstore(e, 0, values);
+      add_shift(e, $urandom_range(0, 8));
+    end
+    add_start();
+    send_program();
+  endtask
+
+  task automatic test_mesh();
+    int latency;
+    string slow_routes;
+    int initial_credits[LANES];
+    int burst_start;
+    longint first_cycle;
+
+    watchdog_cycle = 60000;
+    bring_up(1, 2);
+    add_mode(0);
+    add_clear_kernels();
+    send_program();
+    wait_cycles(40);
+    for (int k = 0; k < LANES; k++) begin
+      initial_credits[k] = credits_seen[k];
+      if (initial_credits[k] < 2) fail($sformatf("lane %s gave %0d credits", lane_name(k), initial_credits[k]));
+    end
+    $display("mesh: initial credits %p", initial_credits);
+
+    // Latency of a lone word in every direction. A slow route is reported at the end, so that
+    // the traffic below still runs.
+    slow_routes = "";
+    tile_routes();
+    foreach (routes[i]) begin
+      int out_lane;
+      int received_before[LANES];
+      for (int k = 0; k < LANES; k++) received_before[k] = received_count[k];
+      send_word(routes[i].lane, routes[i].tag, routes[i].data);
+      wait_quiet(100, "lone word");
+      out_lane = -1;
+      for (int k = 0; k < LANES; k++) if (received_count[k] != received_before[k]) out_lane = k;
+      latency = int'(last_receive_cycle[out_lane] - last_send_cycle[routes[i].lane]) - 1;
+      if (latency > 5)
+        slow_routes = {slow_routes, $sformatf(" %s to %s (tag %h) in %0d cycles,", lane_name(routes[i].lane),
+                                              lane_name(out_lane), routes[i].tag, latency)};
+      $display("mesh: %s %h to %s in %0d cycles", lane_name(routes[i].lane), routes[i].tag, lane_name(out_lane),
+               latency);
+    end
+
+    // One word a cycle through one and through three routers
+    for (int pass = 0; pass < 2; pass++) begin
+      int in_lane;
+      int out_lane;
+      logic [7:0] tag;
+      in_lane = (pass == 0) ? W0 : E0;
+      out_lane = (pass == 0) ? N0 : N1;
+      tag = (pass == 0) ? engine_tag(2, 6, 1) : engine_tag(3, 7, 2);
+      burst_start = received_count[out_lane];
+      first_cycle = -1;
+      for (int i = 0; i < 48; i++) send_word(in_lane, tag, 16'(i));
+      while (received_count[out_lane] < burst_start + 48) begin
+        @(negedge core_clk);
+        if (received_count[out_lane] == burst_start + 1 && first_cycle < 0) first_cycle = last_receive_cycle[out_lane];
+      end
+      if (last_receive_cycle[out_lane] - first_cycle != 47)
+        fail($sformatf("48 words from %s took %0d cycles at %s", lane_name(in_lane),
+                       last_receive_cycle[out_lane] - first_cycle + 1, lane_name(out_lane)));
+      wait_quiet(200, "burst");
+    end
+
+    // Random traffic in every direction against stalling receivers, with a broadcast stream
+    // from channel 0 that every engine consumes
+    set_senders(30);
+    set_receivers(60);
+    stream_consumers(6, OP_MAC8);
+    for (int i = 0; i < 6 * 16; i++) send_word(E0, broadcast_tag(1'b1), 16'($urandom));
+    for (int i = 0; i < 1500; i++) begin
+      int pick;
+      pick = $urandom_range(0, routes.size() - 1);
+      send_word(routes[pick].lane, routes[pick].tag,
+                (tag_kind(routes[pick].tag) == TAG_ACK) ? routes[pick].data : 16'($urandom));
+      if (i % 300 == 299) begin
+        int k;
+        k = $urandom_range(0, LANES - 1);
+        rx_hold[k] = 1'b1;
+        wait_cycles(60);
+        rx_hold[k] = 1'b0;
+      end
+    end
+    wait_quiet(20000, "random mesh traffic");
+
+    // Broadcast that enters from the south (orientation H) on both lanes, and one that comes
+    // down the spine from the north (orientation V)
+    set_receivers(30);
+    stream_consumers(4, OP_MACBF);
+    for (int i = 0; i < 4 * 16; i++) begin
+      logic [15:0] value;
+      value = random_bf16();
+      send_word(S0, broadcast_tag(1'b1), value);
+      send_word(S1, broadcast_tag(1'b1), value);
+    end
+    wait_quiet(4000, "broadcast from the south");
+    stream_consumers(4, OP_MAC8);
+    for (int i = 0; i < 4 * 16; i++) send_word(N1, broadcast_tag(1'b0), 16'($urandom));
+    wait_quiet(4000, "broadcast from the north");
+
+    set_senders(0);
+    set_receivers(0);
+    wait_cycles(20);
+    for (int k = 0; k < LANES; k++)
+      if (send_credit[k] + int'(send_credit_reg[k]) != initial_credits[k])
+        fail($sformatf("lane %s holds %0d credits after the traffic, %0d before", lane_name(k),
+                       send_credit[k] + int'(send_credit_reg[k]), initial_credits[k]));
+    if (slow_routes != "") fail($sformatf("words crossed the tile in more than 5 cycles:%s", slow_routes));
+  endtask
+
+  // CONFIGURATION AND STATUS
+  task automatic waiting_program(int shift, logic [15:0] b0, logic [15:0] b1, logic [31:0] operation);
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    add_clear_kernels();
+    words.push_back(operation);
+    add_istore(0, 0, words);
+    words.delete();
+    words.push_back(context_word(0, 2, 1'b0, engine_tag(1, 4, 0), 1'b0));
+    add_context(0, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 2, 4'b0001, 0));
+    add_kernel(0, words);
+    values.push_back(b0);
+    values.push_back(b1);
+    add_opstore(0, 4, values);
+    add_shift(0, shift);
+  endtask
+
+  task automatic test_config();
+    int refused_before;
+
+    watchdog_cycle = 20000;
+    bring_up(1, 2);
+
+    // Events from the tiles to the north arrive on sts_in and must pass in the next cycle
+    sts_traffic_percent = 30;
+
+    add_mode(0);
+    waiting_program(1, 16'h0003, 16'h0005,
+                    instr(OP_MAC8, 1'b1, 1, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, engine_tag(0, 4, 3)));
+    add_start();
+    send_program();
+
+    // The node waits for two words, so every write below is refused and changes nothing
+    waiting_program(5, 16'h0100, 16'h0200,
+                    instr(OP_ADD, 1'b1, 1, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, engine_tag(0, 4, 2)));
+    add_mode(2);
+    add_start();
+    program_words.push_back(chain_header(CFG_ISTORE, 1, 1'b0, 0, 0, 1, 8'd0));
+    program_words.push_back(32'h8765_4321);
+    program_words.push_back(chain_header(4'd9, 2, 1'b0, 0, 0, 2, 8'd0));
+    program_words.push_back(32'hFFFF_FFFF);
+    program_words.push_back(32'h0000_0000);
+    program_words.push_back(coord_word(3, 1));
+    program_words.push_back(chain_header(CFG_OPSTORE, 0, 1'b1, 0, 4, 1, 8'd0));
+    program_words.push_back(32'h0000_7777);
+    refused_before = tile.refused;
+    send_program();
+    if (tile.refused - refused_before != 12)
+      fail($sformatf("model refused %0d headers, expected 12", tile.refused - refused_before));
+
+    send_word(W0, engine_tag(2, 4, 0), 16'h0002);
+    send_word(W0, engine_tag(2, 4, 0), 16'h0004);
+    wait_quiet(1000, "program kept through refused writes");
+
+    // Idle again: the same writes are now taken
+    waiting_program(5, 16'h0100, 16'h0200,
+                    instr(OP_ADD, 1'b1, 1, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, engine_tag(0, 4, 2)));
+    program_words.push_back(chain_header(CFG_OPSTORE, 0, 1'b1, 0, 5, 1, 8'd0));
+    program_words.push_back(32'h0000_0777);
+    add_start();
+    send_program();
+    send_word(W0, engine_tag(2, 4, 0), 16'h0010);
+    send_word(W0, engine_tag(2, 4, 0), 16'h0020);
+    wait_quiet(1000, "program after idle writes");
+    sts_traffic_percent = 0;
+    wait_quiet(1000, "status path");
+    $display("config: %0d own refused events, %0d forwarded events", sts_seen[STS_REFUSED],
+             sts_inserted[0] + sts_inserted[1] + sts_inserted[2] + sts_inserted[3]);
+  endtask
+
+  // RESET
+  task automatic reset_traffic(int broadcast_words);
+    stream_consumers(broadcast_words / 16, OP_MACBF);
+    for (int i = 0; i < broadcast_words; i++) send_word(E0, broadcast_tag(1'b0), random_bf16());
+    tile_routes();
+    for (int i = 0; i < 200; i++) begin
+      int pick;
+      pick = $urandom_range(0, routes.size() - 1);
+      send_word(routes[pick].lane, routes[pick].tag,
+                (tag_kind(routes[pick].tag) == TAG_ACK) ? routes[pick].data : 16'($urandom));
+    end
+  endtask
+
+  // Coordinates come the given cycles after the first cycle out of reset, while a mesh word
+  // waits at two edges from the start
+  task automatic coordinates_after_reset(int delay);
+    reset_tile(5, 1, 2);
+    send_word(W0, engine_tag(2, 6, 0), 16'h5A5A);
+    send_word(E1, engine_tag(0, 5, 1), 16'hA5A5);
+    release_reset();
+    wait_cycles(delay);
+    add_coord(1, 2);
+    add_mode(0);
+    send_program();
+    wait_cycles(30);
+    for (int k = 0; k < LANES; k++)
+      if (first_credit_cycle[k] < 0)
+        fail($sformatf("lane %s returned no credit after coordinates sent %0d cycles after reset", lane_name(k),
+                       delay));
+    wait_quiet(200, "first words after reset");
+    $display("reset: coordinates %0d cycles after release, first credit %0d cycles after them", delay,
+             first_credit_cycle[W0] - coord_cycle);
+  endtask
+
+  task automatic test_reset();
+    int lengths[4];
+    lengths = '{1, 2, 7, 20};
+    watchdog_cycle = 40000;
+    coordinates_after_reset(15);
+    coordinates_after_reset(3);
+    coordinates_after_reset(1);
+
+    // Reset in the middle of traffic, then the same again from clean state
+    foreach (lengths[i]) begin
+      set_senders(10);
+      set_receivers(20);
+      reset_traffic(64);
+      wait_cycles($urandom_range(40, 120));
+      if (expected_total() == 0) fail("no traffic in flight at the reset");
+      bring_up(1, 2, lengths[i]);
+      add_mode(0);
+      send_program();
+      reset_traffic(32);
+      wait_quiet(6000, $sformatf("traffic after a %0d-cycle reset", lengths[i]));
+    end
+    set_senders(0);
+    set_receivers(0);
+
+    // The chain sends coordinates right behind the reset
+    coordinates_after_reset(0);
+  endtask
+
+  // Only one broadcast stream may be in the tile at a time, so the next waits until every
+  // copy of the last has left
+  task automatic wait_broadcast();
+    bit pending;
+    do begin
+      @(negedge core_clk);
+      pending = !senders_empty();
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < expected[k].size(); i++) if (tag_kind(expected[k][i].tag) == TAG_BROADCAST) pending = 1'b1;
+    end while (pending);
+  endtask
+
+  // TILE (2,1) ON THE SOUTH EDGE OF THE NOTCH
+  // North lanes are channels 4 and 5. EE0 (4,2), EE1 (5,2), EE2 (4,3), EE3 (5,3).
+  task automatic test_notch_h();
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+
+    watchdog_cycle = 30000;
+    bring_up(2, 1);
+    add_mode(0);
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      words.delete();
+      words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(4 + e % 2, e / 2)));
+      add_istore(e, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(12, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(e, words);
+      values.delete();
+      for (int i = 0; i < 16; i++) values.push_back(16'($urandom));
+      add_opstore(e, 0, values);
+      add_shift(e, e);
+    end
+    add_start();
+    send_program();
+
+    // Channel 4 from the notch, then V words along rows 2 and 3 from the spine, then H words
+    // coming west along row 3 from channel 6
+    set_receivers(20);
+    for (int i = 0; i < 64; i++) send_word(N0, broadcast_tag(1'b0), 16'($urandom));
+    wait_broadcast();
+    for (int i = 0; i < 64; i++) begin
+      logic [15:0] value;
+      value = 16'($urandom);
+      send_word(W0, broadcast_tag(1'b0), value);
+      send_word(W1, broadcast_tag(1'b0), value);
+    end
+    wait_broadcast();
+    for (int i = 0; i < 64; i++) send_word(E1, broadcast_tag(1'b1), 16'($urandom));
+
+    // Unicast and GB words through the tile
+    for (int i = 0; i < 200; i++) begin
+      case ($urandom_range(0, 5))
+        0: send_word(W0, engine_tag(6, 2, 0), 16'($urandom));
+        1: send_word(W1, gb_tag(4, 1), 16'($urandom));
+        2: send_word(S1, gb_tag(5, 2), 16'($urandom));
+        3: send_word(E0, engine_tag(0, 2, 3), 16'($urandom));
+        4: send_word(E1, engine_tag(4, 0, 1), 16'($urandom));
+        default: send_word(W1, engine_tag(7, 3, 2), 16'($urandom));
+      endcase
+    end
+    wait_quiet(8000, "tile (2,1)");
+    set_receivers(0);
+  endtask

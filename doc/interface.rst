@@ -48,6 +48,8 @@ count of free entries and sends only while it is non-zero.
 * Credit pulses are never merged. Each receiver input counts the credits it owes
   (``BUF_DEPTH`` at reset, plus one for every word that leaves its buffer) and, once it may
   return credits, sends one pulse a cycle while that count is above zero.
+* A receiver grants at most ``BUF_DEPTH`` = 6 credits at a time, and the GB may grant at
+  most 6 on each ``gb_out`` channel.
 * Every sender leaves reset with zero credits. This holds for router outputs, for the GB
   side of ``gb_in`` and for the array side of ``gb_out``.
 * A receiver returns its initial credits, one pulse a cycle, only after it has been out of
@@ -152,7 +154,10 @@ Otherwise the stream buffer fills, the broadcast word holds the tree link, and n
 moves again (a program rule found by the link model).
 
 A broadcast-coded word injected at an engine's local port goes only to that engine's own
-stream buffer.
+stream buffer. Tag bits of a broadcast word other than ``tag[0]`` pass unchanged.
+
+A channel-word count covers every word that leaves the tile through a GB port, words that
+only pass through the tile included.
 
 Engine
 ------
@@ -254,7 +259,14 @@ op    name     operation
   configuration word is loaded, and stepping wraps at ``OPERAND_DEPTH``. A configuration
   preload wins over a W-stage write to the same entry in the same cycle.
 * An engine injects acknowledgements first, then routed results, then SEND words. The
-  order between these sources is otherwise free.
+  order between these sources is otherwise free, except that a node's acknowledgements
+  leave only after all of its routed results, because its contexts are freed only once
+  none of its results is in flight.
+* A BF16 drain result leaves after ALU results issued after it, so results of one engine
+  are not in issue order.
+* A NOP with ``bs`` set pops nothing. SEND steps its address every word whatever ``inc``
+  says.
+* Writing a context by configuration resets its fill pointer.
 * The store has no forwarding or interlock. An instruction that reads an entry written at
   an earlier instruction's W stage must issue at least 6 cycles after the writing repeat,
   and at least 14 cycles after the last repeat of a MACBF that drains into the store.
@@ -373,7 +385,11 @@ A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
 3. Every cycle the scheduler grants at most one node in CAL, lowest index first, when the
    cluster can take an instruction. A grant fetches one instruction from the leader's
    store, and every member issues it in the same cycle. A node can be granted in
-   consecutive cycles, including one-instruction instances back to back.
+   consecutive cycles within its CAL block, and one-instruction instances of different
+   nodes issue back to back. A node's next instance waits for its DRAIN (about 18 cycles
+   from its last MAC to its next issue), so a dot product of 16 MACs keeps the FU busy
+   every cycle only with at least two other nodes ready to fill that gap. The workload
+   uses four nodes an engine for this reason.
 4. After the last CAL instruction is granted the node waits in DRAIN until none of its
    operations is in issue or in any member's FU. Its contexts are then freed at every
    member, and its arrival counts are reloaded, so words that arrive from then on count
@@ -388,7 +404,23 @@ A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
    and one node-done event is reported. Otherwise it goes to CAL at once if no arrival is
    missing, else to WAIT.
 
-An acknowledgement for node n decrements that member's count for n, stopping at 0.
+An acknowledgement for node n decrements that member's count for n, stopping at 0, so an
+acknowledgement that arrives while the count is 0 is lost. A consumer acknowledges only
+words that it has received, so this happens only to a program that breaks the rules.
+
+Tile reset
+----------
+
+``rst_n`` is registered once at the tile's port, and that register resets the tile and
+drives ``rst_n_out``. The rest of the tile therefore leaves reset one edge after ``rst_n`` is
+first sampled high, and enters it one edge after ``rst_n`` is first sampled low, so its
+outputs may stay valid for that one edge. The chain input stage follows ``rst_n`` itself,
+so a chain word sampled at the first edge with ``rst_n`` high is taken.
+
+A reset clears the schedulers (every node IDLE, kernel entries at 0 instances), the credit
+counters, buffers and fill pointers. The instruction stores, contexts, operand stores,
+``OUT_SHIFT`` and MODE have no reset value, so a program writes every entry that it uses
+before START.
 
 Configuration chain
 -------------------

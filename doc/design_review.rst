@@ -27,7 +27,7 @@ The last columns name the test or run that covers each row and where it stands.
        outside the tree, link loads derived at the chosen depth.
      - ``pe_array_tb`` workload (``FIGURE macs_per_cycle``, goal 48), ``pe_tile_tb``
        workload (goal 4), link-load table in the specification
-     - open
+     - passed: 48.00 and 4.00 MAC a cycle on the RTL; loads from ``scripts/link_loads.py``
    * - DR-2
      - In four-batch mode a word for the leader's context was also fanned out into the
        members' contexts holding other batches, and members' results carried one tag.
@@ -36,7 +36,7 @@ The last columns name the test or run that covers each row and where it stands.
        the destination; a fan-out wins over a private word at one member.
      - ``pe_tile_tb`` batch-mode runs with private data and a fan-out meeting a private
        word
-     - open
+     - passed (``+test=batch``)
    * - DR-3
      - Negative-first routing to a notch code left by a channel that depended on the
        source.
@@ -44,7 +44,7 @@ The last columns name the test or run that covers each row and where it stands.
      - Each channel has its own code; a GB word goes to its channel's exit engine and
        turns into the notch only there.
      - Link models; ``pe_array_tb`` run in which every engine stores to every channel
-     - open
+     - passed (``+test=channels``; both models)
    * - DR-4
      - Tiles leave reset after the strip, so credits the GB returned at once were lost and
        the first store through channels 2 and 3 hung.
@@ -53,7 +53,7 @@ The last columns name the test or run that covers each row and where it stands.
        of reset and once they hold coordinates.
      - Link model with release skew; ``pe_array_tb`` resets with the GB released at each
        end of its window
-     - open
+     - passed (``+test=core_reset``; link models with skew up to 7 cycles)
    * - DR-5
      - The completion event reached the tracker before the last store left the array, so
        ``irq`` rose before the data reached the GB.
@@ -61,7 +61,7 @@ The last columns name the test or run that covers each row and where it stands.
      - Completion events carry stored-word counts, notch-facing tiles count words that
        leave, and a task completes only when both agree.
      - ``pe_array_tb`` completion while the GB withholds credits
-     - open
+     - passed (``+test=withhold``)
    * - DR-6
      - A reset of one domain alone cleared one Gray pointer while the other side still
        compared against it, replaying a task start or re-running writes.
@@ -69,7 +69,7 @@ The last columns name the test or run that covers each row and where it stands.
      - Four-phase reset handshake across the crossing, ERROR until it completes.
      - ``pe_array_tb`` resets of 1 to 20 cycles in each domain during a read and a write
        burst, with an access in the first cycle after each reset
-     - open
+     - passed (``+test=fab_reset``, ``+test=core_reset``)
    * - DR-7
      - A producer ran ahead of its consumer over a shared link; accepting its words
        overwrote live operands and refusing them starved the other producer (deadlock).
@@ -77,7 +77,7 @@ The last columns name the test or run that covers each row and where it stands.
      - End-to-end acknowledgement per node context; acknowledgements always accepted;
        broadcast words to a stream buffer; an eject never waits on a context.
      - Link model with two producers on one link; ``pe_tile_tb`` slow consumer
-     - open
+     - passed (model A; ``+test=schedule``)
    * - DR-8
      - With tiles on the die edge, outer-lane inputs and column-top ``sts_in`` could not
        reach a tie cell, GB ports had no room for buffers and column chains could not
@@ -86,7 +86,8 @@ The last columns name the test or run that covers each row and where it stands.
      - A 6 um ring with rows and taps outside the outer tile edges and along both notch
        edges.
      - Top floorplan and structure check; scan shift simulation through all 18 chains
-     - open
+     - ring built and placed (``pe_array_place_01``); structure check and scan shift
+       simulation not yet run
    * - DR-9
      - Tile budgets of 0.55 ns left facing tiles short of the period plus channel, and a
        tree balanced at tile clock pins made tile registers late by the insertion delay.
@@ -94,7 +95,7 @@ The last columns name the test or run that covers each row and where it stands.
      - Tile budgets of 0.65 ns in and out; the top tree balanced at the registers, each
        tile clock pin driven early by the tile's insertion delay.
      - Flat timing across the hierarchy at SS and FF in both modes
-     - open
+     - open: needs the routed tile and its parasitics
    * - DR-10
      - The FP32 add, leading-zero count, normalise and round in one stage was about 1.3 ns
        at SS against 0.985 ns of logic.
@@ -103,27 +104,27 @@ The last columns name the test or run that covers each row and where it stands.
        adder of its own.
      - Placed timing of the tile within 5% of the period; bench cases on rounding order,
        ties, subnormals and infinities
-     - open
+     - passed: tile WNS +18.5 ps at placement (``pe_tile_place_01``); ``+test=arith``
    * - DR-11
      - Draining the partial sums through the MAC adder cost one issue slot a result.
      - minor
      - Own drain adder (DR-10).
      - ``pe_array_tb`` workload
-     - open
+     - passed (48.00 MAC a cycle)
    * - DR-12
      - D = A - B from two producers filled entries in arrival order, so D could compute
        B - A.
      - minor
      - Each producer of a node writes its own context.
      - ``pe_tile_tb`` two-producer subtract with reordered arrivals
-     - open
+     - passed (``+test=schedule``)
    * - DR-13
      - The ready value depended on this cycle's grant, so the loop either granted a
        finished node again or issued one-MAC instances every second cycle.
      - minor
      - Both next ready values are computed ahead and the grant selects one.
      - ``pe_tile_tb`` back-to-back one-instruction instances; placed timing of the scheduler
-     - open
+     - passed (``+test=schedule``; the scheduler loop is not among the tile's worst paths)
    * - DR-14
      - A GB word in the first cycles after reset met a router still at reset coordinates
        and blocked its buffer for good.
@@ -131,7 +132,7 @@ The last columns name the test or run that covers each row and where it stands.
      - The chain head sends coordinates right behind the reset; no receiver returns credits
        before it holds them.
      - ``pe_tile_tb`` and ``pe_array_tb`` accesses in the first cycles after a core reset
-     - open
+     - passed (``+test=reset``, ``+test=core_reset``)
    * - DR-15
      - At 82 um a 30,000-cell tile with 6,000 scan flops starts near 64% utilization, not
        58%.
@@ -146,4 +147,5 @@ The last columns name the test or run that covers each row and where it stands.
      - Locked figures unchanged at twice each level's estimate; the table says what they
        bound.
      - Sign-off size check
-     - open
+     - open: the size check has not run; synthesis gives 56,949 tile cells against the
+       bound of 90,000

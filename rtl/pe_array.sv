@@ -52,7 +52,6 @@ module pe_array (
   logic core_reset_n;
   logic fab_reset_n;
   logic core_up_fab;                      // core reset seen on fab_clk, asserted at once
-  logic channel_reset_n;                  // gates the GB channels at the notch
 
   pe_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -66,15 +65,6 @@ module pe_array (
     .arst_n    (fab_rst_n),
     .scan_mode (scan_mode),
     .rst_n     (fab_reset_n)
-  );
-
-  // The channel gates get a synchroniser of their own. The strip reset net is too large and too
-  // far from the notch for a path that ends at a GB port.
-  pe_reset_sync u_channel_reset_sync (
-    .clk       (core_clk),
-    .arst_n    (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (channel_reset_n)
   );
 
   pe_reset_sync u_core_reset_fab_sync (
@@ -190,9 +180,13 @@ module pe_array (
   );
 
   // REGISTERS AND TASK TRACKING
+  // A head credit is away for four cycles. Three entries therefore take 0.75 words a cycle into a
+  // column, more than the host can write with one transfer a fab_clk cycle (0.59).
+  localparam int HEAD_DEPTH = 3;
+
   logic [3:0]      head_push;
   logic [31:0]     head_data;
-  logic [3:0]      head_ready;
+  logic [3:0]      head_credit;
   logic            task_start;
   logic            done_clear;
   logic            error_clear;
@@ -208,7 +202,9 @@ module pe_array (
   logic [3:0]      column_sts_valid;
   logic [3:0][7:0] column_sts_data;
 
-  pe_csr u_csr (
+  pe_csr #(
+    .HEAD_DEPTH (HEAD_DEPTH)
+  ) u_csr (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -221,7 +217,7 @@ module pe_array (
     .drained        (core_drained),
     .head_push      (head_push),
     .head_data      (head_data),
-    .head_ready     (head_ready),
+    .head_credit    (head_credit),
     .task_start     (task_start),
     .done_clear     (done_clear),
     .error_clear    (error_clear),
@@ -269,14 +265,15 @@ module pe_array (
   for (genvar x = 0; x < 4; x++) begin : gen_head
     pe_chain_head #(
       .COLUMN (x),
-      .ROWS   (column_rows(x))
+      .ROWS   (column_rows(x)),
+      .DEPTH  (HEAD_DEPTH)
     ) u_chain_head (
       .clk         (core_clk),
       .rst_n       (core_reset_n),
       .scan_en     (scan_en),
       .push        (head_push[x]),
       .push_data   (head_data),
-      .push_ready  (head_ready[x]),
+      .credit      (head_credit[x]),
       .chain_rst_n (head_rst_n[x]),
       .cfg_valid   (head_valid[x]),
       .cfg_data    (head_word[x])
@@ -329,9 +326,26 @@ module pe_array (
     end
   end
 
-  // MESH EDGES
+  // GB CHANNEL GATES
   // A lane facing the notch is a GB channel. Its valid and credit are held low while the strip
   // is in core reset, because the tiles behind it leave and enter reset up to four cycles later.
+  // Each notch edge has a synchroniser of its own beside its channels. These two have no scan
+  // bypass, because the bypass mux keeps a timed path from core_rst_n across the strip to the
+  // tile pins. The gate resets no register, and scan needs no control of it.
+  logic [1:0] channel_gate;               // west edge (channels 0 to 3), south edge (4 to 7)
+
+  for (genvar side = 0; side < 2; side++) begin : gen_notch
+    pe_reset_sync #(
+      .SCAN_BYPASS (1'b0)
+    ) u_channel_reset_sync (
+      .clk       (core_clk),
+      .arst_n    (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n     (channel_gate[side])
+    );
+  end
+
+  // MESH EDGES
   for (genvar x = 0; x < 4; x++) begin : gen_mesh_x
     for (genvar y = 0; y < 4; y++) begin : gen_mesh_y
       if (tile_exists(x, y)) begin : gen_tile
@@ -351,8 +365,8 @@ module pe_array (
           end else if (NOTCH_EAST || NOTCH_NORTH) begin : gen_channel
             assign mesh_in_data[x][y][edge_index]    = gb_in_data[16*CHANNEL +: 32];
             assign mesh_in_tag[x][y][edge_index]     = gb_in_tag[8*CHANNEL +: 16];
-            assign mesh_in_valid[x][y][edge_index]   = gb_in_valid[CHANNEL +: 2] & {2{channel_reset_n}};
-            assign gb_in_credit[CHANNEL +: 2]        = mesh_in_credit[x][y][edge_index] & {2{channel_reset_n}};
+            assign mesh_in_valid[x][y][edge_index]   = gb_in_valid[CHANNEL +: 2] & {2{channel_gate[CHANNEL / 4]}};
+            assign gb_in_credit[CHANNEL +: 2]        = mesh_in_credit[x][y][edge_index] & {2{channel_gate[CHANNEL / 4]}};
             assign gb_out_data[16*CHANNEL +: 32]     = mesh_out_data[x][y][edge_index];
             assign gb_out_tag[8*CHANNEL +: 16]       = mesh_out_tag[x][y][edge_index];
             assign gb_out_valid[CHANNEL +: 2]        = mesh_out_valid[x][y][edge_index];

@@ -1,5 +1,7 @@
 // Register block that executes host requests from the crossing on core_clk.
-module pe_csr (
+module pe_csr #(
+  parameter int HEAD_DEPTH = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,7 +16,7 @@ module pe_csr (
 
   output logic [3:0]  head_push,
   output logic [31:0] head_data,
-  input  logic [3:0]  head_ready,
+  input  logic [3:0]  head_credit,
 
   output logic        task_start,
   output logic        done_clear,
@@ -94,15 +96,37 @@ module pe_csr (
     assign select_push[column] = address_q == 10'(64 + column);
   end
 
+  // HEAD CREDITS
+  // The free entries of each column's head FIFO are counted here, and a push is decided without a
+  // round trip across the strip. A push takes a credit at once. The head returns it when the word
+  // leaves its FIFO, which is four cycles later at the earliest.
+  localparam int CREDIT_BITS = $clog2(HEAD_DEPTH + 1);
+
+  logic [3:0][CREDIT_BITS-1:0] credits_q;
+  logic [3:0]                  head_room;
+
+  for (genvar column = 0; column < 4; column++) begin : gen_credit
+    assign head_room[column] = credits_q[column] != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits_q[column] <= CREDIT_BITS'(HEAD_DEPTH);
+      end else begin
+        credits_q[column] <= credits_q[column] - CREDIT_BITS'(head_push[column])
+                                               + CREDIT_BITS'(head_credit[column]);
+      end
+    end
+  end
+
   // RETIRE
   // A write waits for room in the chain heads it feeds, a read for room in the read-data FIFO.
   always_comb begin
     if (!write_q) begin
       can_retire = !response_full;
     end else if (select_ctrl && data_q[0]) begin
-      can_retire = &head_ready;
+      can_retire = &head_room;
     end else begin
-      can_retire = ~|(select_push & ~head_ready);
+      can_retire = ~|(select_push & ~head_room);
     end
   end
 

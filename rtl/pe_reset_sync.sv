@@ -1,6 +1,7 @@
 // Reset synchroniser with asynchronous assertion and synchronous release.
 module pe_reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES      = 2,
+  parameter bit SCAN_BYPASS = 1'b1
 ) (
   input  logic clk,
   input  logic arst_n,
@@ -18,7 +19,12 @@ module pe_reset_sync #(
     end
   end
 
-  // Scan shifts must not see a reset generated from the shifted state.
-  assign rst_n = scan_mode ? arst_n : stage_q[STAGES-1];
+  // Scan shifts must not see a reset generated from the shifted state. A synchroniser that only
+  // gates data is built without the bypass, which leaves no timed path from arst_n to its loads.
+  if (SCAN_BYPASS) begin : gen_bypass
+    assign rst_n = scan_mode ? arst_n : stage_q[STAGES-1];
+  end else begin : gen_direct
+    assign rst_n = stage_q[STAGES-1];
+  end
 
 endmodule

@@ -17,8 +17,11 @@ pe_tile_equiv_01    pe_tile   global placement  --               --        --   
 check_floorplan_01  both      global placement  --               --        --    --        --   --
 pe_array_place_01   pe_array  legal placement   -121.3 core_clk  -499.5    --    0.099     --   302,092 die
                                                 +545.1 fab_clk
+pe_array_place_02   pe_array  legal placement   +161.0 core_clk  0         --    0.098     --   300,360 die
+                                                +451.4 fab_clk
 ==================  ========  ================  ===============  ========  ====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
-core_clk miss comes from the register file's write into the far chain heads
-(``pe_array_place_01``).
+first core_clk miss came from the register file's write into the far chain heads
+(``pe_array_place_01``). A push register at each head and notch synchronisers without the scan
+bypass cleared it and the bounded reset paths (``pe_array_place_02``).

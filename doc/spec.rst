@@ -178,7 +178,10 @@ Resets of one domain
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous active-low inputs. Each passes a reset
 synchroniser (asynchronous assertion, release after two ``core_clk`` or ``fab_clk`` edges)
-that ``scan_mode`` bypasses. Everything else resets synchronously.
+that ``scan_mode`` bypasses. Everything else resets synchronously. The GB channels' gates
+have a synchroniser of their own at each notch edge, without the bypass, because they reset
+no register: the gate closes as ``core_rst_n`` asserts and opens two edges after its
+release, together with the strip.
 
 A core reset alone clears the tiles, the chain heads, the registers and the task tracker.
 The tiles leave reset in chain order, 2 to 5 cycles after the strip (the chain head's

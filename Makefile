@@ -19,12 +19,12 @@ lock:
 bench:
 	@mkdir -p $(BUILD_DIR)/ci
 	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD_DIR)/ci/$$level \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/ci/$$level \
 	    > $(BUILD_DIR)/ci/$$level.log 2>&1 || status=1; \
 	  tail -25 $(BUILD_DIR)/ci/$$level.log; \
 	done; exit $$status
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 # REFERENCE MODEL AGAINST THE HOST'S IEEE ARITHMETIC
 model-check:

@@ -4,8 +4,9 @@ const
   STREAM  : 1;   -- stream buffer entries, fewer than the stream has words
   INST    : 2;   -- instances each producer sends
   SKEW    : 7;   -- worst release skew between the two ends of a link
-  SETTLE  : 8;   -- cycles out of reset before a receiver returns credits
-  LATE    : 9;   -- latest arrival of the coordinates after release
+  IGNORE  : 8;   -- cycles out of reset before arriving words and credits count
+  SETTLE  : 16;  -- cycles out of reset before a receiver returns credits
+  LATE    : 18;  -- latest arrival of the coordinates after release, later than SETTLE
 
   -- Seeded faults and the counterexample scenario, all false for the real model.
   CREDITS_AT_RELEASE       : false;
@@ -119,6 +120,12 @@ begin
   end;
 end;
 
+-- An end that has returned its credits has its age undefined, and counts everything.
+function Live(s : Side) : boolean;
+begin
+  return isundefined(age[s]) | age[s] >= IGNORE;
+end;
+
 procedure Retire(s : Side);
 begin
   if running[s] & coord[s] & initLeft[s] = 0 then
@@ -217,7 +224,7 @@ ruleset s : Side do
   ==>
   begin
     creditWire[s] := creditWire[s] - 1;
-    if running[s] then
+    if running[s] & Live(s) then
       assert credits[s] < DEPTH "credit counter overflow";
       credits[s] := credits[s] + 1;
     end;
@@ -227,7 +234,7 @@ ruleset s : Side do
     wire[s].count > 0
   ==>
   begin
-    assert running[Other(s)] "word reaches a receiver in reset";
+    assert running[Other(s)] & Live(Other(s)) "word reaches a receiver before it counts words";
     assert inbuf[Other(s)].count < DEPTH "input buffer overflow";
     Push(inbuf[Other(s)], wire[s].slot[0]);
     Drop(wire[s]);

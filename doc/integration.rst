@@ -8,7 +8,10 @@ array is one L-shaped hard block, ``pe_array``, with twelve copies of the hard t
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set into ``build/handoff/``:
+The hand-off set will hold the views below. The layout now ends at global placement, so
+only the tile's abstract and its timing models from placement exist yet
+(``build/pe_tile/views/``, from ``make abstract-pe_tile``), and the target that gathers the
+set is still to be written.
 
 ============================  ================================================
 view                          contents
@@ -24,7 +27,7 @@ view                          contents
 ``pe_tile_{SS,FF}.spef``      tile parasitics
 ============================  ================================================
 
-The state of each view (built, signed off or not) is in the README.
+The README says which of them are built and whether they are signed off.
 
 Clocks and resets
 -----------------

@@ -50,9 +50,7 @@ The last columns name the test or run that covers each row and where it stands.
        the first store through channels 2 and 3 hung.
      - serious
      - Senders leave reset with zero credits; receivers return credits after 8 cycles out
-       of reset and once they hold coordinates. Changed after the link models: words and
-       credits are dropped in the first 8 cycles out of reset, and initial credits wait
-       16 cycles, because a short core reset otherwise left a sender a credit too many.
+       of reset and once they hold coordinates.
      - Link model with release skew; ``pe_array_tb`` resets with the GB released at each
        end of its window
      - passed (``+test=core_reset``; link models with skew up to 7 cycles)

@@ -51,10 +51,9 @@ Global-buffer channels
   arrival at the array's registers. The GB side drives with at most a BUFx4 and loads each
   output with at most 4 fF.
 * The GB is in the core reset domain and follows the array's link rules: it leaves reset
-  with zero credits on ``gb_in``, drops words and credit pulses that arrive in its first 8
-  cycles out of reset, and returns at most 6 initial credits on ``gb_out`` only after it
-  has been out of reset for 16 cycles. Its release may differ from the array's by one
-  cycle either way.
+  with zero credits on ``gb_in``, and returns initial credits on ``gb_out`` only after it
+  has been out of reset for 8 cycles. Its release may differ from the array's by one cycle
+  either way.
 * Only one channel may carry broadcast words at a time.
 
 Host port

@@ -52,17 +52,13 @@ count of free entries and sends only while it is non-zero.
   most 6 on each ``gb_out`` channel.
 * Every sender leaves reset with zero credits. This holds for router outputs, for the GB
   side of ``gb_in`` and for the array side of ``gb_out``.
+* A receiver returns its initial credits, one pulse a cycle, only after it has been out of
+  reset for 8 consecutive cycles and holds its coordinates.
 * A receiver drops every word, and a sender ignores every credit pulse, that arrives before
   it has been out of reset for 8 cycles. Words and credits from a neighbour that has not
   yet been reset are thereby discarded, so even a one-cycle core reset, which reaches the
-  tiles up to 5 cycles apart, leaves every credit count exact.
-* A receiver returns its initial credits, one pulse a cycle, only after it has been out of
-  reset for 16 consecutive cycles and holds its coordinates. The two ends of a link leave
-  reset up to 7 cycles apart (the chain's stages and the GB's window of one cycle each
-  way), so by then the sender's own 8-cycle window has closed and it counts them. With
-  initial credits after 8 cycles they were dropped whenever the ends left reset more than
-  about 2 cycles apart (the link models need at least 13 and 15).
-* The GB follows both rules on its side. The 8 cycles cover the worst
+  tiles up to 5 cycles apart, leaves every credit count exact. The GB follows the same rule
+  on its side. The 8 cycles cover the worst
   release skew between the two ends of any link (four chain stages and the GB's window of
   one cycle each way).
 * Every mesh port of a tile is registered at the tile boundary. Router outputs and credit

@@ -87,9 +87,10 @@ reset in mid-traffic        eight words from each of (3,3), (4,3) and the GB, th
 ==========================  ============================================================
 
 A reset of 8 cycles or more puts all three domains in reset together for at least one
-cycle, which clears every register of the model, so it stands for every longer reset. In
-the variant with the held eject, (4,3) pops words from (3,3) and returns credits for them
-up to its own reset, so stale credits reach tile A as late as they can.
+cycle, which clears every register of the model, so it stands for every longer reset. The
+variant with the held eject leaves (4,3) popping words from (3,3) and returning credits for
+them in its last cycles before its reset, which is the latest that stale credits can reach
+tile A.
 
 It checks that every word reaches every sink it was sent to, once and in order, that
 broadcast words carry the H orientation, that no buffer or counter overflows, that credits
@@ -123,14 +124,13 @@ The models settled the following points of the router and the link rules.
 * A word that arrives at a mesh input whose buffer is empty bids in the same cycle, and goes
   straight into the output register if it wins. Otherwise it is written into the buffer. The
   input owes a credit for it either way. The local inject always goes through its buffer.
-* Without contention a word spends one cycle in each router and one in each tile port
-  register. A tile crossing in a straight line passes two routers and takes 3 cycles from
-  the port register to the output port. A crossing that turns inside the tile passes two or
-  three routers and takes 3 or 4 cycles. Before the bypass these were 5 and 7.
+* A word spends one cycle in each router and one in each tile port register. A tile
+  crossing in a straight line passes two routers and takes 3 cycles from the port register
+  to the output port. A crossing that turns inside the tile passes two or three routers and
+  takes 3 or 4 cycles. Before the bypass these were 5 and 7.
 * The route is computed on arrival, in the cycle the word bids. A lookahead route from the
   upstream router would need seven more bits on every link, which the link does not carry.
-  Synthesis of the router alone at SS still meets the 1,176 ps clock by its layout estimate,
-  with 3,447 cells against 3,130 before.
+  Synthesis of the router alone at SS still meets the 1,176 ps clock by its layout estimate.
 * Input buffers hold ``BUF_DEPTH`` = 6 words. A credit spent in cycle t can be spent again
   in cycle t + 5 on a tile edge link when the word goes straight through: the sender's
   output register, the receiving tile's port register, the receiver's credit register, the
@@ -202,20 +202,19 @@ to true, or the named constant to the value given.
   entered its own. The GB, still running, sends a word toward (4,3). Taken into the empty
   buffer, that word would be returned as a credit on top of the initial credits, so the GB
   would count one credit too many. Resets of 6 cycles or less failed in this way before, and
-  the first fix was a minimum core reset of 16 cycles. The ignore window replaces it, and
+  the first rule was a minimum core reset of 16 cycles. The ignore window replaces it, and
   the model passes for every reset length from 1 cycle. The router bench resets the array
   in mid-traffic for 1 to 8 and 16 cycles, in chain order and with random skew up to 7
   cycles, and checks that nothing from before the reset is delivered after it and that
-  every output holds ``BUF_DEPTH`` credits again once the array is quiet.
+  every credit counter is back at its reset value once the array is quiet.
 
 ``initial_credits_ignored`` (``SETTLE`` 8 in either model)
   With the ignore window and initial credits after 8 cycles, the end of a link that leaves
   reset first sends its initial credits while the other end is still in its window, which
-  drops them. In the pipeline model the GB leaves reset 3 cycles after tile B and drops the
-  first credits that (4,3) returns for its north input, so the GB keeps fewer than 6. In the
-  router bench a GB that sends its initial credits after 8 cycles leaves the notch routers'
-  outputs with 3 to 5 credits after a chain-ordered release. The initial credits now wait
-  16 cycles, at the routers and at the GB.
+  drops them. In the pipeline model tile A leaves reset 7 cycles before tile B, and (4,3)
+  keeps fewer than 6 credits on its west output. The initial credits now wait 16 cycles.
+  In the router bench a GB that sends its initial credits after 8 cycles leaves the notch
+  routers' outputs with 3 to 5 credits after a chain-ordered release.
 
 The seeded faults below are not design findings. They show that each model fails when the
 rule it checks is broken.
@@ -272,20 +271,20 @@ Results
 
 Both models ran with rumur 2025.02.02, compiled with ``cc -O2 -mcx16``, on 4 threads.
 
-================  ==========  ============  ============  ========
-model             states      rules fired   time          memory
-================  ==========  ============  ============  ========
-message model     905,890     3,891,643     26 to 34 s    89 MB
-pipeline model    254,331     256,224       125 to 134 s  62 MB
-================  ==========  ============  ============  ========
+================  ==========  ============  ==========  ========
+model             states      rules fired   time        memory
+================  ==========  ============  ==========  ========
+message model     905,890     3,891,643     26 to 34 s  89 MB
+pipeline model    254,331     256,224       125 to 134  62 MB
+                                            s
+================  ==========  ============  ==========  ========
 
 The message model grew from 638,690 states because coordinates may now arrive as late as 18
 cycles, after the initial credits would be due. Most of the pipeline model's time goes to
-the liveness proof. An earlier version that tried every reset length from 1 to 16 cycles,
-without the held eject, took 456,000 states and 253 s, so the lengths now stop at 8, which
-stands for every longer reset. The held-eject variant runs only at the latest of the four
-moments, where the most words wait. Held at all four it took 412,667 states and 242 s, with
-the same results for windows of 7 and 8 cycles.
+the liveness proof. Trying every reset length from 1 to 16 cycles took 456,000 states and
+253 s, so the lengths stop at 8, which stands for every longer reset. The held-eject variant
+runs only at the latest of the four moments, where the most words wait. At the others it
+added 160,000 states and left the 7-cycle window passing.
 
 The first full message model took 891 s for 17.9 million states, because it kept an
 absolute clock and every pair of release times. Only the skew matters, so it now starts

@@ -186,10 +186,9 @@ release, together with the strip.
 A core reset alone clears the tiles, the chain heads, the registers and the task tracker.
 The tiles leave reset in chain order, 2 to 5 cycles after the strip (the chain head's
 register and the tile's own registered reset). Every sender in the array and the GB starts
-with zero credits, every receiver returns credits only once it has been out of reset for
-16 cycles and holds its coordinates, and words and credits that arrive in the first 8
-cycles out of reset are dropped. No word is lost to a tile that is still in reset, and no
-stale word or credit from a tile that has not yet been reset is counted. The top also holds the GB channels' valid and credit at 0 while the strip is in
+with zero credits, and every receiver returns credits only once it has been out of reset
+for 8 cycles and holds its coordinates, so no word is lost to a tile that is still in
+reset. The top also holds the GB channels' valid and credit at 0 while the strip is in
 reset, because the tiles enter and leave reset later than the strip.
 
 A fab reset alone clears the AHB-Lite slave and its side of the crossing. The registers

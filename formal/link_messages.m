@@ -234,8 +234,7 @@ ruleset s : Side do
     wire[s].count > 0
   ==>
   begin
-    assert running[Other(s)] & Live(Other(s))
-      "word reaches a receiver before it counts words";
+    assert running[Other(s)] & Live(Other(s)) "word reaches a receiver before it counts words";
     assert inbuf[Other(s)].count < DEPTH "input buffer overflow";
     Push(inbuf[Other(s)], wire[s].slot[0]);
     Drop(wire[s]);

@@ -302,10 +302,10 @@ module pe_router #(
   end
 
   // RESET SETTLING
-  // Words and credit pulses that arrive in the first IGNORE cycles out of reset are
-  // dropped, because after a short reset they can still come from a neighbour that has not
-  // yet entered its own. Neighbours leave reset up to 7 cycles apart, so the initial credits
-  // wait until SETTLE, when the neighbour is sure to be counting them.
+  // Words and credit pulses that arrive in the first IGNORE cycles out of reset are dropped,
+  // because after a short reset they can still come from a neighbour that has not yet entered
+  // its own. Neighbours leave reset up to 7 cycles apart, so the initial credits wait until
+  // SETTLE, when the neighbour is sure to be counting them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_q <= '0;

@@ -53,12 +53,7 @@ count of free entries and sends only while it is non-zero.
 * Every sender leaves reset with zero credits. This holds for router outputs, for the GB
   side of ``gb_in`` and for the array side of ``gb_out``.
 * A receiver returns its initial credits, one pulse a cycle, only after it has been out of
-  reset for 8 consecutive cycles and holds its coordinates.
-* A receiver drops every word, and a sender ignores every credit pulse, that arrives before
-  it has been out of reset for 8 cycles. Words and credits from a neighbour that has not
-  yet been reset are thereby discarded, so even a one-cycle core reset, which reaches the
-  tiles up to 5 cycles apart, leaves every credit count exact. The GB follows the same rule
-  on its side. The 8 cycles cover the worst
+  reset for 8 consecutive cycles and holds its coordinates. The 8 cycles cover the worst
   release skew between the two ends of any link (four chain stages and the GB's window of
   one cycle each way).
 * Every mesh port of a tile is registered at the tile boundary. Router outputs and credit
@@ -88,10 +83,7 @@ north  EE2     EE3
 Routing
 -------
 
-Each engine has a micro-router with ports N, E, S, W and local. A word that finds its input
-buffer empty and wins its outputs goes straight to the output register, so a hop takes one
-cycle without contention. A straight tile crossing then takes 3 cycles and one that turns
-inside the tile 4, port to port.
+Each engine has a micro-router with ports N, E, S, W and local. A hop takes one cycle.
 
 Unicast to engine (dx, dy) at router (x, y) is negative-first:
 

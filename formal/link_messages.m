@@ -4,9 +4,8 @@ const
   STREAM  : 1;   -- stream buffer entries, fewer than the stream has words
   INST    : 2;   -- instances each producer sends
   SKEW    : 7;   -- worst release skew between the two ends of a link
-  IGNORE  : 8;   -- cycles out of reset before arriving words and credits count
-  SETTLE  : 16;  -- cycles out of reset before a receiver returns credits
-  LATE    : 18;  -- latest arrival of the coordinates after release, later than SETTLE
+  SETTLE  : 8;   -- cycles out of reset before a receiver returns credits
+  LATE    : 9;   -- latest arrival of the coordinates after release
 
   -- Seeded faults and the counterexample scenario, all false for the real model.
   CREDITS_AT_RELEASE       : false;
@@ -120,12 +119,6 @@ begin
   end;
 end;
 
--- An end that has returned its credits has its age undefined, and counts everything.
-function Live(s : Side) : boolean;
-begin
-  return isundefined(age[s]) | age[s] >= IGNORE;
-end;
-
 procedure Retire(s : Side);
 begin
   if running[s] & coord[s] & initLeft[s] = 0 then
@@ -224,7 +217,7 @@ ruleset s : Side do
   ==>
   begin
     creditWire[s] := creditWire[s] - 1;
-    if running[s] & Live(s) then
+    if running[s] then
       assert credits[s] < DEPTH "credit counter overflow";
       credits[s] := credits[s] + 1;
     end;
@@ -234,7 +227,7 @@ ruleset s : Side do
     wire[s].count > 0
   ==>
   begin
-    assert running[Other(s)] & Live(Other(s)) "word reaches a receiver before it counts words";
+    assert running[Other(s)] "word reaches a receiver in reset";
     assert inbuf[Other(s)].count < DEPTH "input buffer overflow";
     Push(inbuf[Other(s)], wire[s].slot[0]);
     Drop(wire[s]);

@@ -2,20 +2,17 @@ const
   DEPTH     : 6;    -- input buffer entries (BUF_DEPTH)
   INJECT    : 2;    -- inject buffer entries
   SKEW      : 7;    -- worst release skew between reset domains
-  IGNORE    : 8;    -- cycles out of reset before arriving words and credits count
-  SETTLE    : 16;   -- cycles out of reset before a receiver returns credits
-  LATE      : 18;   -- latest arrival of the coordinates after release, later than SETTLE
-  OLDEST    : 18;   -- age at which the count stops, at least SETTLE and LATE
-  STREAMLEN : 12;   -- words of the throughput scenarios
+  SETTLE    : 8;    -- cycles out of reset before a receiver returns credits
+  LATE      : 10;   -- latest arrival of the coordinates after release
+  STREAMLEN : 12;   -- words of the throughput scenario
   RUN       : 8;    -- words of each source in the reset scenario
-  PULSE     : 8;    -- longest reset in mid-traffic; every length from 1 is tried
+  PULSE     : 16;   -- shortest reset at any tile and at the GB
   WORDS     : 24 + STREAMLEN;
   LISTLEN   : STREAMLEN;
 
-  -- Seeded faults and counterexample, all false for the real model.
+  -- Seeded fault and counterexample, both false for the real model.
   CREDITS_AT_RELEASE : false;
   MERGED_CREDITS     : false;
-  NO_IGNORE          : false;
 
   -- port and output numbers
   PN : 0;  PE : 1;  PS : 2;  PW : 3;  PL : 4;
@@ -32,8 +29,8 @@ type
   Source   : 0..3;                 -- injects of the three routers, then the GB
   Sink     : enum { EJ0, EJ2, ACK1, BC0, BC1, BC2, GBRX };
   Domain   : enum { TILEA, TILEB, GB };
-  Scenario : enum { MIXED, RESET, STREAM, BACKPRESSURE, REFUSAL, REPEAT };
-  Age      : -SKEW-PULSE..OLDEST;   -- cycles since release, negative in reset
+  Scenario : enum { MIXED, RESET, STREAM, BACKPRESSURE, REPEAT };
+  Age      : -SKEW-PULSE..LATE;     -- cycles since release, negative in reset
 
   -- The router holds the route beside each word. The model recomputes it at the head,
   -- which gives the same value because it depends only on the word and the input port.
@@ -69,9 +66,6 @@ type
 
   State : record
     scenario  : Scenario;
-    pulse     : 1..PULSE;          -- length of the reset in mid-traffic
-    hold      : boolean;           -- the (4,3) eject refuses until just before its reset
-    refused   : boolean;           -- the one refusal of the refusal scenario has happened
     router    : array [Router] of RouterState;
     age       : array [Domain] of Age;
     coordAge  : array [Domain] of 0..LATE;
@@ -101,12 +95,6 @@ type
     last      : array [Sink] of array [Source] of -1..WORDS-1;
     delivered : array [Sink] of 0..LISTLEN;
     edgeWords : 0..STREAMLEN;      -- words seen on the (3,3) east output register
-
-    -- what happened in the last cycle, for the cover properties
-    straight  : boolean;           -- a word went from its input to an output register
-    outbid    : boolean;           -- a word found its buffer empty, lost and was written
-    oldWord   : boolean;           -- a word from before a reset was dropped at an input
-    oldCredit : boolean;           -- a credit from before a reset was ignored at an output
   end;
 
 var
@@ -170,7 +158,7 @@ begin
       end;
     case RESET:
       return 1;
-    case STREAM, BACKPRESSURE, REFUSAL:
+    case STREAM, BACKPRESSURE:
       if k = 1 then return STREAMLEN; else return 0; end;
     case REPEAT:
       if k = 0 then return 0; else return RUN; end;
@@ -195,7 +183,7 @@ begin
         case 2: return 13;
         case 3: return 0;
       end;
-    case STREAM, BACKPRESSURE, REFUSAL:
+    case STREAM, BACKPRESSURE:
       return 24 + n;
     case REPEAT:
       switch k
@@ -236,7 +224,7 @@ begin
       else
         return 1;
       end;
-    case STREAM, BACKPRESSURE, REFUSAL:
+    case STREAM, BACKPRESSURE:
       if k = EJ2 then return STREAMLEN; else return 0; end;
     case REPEAT:
       return LISTLEN;
@@ -245,7 +233,7 @@ begin
 end;
 
 -- ROUTE COMPUTE
--- The route is computed as a word arrives, and is held beside it if the word is written.
+-- The route is computed when a word is written into an input buffer and is held beside it.
 
 function PosX(r : Router) : 0..7;
 begin
@@ -347,16 +335,6 @@ begin
   return o.age[d] >= o.coordAge[d];
 end;
 
--- Words and credit pulses that arrive earlier are dropped.
-function Live(o : State; d : Domain) : boolean;
-begin
-  if NO_IGNORE then
-    return o.age[d] >= 0;
-  else
-    return o.age[d] >= IGNORE;
-  end;
-end;
-
 -- Outputs that lead out of the model go to receivers that always have room. Only broadcast
 -- forks may use them.
 function Modelled(r : Router; m : Mesh) : boolean;
@@ -395,6 +373,17 @@ begin
   f.count := f.count - 1;
 end;
 
+procedure Arrive(var f : Fifo; l : Link; r : Router; p : Port);
+var
+  e : Entry;
+begin
+  if l.valid then
+    e.id := l.id;
+    e.orient := EntryOrient(r, p, l.orient);
+    Push(f, e);
+  end;
+end;
+
 procedure Load(var l : Link; valid : boolean; e : Entry);
 begin
   l.valid := valid;
@@ -412,24 +401,6 @@ begin
   l.valid := false;
   undefine l.id;
   undefine l.orient;
-end;
-
--- the register that drives a mesh input, as it was in the last cycle
-procedure Feed(var l : Link; o : State; r : Router; p : Port);
-begin
-  Idle(l);
-  switch r
-    case 0:
-      if p = PE then l := o.router[1].out[PW]; end;
-    case 1:
-      if p = PW then l := o.router[0].out[PE];
-      elsif p = PE then l := o.portA;
-      end;
-    case 2:
-      if p = PW then l := o.portB;
-      elsif p = PN then l := o.portGB;
-      end;
-  end;
 end;
 
 function SinkDomain(k : Sink) : Domain;
@@ -515,7 +486,7 @@ end;
 
 function EjectWatch(s : Scenario) : Router;
 begin
-  if s = BACKPRESSURE | s = REFUSAL then return 2; else return 0; end;
+  if s = BACKPRESSURE then return 2; else return 0; end;
 end;
 
 procedure Cycle(ready : 0..3);
@@ -524,10 +495,6 @@ var
   r        : Router;
   winner   : array [Out] of Grant;
   head     : array [Port] of RouteSet;
-  present  : array [Port] of boolean;  -- a word bids at this input
-  entry    : array [Port] of Entry;    -- the word that bids
-  fresh    : array [Port] of boolean;  -- that word arrived this cycle to an empty buffer
-  arrived  : array [Port] of Link;
   granted  : array [Port] of boolean;
   avail    : array [Out] of boolean;
   taken    : array [Out] of boolean;
@@ -537,12 +504,9 @@ var
   bcReady  : boolean;
   creditIn : boolean;
   e        : Entry;
+  word     : Link;
 begin
   o := st;
-  st.straight := false;
-  st.outbid := false;
-  st.oldWord := false;
-  st.oldCredit := false;
 
   for rr : Router do
     r := rr;
@@ -551,9 +515,6 @@ begin
     else
       -- ready signals from the engine
       ejReady := (r != EjectWatch(o.scenario)) | Bit(ready, 0);
-      if r = 2 & o.hold & !isundefined(o.resetIn[TILEB]) then
-        ejReady := o.resetIn[TILEB] < DEPTH;
-      end;
       bcReady := (r != 1) | Bit(ready, 1);
 
       -- output availability
@@ -564,36 +525,10 @@ begin
       avail[OACK] := true;
       avail[OBC] := !o.router[r].stream.valid | bcReady;
 
-      -- arriving words, dropped early after a reset
+      -- route of every head
       for pp : Port do
-        if pp = PL then
-          Idle(arrived[pp]);
-        else
-          Feed(arrived[pp], o, r, pp);
-          if arrived[pp].valid & !Live(o, DomainOf(r)) then
-            Idle(arrived[pp]);
-            st.oldWord := true;
-          end;
-        end;
-      end;
-
-      -- the head of each buffer bids, or a word arriving at an empty mesh buffer
-      for pp : Port do
-        fresh[pp] := false;
         if o.router[r].buffer[pp].count > 0 then
-          present[pp] := true;
-          entry[pp] := o.router[r].buffer[pp].slot[0];
-        elsif arrived[pp].valid then
-          present[pp] := true;
-          fresh[pp] := true;
-          entry[pp].id := arrived[pp].id;
-          entry[pp].orient := EntryOrient(r, pp, arrived[pp].orient);
-        else
-          present[pp] := false;
-          undefine entry[pp];
-        end;
-        if present[pp] then
-          Route(head[pp], r, pp, entry[pp].id, entry[pp].orient);
+          Route(head[pp], r, pp, o.router[r].buffer[pp].slot[0].id, o.router[r].buffer[pp].slot[0].orient);
         else
           for q : Out do head[pp][q] := false; end;
         end;
@@ -608,7 +543,7 @@ begin
         granted[pp] := false;
       end;
       for pp : Port do
-        if present[pp] & head[pp][OBC] then
+        if o.router[r].buffer[pp].count > 0 & head[pp][OBC] then
           all := true;
           for q : Out do
             if head[pp][q] & (!avail[q] | taken[q]) then
@@ -632,7 +567,7 @@ begin
         if !taken[q] & avail[q] then
           for k : 0..4 do
             p := (o.router[r].pointer[q] + k) % 5;
-            if winner[q] = NONE & !granted[p] & present[p] then
+            if winner[q] = NONE & !granted[p] & o.router[r].buffer[p].count > 0 then
               if !head[p][OBC] & head[p][q] then
                 winner[q] := p;
                 granted[p] := true;
@@ -647,7 +582,8 @@ begin
       -- output registers and credit counters
       for m : Mesh do
         if winner[m] != NONE then
-          Load(st.router[r].out[m], true, entry[winner[m]]);
+          e := o.router[r].buffer[winner[m]].slot[0];
+          Load(st.router[r].out[m], true, e);
           if !Modelled(r, m) then
             assert head[winner[m]][OBC] "unicast word leaves the model";
           end;
@@ -659,10 +595,6 @@ begin
           case 1: if m = PW then creditIn := o.router[0].inCredit[PE]; else creditIn := o.creditA; end;
           case 2: if m = PW then creditIn := o.creditB; else creditIn := o.creditGB; end;
         end;
-        if creditIn & !Live(o, DomainOf(r)) then
-          creditIn := false;
-          st.oldCredit := true;
-        end;
         if Modelled(r, m) then
           st.router[r].credit[m] := o.router[r].credit[m] - (winner[m] != NONE ? 1 : 0) + (creditIn ? 1 : 0);
           assert st.router[r].credit[m] <= DEPTH "credit counter overflow";
@@ -670,17 +602,17 @@ begin
       end;
 
       if winner[OEJ] != NONE then
-        Load(st.router[r].eject, true, entry[winner[OEJ]]);
+        Load(st.router[r].eject, true, o.router[r].buffer[winner[OEJ]].slot[0]);
       elsif !o.router[r].eject.valid | ejReady then
         Idle(st.router[r].eject);
       end;
       if winner[OACK] != NONE then
-        Load(st.router[r].ack, true, entry[winner[OACK]]);
+        Load(st.router[r].ack, true, o.router[r].buffer[winner[OACK]].slot[0]);
       else
         Idle(st.router[r].ack);
       end;
       if winner[OBC] != NONE then
-        Load(st.router[r].stream, true, entry[winner[OBC]]);
+        Load(st.router[r].stream, true, o.router[r].buffer[winner[OBC]].slot[0]);
       elsif !o.router[r].stream.valid | bcReady then
         Idle(st.router[r].stream);
       end;
@@ -705,38 +637,36 @@ begin
         end;
       end;
 
-      -- initial credits, then one credit for every word served at a mesh input, whether it
-      -- came from the buffer or went straight through
+      -- initial credits, then one credit for every word that leaves an input buffer
       for m : Mesh do
         ReturnCredit(st.router[r].owed[m], st.router[r].inCredit[m], o.router[r].owed[m],
                      granted[m], Released(o, DomainOf(r)));
       end;
 
-      -- buffers: pop the winners, then write the arriving words that did not go straight
-      -- through
+      -- buffers: pop the winners, then write the arriving words
       for pp : Port do
-        if granted[pp] & !fresh[pp] then
+        if granted[pp] then
           Pop(st.router[r].buffer[pp]);
         end;
-        if fresh[pp] & granted[pp] then
-          st.straight := true;
-        end;
-        if arrived[pp].valid & !(fresh[pp] & granted[pp]) then
-          e.id := arrived[pp].id;
-          e.orient := EntryOrient(r, pp, arrived[pp].orient);
-          Push(st.router[r].buffer[pp], e);
-          if fresh[pp] then
-            st.outbid := true;
-          end;
-        end;
+      end;
+      switch r
+        case 0:
+          Arrive(st.router[0].buffer[PE], o.router[1].out[PW], 0, PE);
+        case 1:
+          Arrive(st.router[1].buffer[PW], o.router[0].out[PE], 1, PW);
+          Arrive(st.router[1].buffer[PE], o.portA, 1, PE);
+        case 2:
+          Arrive(st.router[2].buffer[PW], o.portB, 2, PW);
+          Arrive(st.router[2].buffer[PN], o.portGB, 2, PN);
       end;
 
-      -- local inject, which always goes through its buffer
+      -- local inject
       if isundefined(o.delay[r]) & HasCoord(o, DomainOf(r)) & o.router[r].buffer[PL].count < INJECT
          & o.next[r] < ListLength(o.scenario, r) then
-        e.id := ListWord(o.scenario, r, o.next[r]);
-        e.orient := 0;
-        Push(st.router[r].buffer[PL], e);
+        word.valid := true;
+        word.id := ListWord(o.scenario, r, o.next[r]);
+        word.orient := 0;
+        Arrive(st.router[r].buffer[PL], word, r, PL);
         st.next[r] := o.next[r] + 1;
       end;
     end;
@@ -763,15 +693,9 @@ begin
   end;
 
   -- GB CHANNEL
-  -- The GB keeps the same rule as a router: early words and credits are dropped.
   if Running(o, GB) then
     st.gbCreditReg := o.router[2].inCredit[PN];
-    if o.gbCreditReg & Live(o, GB) then
-      st.gbCredit := o.gbCredit + 1;
-    else
-      st.gbCredit := o.gbCredit;
-      if o.gbCreditReg then st.oldCredit := true; end;
-    end;
+    st.gbCredit := o.gbCredit + (o.gbCreditReg ? 1 : 0);
     if isundefined(o.delay[3]) & o.gbCredit > 0 & o.next[3] < ListLength(o.scenario, 3) then
       st.gbOut.valid := true;
       st.gbOut.id := ListWord(o.scenario, 3, o.next[3]);
@@ -783,12 +707,10 @@ begin
     end;
     assert st.gbCredit <= DEPTH "GB credit counter overflow";
     st.gbRx := o.router[2].out[PN];
-    if o.gbRx.valid & Live(o, GB) then
+    if o.gbRx.valid then
       Deliver(st, GBRX, o.gbRx);
-    elsif o.gbRx.valid then
-      st.oldWord := true;
     end;
-    ReturnCredit(st.gbOwed, st.gbReturn, o.gbOwed, o.gbRx.valid & Live(o, GB), Released(o, GB));
+    ReturnCredit(st.gbOwed, st.gbReturn, o.gbOwed, o.gbRx.valid, Released(o, GB));
   else
     Idle(st.gbOut);
     Idle(st.gbRx);
@@ -799,14 +721,10 @@ begin
   end;
 
   -- THROUGHPUT WATCH
-  -- Also after one refusal at the far end, while a word waits in the (4,3) west buffer.
-  if o.scenario = REFUSAL & !Bit(ready, 0) then
-    st.refused := true;
-  end;
-  if o.router[1].out[PE].valid & (o.scenario = STREAM | o.scenario = REFUSAL) then
+  if o.router[1].out[PE].valid & o.scenario = STREAM then
     st.edgeWords := o.edgeWords + 1;
   end;
-  if (o.scenario = STREAM | o.scenario = REFUSAL) & o.edgeWords > 0 & o.edgeWords < STREAMLEN then
+  if o.scenario = STREAM & o.edgeWords > 0 & o.edgeWords < STREAMLEN then
     assert o.router[1].out[PE].valid "bubble on the tile edge link";
   end;
 
@@ -823,7 +741,7 @@ begin
 
   -- RESET RELEASE
   for d : Domain do
-    if o.age[d] < OLDEST then
+    if o.age[d] < LATE then
       st.age[d] := o.age[d] + 1;
     end;
   end;
@@ -835,7 +753,7 @@ begin
     if !isundefined(o.resetIn[d]) then
       if o.resetIn[d] = 0 then
         undefine st.resetIn[d];
-        st.age[d] := -o.pulse;
+        st.age[d] := -PULSE;
         st.again[d] := true;
         for k : Sink do
           if SinkDomain(k) = d then
@@ -861,9 +779,6 @@ procedure Start(s : Scenario; ageA, ageB, ageGB : Age; coordA, coordB : 0..LATE)
 begin
   undefine st;
   st.scenario := s;
-  st.pulse := PULSE;
-  st.hold := false;
-  st.refused := false;
   for r : Router do
     ResetRouter(st.router[r]);
   end;
@@ -899,10 +814,6 @@ begin
     st.delivered[k] := 0;
   end;
   st.edgeWords := 0;
-  st.straight := false;
-  st.outbid := false;
-  st.oldWord := false;
-  st.oldCredit := false;
 end;
 
 -- Mixed traffic starts out of reset with the initial credits still to return. Each source
@@ -910,7 +821,7 @@ end;
 ruleset d0 : 0..3; d1 : 0..3; d2 : 0..3; d3 : 0..3 do
   startstate "mixed traffic"
   begin
-    Start(MIXED, OLDEST, OLDEST, OLDEST, 0, 0);
+    Start(MIXED, LATE, LATE, LATE, 0, 0);
     if d0 > 0 then st.delay[0] := d0; end;
     if d1 > 0 then st.delay[1] := d1; end;
     if d2 > 0 then st.delay[2] := d2; end;
@@ -918,20 +829,12 @@ ruleset d0 : 0..3; d1 : 0..3; d2 : 0..3; d3 : 0..3 do
   end;
 end;
 
--- Traffic in both directions on every modelled link, then a reset of `pulse` cycles that
--- reaches the three domains up to SKEW cycles apart, after `when` cycles of traffic. From
--- SKEW + 1 = PULSE cycles on, all three domains are in reset together for at least one
--- cycle, which clears every register of the model, so a longer reset behaves the same.
--- With `hold` the (4,3) eject refuses until DEPTH cycles before tile B enters reset, so that
--- (4,3) still frees west entries and returns credits in its last cycles before the reset.
--- The hold is tried only with `when` = 3, which leaves the most words waiting. The other
--- start states repeat start states without it and are merged.
-ruleset a : 0..SKEW; b : 0..SKEW; g : 0..SKEW; when : 0..3; pulse : 1..PULSE; hold : boolean do
+-- Traffic in both directions on every modelled link, then a reset of PULSE cycles that
+-- reaches the three domains up to SKEW cycles apart, after `when` cycles of traffic.
+ruleset a : 0..SKEW; b : 0..SKEW; g : 0..SKEW; when : 0..3 do
   startstate "reset in mid-traffic"
   begin
-    Start(REPEAT, OLDEST, OLDEST, OLDEST, 0, 0);
-    st.pulse := pulse;
-    st.hold := hold & when = 3;
+    Start(REPEAT, LATE, LATE, LATE, 0, 0);
     if a = 0 | b = 0 | g = 0 then
       st.resetIn[TILEA] := 6 + when + a;
       st.resetIn[TILEB] := 6 + when + b;
@@ -951,12 +854,7 @@ end;
 
 startstate "stream with eject back-pressure"
 begin
-  Start(BACKPRESSURE, OLDEST, OLDEST, OLDEST, 0, 0);
-end;
-
-startstate "stream with one refusal"
-begin
-  Start(REFUSAL, OLDEST, OLDEST, OLDEST, 0, 0);
+  Start(BACKPRESSURE, LATE, LATE, LATE, 0, 0);
 end;
 
 -- Every skew up to SKEW between the three domains, with early and late coordinates.
@@ -1005,8 +903,6 @@ begin
       return (Bit(ready, 0) | st.router[0].eject.valid) & (Bit(ready, 1) | st.router[1].stream.valid);
     case BACKPRESSURE:
       return (Bit(ready, 0) | st.router[2].eject.valid) & Bit(ready, 1);
-    case REFUSAL:
-      return (Bit(ready, 0) | (st.router[2].eject.valid & !st.refused)) & Bit(ready, 1);
   else
     return ready = 3;
   end;
@@ -1022,17 +918,15 @@ ruleset ready : 0..3 do
 end;
 
 -- PROPERTIES
--- Links between two reset domains are audited once both ends count what arrives. Words and
--- credits still on their way from before a reset would then be counted, and break the sum.
 
 invariant "credits conserved on (3,3) east"
-  (Live(st, TILEA) & Live(st, TILEB))
+  (st.age[TILEA] >= 0 & st.age[TILEB] >= 0)
   -> st.router[1].credit[PE] + (st.router[1].out[PE].valid ? 1 : 0) + (st.portB.valid ? 1 : 0)
      + st.router[2].buffer[PW].count + st.router[2].owed[PW]
      + (st.router[2].inCredit[PW] ? 1 : 0) + (st.creditA ? 1 : 0) = DEPTH;
 
 invariant "credits conserved on (4,3) west"
-  (Live(st, TILEA) & Live(st, TILEB))
+  (st.age[TILEA] >= 0 & st.age[TILEB] >= 0)
   -> st.router[2].credit[PW] + (st.router[2].out[PW].valid ? 1 : 0) + (st.portA.valid ? 1 : 0)
      + st.router[1].buffer[PE].count + st.router[1].owed[PE]
      + (st.router[1].inCredit[PE] ? 1 : 0) + (st.creditB ? 1 : 0) = DEPTH;
@@ -1048,42 +942,34 @@ invariant "credits conserved on (3,3) west"
      + st.router[0].buffer[PE].count + st.router[0].owed[PE] + (st.router[0].inCredit[PE] ? 1 : 0) = DEPTH;
 
 invariant "credits conserved on the GB channel into (4,3)"
-  (Live(st, GB) & Live(st, TILEB))
+  (st.age[GB] >= 0 & st.age[TILEB] >= 0)
   -> st.gbCredit + (st.gbOut.valid ? 1 : 0) + (st.portGB.valid ? 1 : 0)
      + st.router[2].buffer[PN].count + st.router[2].owed[PN]
      + (st.router[2].inCredit[PN] ? 1 : 0) + (st.gbCreditReg ? 1 : 0) = DEPTH;
 
 invariant "credits conserved on the GB channel out of (4,3)"
-  (Live(st, GB) & Live(st, TILEB))
+  (st.age[GB] >= 0 & st.age[TILEB] >= 0)
   -> st.router[2].credit[PN] + (st.router[2].out[PN].valid ? 1 : 0) + (st.gbRx.valid ? 1 : 0)
      + st.gbOwed + (st.gbReturn ? 1 : 0) + (st.creditGB ? 1 : 0) = DEPTH;
 
 -- COVERAGE
 
--- unicast words that bid for output q of router r in the coming cycle
 function Requests(r : Router; q : Out) : 0..5;
 var
   n : 0..5;
   route : RouteSet;
-  l : Link;
 begin
   n := 0;
   for p : Port do
     if st.router[r].buffer[p].count > 0 then
       Route(route, r, p, st.router[r].buffer[p].slot[0].id, st.router[r].buffer[p].slot[0].orient);
       if route[q] & !route[OBC] then n := n + 1; end;
-    elsif p != PL & Running(st, DomainOf(r)) & Live(st, DomainOf(r)) then
-      Feed(l, st, r, p);
-      if l.valid then
-        Route(route, r, p, l.id, EntryOrient(r, p, l.orient));
-        if route[q] & !route[OBC] then n := n + 1; end;
-      end;
     end;
   end;
   return n;
 end;
 
-cover "two unicast words bid for (3,3) east"
+cover "two unicast heads want (3,3) east"
   Requests(1, PE) >= 2;
 
 cover "broadcast and unicast heads at (4,3) both want west"
@@ -1102,18 +988,6 @@ cover "(3,3) east out of credits with a word waiting"
 cover "a word leaves a buffer during the initial credits"
   exists r : Router do exists m : Mesh do
     st.router[r].owed[m] > 0 & st.router[r].owed[m] < DEPTH & st.router[r].buffer[m].count > 0 end end;
-
-cover "a word goes from its input straight to an output register"
-  st.straight;
-
-cover "a word finds its buffer empty, loses and is written"
-  st.outbid;
-
-cover "a word from before a reset is dropped"
-  st.oldWord;
-
-cover "a credit from before a reset is ignored"
-  st.oldCredit;
 
 liveness "every word reaches every sink it is sent to"
   Finished();

@@ -1,9 +1,9 @@
 // Micro-router of one engine: four mesh ports, local inject and eject, one cycle a hop.
 module pe_router #(
-  // On a tile edge link a credit spent in cycle t can be spent again in t + 5 when the word
-  // goes straight through: sender's output register, receiving tile's port register,
-  // receiver's credit register, sending tile's credit port register, counter update. The
-  // sixth entry keeps the link at one word a cycle while a word waits in the buffer.
+  // A credit spent in cycle t can be spent again in t + 6 on a tile edge link: sender's
+  // output register, receiving tile's port register, buffer head and pop, receiver's
+  // credit register, sending tile's credit port register, counter update. Six entries
+  // therefore keep the link at one word a cycle.
   parameter int BUF_DEPTH = 6
 ) (
   input  logic              clk,
@@ -43,29 +43,23 @@ module pe_router #(
   localparam int STREAM = 6;
   localparam int WIDTH = 31;          // route, tag, data
   localparam int INJECT_DEPTH = 2;
-  localparam int IGNORE = 8;          // cycles out of reset before words and credits count
-  localparam int SETTLE = 16;         // cycles out of reset before the initial credits
+  localparam int SETTLE = 8;
   localparam int COUNT = (BUF_DEPTH > 7) ? 4 : 3;
   localparam logic [6:0] TREE = 7'b1001111;   // outputs a broadcast word can take
 
-  logic [PORTS-1:0]             arrive;
-  logic [PORTS-1:0][15:0]       arrive_data;
-  logic [PORTS-1:0][7:0]        arrive_tag;
-  logic [PORTS-1:0][7:0]        arrive_tag_routed;
-  logic [PORTS-1:0][6:0]        arrive_route;
-  logic [PORTS-1:0][WIDTH-1:0]  arrival;
   logic [PORTS-1:0]             push;
-  logic [PORTS-1:0]             pop;
-  logic [PORTS-1:0]             buffered;
-  logic [PORTS-1:0][WIDTH-1:0]  buffer_head;
-  logic [PORTS-1:0]             full;
+  logic [PORTS-1:0][15:0]       push_data;
+  logic [PORTS-1:0][7:0]        push_tag;
+  logic [PORTS-1:0][7:0]        push_tag_routed;
+  logic [PORTS-1:0][6:0]        push_route;
   logic [PORTS-1:0]             head_valid;
   logic [PORTS-1:0][WIDTH-1:0]  head;
   logic [PORTS-1:0][6:0]        head_route;
   logic [PORTS-1:0][7:0]        head_tag;
   logic [PORTS-1:0][15:0]       head_data;
   logic [PORTS-1:0]             head_broadcast;
-  logic [PORTS-1:0]             served;
+  logic [PORTS-1:0]             full;
+  logic [PORTS-1:0]             pop;
 
   logic [3:0][COUNT-1:0]        credit_q;
   logic [OUTS-1:0]              out_free;
@@ -83,36 +77,23 @@ module pe_router #(
   logic [OUTS-1:0][15:0]        send_data;
   logic [OUTS-1:0][7:0]         send_tag;
 
-  logic [4:0]                   age_q;
-  logic                         live;
+  logic [3:0]                   settle_q;
   logic                         released;
   logic [3:0][COUNT-1:0]        owed_q;
   logic [3:0]                   in_credit_q;
 
-  // INPUTS
-  assign arrive[3:0] = in_valid & {4{live}};
-  assign arrive_data[3:0] = in_data;
-  assign arrive_tag[3:0] = in_tag;
-  assign arrive[LOCAL] = inj_valid && inj_ready;
-  assign arrive_data[LOCAL] = inj_data;
-  assign arrive_tag[LOCAL] = inj_tag;
-
-  assign inj_ready = rst_n && coord_valid && !full[LOCAL];
-
-  // ROUTE AND BUFFER OF EACH INPUT
+  // INPUT BUFFERS
   for (genvar port = 0; port < PORTS; port++) begin : g_input
     pe_router_route #(
       .PORT (port)
     ) u_route (
       .coord_x    (coord_x),
       .coord_y    (coord_y),
-      .ack_target (arrive_data[port][7:2]),
-      .tag        (arrive_tag[port]),
-      .tag_out    (arrive_tag_routed[port]),
-      .route      (arrive_route[port])
+      .ack_target (push_data[port][7:2]),
+      .tag        (push_tag[port]),
+      .tag_out    (push_tag_routed[port]),
+      .route      (push_route[port])
     );
-
-    assign arrival[port] = {arrive_route[port], arrive_tag_routed[port], arrive_data[port]};
 
     pe_link_buffer #(
       .DEPTH ((port == LOCAL) ? INJECT_DEPTH : BUF_DEPTH),
@@ -122,32 +103,27 @@ module pe_router #(
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (push[port]),
-      .push_data  (arrival[port]),
+      .push_data  ({push_route[port], push_tag_routed[port], push_data[port]}),
       .pop        (pop[port]),
-      .head_valid (buffered[port]),
-      .head_data  (buffer_head[port]),
+      .head_valid (head_valid[port]),
+      .head_data  (head[port]),
       .full       (full[port])
     );
-
-    if (port == LOCAL) begin : g_inject
-      assign head_valid[port] = buffered[port];
-      assign head[port] = buffer_head[port];
-      assign push[port] = arrive[port];
-      assign pop[port] = served[port];
-    end else begin : g_bypass
-      // A word that finds its buffer empty bids in the cycle it arrives and is written only
-      // if it loses. Its credit is owed all the same.
-      assign head_valid[port] = buffered[port] || arrive[port];
-      assign head[port] = buffered[port] ? buffer_head[port] : arrival[port];
-      assign push[port] = arrive[port] && (buffered[port] || !served[port]);
-      assign pop[port] = served[port] && buffered[port];
-    end
 
     assign head_route[port] = head[port][30:24];
     assign head_tag[port] = head[port][23:16];
     assign head_data[port] = head[port][15:0];
     assign head_broadcast[port] = head[port][24 + STREAM];
   end
+
+  assign push[3:0] = in_valid;
+  assign push_data[3:0] = in_data;
+  assign push_tag[3:0] = in_tag;
+  assign push[LOCAL] = inj_valid && inj_ready;
+  assign push_data[LOCAL] = inj_data;
+  assign push_tag[LOCAL] = inj_tag;
+
+  assign inj_ready = rst_n && coord_valid && !full[LOCAL];
 
   // OUTPUT AVAILABILITY
   for (genvar out = 0; out < 4; out++) begin : g_free
@@ -219,11 +195,11 @@ module pe_router #(
     end
   end
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_served
+  for (genvar port = 0; port < PORTS; port++) begin : g_pop
     always_comb begin
-      served[port] = broadcast_grant[port];
+      pop[port] = broadcast_grant[port];
       for (int out = 0; out < OUTS; out++) begin
-        served[port] = served[port] || unicast_grant[out][port];
+        pop[port] = pop[port] || unicast_grant[out][port];
       end
     end
   end
@@ -255,7 +231,7 @@ module pe_router #(
         credit_q[out] <= '0;
       end else begin
         out_valid[out] <= send[out];
-        credit_q[out] <= credit_q[out] - COUNT'(send[out]) + COUNT'(out_credit[out] && live);
+        credit_q[out] <= credit_q[out] - COUNT'(send[out]) + COUNT'(out_credit[out]);
       end
     end
   end
@@ -301,26 +277,22 @@ module pe_router #(
     end
   end
 
-  // RESET SETTLING
-  // Words and credit pulses that arrive in the first IGNORE cycles out of reset are dropped,
-  // because after a short reset they can still come from a neighbour that has not yet entered
-  // its own. Neighbours leave reset up to 7 cycles apart, so the initial credits wait until
-  // SETTLE, when the neighbour is sure to be counting them.
+  // CREDIT RETURN
+  // A receiver returns BUF_DEPTH credits once it has been out of reset for SETTLE cycles and
+  // holds its coordinates. Each input counts the credits it owes and sends one pulse a
+  // cycle, so a word that leaves the buffer during the initial credits is returned after
+  // them rather than merged into one of their pulses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      age_q <= '0;
-    end else if (age_q != 5'(SETTLE)) begin
-      age_q <= age_q + 1'b1;
+      settle_q <= '0;
+    end else if (settle_q != 4'(SETTLE)) begin
+      settle_q <= settle_q + 1'b1;
     end
   end
 
-  assign live = (age_q >= 5'(IGNORE));
-  assign released = (age_q == 5'(SETTLE)) && coord_valid;
+  assign released = (settle_q == 4'(SETTLE)) && coord_valid;
 
-  // CREDIT RETURN
-  // Each input counts the credits it owes and sends one pulse a cycle, so a word served
-  // during the initial credits is returned after them rather than merged into one of their
-  // pulses. A word served while credits are owed leaves the count as it is.
+  // A pop while credits are owed leaves the count as it is, so pop only selects.
   for (genvar port = 0; port < 4; port++) begin : g_credit
     logic owing;
 
@@ -331,10 +303,10 @@ module pe_router #(
         owed_q[port] <= COUNT'(BUF_DEPTH);
         in_credit_q[port] <= 1'b0;
       end else begin
-        if (owing && !served[port]) begin
+        if (owing && !pop[port]) begin
           owed_q[port] <= owed_q[port] - 1'b1;
         end
-        in_credit_q[port] <= owing || (released && served[port]);
+        in_credit_q[port] <= owing || (released && pop[port]);
       end
     end
   end

@@ -1,4 +1,4 @@
-// Route compute for a word as it arrives at one router port.
+// Route compute for a word entering one router port, done before the word is buffered.
 module pe_router_route #(
   parameter int PORT = 0              // 0 N, 1 E, 2 S, 3 W, 4 local
 ) (

@@ -60,8 +60,8 @@ count of free entries and sends only while it is non-zero.
   outputs leave from registers, and inputs (data, tag, valid and credit) are captured in a
   port register before use.
 * The input buffers cover the credit round trip of a tile-to-tile link, so a link carries
-  one word every cycle. A word crosses a tile, port to port, in at most 5 cycles without
-  contention.
+  one word every cycle. The architecture fixes that a word crosses a tile, port to port,
+  in at most 5 cycles without contention (see Routing for what the router reaches).
 * Outer-edge lanes that face no tile and no GB channel are tied off at the top, with valid
   and credit held at 0.
 
@@ -83,7 +83,11 @@ north  EE2     EE3
 Routing
 -------
 
-Each engine has a micro-router with ports N, E, S, W and local. A hop takes one cycle.
+Each engine has a micro-router with ports N, E, S, W and local. A hop takes two cycles
+(the input buffer, then the output register), so a straight tile crossing takes 5 cycles
+port to port and one that turns inside the tile 7. The architecture asks for at most 5
+in both cases, and the turning case is a listed miss until the router passes a word through
+an empty buffer in one cycle.
 
 Unicast to engine (dx, dy) at router (x, y) is negative-first:
 

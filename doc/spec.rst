@@ -271,7 +271,8 @@ Tile
   the core at the floorplan. The plan expected about 86 x 86 um for 30,000 cells. The first
   scan netlist has 9,395.6 um2 of cells and 62.1 um2 of taps, so the core is
   ``(9,395.6 + 62.1) / 0.58 = 16,306`` um2, 127.98 x 127.44 um (472 rows), and with two rows
-  of margin the die is 129.06 x 128.52 um (``runs/pe_tile_place_01.rst``).
+  of margin the die is 129.06 x 128.52 um (``runs/pe_tile_place_01.rst``). The same rule on
+  the netlist of commit 0e9bef0 gives 128.25 x 128.52 um (``runs/ci_01.rst``).
 * Each engine takes its quadrant. Its router sits at the tile's outer corner beside its
   two lanes, the operand store and the FU lie between the router and the centre, and the
   FU's issue stage faces the centre.
@@ -293,7 +294,8 @@ Top
   arm, east of the bottom arm) and along both notch edges. It holds the top's port
   buffers, the tie cells of the outer lanes and of the column-top ``sts_in`` pins, and the
   scan returns from the column tops to the west edge.
-* With the 129.06 um tile the die is ``6 + 4 x 129.06 + 3 x 6.01 + 6 = 546.32`` um wide.
+* With the 129.06 um tile the die is ``6 + 4 x 129.06 + 3 x 6.01 + 6 = 546.32`` um wide
+  (543.19 um with the 128.25 um tile of ``runs/ci_01.rst``).
   Its height is the 8.64 um strip, a 6 um channel, four 128.52 um tiles, three 6.07 um
   channels and the 6 um ring, 552.96 um (``runs/pe_array_place_01.rst``). Channels are a
   little over 6 um so that every tile origin falls on the top's M4 and M5 tracks. The notch gets hard placement and routing blockages on every layer

@@ -19,9 +19,16 @@ pe_array_place_01   pe_array  legal placement   -121.3 core_clk  -499.5    --   
                                                 +545.1 fab_clk
 pe_array_place_02   pe_array  legal placement   +161.0 core_clk  0         --    0.098     --   300,360 die
                                                 +451.4 fab_clk
+ci_01 run 1         pe_tile   global placement  +31.9            0         --    --        --   16,483 die
+ci_01 run 1         pe_array  legal placement   +195.7 core_clk  0         --    --        --   300,369 die
+                                                +465.6 fab_clk
+ci_01 run 2         pe_tile   global placement  -99.1            -661.5    --    --        --   16,636 die
 ==================  ========  ================  ===============  ========  ====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
 first core_clk miss came from the register file's write into the far chain heads
 (``pe_array_place_01``). A push register at each head and notch synchronisers without the scan
 bypass cleared it and the bounded reset paths (``pe_array_place_02``).
+
+A router with one-cycle hops missed tile timing at placement by 99 ps and broke the placed
+scan check, so the router went back to its earlier state (``ci_01``).

@@ -53,7 +53,10 @@ The last columns name the test or run that covers each row and where it stands.
        of reset and once they hold coordinates.
      - Link model with release skew; ``pe_array_tb`` resets with the GB released at each
        end of its window
-     - passed (``+test=core_reset``; link models with skew up to 7 cycles)
+     - passed for resets that overlap at both ends of a link (``+test=core_reset``; link
+       models with skew up to 7 cycles); open for a core reset shorter than the release
+       skew, which leaves a sender one credit too many (link model case
+       ``short_core_reset``; the fix is not in this state)
    * - DR-5
      - The completion event reached the tracker before the last store left the array, so
        ``irq`` rose before the data reached the GB.

@@ -49,8 +49,10 @@ Closed in this state:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
   (`doc/design_review.rst`) and the link-protocol models (`formal/`, `doc/link_model.rst`).
-- The whole RTL at full size, the reference model and both self-checking benches, passing
-  the sign-off command's `lock`, `design` and `bench` checks at both levels.
+- The whole RTL at full size, the reference model and both self-checking benches. The
+  sign-off command's `lock` and `design` checks pass at both levels; its `bench` check
+  passes every run of the array bench and seven of the tile bench's eight (the mesh run is
+  a listed miss).
 - Constraints by mode, synthesis, both floorplans and global placement, with a floorplan
   and scan check, the equivalence proof of the placed tile against the RTL, and early
   sign-off of both levels.

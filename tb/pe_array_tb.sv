@@ -20,8 +20,10 @@ module pe_array_tb;
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
+  // Both resets start high so that bench_reset gives the synchronisers a falling edge at time 0.
+  // Without it their asynchronous clear never acts and the tiles see an undefined reset.
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
   realtime core_period_ns = 1.17647;
 
   // AHB-LITE
@@ -140,11 +142,20 @@ module pe_array_tb;
     return value[23:8];
   endfunction
 
+  // A BF16 value of either sign with its exponent within 2^-8 to 2^7. Random bit patterns are
+  // mostly far out of range, and their products only give infinities, NaNs and zeros.
+  function automatic logic [15:0] random_bf16();
+    logic [15:0] value;
+    value = random16();
+    return {value[15], 8'(119 + int'(value[11:8])), value[6:0]};
+  endfunction
+
   `include "pe_array_tb_geometry.svh"
   `include "pe_array_tb_gb.svh"
   `include "pe_array_tb_ahb.svh"
   `include "pe_array_tb_config.svh"
   `include "pe_array_tb_cases.svh"
+  `include "pe_array_tb_flow.svh"
 
   // TEST SELECTION
   initial begin

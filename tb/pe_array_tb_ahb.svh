@@ -218,8 +218,8 @@
     if (fab_rst_n && irq && !irq_last) begin
       if (!irq_expected) fail("irq rose with no task running");
       if (outstanding != 0) begin
-        fail($sformatf("irq rose while %0d result words were still on their way to the GB", outstanding));
         results.report_missing();
+        fail($sformatf("irq rose while %0d result words were still on their way to the GB", outstanding));
       end
     end
     irq_last = fab_rst_n && irq;

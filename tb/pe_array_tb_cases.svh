@@ -148,14 +148,21 @@
     start_task(ENGINES);
     finish_task(ENGINES * CHANNELS, 0, 5000, "channels");
     check_quiet("channels");
+    run_tree_backpressure(4);
   endtask
 
   // WITHHELD CREDITS
   // The GB takes its first six words on every channel and returns no credit, so most results
-  // are stuck in the mesh. irq must wait until the last of them has reached the GB.
+  // are stuck in the mesh and the engines' inject buffers stay full. Each engine sends half its
+  // words as routed results and half from an ST block. irq must wait until the last of them
+  // has reached the GB.
+  localparam int WITHHOLD_WORDS = 20;
+
   task automatic run_withhold();
     logic [15:0] values [$];
     logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    logic [7:0] tag;
     logic [31:0] status;
     logic [31:0] stored;
     logic [31:0] channel_words;
@@ -164,31 +171,37 @@
 
     bench_reset();
 
-    for (int column = 0; column < COLUMNS; column++)
+    for (int node = 0; node < 4; node++)
+      nodes[node] = (node == 0) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      load_column_mode(column, 0);
       for (int slot = 0; slot < 4; slot++) begin
+        tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
         instructions.delete();
-        for (int i = 0; i < 2; i++)
-          instructions.push_back(instr(OP_ADD, i == 1, 0, 1'b0, i, 1'b0, 1'b0, 2, 1'b1,
-                                       gb_tag(column_channel(column, slot), column_tag(column, slot))));
+        instructions.push_back(instr(OP_ADD, 1'b1, WITHHOLD_WORDS / 2 - 1, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, tag));
+        instructions.push_back(instr(OP_SEND, 1'b1, WITHHOLD_WORDS / 2 - 1, 1'b0, 6, 1'b0, 1'b0, 0, 1'b1, tag));
         load_column_istore(column, slot, instructions);
-        load_column_context(column, slot, 0, context_word(0, 3, 1'b0, 8'd0, 1'b0));
+        load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
+        load_column_kernel(column, slot, nodes);
       end
-    load_uniform_kernels(1, 1);
+    end
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       values.delete();
-      for (int i = 0; i < 3; i++) values.push_back(random16());
+      for (int i = 0; i < STORE_ENTRIES; i++) values.push_back(random16());
       gb_load(e, 0, values);
-      for (int i = 0; i < 2; i++) expect_column_result(e, values[i] + values[2]);
+      for (int i = 0; i < WITHHOLD_WORDS / 2; i++) expect_column_result(e, values[i] + values[i + 4]);
+      for (int i = 0; i < WITHHOLD_WORDS / 2; i++) expect_column_result(e, values[6 + i]);
     end
     wait_gb_loaded();
 
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 0;
     arrivals_before = arrivals;
     start_task(ENGINES);
-    repeat (600) @(posedge core_clk);
+    repeat (400) @(posedge core_clk);
 
-    if (arrivals - arrivals_before != CHANNELS * GB_CREDITS)
+    // A word for one channel can wait behind words for a held one, so a channel may take fewer
+    if (arrivals - arrivals_before > CHANNELS * GB_CREDITS)
       fail($sformatf("GB took %0d words on %0d credits", arrivals - arrivals_before, CHANNELS * GB_CREDITS));
     host.read(REG_STATUS, status);
     if (status[1:0] != 2'b01) fail($sformatf("STATUS %h while results are held back", status));
@@ -199,16 +212,17 @@
              stored, channel_words, arrivals - arrivals_before);
     if (channel_words != 32'(arrivals - arrivals_before))
       fail($sformatf("CHANNEL_WORDS %0d with %0d words at the GB", channel_words, arrivals - arrivals_before));
-    if (stored < channel_words || stored > 2 * ENGINES) fail($sformatf("STORED_WORDS %0d", stored));
+    if (stored < channel_words || stored > WITHHOLD_WORDS * ENGINES) fail($sformatf("STORED_WORDS %0d", stored));
     if (nodes_done > ENGINES) fail($sformatf("NODES_DONE %0d", nodes_done));
 
     // release one channel at a time
     for (int c = 0; c < channel_count; c++) begin
       gb_drain_percent[c] = 100;
-      if (c < CHANNELS - 1) repeat (100) @(posedge core_clk);
+      if (c < CHANNELS - 1) repeat (50) @(posedge core_clk);
     end
-    finish_task(2 * ENGINES, 0, 5000, "withhold");
+    finish_task(WITHHOLD_WORDS * ENGINES, 0, 5000, "withhold");
     check_quiet("withhold");
+    run_round_robin();
   endtask
 
   // RESET PROGRAM
@@ -338,6 +352,7 @@
       finish_task(ENGINES * RESET_WORDS, 0, 4000, where);
     end
     check_quiet("fab reset");
+    run_slow_core();
   endtask
 
   // CORE RESET ALONE
@@ -378,9 +393,9 @@
                         (iteration % 4 < 2) ? string'("early") : "late");
 
       // words left in the stream buffers after the last reset come first
-      start_task(ENGINES);
       task_start = arrivals;
       foreach (early_words[j]) expect_broadcast_add(early_words[j]);
+      start_task(ENGINES);
       for (int j = early_words.size(); j < RESET_WORDS; j++) begin
         word = random16();
         gb_offer(early_channel, word, broadcast_tag(1'b0));
@@ -471,8 +486,8 @@
       check_quiet(where);
     end
 
-    start_task(ENGINES);
     foreach (early_words[j]) expect_broadcast_add(early_words[j]);
+    start_task(ENGINES);
     for (int j = early_words.size(); j < RESET_WORDS; j++) begin
       word = random16();
       gb_offer(early_channel, word, broadcast_tag(1'b0));
@@ -482,6 +497,39 @@
     check_quiet("core reset");
     $display("core reset: %0d words and %0d credits reached the GB within 8 cycles of its reset",
              gb_stale_words, gb_stale_credits);
+    core_reset_on_read_data();
+  endtask
+
+  // A read's data is held in the one cycle that ends its data phase. A core reset that asserts
+  // in that cycle must still turn the transfer into ERROR.
+  task automatic core_reset_on_read_data();
+    int id;
+    int cycles;
+    int errors;
+    ahb_resp_t resp;
+    logic [31:0] rdata;
+    string where;
+
+    where = "core reset while read data is held";
+    host.issue(1'b0, REG_ID, 32'd0, id);
+    cycles = 0;
+    do begin
+      @(posedge fab_clk);
+      #0.1;
+      cycles++;
+    end while (!(ahb_data_busy && ahb_data_op.id == 16'(id) && ahb_hreadyout) && cycles < 100);
+    if (cycles >= 100) fail($sformatf("%s: the read never ended", where));
+
+    #0.2 core_rst_n = 1'b0;
+    results.clear();
+    gb_flush();
+    irq_expected = 1'b0;
+    host.wait_for(id, resp, rdata);
+    if (resp != RESP_ERROR) fail($sformatf("%s: the read answered %s", where, resp.name()));
+    repeat (4) @(posedge core_clk);
+    #0.2 core_rst_n = 1'b1;
+    host.await_handshake(where, errors);
+    check_quiet(where);
   endtask
 
   // PROGRAMS
@@ -514,7 +562,8 @@
       channel = workload_channel(e);
       low = workload_tag(e);
       tag = gb_tag(channel, low);
-      for (int i = 0; i < 8; i++) store[e][i] = random16();
+      for (int i = 4; i < 8; i++) store[e][i] = random_bf16();
+      for (int i = 0; i < 4; i++) store[e][i] = random_bf16() + store[e][4 + i];
       instructions.delete();
       instructions.push_back(instr(OP_SUB, 1'b1, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b0, 8'd8));
       instructions.push_back(instr(OP_SEND, 1'b1, 3, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1,
@@ -598,7 +647,143 @@
     chain_send();
     start_task(ENGINES);
     finish_task(8 * ENGINES, 0, 5000, "programs, phase two");
+    run_store_phase();
+    run_store_writes();
     check_quiet("programs");
+  endtask
+
+  // Phase three: every context takes more words than it holds, so each of its entries keeps the
+  // last word that landed there. Node 2 takes three BF16 operands an instance into context 2,
+  // which holds two, drains the dot product of the last two with the B words of context 1 into
+  // entry 4, and its FLOW sends entries 4 to 12, the drained entry first. Only the context free
+  // puts the second instance's operands back at the base, and only the drain wait keeps FLOW
+  // from reading entry 4 before the drain result is written. Between the instances no node is
+  // done, so the word counts must have arrived by the quiet-time rule alone.
+  localparam int STORE_SENT = 9;
+
+  task automatic run_store_phase();
+    logic [15:0] passes [ENGINES][12];        // context 1, entries 2 to 7, twice over
+    logic [15:0] short_a [ENGINES][5];        // context 0, entries 8 to 10
+    logic [15:0] short_b [ENGINES][3];        // context 3, entries 11 and 12
+    logic [15:0] operands [ENGINES][2][3];
+    logic [15:0] sent [STORE_SENT];
+    logic [15:0] words [$];
+    logic [15:0] a_vector [$];
+    logic [15:0] b_vector [$];
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    logic [31:0] status;
+    logic [7:0] tag;
+
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
+        instructions.delete();
+        instructions.push_back(instr(OP_MACBF, 1'b1, 1, 1'b1, 0, 1'b0, 1'b0, 2, 1'b0, 8'd4));
+        instructions.push_back(instr(OP_SEND, 1'b1, STORE_SENT - 1, 1'b0, 4, 1'b0, 1'b0, 0, 1'b1, tag));
+        load_column_istore(column, slot, instructions);
+        load_column_context(column, slot, 0, context_word(8, 3, 1'b0, 8'd0, 1'b0));
+        load_column_context(column, slot, 1, context_word(2, 6, 1'b0, 8'd0, 1'b0));
+        load_column_context(column, slot, 2, context_word(0, 2, 1'b0, 8'd0, 1'b0));
+        load_column_context(column, slot, 3, context_word(11, 2, 1'b0, 8'd0, 1'b0));
+      end
+    nodes[0] = 32'd0;
+    nodes[1] = 32'd0;
+    nodes[2] = kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 3, 4'b0100, 0);
+    nodes[3] = 32'd0;
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      words.delete();
+      for (int i = 0; i < 12; i++) begin
+        passes[e][i] = (i == 6 || i == 7) ? random_bf16() : random16();
+        words.push_back(passes[e][i]);
+      end
+      gb_load(e, 1, words);
+      words.delete();
+      for (int i = 0; i < 5; i++) begin
+        short_a[e][i] = random16();
+        words.push_back(short_a[e][i]);
+      end
+      gb_load(e, 0, words);
+      words.delete();
+      for (int i = 0; i < 3; i++) begin
+        short_b[e][i] = random16();
+        words.push_back(short_b[e][i]);
+      end
+      gb_load(e, 3, words);
+      for (int round = 0; round < 2; round++)
+        for (int i = 0; i < 3; i++) operands[e][round][i] = random_bf16();
+    end
+    wait_gb_loaded();
+
+    start_task(ENGINES);
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < engine_count; e++) begin
+        a_vector.delete();
+        b_vector.delete();
+        words.delete();
+        a_vector.push_back(operands[e][round][2]);
+        a_vector.push_back(operands[e][round][1]);
+        for (int i = 0; i < 2; i++) b_vector.push_back(passes[e][6 + i]);
+        for (int i = 0; i < 3; i++) words.push_back(operands[e][round][i]);
+        sent[0] = macbf_dot(a_vector, b_vector);
+        for (int i = 1; i <= 3; i++) sent[i] = passes[e][8 + i];
+        sent[4] = short_a[e][3];
+        sent[5] = short_a[e][4];
+        sent[6] = short_a[e][2];
+        sent[7] = short_b[e][2];
+        sent[8] = short_b[e][1];
+        for (int i = 0; i < STORE_SENT; i++) expect_column_result(e, sent[i]);
+        gb_load(e, 2, words);
+      end
+      // the next operands go out only once every engine has freed its context
+      if (round == 0) begin
+        wait_arrivals(3000, "programs, phase three");
+        repeat (50) @(posedge core_clk);
+        host.expect_value(REG_STORED_WORDS, 32'(STORE_SENT * ENGINES), "STORED_WORDS between instances");
+        host.expect_value(REG_CHANNEL_WORDS, 32'(STORE_SENT * ENGINES), "CHANNEL_WORDS between instances");
+        host.expect_value(REG_NODES_DONE, 32'd0, "NODES_DONE between instances");
+        host.read(REG_STATUS, status);
+        if (status[1:0] != 2'b01) fail($sformatf("programs, phase three: STATUS %h between instances", status));
+      end
+    end
+    finish_task(2 * STORE_SENT * ENGINES, 0, 5000, "programs, phase three");
+  endtask
+
+  // Phase four: every engine doubles each entry of its store through the FU write port, one
+  // repeat an entry, and its ST block sends the whole store back.
+  task automatic run_store_writes();
+    logic [15:0] values [$];
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    logic [7:0] tag;
+
+    for (int node = 0; node < 4; node++)
+      nodes[node] = (node == 0) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
+        instructions.delete();
+        instructions.push_back(instr(OP_ADD, 1'b1, STORE_ENTRIES - 1, 1'b1, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        instructions.push_back(instr(OP_SEND, 1'b1, STORE_ENTRIES - 1, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, tag));
+        load_column_istore(column, slot, instructions);
+        load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
+        load_column_kernel(column, slot, nodes);
+      end
+    chain_send();
+    for (int e = 0; e < engine_count; e++) begin
+      values.delete();
+      for (int i = 0; i < STORE_ENTRIES; i++) begin
+        values.push_back(random16());
+        expect_column_result(e, values[i] + values[i]);
+      end
+      gb_load(e, 0, values);
+    end
+    wait_gb_loaded();
+    start_task(ENGINES);
+    finish_task(STORE_ENTRIES * ENGINES, 0, 5000, "programs, phase four");
   endtask
 
   // MODES
@@ -645,9 +830,9 @@
     for (int column = 0; column < COLUMNS; column++) begin
       load_column_mode(column, column_mode[column]);
       for (int slot = 0; slot < 4; slot++) begin
+        // a slot that leads no cluster gets the same entry, which must stay idle
         for (int node = 0; node < 4; node++) nodes[node] = 32'd0;
-        if (leader_slot[4 * tile_at(column, 0) + slot] == slot)
-          nodes[0] = kernel_entry(instances, 0, 0, 1'b0, 1, 1'b1, 8, 4'b0011, 0);
+        nodes[0] = kernel_entry(instances, 0, 0, 1'b0, 1, 1'b1, 8, 4'b0011, 0);
         load_column_kernel(column, slot, nodes);
         load_column_context(column, slot, 0, context_word(0, 4, 1'b1, 8'd0, 1'b0));
         load_column_context(column, slot, 1, context_word(4, 4, 1'b0, 8'd0, 1'b0));
@@ -712,10 +897,12 @@
   task automatic run_modes();
     int first [COLUMNS] = '{0, 1, 2, 2};
     int second [COLUMNS] = '{2, 0, 1, 0};
+    int acks [COLUMNS] = '{2, 1, 1, 0};
     bench_reset();
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 35;
     modes_phase(first, 2, 1'b1, "modes 0, 1, 2, 2");
     modes_phase(second, 1, 1'b0, "modes 2, 0, 1, 0");
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
+    ack_phase(acks, "acknowledgements, modes 2, 1, 1, 0");
     check_quiet("modes");
   endtask

@@ -59,6 +59,11 @@
     foreach (words[i]) engine_data(engine, words[i]);
   endfunction
 
+  function automatic void load_opstore(int engine, int index, logic [15:0] words [$]);
+    engine_header(CFG_OPSTORE, engine, index, words.size(), 8'd0);
+    foreach (words[i]) engine_data(engine, {16'd0, words[i]});
+  endfunction
+
   function automatic void load_shift(int engine, int shift);
     engine_header(CFG_ENGCFG, engine, 0, 0, 8'(shift));
   endfunction
@@ -134,12 +139,18 @@
   // TASK CONTROL
   int task_nodes = 0;
 
+  // The write of CTRL is posted, so a read behind it shows that START has left the registers.
+  // The wait after it covers the chain, because no producer may send before its consumer's
+  // tile has started.
   task automatic start_task(int nodes);
+    logic [31:0] status;
     task_nodes = nodes;
     host.write(REG_EXPECTED_NODES, 32'(nodes));
     host.write(REG_IRQ_EN, 32'h1);
     irq_expected = 1'b1;
     host.write(REG_CTRL, 32'h1);
+    host.read(REG_STATUS, status);
+    repeat (8) @(posedge core_clk);
   endtask
 
   // Waits for irq, then checks the completion registers and clears done. A negative
@@ -153,9 +164,9 @@
       cycles++;
     end
     if (!irq) begin
+      results.report_missing();
       fail($sformatf("%s: no irq after %0d cycles, %0d result words missing", where, timeout_cycles,
                      outstanding));
-      results.report_missing();
     end
     host.read(REG_STATUS, status);
     if (status[1:0] != 2'b10) fail($sformatf("%s: STATUS %h after irq", where, status));

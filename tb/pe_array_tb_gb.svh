@@ -3,7 +3,7 @@
   // interleave freely. Each (channel, low tag) group is therefore checked as a set of
   // possible read positions, one per source stream, so equal values from two sources can
   // never be matched to the wrong stream for good.
-  localparam int SOURCES = ENGINES + CHANNELS;   // engines, then the GB channels looped back
+  localparam int SOURCES = 2 * ENGINES + CHANNELS;   // engines, looped-back channels, node 3 of each engine
   localparam int GROUPS = CHANNELS * 4;
   localparam int GROUP_STREAMS = 16;
   localparam int GROUP_STATES = 64;
@@ -151,6 +151,8 @@
   int       gb_live_cycles = 0;
   int       gb_stale_words = 0;
   int       gb_stale_credits = 0;
+  int       watch_channel = -1;         // arrivals on this channel are logged by tag
+  logic [7:0]  watch_tags [$];
   logic [3:0]  gb_release_shift = '0;
   logic [31:0] gb_random_state = 32'h7F4A_7C15;
   logic        gb_rst_n;
@@ -185,6 +187,11 @@
     word.data = data;
     word.tag = tag;
     gb_queue[channel].push_back(word);
+  endfunction
+
+  // An acknowledgement from the GB to one node of engine (x, y)
+  function automatic void gb_ack(int channel, int x, int y, int node);
+    gb_offer(channel, ack_data(x, y, node), ACK_TAG);
   endfunction
 
   always @(posedge core_clk) begin
@@ -222,12 +229,17 @@
         fail("gb_in_credit or gb_out_valid unknown after reset");
       for (int c = 0; c < channel_count; c++) begin
         if (gb_in_credit[c] && gb_live_cycles > 8) gb_in_credits[c]++;
+        if (gb_in_credit_level[c] >= 0 && gb_in_credits[c] > gb_in_credit_level[c])
+          fail($sformatf("channel %0d returned %0d gb_in credits for a buffer of %0d", c, gb_in_credits[c],
+                         gb_in_credit_level[c]));
 
         if (gb_out_valid[c] && gb_live_cycles > 8) begin
           if (gb_out_held[c] == 0) fail($sformatf("channel %0d sent a word to the GB without a credit", c));
           else gb_out_held[c]--;
           gb_out_buffer[c]++;
           results.check_arrival(c, gb_out_data[16*c +: 16], gb_out_tag[8*c +: 8]);
+          if (c == watch_channel) watch_tags.push_back(gb_out_tag[8*c +: 8]);
+          flow_word_seen(gb_out_data[16*c +: 16]);
         end
 
         if (gb_queue[c].size() > 0 && gb_in_credits[c] > 0) begin
@@ -272,9 +284,10 @@
                        GB_CREDITS));
     end
     if (outstanding != 0) begin
-      fail($sformatf("%s: %0d result words never arrived", where, outstanding));
       results.report_missing();
+      fail($sformatf("%s: %0d result words never arrived", where, outstanding));
     end
+    results.clear();
   endtask
 
   task automatic wait_arrivals(int timeout_cycles, string where);
@@ -285,7 +298,7 @@
       cycles++;
     end
     if (outstanding > 0) begin
-      fail($sformatf("%s: %0d result words missing after %0d cycles", where, outstanding, timeout_cycles));
       results.report_missing();
+      fail($sformatf("%s: %0d result words missing after %0d cycles", where, outstanding, timeout_cycles));
     end
   endtask

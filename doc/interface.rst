@@ -32,30 +32,54 @@ The decode is total, so no tag is an error:
 tag x, y                 meaning
 =======================  ======================================================
 x <= 3 or y <= 3         engine (x, y), node context ``ctx``
-x = 4 or 5, y >= 4       GB channel c = {x[0], y[1:0]}; ``ctx`` passes to the GB
-x = 6, y >= 4            acknowledgement; its target is ``data[7:0]`` read as a tag
-                         {x, y, node}; ``data[15:8]`` and ``tag[4:0]`` are ignored
-x = 7, y >= 4            broadcast; ``tag[0]`` holds the tree orientation
+x = 4, y >= 4            GB channel y - 4 (0 to 3); ``ctx`` passes to the GB
+x = 5 or 6, y >= 4       GB channel y (4 to 7); ``x`` and ``ctx`` pass to the GB
+x = 7, y = 4 to 6        acknowledgement; its target is ``data[7:0]`` read as a tag
+                         {x, y, node}; ``data[15:8]`` and ``tag[1:0]`` are ignored
+x = 7, y = 7             broadcast; ``tag[1:0]`` is ignored and passes unchanged
 =======================  ======================================================
+
+A GB channel therefore has four result tags (channels 0 to 3) or eight (channels 4 to 7),
+so a program can give every engine that stores through one channel a tag of its own, and
+the GB places each word by its tag, whatever order the words arrive in. The workload does
+this (see Workload link loads in the specification).
+
+The target of an acknowledgement, after the member offset, must be an engine. The routers
+do not check it, and an acknowledgement that names a position in the notch would leave the
+array through a GB channel.
 
 Links and credits
 -----------------
 
 Each link runs one way. Data, tag and valid go from sender to receiver, and a one-cycle
 credit pulse goes back for every input-buffer entry the receiver frees. The sender keeps a
-count of free entries and sends only while it is non-zero.
+count of free entries (its credits).
 
-* Credit pulses are never merged. Each receiver input counts the credits it owes
-  (``BUF_DEPTH`` at reset, plus one for every word that leaves its buffer) and, once it may
-  return credits, sends one pulse a cycle while that count is above zero.
-* A receiver grants at most ``BUF_DEPTH`` = 6 credits at a time, and the GB may grant at
-  most 6 on each ``gb_out`` channel.
+* Each router input has a data buffer of ``BUF_DEPTH`` = 6 words and an acknowledgement
+  buffer of ``BUF_DEPTH`` + 1 = 7 targets, and grants 7 credits in all. A sender sends a
+  data or broadcast word only while it holds at least 2 credits, and an acknowledgement
+  while it holds at least 1. Data words therefore never fill more than 6 entries, one
+  credit always stays free for an acknowledgement, and an acknowledgement never waits
+  behind data words in a buffer. Acknowledgements thus reach their engine even while
+  every data buffer on their path is full of broadcast words that wait for a stream
+  buffer.
+* Credit pulses are never merged. Each receiver input counts the credits it owes (7 at
+  reset, plus one for every word that leaves either buffer) and, once it may return
+  credits, sends one pulse a cycle while that count is above zero.
+* The GB follows the sender rule on ``gb_in`` (it sends no acknowledgements, so it sends
+  only while it holds at least 2 credits) and may grant at most 7 credits on each
+  ``gb_out`` channel. No acknowledgement is ever routed to a GB channel.
 * Every sender leaves reset with zero credits. This holds for router outputs, for the GB
   side of ``gb_in`` and for the array side of ``gb_out``.
+* A receiver drops every word, and a sender ignores every credit pulse, that arrives before
+  it has been out of reset for 8 cycles. Words and credits from a neighbour that has not
+  yet been reset are thereby discarded, so even a one-cycle core reset, which reaches the
+  tiles up to 5 cycles apart, leaves every credit count exact.
 * A receiver returns its initial credits, one pulse a cycle, only after it has been out of
-  reset for 8 consecutive cycles and holds its coordinates. The 8 cycles cover the worst
-  release skew between the two ends of any link (four chain stages and the GB's window of
-  one cycle each way).
+  reset for 16 consecutive cycles and holds its coordinates. The two ends of a link leave
+  reset up to 7 cycles apart (four chain stages and the GB's window of one cycle each
+  way), so by then the sender's own 8-cycle window has closed and it counts them.
+* The GB follows both reset rules on its side.
 * Every mesh port of a tile is registered at the tile boundary. Router outputs and credit
   outputs leave from registers, and inputs (data, tag, valid and credit) are captured in a
   port register before use.
@@ -100,35 +124,39 @@ Unicast to engine (dx, dy) at router (x, y) is negative-first:
 A path between two engines of the L never enters the notch.
 
 A word for GB channel c is routed negative-first to the channel's exit engine, which is
-(3, 4 + c) for channels 0 to 3 and (c, 3) for channels 4 to 7. Only there does it turn
+(3, 4 + c) for channels 0 to 3 and (c, 3) for channels 4 to 7, whichever of its codes it
+carries. Only there does it turn
 east (channels 0 to 3) or north (channels 4 to 7) into the notch. An acknowledgement is
 routed negative-first to the engine named in its data and delivered there on the ack port.
 
 Broadcast tree
 ~~~~~~~~~~~~~~
 
-A broadcast word from the GB is ejected into the stream buffer of every engine and is
-forwarded over a fixed spanning tree. The router that receives it from the notch writes
-the orientation into ``tag[0]``: 0 (V) when it enters from the east at (3, 4 + c), 1 (H)
-when it enters from the north at (c, 3). Elsewhere ``tag[0]`` is kept.
+Broadcast words enter the array only through GB channel 7, at engine (7, 3). They are
+ejected into the stream buffer of every engine whose stream enable is set (see Instructions)
+and forwarded over one fixed spanning tree: west along row 3, and from every
+engine of row 3 south to row 0 and, in columns 0 to 3, north to row 7.
 
-============  ==========================  =============================================
-orientation   router                      forwarded to
-============  ==========================  =============================================
-V             x = 3, from the notch       N if y < 7, S if y > 0, W, E if y <= 3
-V             x = 3, from S               N if y < 7, W, E if y <= 3
-V             x = 3, from N               S if y > 0, W, E if y <= 3
-V             x < 3                       W if x > 0
-V             x > 3                       E if x < 7
-H             y = 3, from the notch       W if x > 0, E if x < 7, S, N if x <= 3
-H             y = 3, from W               E if x < 7, S, N if x <= 3
-H             y = 3, from E               W if x > 0, S, N if x <= 3
-H             y < 3                       S if y > 0
-H             y > 3                       N if y < 7
-============  ==========================  =============================================
+==========================  ===========================================
+router                      forwarded to
+==========================  ===========================================
+(7, 3), from the notch      W, S
+y = 3, x < 7, from E        W if x > 0, S, N if x <= 3
+y < 3, from N               S if y > 0
+y > 3, from S               N if y < 7
+==========================  ===========================================
 
-A broadcast word moves only in a cycle in which every one of its outputs has a credit and
-the stream buffer has room. It is never split over two cycles.
+Every turn of this tree (south to west, west to south, west to north) is one that
+negative-first routing also allows, so broadcast and unicast words together cannot form
+a cycle of full buffers. A broadcast-coded word that arrives on any other GB channel, or
+at a router from a port that is not on the tree, is discarded at that router: it is
+removed from the input buffer, its credit is returned, and it goes nowhere.
+
+A broadcast word moves only in a cycle in which every one of its outputs has a credit and,
+where its stream enable is set, the stream buffer has room. It is never split over two
+cycles. An engine whose stream enable is clear forwards broadcast words along the tree
+without ejecting them, so an engine that runs no stream-consuming node never holds the
+stream back.
 
 Arbitration
 ~~~~~~~~~~~
@@ -137,8 +165,7 @@ Each cycle, broadcast words at the heads of the input buffers are served first, 
 fixed order N, E, S, W, each taking all of its outputs or none. Unicast words and the
 local inject then take the remaining outputs, round-robin per output. Words are single
 flits, so nothing is held from one cycle to the next. Words from one input to one output
-stay in order. Only one GB channel may carry broadcast words at a time; the order in which
-two overlapping broadcast streams reach an engine is not defined.
+stay in order.
 
 Eject
 ~~~~~
@@ -147,18 +174,20 @@ Eject
   operand store's load port. It waits in its router buffer only in a cycle in which a
   fan-out from the cluster leader writes that load port (see Clusters).
 * An acknowledgement is always accepted.
-* A broadcast word goes to the stream buffer and waits while it is full. It then holds
+* A broadcast word goes to the stream buffer, if the stream enable is set, and waits while
+  the buffer is full. It then holds
   every word behind it in its input buffer.
 * The eject, acknowledgement and stream outputs of the router are registered. A word held
   at the eject waits in that register, and the words behind it wait in the buffer.
 
-While a broadcast stream is open, a word that a node popping that stream waits for (an
-arrival, or an acknowledgement that its FLOW waits for) must not use a link of the tree.
-Otherwise the stream buffer fills, the broadcast word holds the tree link, and nothing
-moves again (a program rule found by the link model).
+While a broadcast stream is open, a data word that a node popping that stream waits for
+must not use a link of the tree. Otherwise the stream buffer fills, the broadcast word
+holds the tree link, and nothing moves again (a program rule found by the link model).
+Acknowledgements are exempt, since they never wait behind data words (see Links and
+credits).
 
 A broadcast-coded word injected at an engine's local port goes only to that engine's own
-stream buffer. Tag bits of a broadcast word other than ``tag[0]`` pass unchanged.
+stream buffer, and is discarded if the stream enable is clear.
 
 A channel-word count covers every word that leaves the tile through a GB port, words that
 only pass through the tile included.
@@ -196,7 +225,7 @@ like any other and counts for no node, which is how operands can be loaded from 
 ``(base + fill) mod OPERAND_DEPTH``, and the pointer steps, wrapping at ``length``. When
 the owning node finishes an instance's CAL stage, the context is freed: the fill pointer
 returns to 0 and, with ``ack`` set, an acknowledgement word goes to the producer. Its tag is
-``{3'd6, 3'd4, 2'd0}`` and its data ``{8'd0, producer tag}``.
+``{3'd7, 3'd4, 2'd0}`` and its data ``{8'd0, producer tag}``.
 
 When a context is freed in the same cycle as a word is loaded into it, the word is
 written at the old position and the fill pointer restarts at 0. A context must not be freed
@@ -259,6 +288,10 @@ op    name     operation
   must not be interleaved.
 * ``OUT_SHIFT`` (0 to 31) is an engine setting written by configuration. Every engine of
   a cluster drains with its own setting.
+* The stream enable is the engine's other setting, written with ``OUT_SHIFT``. Reset clears
+  it. Only an engine with the enable set takes broadcast words into its stream buffer, so a
+  program sets it at every engine that runs a node popping the stream, and leaves it clear
+  elsewhere (see Broadcast tree).
 * Store addresses are reduced modulo ``OPERAND_DEPTH`` when an instruction or a
   configuration word is loaded, and stepping wraps at ``OPERAND_DEPTH``. A configuration
   preload wins over a W-stage write to the same entry in the same cycle.
@@ -336,7 +369,7 @@ injects is adjusted by m:
 destination         adjustment
 ==================  ================================================
 engine              x + m[0], y + m[1]
-GB channel          tag[1:0] + m (mod 4)
+GB channel          tag[1:0] + m (mod 4); x and y unchanged
 acknowledgement     producer tag in data: x + m[0], y + m[1]
 broadcast           none
 ==================  ================================================
@@ -422,7 +455,7 @@ outputs may stay valid for that one edge. The chain input stage follows ``rst_n`
 so a chain word sampled at the first edge with ``rst_n`` high is taken.
 
 A reset clears the schedulers (every node IDLE, kernel entries at 0 instances), the credit
-counters, buffers and fill pointers. The instruction stores, contexts, operand stores,
+counters, buffers, fill pointers and stream enables. The instruction stores, contexts, operand stores,
 ``OUT_SHIFT`` and MODE have no reset value, so a program writes every entry that it uses
 before START.
 
@@ -459,7 +492,8 @@ kind   name     effect
 4      OPSTORE  data[15:0] into the engine's operand store
 5      MODE     immediate[1:0] is the mode word
 6      START    starts the task in the addressed tiles
-7      ENGCFG   immediate[4:0] is the engine's OUT_SHIFT
+7      ENGCFG   immediate[4:0] is the engine's OUT_SHIFT, immediate[5] its
+                stream enable
 8-15   (none)   ignored with their data words
 =====  =======  ============================================================
 

@@ -321,34 +321,39 @@ Workload link loads
 
 The workload is a batched matrix multiply. Each engine holds a stationary vector of
 ``OPERAND_DEPTH`` (K) entries. The other operand arrives as one broadcast word a cycle
-through GB channel 4, so it enters at engine (4, 3) and spreads over the H tree (spine row
-3, then every column). One inbound word thus feeds 48 MACs. Each engine emits one 16-bit
-result every K cycles. A broadcast stream fills every link of its tree, so results use only
-links outside it. The result channel of each engine is:
+through GB channel 7, so it enters at engine (7, 3) and spreads over the broadcast tree
+(west along row 3, then along every column). One inbound word thus feeds 48 MACs. Each
+engine emits one 16-bit result every K cycles. A broadcast stream fills every link of its
+tree, so results use only links outside it. Each engine stores through one channel with a
+tag of its own on that channel, and the GB places every result by its tag:
 
-======================  ==============
-engines                 result channel
-======================  ==============
-x <= 3, y >= 4          y - 4
-x <= 3, y <= 2          4 + x
-x <= 3, y = 3           4
-x >= 4                  x
-======================  ==============
+======================  ==============  ==========================
+engines                 result channel  tag
+======================  ==============  ==========================
+x <= 3, y >= 4          y - 4           {4, y, x}
+x <= 3, y <= 3          4 + x           {5, 4 + x, y}
+x >= 4                  x               {6, x, y}
+======================  ==============  ==========================
 
-The loads at K = 16, from ``scripts/link_loads.py``:
+Rows 4 to 7 store east along their own row. In the bottom arm a word goes east along its
+row to the channel's column and then north, on links that the tree (west along row 3,
+south below it) leaves free. The loads at K = 16, from ``scripts/link_loads.py``:
 
 =======  =======  ===========
 channel  engines  words/cycle
 =======  =======  ===========
 0 to 3   4 each   0.250
-4        11       0.688
-5 to 7   7 each   0.438
+4 to 7   8 each   0.500
 =======  =======  ===========
 
-The busiest mesh link outside the tree, (4, 2) to (4, 3), carries 0.375 words a cycle, and
-no result path uses a tree link. At K = 12 channel 4 carries 0.917 words a cycle. At K = 11
-it would carry one word a cycle and the broadcast would stall, so a depth below 12 reopens
-the plan.
+The busiest mesh link outside the tree, (c, 2) to (c, 3) for c = 4 to 7, carries 0.375
+words a cycle, and no result path uses a tree link. At K = 12 channels 4 to 7 carry 0.667
+words a cycle. With this mapping they would reach one word a cycle only at K = 8, but the
+plan's floor of 12 stands: a depth below 12 reopens the plan.
+
+The script builds the tree from the routers' forwarding table, checks that it reaches each
+of the 48 engines exactly once, and fails when a result path uses a tree link, when a
+channel or link would carry a word every cycle, or when K is below 12.
 
 Verification
 ------------

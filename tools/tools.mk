@@ -23,5 +23,9 @@ EQUIV_WALL ?= 900
 
 # SIMULATION
 SIM_CMD = $(SIM_TOOL) sim
+SIM_TOP := --top
+SIM_LIBRARY := -v
+# Gate-level runs: cell models without timing checks
+SIM_GATE_FLAGS = -nospecify --threads $(THREADS)
 
 export SYNTH_TOOL PNR_TOOL EQUIV_TOOL PNR_HOOK SYNTH_EFFORT SYNTH_SLVT_PRICE PNR_EFFORT EQUIV_WALL

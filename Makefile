@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 LEVELS := pe_tile pe_array
 
@@ -29,7 +30,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 # REFERENCE MODEL AGAINST THE HOST'S IEEE ARITHMETIC
 model-check:
 	@mkdir -p $(BUILD_DIR)/model
-	$(SIM_CMD) model/pe_model_pkg.sv model/pe_model_check.sv model/fp_reference.c --top pe_model_check \
+	$(SIM_CMD) model/pe_model_pkg.sv model/pe_model_check.sv model/fp_reference.c $(SIM_TOP) pe_model_check \
 	  > $(BUILD_DIR)/model/model_check.log 2>&1 || { tail -20 $(BUILD_DIR)/model/model_check.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/model/model_check.log
 

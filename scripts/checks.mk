@@ -1,0 +1,157 @@
+# PROJECT'S OWN CHECKS
+# Targets that the sign-off command does not measure. Each check prints PASS or FAIL with its key and
+# figures (NOTE for a figure without a limit), and fails on a miss or on a missing input.
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_TILE_DIR ?= $(TILE_DIR)
+CHECKS_ARRAY_DIR ?= $(ARRAY_DIR)
+
+OWN_CHECKS := own-scan-pe_tile own-scan-pe_array own-reset-x own-layout-pe_tile own-layout-pe_array \
+              own-clock-pe_tile own-clock-pe_array own-ir-pe_tile own-ir-pe_array own-flat-timing
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# DATABASES
+# The routed views of each level. OWN_ALLOW_PLACED=1 lets the checks run on the placed views while
+# routing is not done; every result line names the file it read.
+TILE_ROUTED_DB ?= $(CHECKS_TILE_DIR)/final.odb
+TILE_ROUTED_NETLIST ?= $(CHECKS_TILE_DIR)/final.v
+TILE_ROUTED_SPEF_SS ?= $(CHECKS_TILE_DIR)/final_SS.spef
+TILE_ROUTED_SPEF_FF ?= $(CHECKS_TILE_DIR)/final_FF.spef
+ARRAY_ROUTED_DB ?= $(CHECKS_ARRAY_DIR)/final.odb
+ARRAY_ROUTED_NETLIST ?= $(CHECKS_ARRAY_DIR)/final.v
+ARRAY_ROUTED_SPEF_SS ?= $(CHECKS_ARRAY_DIR)/final_SS.spef
+ARRAY_ROUTED_SPEF_FF ?= $(CHECKS_ARRAY_DIR)/final_FF.spef
+TILE_PLACED_DB ?= $(CHECKS_TILE_DIR)/3_place.odb
+TILE_PLACED_NETLIST ?= $(CHECKS_TILE_DIR)/3_place.v
+ARRAY_PLACED_DB ?= $(CHECKS_ARRAY_DIR)/3_place.odb
+ARRAY_PLACED_NETLIST ?= $(CHECKS_ARRAY_DIR)/3_place.v
+OWN_ALLOW_PLACED ?=
+
+# The routed file where it exists, else the placed one if allowed, else the routed name, which fails.
+own_pick = $(if $(wildcard $(1)),$(1),$(if $(OWN_ALLOW_PLACED),$(2),$(1)))
+own_routed = $(if $(wildcard $(1)),1,)
+TILE_DB = $(call own_pick,$(TILE_ROUTED_DB),$(TILE_PLACED_DB))
+TILE_NETLIST = $(call own_pick,$(TILE_ROUTED_NETLIST),$(TILE_PLACED_NETLIST))
+ARRAY_DB = $(call own_pick,$(ARRAY_ROUTED_DB),$(ARRAY_PLACED_DB))
+ARRAY_NETLIST = $(call own_pick,$(ARRAY_ROUTED_NETLIST),$(ARRAY_PLACED_NETLIST))
+OWN_TILE_VIEWS = BLOCK_LEFS=$(CHECKS_TILE_DIR)/views/pe_tile.lef BLOCK_LIBS_SS=$(CHECKS_TILE_DIR)/views/pe_tile_SS.lib \
+  BLOCK_LIBS_TT=$(CHECKS_TILE_DIR)/views/pe_tile_TT.lib BLOCK_LIBS_FF=$(CHECKS_TILE_DIR)/views/pe_tile_FF.lib
+
+# Runs a check's command into its log, then turns the log into result lines.
+# $(1) key, $(2) command, $(3) the bench's verdict word and $(4) the files it ran on, if a bench
+define own_check
+	@mkdir -p $(CHECKS_DIR)/logs $(CHECKS_DIR)/results
+	@echo "run: $(1)"
+	@( $(2) ) > $(CHECKS_DIR)/logs/$(1).log 2>&1; \
+	  sh scripts/check_result.sh $(1) $$? $(CHECKS_DIR)/logs/$(1).log $(CHECKS_DIR)/results/$(1).txt "$(3)" "$(4)"
+endef
+
+# CELL MODELS
+# The kit's models under every threshold flavour, a run-time copy outside the repository.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+$(CELL_MODELS): scripts/cell_models.sh
+	sh scripts/cell_models.sh $@
+
+# SCAN SHIFT
+# A pattern through every chain of the stitched netlist, in shift mode at 100 MHz, with the kit's cell
+# models and no delays. Chain lengths and inversions come from the chain order files.
+own-scan-pe_tile: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_pe_tile
+	$(call own_check,own_scan_pe_tile,\
+	  tclsh scripts/scan_chain_list.tcl pe_tile $(CHECKS_TILE_DIR)/scan_chains.tsv "" $(CHECKS_DIR)/scan_pe_tile/chains.txt && \
+	  { test -r $(TILE_NETLIST) || { echo "no netlist $(TILE_NETLIST)"; exit 1; }; } && \
+	  $(SIM_CMD) $(CELL_MODELS) $(TILE_NETLIST) tb/pe_scan_shift_tb.sv $(SIM_TOP) pe_scan_shift_tb $(SIM_GATE_FLAGS) \
+	    +chains=$(CHECKS_DIR)/scan_pe_tile/chains.txt,SCAN SHIFT,$(TILE_NETLIST))
+
+own-scan-pe_array: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_pe_array
+	$(call own_check,own_scan_pe_array,\
+	  tclsh scripts/scan_chain_list.tcl pe_array $(CHECKS_TILE_DIR)/scan_chains.tsv $(CHECKS_ARRAY_DIR)/scan_chains.tsv \
+	    $(CHECKS_DIR)/scan_pe_array/chains.txt && \
+	  for file in $(TILE_NETLIST) $(ARRAY_NETLIST); do test -r $$file || { echo "no netlist $$file"; exit 1; }; done && \
+	  $(SIM_CMD) $(CELL_MODELS) $(TILE_NETLIST) $(ARRAY_NETLIST) tb/pe_scan_shift_tb.sv $(SIM_TOP) pe_scan_shift_tb -DPE_ARRAY \
+	    $(SIM_GATE_FLAGS) +chains=$(CHECKS_DIR)/scan_pe_array/chains.txt,SCAN SHIFT,$(ARRAY_NETLIST) and $(TILE_NETLIST))
+
+# RESET IN FOUR STATES
+# The RTL of both levels from unknown state: every control output known from the first cycle after
+# reset. RESET_RTL may name a changed copy of the RTL.
+RESET_RTL ?= $(RTL_FILES)
+own-reset-x: $(CELL_MODELS)
+	$(call own_check,own_reset_x,\
+	  $(SIM_CMD) $(SIM_LIBRARY) $(CELL_MODELS) $(RESET_RTL) tb/pe_reset_x_tb.sv $(SIM_TOP) pe_reset_x_tb $(SIM_GATE_FLAGS),RESET X,RTL)
+
+# FLOORPLAN AND LAYOUT FIGURES
+own-layout-pe_tile:
+	@mkdir -p $(CHECKS_DIR)/layout
+	$(call own_check,own_layout_pe_tile,\
+	  LEVEL=pe_tile STAGE=start DB=$(CHECKS_TILE_DIR)/2_floorplan.odb $(PNR_CMD) scripts/layout_checks.tcl; \
+	  start=$$?; \
+	  LEVEL=pe_tile STAGE=$(TILE_DB) DB=$(TILE_DB) SLICES=$(CHECKS_TILE_DIR)/slices.tsv \
+	    TILE_FIGURES=$(CHECKS_DIR)/layout/pe_tile_slvt.txt $(PNR_CMD) scripts/layout_checks.tcl && exit $$start)
+
+# Needs the tile's figures, which own-layout-pe_tile writes.
+own-layout-pe_array:
+	$(call own_check,own_layout_pe_array,\
+	  LEVEL=pe_array STAGE=$(ARRAY_DB) DB=$(ARRAY_DB) $(OWN_TILE_VIEWS) \
+	    TILE_FIGURES=$(CHECKS_DIR)/layout/pe_tile_slvt.txt $(PNR_CMD) scripts/layout_checks.tcl)
+
+# CLOCK ARRIVALS
+# At the slow corner, with extracted parasitics once routed and placement estimates before.
+own-clock-pe_tile:
+	$(call own_check,own_clock_pe_tile,\
+	  LEVEL=pe_tile STAGE=$(TILE_DB) DB=$(TILE_DB) SDC_FUNC=$(TILE_SDC_FUNC) \
+	    SPEF=$(if $(call own_routed,$(TILE_ROUTED_DB)),$(TILE_ROUTED_SPEF_SS)) $(PNR_CMD) scripts/clock_checks.tcl)
+
+own-clock-pe_array:
+	$(call own_check,own_clock_pe_array,\
+	  LEVEL=pe_array STAGE=$(ARRAY_DB) DB=$(ARRAY_DB) SDC_FUNC=$(ARRAY_SDC_FUNC) $(OWN_TILE_VIEWS) \
+	    SPEF=$(if $(call own_routed,$(ARRAY_ROUTED_DB)),$(ARRAY_ROUTED_SPEF_SS)) $(PNR_CMD) scripts/clock_checks.tcl)
+
+# STATIC IR DROP
+# Typical corner, as sign-off's power check. Without a workload every net toggles IR_ACTIVITY times a
+# cycle. The top takes each tile's power from the tile's own run and is fed at the power bumps.
+IR_ACTIVITY ?= 0.2
+IR_BUMP_SIZE ?= 16
+own-ir-pe_tile:
+	@mkdir -p $(CHECKS_DIR)/ir
+	$(call own_check,own_ir_pe_tile,\
+	  LEVEL=pe_tile STAGE=$(TILE_DB) DB=$(TILE_DB) LIB_CORNER=TT SDC_FUNC=$(TILE_SDC_FUNC) \
+	    SPEF=$(if $(call own_routed,$(TILE_ROUTED_DB)),$(TILE_ROUTED_SPEF_SS)) WORK_DIR=$(CHECKS_DIR)/ir \
+	    ACTIVITY=$(IR_ACTIVITY) $(PNR_CMD) scripts/ir_drop.tcl)
+
+# Needs the tile's power, which own-ir-pe_tile writes.
+own-ir-pe_array:
+	$(call own_check,own_ir_pe_array,\
+	  LEVEL=pe_array STAGE=$(ARRAY_DB) DB=$(ARRAY_DB) LIB_CORNER=TT SDC_FUNC=$(ARRAY_SDC_FUNC) \
+	    $(OWN_TILE_VIEWS) SPEF=$(if $(call own_routed,$(ARRAY_ROUTED_DB)),$(ARRAY_ROUTED_SPEF_SS)) \
+	    WORK_DIR=$(CHECKS_DIR)/ir ACTIVITY=$(IR_ACTIVITY) TILE_POWER=$(CHECKS_DIR)/ir/tile_power.txt \
+	    BUMPS=$(CHECKS_ARRAY_DIR)/bumps.tsv BUMP_SIZE=$(IR_BUMP_SIZE) $(PNR_CMD) scripts/ir_drop.tcl)
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# Both netlists, each tile instance with its own parasitics, in both modes at SS and FF. Before
+# routing the parasitics are estimated from each level's placement and the clocks are ideal.
+FLAT_ROUTED = $(and $(call own_routed,$(TILE_ROUTED_DB)),$(call own_routed,$(ARRAY_ROUTED_DB)))
+own-flat-timing:
+	$(call own_check,own_flat_timing,\
+	  PNR_CMD="$(PNR_CMD)" OUT_DIR=$(CHECKS_DIR)/flat ROUTED=$(if $(FLAT_ROUTED),1,0) \
+	    TILE_DB=$(TILE_DB) ARRAY_DB=$(ARRAY_DB) $(OWN_TILE_VIEWS) TILE_NETLIST=$(TILE_NETLIST) ARRAY_NETLIST=$(ARRAY_NETLIST) \
+	    TILE_SPEF_SS=$(TILE_ROUTED_SPEF_SS) TILE_SPEF_FF=$(TILE_ROUTED_SPEF_FF) \
+	    ARRAY_SPEF_SS=$(ARRAY_ROUTED_SPEF_SS) ARRAY_SPEF_FF=$(ARRAY_ROUTED_SPEF_FF) \
+	    STAGE="$(ARRAY_NETLIST) and $(TILE_NETLIST)" \
+	    PARASITICS="$(if $(FLAT_ROUTED),extracted parasitics,placement estimates)" sh scripts/flat_timing.sh)
+
+# ALL OWN CHECKS
+# Every check runs, one after another, and the summary has a line per result.
+own-checks:
+	@mkdir -p $(CHECKS_DIR)/results
+	@rm -f $(CHECKS_DIR)/results/*.txt $(CHECKS_DIR)/layout/pe_tile_slvt.txt $(CHECKS_DIR)/ir/tile_power.txt
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(CHECKS_DIR)/$$check.make.log 2>&1 || status=1; \
+	done; \
+	echo "own checks:"; \
+	for check in $(OWN_CHECKS); do \
+	  key=$$(echo $$check | tr '-' '_'); \
+	  if [ -s $(CHECKS_DIR)/results/$$key.txt ]; then cat $(CHECKS_DIR)/results/$$key.txt; \
+	  else echo "FAIL  $$key  no result, see $(CHECKS_DIR)/$$check.make.log"; status=1; fi; \
+	done; \
+	exit $$status

@@ -260,7 +260,14 @@ module pe_fu (
   logic [31:0] acc;
   logic [31:0] acc_sum;
 
-  assign acc_sum = acc + x2_data;
+  // A ripple chain from synthesis missed the loop by a few ps at placement.
+  pe_prefix_add #(
+    .WIDTH (32)
+  ) u_acc_add (
+    .a   (acc),
+    .b   (x2_data),
+    .sum (acc_sum)
+  );
 
   pe_clock_gate u_acc_gate (
     .clk     (clk),

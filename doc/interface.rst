@@ -63,9 +63,18 @@ count of free entries (its credits).
   behind data words in a buffer. Acknowledgements thus reach their engine even while
   every data buffer on their path is full of broadcast words that wait for a stream
   buffer.
+* At every router output, acknowledgements waiting in a buffer are served before
+  broadcast and data words, round-robin among the inputs, so an open broadcast stream
+  cannot hold them back.
+* A router keeps only the target of an acknowledgement and forwards it as tag
+  ``{3'd7, 3'd4, 2'd0}`` with data ``{8'd0, target}``.
+* The local port has the same two lanes, of 2 entries each. ``inj_ready`` follows the lane
+  that the offered word would enter, so the engine's acknowledgements never wait behind
+  its own results.
 * Credit pulses are never merged. Each receiver input counts the credits it owes (7 at
   reset, plus one for every word that leaves either buffer) and, once it may return
-  credits, sends one pulse a cycle while that count is above zero.
+  credits, sends one pulse a cycle while that count is above zero. A word that leaves a
+  buffer before the input may return credits returns none.
 * The GB follows the sender rule on ``gb_in`` (it sends no acknowledgements, so it sends
   only while it holds at least 2 credits) and may grant at most 7 credits on each
   ``gb_out`` channel. No acknowledgement is ever routed to a GB channel.
@@ -74,7 +83,8 @@ count of free entries (its credits).
 * A receiver drops every word, and a sender ignores every credit pulse, that arrives before
   it has been out of reset for 8 cycles. Words and credits from a neighbour that has not
   yet been reset are thereby discarded, so even a one-cycle core reset, which reaches the
-  tiles up to 5 cycles apart, leaves every credit count exact.
+  tiles up to 5 cycles apart, leaves every credit count exact. A router counts these
+  cycles from the release of the tile's reset register.
 * A receiver returns its initial credits, one pulse a cycle, only after it has been out of
   reset for 16 consecutive cycles and holds its coordinates. The two ends of a link leave
   reset up to 7 cycles apart (four chain stages and the GB's window of one cycle each
@@ -84,8 +94,8 @@ count of free entries (its credits).
   outputs leave from registers, and inputs (data, tag, valid and credit) are captured in a
   port register before use.
 * The input buffers cover the credit round trip of a tile-to-tile link, so a link carries
-  one word every cycle. The architecture fixes that a word crosses a tile, port to port,
-  in at most 5 cycles without contention (see Routing for what the router reaches).
+  one word every cycle. A word crosses a tile, port to port, in at most 4 cycles without
+  contention (see Routing).
 * Outer-edge lanes that face no tile and no GB channel are tied off at the top, with valid
   and credit held at 0.
 
@@ -107,11 +117,13 @@ north  EE2     EE3
 Routing
 -------
 
-Each engine has a micro-router with ports N, E, S, W and local. A hop takes two cycles
-(the input buffer, then the output register), so a straight tile crossing takes 5 cycles
-port to port and one that turns inside the tile 7. The architecture asks for at most 5
-in both cases, and the turning case is a listed miss until the router passes a word through
-an empty buffer in one cycle.
+Each engine has a micro-router with ports N, E, S, W and local. A word that arrives at an
+empty lane of its input and whose outputs have room and are wanted by no buffered word
+leaves in the cycle it arrives, through the router's output register, so a hop takes one
+cycle. A straight tile crossing then takes 3 cycles port to port (the tile's port
+register and two routers) and one that turns inside the tile 4. Otherwise the word is
+buffered and competes from the next cycle on (see Arbitration), which adds one cycle at
+that router. A word from the local port always passes through its buffer.
 
 Unicast to engine (dx, dy) at router (x, y) is negative-first:
 
@@ -161,11 +173,14 @@ stream back.
 Arbitration
 ~~~~~~~~~~~
 
-Each cycle, broadcast words at the heads of the input buffers are served first, in the
-fixed order N, E, S, W, each taking all of its outputs or none. Unicast words and the
-local inject then take the remaining outputs, round-robin per output. Words are single
-flits, so nothing is held from one cycle to the next. Words from one input to one output
-stay in order.
+Each cycle, acknowledgements at the heads of their buffers take their outputs first,
+round-robin per output, and need one credit. Broadcast words are then served in the fixed
+order N, E, S, W, each taking all of its outputs or none. Unicast words and the local
+inject then take the remaining outputs, round-robin per output. A word that arrives at an
+empty buffer may leave in its arrival cycle only on outputs that no buffered word wants.
+Words are single flits, so nothing is held from one cycle to the next. Data words from one
+input to one output stay in order, and so do acknowledgements, but an acknowledgement may
+overtake data words.
 
 Eject
 ~~~~~

@@ -322,7 +322,8 @@ Workload link loads
 The workload is a batched matrix multiply. Each engine holds a stationary vector of
 ``OPERAND_DEPTH`` (K) entries. The other operand arrives as one broadcast word a cycle
 through GB channel 7, so it enters at engine (7, 3) and spreads over the broadcast tree
-(west along row 3, then along every column). One inbound word thus feeds 48 MACs. Each
+(west along row 3, then along every column). Every engine runs with its stream enable set,
+so one inbound word feeds 48 MACs. Each
 engine emits one 16-bit result every K cycles. A broadcast stream fills every link of its
 tree, so results use only links outside it. Each engine stores through one channel with a
 tag of its own on that channel, and the GB places every result by its tag:

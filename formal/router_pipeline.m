@@ -1,16 +1,18 @@
 const
-  DEPTH     : 6;    -- input buffer entries (BUF_DEPTH)
-  INJECT    : 2;    -- inject buffer entries
+  DEPTH     : 6;    -- data buffer entries (BUF_DEPTH)
+  CREDITS   : 7;    -- credits of a link, and acknowledgement buffer entries
+  INJECT    : 2;    -- inject buffer entries of each lane
   SKEW      : 7;    -- worst release skew between reset domains
-  SETTLE    : 8;    -- cycles out of reset before a receiver returns credits
+  IGNORE    : 8;    -- cycles out of reset before words and credits count
+  SETTLE    : 16;   -- cycles out of reset before a receiver returns credits
   LATE      : 10;   -- latest arrival of the coordinates after release
   STREAMLEN : 12;   -- words of the throughput scenario
   RUN       : 8;    -- words of each source in the reset scenario
-  PULSE     : 16;   -- shortest reset at any tile and at the GB
+  PULSE     : 1;    -- shortest reset at any tile and at the GB
   WORDS     : 24 + STREAMLEN;
   LISTLEN   : STREAMLEN;
 
-  -- Seeded fault and counterexample, both false for the real model.
+  -- Seeded faults and counterexamples, all false for the real model.
   CREDITS_AT_RELEASE : false;
   MERGED_CREDITS     : false;
 
@@ -20,48 +22,42 @@ const
   NONE : 5;
 
 type
-  Router   : 0..2;                 -- engines (2,3) and (3,3) in tile A, (4,3) in tile B
+  Router   : 0..2;                 -- engine (5,3) in tile A, (6,3) and (7,3) in tile B
   Port     : 0..4;                 -- N, E, S, W, local
   Out      : 0..6;                 -- N, E, S, W, eject, ack, stream
   Mesh     : 0..3;
   Grant    : 0..5;                 -- winning port, or NONE
   WordId   : 0..WORDS-1;
   Source   : 0..3;                 -- injects of the three routers, then the GB
-  Sink     : enum { EJ0, EJ2, ACK1, BC0, BC1, BC2, GBRX };
+  Sink     : enum { EJ0, ACK1, BC0, BC1, BC2, GBRX };
   Domain   : enum { TILEA, TILEB, GB };
   Scenario : enum { MIXED, RESET, STREAM, BACKPRESSURE, REPEAT };
-  Age      : -SKEW-PULSE..LATE;     -- cycles since release, negative in reset
-
-  -- The router holds the route beside each word. The model recomputes it at the head,
-  -- which gives the same value because it depends only on the word and the input port.
-  Entry : record
-    id     : WordId;
-    orient : 0..1;                 -- tag[0] as held in the buffer
-  end;
+  Age      : -SKEW-PULSE..SETTLE;   -- cycles since release, negative in reset
 
   RouteSet : array [Out] of boolean;
 
   Fifo : record
-    count : 0..DEPTH;
-    slot  : array [0..DEPTH-1] of Entry;
+    count : 0..CREDITS;
+    slot  : array [0..CREDITS-1] of WordId;
   end;
 
   Link : record                    -- a register that carries one word for one cycle
     valid  : boolean;
     id     : WordId;
-    orient : 0..1;
   end;
 
   RouterState : record
-    buffer   : array [Port] of Fifo;
-    out      : array [Mesh] of Link;
-    credit   : array [Mesh] of 0..DEPTH;
-    inCredit : array [Mesh] of boolean;
-    eject    : Link;
-    ack      : Link;
-    stream   : Link;
-    pointer  : array [Out] of Port;
-    owed     : array [Mesh] of 0..DEPTH; -- credits still to return on each input
+    data      : array [Port] of Fifo;
+    ack       : array [Port] of Fifo;
+    out       : array [Mesh] of Link;
+    credit    : array [Mesh] of 0..CREDITS;
+    inCredit  : array [Mesh] of boolean;
+    eject     : Link;
+    ackOut    : Link;
+    stream    : Link;
+    pointer   : array [Out] of Port;
+    ackPointer : array [Out] of Port;
+    owed      : array [Mesh] of 0..CREDITS; -- credits still to return on each input
   end;
 
   State : record
@@ -74,56 +70,62 @@ type
     firstNew  : array [Source] of 0..LISTLEN; -- first word a source sent after its reset
 
     -- tile edge port registers
-    portA       : Link;            -- tile A, word from (4,3) to (3,3)
-    portB       : Link;            -- tile B, word from (3,3) to (4,3)
+    portA       : Link;            -- tile A, word from (6,3) to (5,3)
+    portB       : Link;            -- tile B, word from (5,3) to (6,3)
     portGB      : Link;            -- tile B, word from the GB channel
-    creditA     : boolean;         -- tile A, credit for (3,3) east
-    creditB     : boolean;         -- tile B, credit for (4,3) west
-    creditGB    : boolean;         -- tile B, credit for (4,3) north
+    creditA     : boolean;         -- tile A, credit for (5,3) east
+    creditB     : boolean;         -- tile B, credit for (6,3) west
+    creditGB    : boolean;         -- tile B, credit for (7,3) north
 
-    -- GB channel 4
+    -- GB channel 7
     gbOut       : Link;
-    gbCredit    : 0..DEPTH;
+    gbCredit    : 0..CREDITS;
     gbCreditReg : boolean;
     gbRx        : Link;
     gbReturn    : boolean;
-    gbOwed      : 0..DEPTH;
+    gbOwed      : 0..CREDITS;
 
     -- sources and sinks
     next      : array [Source] of 0..LISTLEN;
     delay     : array [Source] of 0..3;  -- cycles before a source starts, then undefined
     last      : array [Sink] of array [Source] of -1..WORDS-1;
     delivered : array [Sink] of 0..LISTLEN;
-    edgeWords : 0..STREAMLEN;      -- words seen on the (3,3) east output register
+    edgeWords : 0..STREAMLEN;      -- words seen on the (6,3) west output register
   end;
 
 var
   st : State;
 
 -- WORD TABLE
--- Broadcast B0 to B7 from the GB (ids 0 to 7), E0 and E1 from (2,3) to GB channel 4, F0
--- and F1 from (3,3) to channel 4, G0 from (3,3) to engine (2,3), W0 and W1 from (4,3) to
--- engine (2,3), A0 an acknowledgement from (4,3) for node 1 of (3,3), H0 to H7 from (4,3)
--- to channel 4, S0 onwards from (3,3) to engine (4,3).
+-- Broadcast B0 to B7 from the GB (ids 0 to 7), E0 and E1 from (5,3) to GB channel 7, F0
+-- and F1 from (6,3) to channel 7, G0 from (6,3) to engine (5,3), W0 and W1 from (7,3) to
+-- engine (5,3), A0 an acknowledgement from (7,3) for node 1 of (6,3), H0 to H7 from (7,3)
+-- to channel 7, S0 onwards from (6,3) to engine (5,3).
 
 function IsBroadcast(id : WordId) : boolean;
 begin
   return id <= 7;
 end;
 
+function IsAck(id : WordId) : boolean;
+begin
+  return id = 15;
+end;
+
 function TagX(id : WordId) : 0..7;
 begin
-  if id <= 7 then return 7;
+  if id <= 7 | id = 15 then return 7;
   elsif id <= 11 | (id >= 16 & id <= 23) then return 5;
-  elsif id <= 14 then return 2;
-  elsif id = 15 then return 6;
-  else return 4;
+  else return 5;
   end;
 end;
 
 function TagY(id : WordId) : 0..7;
 begin
-  if id <= 11 | (id >= 15 & id <= 23) then return 4; else return 3; end;
+  if id <= 11 | (id >= 16 & id <= 23) then return 7;
+  elsif id = 15 then return 4;
+  else return 3;
+  end;
 end;
 
 function SourceOf(id : WordId) : Source;
@@ -140,9 +142,8 @@ function SentTo(id : WordId; k : Sink) : boolean;
 begin
   if id <= 7 then return k = BC0 | k = BC1 | k = BC2;
   elsif id <= 11 | (id >= 16 & id <= 23) then return k = GBRX;
-  elsif id <= 14 then return k = EJ0;
   elsif id = 15 then return k = ACK1;
-  else return k = EJ2;
+  else return k = EJ0;
   end;
 end;
 
@@ -211,7 +212,6 @@ begin
     case MIXED:
       switch k
         case EJ0: return 3;
-        case EJ2: return 0;
         case ACK1: return 1;
         case GBRX: return 4;
       else
@@ -220,24 +220,26 @@ begin
     case RESET:
       switch k
         case EJ0: return 2;
-        case ACK1, EJ2: return 0;
+        case ACK1: return 0;
       else
         return 1;
       end;
     case STREAM, BACKPRESSURE:
-      if k = EJ2 then return STREAMLEN; else return 0; end;
+      if k = EJ0 then return STREAMLEN; else return 0; end;
     case REPEAT:
-      return LISTLEN;
+      if k = ACK1 then return 0; else return LISTLEN; end;
   end;
   return 0;
 end;
 
 -- ROUTE COMPUTE
--- The route is computed when a word is written into an input buffer and is held beside it.
+-- The router computes the route as a word arrives and holds it beside the word. The model
+-- recomputes it where it needs it, which gives the same value because it depends only on
+-- the word and the input port.
 
 function PosX(r : Router) : 0..7;
 begin
-  return r + 2;
+  return r + 5;
 end;
 
 function PosY(r : Router) : 0..7;
@@ -255,18 +257,10 @@ begin
   end;
 end;
 
-function EntryOrient(r : Router; p : Port; orient : 0..1) : 0..1;
-begin
-  if p = PE & PosX(r) = 3 & PosY(r) >= 4 then return 0;
-  elsif p = PN & PosY(r) = 3 & PosX(r) >= 4 then return 1;
-  else return orient;
-  end;
-end;
-
-procedure Route(var route : RouteSet; r : Router; p : Port; id : WordId; orient : 0..1);
+procedure Route(var route : RouteSet; r : Router; p : Port; id : WordId);
 var
   x, y, tx, ty : 0..7;
-  channel : 0..7;
+  onTree : boolean;
 begin
   for o : Out do route[o] := false; end;
   x := PosX(r);
@@ -275,35 +269,27 @@ begin
   ty := TagY(id);
   if tx < 4 | ty < 4 then
     Toward(route, x, y, tx, ty, OEJ);
-  elsif tx < 6 then
-    channel := (tx % 2) * 4 + ty % 4;
-    if channel < 4 then
-      Toward(route, x, y, 3, 4 + channel, PE);
-    else
-      Toward(route, x, y, channel, 3, PN);
-    end;
-  elsif tx = 6 then
-    -- acknowledgement words of this model all target (3,3)
-    Toward(route, x, y, 3, 3, OACK);
+  elsif tx = 4 then
+    Toward(route, x, y, 3, ty, PE);
+  elsif tx < 7 then
+    Toward(route, x, y, ty, 3, PN);
+  elsif ty < 7 then
+    -- acknowledgement words of this model all target (6,3)
+    Toward(route, x, y, 6, 3, OACK);
   elsif p = PL then
     route[OBC] := true;
   else
-    route[OBC] := true;
-    if orient = 0 then
-      if x = 3 then
-        route[PN] := y < 7;
-        route[PS] := y > 0;
-        route[PW] := true;
-        route[PE] := y <= 3;
-      elsif x < 3 then
-        route[PW] := x > 0;
-      else
-        route[PE] := x < 7;
-      end;
+    switch p
+      case PN: onTree := y < 3 | (y = 3 & x = 7);
+      case PE: onTree := y = 3 & x != 7;
+      case PS: onTree := y > 3;
     else
+      onTree := false;
+    end;
+    if onTree then
+      route[OBC] := true;
       if y = 3 then
         route[PW] := x > 0;
-        route[PE] := x < 7;
         route[PS] := true;
         route[PN] := x <= 3;
       elsif y < 3 then
@@ -312,22 +298,29 @@ begin
         route[PN] := y < 7;
       end;
     end;
-    if p < 4 then
-      route[p] := false;
-    end;
   end;
+end;
+
+function Empty(route : RouteSet) : boolean;
+begin
+  return forall q : Out do !route[q] end;
 end;
 
 -- TOPOLOGY
 
 function DomainOf(r : Router) : Domain;
 begin
-  if r = 2 then return TILEB; else return TILEA; end;
+  if r = 0 then return TILEA; else return TILEB; end;
 end;
 
 function Running(o : State; d : Domain) : boolean;
 begin
   return o.age[d] >= 0;
+end;
+
+function Live(o : State; d : Domain) : boolean;
+begin
+  return o.age[d] >= IGNORE;
 end;
 
 function HasCoord(o : State; d : Domain) : boolean;
@@ -355,16 +348,16 @@ end;
 
 -- QUEUES
 
-procedure Push(var f : Fifo; e : Entry);
+procedure Push(var f : Fifo; id : WordId; size : 0..CREDITS);
 begin
-  assert f.count < DEPTH "input buffer overflow";
-  f.slot[f.count] := e;
+  assert f.count < size "input buffer overflow";
+  f.slot[f.count] := id;
   f.count := f.count + 1;
 end;
 
 procedure Pop(var f : Fifo);
 begin
-  for i : 0..DEPTH-2 do
+  for i : 0..CREDITS-2 do
     if i + 1 < f.count then
       f.slot[i] := f.slot[i + 1];
     end;
@@ -373,40 +366,22 @@ begin
   f.count := f.count - 1;
 end;
 
-procedure Arrive(var f : Fifo; l : Link; r : Router; p : Port);
-var
-  e : Entry;
+procedure Load(var l : Link; id : WordId);
 begin
-  if l.valid then
-    e.id := l.id;
-    e.orient := EntryOrient(r, p, l.orient);
-    Push(f, e);
-  end;
-end;
-
-procedure Load(var l : Link; valid : boolean; e : Entry);
-begin
-  l.valid := valid;
-  if valid then
-    l.id := e.id;
-    l.orient := e.orient;
-  else
-    undefine l.id;
-    undefine l.orient;
-  end;
+  l.valid := true;
+  l.id := id;
 end;
 
 procedure Idle(var l : Link);
 begin
   l.valid := false;
   undefine l.id;
-  undefine l.orient;
 end;
 
 function SinkDomain(k : Sink) : Domain;
 begin
   switch k
-    case EJ2, BC2: return TILEB;
+    case BC1, BC2, ACK1: return TILEB;
     case GBRX: return GB;
   else
     return TILEA;
@@ -428,9 +403,6 @@ begin
   end;
   assert l.id > s.last[k][src] "word out of order or duplicated";
   assert s.delivered[k] < Expected(s.scenario, k) "more words at a sink than were sent";
-  if IsBroadcast(l.id) then
-    assert l.orient = 1 "broadcast word without the H orientation";
-  end;
   s.last[k][src] := l.id;
   s.delivered[k] := s.delivered[k] + 1;
 end;
@@ -438,8 +410,10 @@ end;
 procedure ResetRouter(var rs : RouterState);
 begin
   for p : Port do
-    rs.buffer[p].count := 0;
-    undefine rs.buffer[p].slot;
+    rs.data[p].count := 0;
+    undefine rs.data[p].slot;
+    rs.ack[p].count := 0;
+    undefine rs.ack[p].slot;
   end;
   for m : Mesh do
     Idle(rs.out[m]);
@@ -447,10 +421,13 @@ begin
     rs.inCredit[m] := false;
   end;
   Idle(rs.eject);
-  Idle(rs.ack);
+  Idle(rs.ackOut);
   Idle(rs.stream);
-  for o : Out do rs.pointer[o] := 0; end;
-  for m : Mesh do rs.owed[m] := DEPTH; end;
+  for o : Out do
+    rs.pointer[o] := 0;
+    rs.ackPointer[o] := 0;
+  end;
+  for m : Mesh do rs.owed[m] := CREDITS; end;
 end;
 
 function Released(o : State; d : Domain) : boolean;
@@ -463,22 +440,27 @@ begin
 end;
 
 -- One pulse a cycle while credits are owed. The count lets a word that leaves the buffer
--- during the initial credits be returned after them instead of merging with one.
-procedure ReturnCredit(var owed : 0..DEPTH; var pulse : boolean; before : 0..DEPTH; pop, released : boolean);
+-- during the initial credits be returned after them instead of merging with one. Entries
+-- freed before release are not counted.
+procedure ReturnCredit(var owed : 0..CREDITS; var pulse : boolean; before : 0..CREDITS; freed : 0..2; released : boolean);
 var
-  demand : 0..DEPTH+1;
+  demand : 0..CREDITS+2;
 begin
-  demand := before + (pop ? 1 : 0);
   if MERGED_CREDITS then
-    pulse := pop | (released & before > 0);
+    pulse := freed > 0 | (released & before > 0);
     if released & before > 0 then
       owed := before - 1;
     else
       owed := before;
     end;
-  else
-    pulse := released & demand > 0;
+  elsif released then
+    demand := before + freed;
+    pulse := demand > 0;
+    assert demand - (pulse ? 1 : 0) <= CREDITS "credit return counter overflow";
     owed := demand - (pulse ? 1 : 0);
+  else
+    pulse := false;
+    owed := before;
   end;
 end;
 
@@ -486,25 +468,51 @@ end;
 
 function EjectWatch(s : Scenario) : Router;
 begin
-  if s = BACKPRESSURE then return 2; else return 0; end;
+  return 0;
+end;
+
+-- The word on the link into an input of a router, as its input register holds it.
+function Arrival(o : State; r : Router; p : Port) : Link;
+var
+  l : Link;
+begin
+  Idle(l);
+  switch r
+    case 0: if p = PE then return o.portA; end;
+    case 1: if p = PW then return o.portB; elsif p = PE then return o.router[2].out[PW]; end;
+    case 2: if p = PW then return o.router[1].out[PE]; elsif p = PN then return o.portGB; end;
+  end;
+  return l;
 end;
 
 procedure Cycle(ready : 0..3);
 var
-  o        : State;
-  r        : Router;
-  winner   : array [Out] of Grant;
-  head     : array [Port] of RouteSet;
-  granted  : array [Port] of boolean;
-  avail    : array [Out] of boolean;
-  taken    : array [Out] of boolean;
-  all      : boolean;
-  p        : Port;
-  ejReady  : boolean;
-  bcReady  : boolean;
-  creditIn : boolean;
-  e        : Entry;
-  word     : Link;
+  o         : State;
+  r         : Router;
+  winner    : array [Out] of Grant;
+  ackWinner : array [Out] of Grant;
+  passed    : array [Out] of Grant;
+  head      : array [Port] of RouteSet;
+  ackHead   : array [Port] of RouteSet;
+  arrive    : array [Port] of Link;
+  route     : array [Port] of RouteSet;
+  granted   : array [Port] of boolean;
+  ackGranted : array [Port] of boolean;
+  pass      : array [Port] of boolean;
+  dataRoom  : array [Out] of boolean;
+  ackRoom   : array [Out] of boolean;
+  ackTaken  : array [Out] of boolean;
+  taken     : array [Out] of boolean;
+  wanted    : array [Out] of boolean;
+  blocked   : array [Out] of boolean;
+  fits      : boolean;
+  p         : Port;
+  ejReady   : boolean;
+  bcReady   : boolean;
+  creditIn  : boolean;
+  send      : boolean;
+  id        : WordId;
+  freed     : 0..2;
 begin
   o := st;
 
@@ -517,40 +525,79 @@ begin
       ejReady := (r != EjectWatch(o.scenario)) | Bit(ready, 0);
       bcReady := (r != 1) | Bit(ready, 1);
 
-      -- output availability
+      -- output room: a data word needs two credits, an acknowledgement one
       for m : Mesh do
-        avail[m] := !Modelled(r, m) | o.router[r].credit[m] > 0;
+        dataRoom[m] := !Modelled(r, m) | o.router[r].credit[m] >= 2;
+        ackRoom[m] := !Modelled(r, m) | o.router[r].credit[m] >= 1;
       end;
-      avail[OEJ] := !o.router[r].eject.valid | ejReady;
-      avail[OACK] := true;
-      avail[OBC] := !o.router[r].stream.valid | bcReady;
+      dataRoom[OEJ] := !o.router[r].eject.valid | ejReady;
+      dataRoom[OACK] := false;
+      dataRoom[OBC] := !o.router[r].stream.valid | bcReady;
+      ackRoom[OEJ] := false;
+      ackRoom[OACK] := true;
+      ackRoom[OBC] := false;
 
-      -- route of every head
+      -- routes of every head and every arriving word
       for pp : Port do
-        if o.router[r].buffer[pp].count > 0 then
-          Route(head[pp], r, pp, o.router[r].buffer[pp].slot[0].id, o.router[r].buffer[pp].slot[0].orient);
+        for q : Out do
+          head[pp][q] := false;
+          ackHead[pp][q] := false;
+          route[pp][q] := false;
+        end;
+        if o.router[r].data[pp].count > 0 then
+          Route(head[pp], r, pp, o.router[r].data[pp].slot[0]);
+        end;
+        if o.router[r].ack[pp].count > 0 then
+          Route(ackHead[pp], r, pp, o.router[r].ack[pp].slot[0]);
+        end;
+        if pp < PL & Live(o, DomainOf(r)) then
+          arrive[pp] := Arrival(o, r, pp);
         else
-          for q : Out do head[pp][q] := false; end;
+          Idle(arrive[pp]);
+        end;
+        if arrive[pp].valid then
+          Route(route[pp], r, pp, arrive[pp].id);
+        end;
+        granted[pp] := false;
+        ackGranted[pp] := false;
+        pass[pp] := false;
+      end;
+
+      for q : Out do
+        taken[q] := false;
+        ackTaken[q] := false;
+        winner[q] := NONE;
+        ackWinner[q] := NONE;
+        passed[q] := NONE;
+        wanted[q] := false;
+        blocked[q] := false;
+      end;
+
+      -- acknowledgements first, round-robin per output
+      for q : Out do
+        for k : 0..4 do
+          p := (o.router[r].ackPointer[q] + k) % 5;
+          if o.router[r].ack[p].count > 0 & ackHead[p][q] then
+            if ackRoom[q] then ackTaken[q] := true; end;
+            if ackRoom[q] & ackWinner[q] = NONE then
+              ackWinner[q] := p;
+              ackGranted[p] := true;
+              st.router[r].ackPointer[q] := (p + 1) % 5;
+            end;
+          end;
         end;
       end;
 
-      -- allocation: broadcast in fixed order, all outputs or none
-      for q : Out do
-        taken[q] := false;
-        winner[q] := NONE;
-      end;
+      -- broadcast in fixed order, all outputs or none
       for pp : Port do
-        granted[pp] := false;
-      end;
-      for pp : Port do
-        if o.router[r].buffer[pp].count > 0 & head[pp][OBC] then
-          all := true;
+        if o.router[r].data[pp].count > 0 & IsBroadcast(o.router[r].data[pp].slot[0]) then
+          fits := true;
           for q : Out do
-            if head[pp][q] & (!avail[q] | taken[q]) then
-              all := false;
+            if head[pp][q] & (!dataRoom[q] | ackTaken[q] | taken[q]) then
+              fits := false;
             end;
           end;
-          if all then
+          if fits & !(exists b : Port do granted[b] end) then
             granted[pp] := true;
             for q : Out do
               if head[pp][q] then
@@ -562,13 +609,13 @@ begin
         end;
       end;
 
-      -- allocation: unicast round-robin per output
+      -- unicast round-robin per output
       for q : Out do
-        if !taken[q] & avail[q] then
+        if !taken[q] & !ackTaken[q] & dataRoom[q] then
           for k : 0..4 do
             p := (o.router[r].pointer[q] + k) % 5;
-            if winner[q] = NONE & !granted[p] & o.router[r].buffer[p].count > 0 then
-              if !head[p][OBC] & head[p][q] then
+            if winner[q] = NONE & !granted[p] & o.router[r].data[p].count > 0 then
+              if !IsBroadcast(o.router[r].data[p].slot[0]) & head[p][q] then
                 winner[q] := p;
                 granted[p] := true;
                 taken[q] := true;
@@ -579,55 +626,114 @@ begin
         end;
       end;
 
-      -- output registers and credit counters
-      for m : Mesh do
-        if winner[m] != NONE then
-          e := o.router[r].buffer[winner[m]].slot[0];
-          Load(st.router[r].out[m], true, e);
-          if !Modelled(r, m) then
-            assert head[winner[m]][OBC] "unicast word leaves the model";
-          end;
-        else
-          Idle(st.router[r].out[m]);
-        end;
-        switch r
-          case 0: creditIn := o.router[1].inCredit[PW];
-          case 1: if m = PW then creditIn := o.router[0].inCredit[PE]; else creditIn := o.creditA; end;
-          case 2: if m = PW then creditIn := o.creditB; else creditIn := o.creditGB; end;
-        end;
-        if Modelled(r, m) then
-          st.router[r].credit[m] := o.router[r].credit[m] - (winner[m] != NONE ? 1 : 0) + (creditIn ? 1 : 0);
-          assert st.router[r].credit[m] <= DEPTH "credit counter overflow";
+      -- heads with an empty route are dropped
+      for pp : Port do
+        if o.router[r].data[pp].count > 0 & Empty(head[pp]) then
+          granted[pp] := true;
         end;
       end;
 
+      -- pass-through of arriving words on outputs that no buffered head wants
+      for pp : Port do
+        for q : Out do
+          if (o.router[r].data[pp].count > 0 & head[pp][q]) | (o.router[r].ack[pp].count > 0 & ackHead[pp][q]) then
+            wanted[q] := true;
+          end;
+        end;
+      end;
+      for pp : Port do
+        if arrive[pp].valid then
+          if IsAck(arrive[pp].id) then
+            fits := o.router[r].ack[pp].count = 0;
+          else
+            fits := o.router[r].data[pp].count = 0;
+          end;
+          for q : Out do
+            if route[pp][q] & (wanted[q] | (IsAck(arrive[pp].id) ? !ackRoom[q] : !dataRoom[q])) then
+              fits := false;
+            end;
+          end;
+          if fits then
+            pass[pp] := true;
+            for q : Out do
+              if route[pp][q] & blocked[q] then
+                pass[pp] := false;
+              end;
+            end;
+            for q : Out do
+              if route[pp][q] then
+                blocked[q] := true;
+                if pass[pp] then passed[q] := pp; end;
+              end;
+            end;
+          end;
+        end;
+      end;
+
+      -- output registers and credit counters
+      for m : Mesh do
+        send := true;
+        if ackWinner[m] != NONE then
+          Load(st.router[r].out[m], o.router[r].ack[ackWinner[m]].slot[0]);
+        elsif winner[m] != NONE then
+          Load(st.router[r].out[m], o.router[r].data[winner[m]].slot[0]);
+        elsif passed[m] != NONE then
+          Load(st.router[r].out[m], arrive[passed[m]].id);
+        else
+          send := false;
+          Idle(st.router[r].out[m]);
+        end;
+        assert (ackWinner[m] != NONE ? 1 : 0) + (winner[m] != NONE ? 1 : 0) + (passed[m] != NONE ? 1 : 0) <= 1
+          "two words for one output";
+        if send & !Modelled(r, m) then
+          assert IsBroadcast(st.router[r].out[m].id) "unicast word leaves the model";
+        end;
+        switch r
+          case 0: creditIn := o.creditA;
+          case 1: if m = PW then creditIn := o.creditB; else creditIn := o.router[2].inCredit[PW]; end;
+          case 2: if m = PW then creditIn := o.router[1].inCredit[PE]; else creditIn := o.creditGB; end;
+        end;
+        creditIn := creditIn & Live(o, DomainOf(r));
+        if Modelled(r, m) then
+          assert o.router[r].credit[m] + (creditIn ? 1 : 0) - (send ? 1 : 0) <= CREDITS "credit counter overflow";
+          st.router[r].credit[m] := o.router[r].credit[m] - (send ? 1 : 0) + (creditIn ? 1 : 0);
+          if send & !IsAck(st.router[r].out[m].id) then
+            assert o.router[r].credit[m] >= 2 "data word sent on the last credit";
+          end;
+        end;
+      end;
+
+      -- engine outputs
       if winner[OEJ] != NONE then
-        Load(st.router[r].eject, true, o.router[r].buffer[winner[OEJ]].slot[0]);
+        Load(st.router[r].eject, o.router[r].data[winner[OEJ]].slot[0]);
+      elsif passed[OEJ] != NONE then
+        Load(st.router[r].eject, arrive[passed[OEJ]].id);
       elsif !o.router[r].eject.valid | ejReady then
         Idle(st.router[r].eject);
       end;
-      if winner[OACK] != NONE then
-        Load(st.router[r].ack, true, o.router[r].buffer[winner[OACK]].slot[0]);
+      if ackWinner[OACK] != NONE then
+        Load(st.router[r].ackOut, o.router[r].ack[ackWinner[OACK]].slot[0]);
+      elsif passed[OACK] != NONE then
+        Load(st.router[r].ackOut, arrive[passed[OACK]].id);
       else
-        Idle(st.router[r].ack);
+        Idle(st.router[r].ackOut);
       end;
       if winner[OBC] != NONE then
-        Load(st.router[r].stream, true, o.router[r].buffer[winner[OBC]].slot[0]);
+        Load(st.router[r].stream, o.router[r].data[winner[OBC]].slot[0]);
+      elsif passed[OBC] != NONE then
+        Load(st.router[r].stream, arrive[passed[OBC]].id);
       elsif !o.router[r].stream.valid | bcReady then
         Idle(st.router[r].stream);
       end;
 
       -- sinks behind the engine ports
       if o.router[r].eject.valid & ejReady then
-        switch r
-          case 0: Deliver(st, EJ0, o.router[r].eject);
-          case 1: error "word ejected at (3,3)";
-          case 2: Deliver(st, EJ2, o.router[r].eject);
-        end;
+        assert r = 0 "word ejected at the wrong engine";
+        Deliver(st, EJ0, o.router[r].eject);
       end;
-      if o.router[r].ack.valid then
+      if o.router[r].ackOut.valid then
         assert r = 1 "acknowledgement at the wrong engine";
-        Deliver(st, ACK1, o.router[r].ack);
+        Deliver(st, ACK1, o.router[r].ackOut);
       end;
       if o.router[r].stream.valid & bcReady then
         switch r
@@ -637,52 +743,55 @@ begin
         end;
       end;
 
-      -- initial credits, then one credit for every word that leaves an input buffer
+      -- initial credits, then one credit for every word that leaves either lane
       for m : Mesh do
+        freed := (granted[m] ? 1 : 0) + (ackGranted[m] ? 1 : 0) + (pass[m] ? 1 : 0);
         ReturnCredit(st.router[r].owed[m], st.router[r].inCredit[m], o.router[r].owed[m],
-                     granted[m], Released(o, DomainOf(r)));
+                     freed, Released(o, DomainOf(r)));
       end;
 
-      -- buffers: pop the winners, then write the arriving words
+      -- buffers: pop the winners, then write the arriving words that did not pass
       for pp : Port do
         if granted[pp] then
-          Pop(st.router[r].buffer[pp]);
+          Pop(st.router[r].data[pp]);
         end;
-      end;
-      switch r
-        case 0:
-          Arrive(st.router[0].buffer[PE], o.router[1].out[PW], 0, PE);
-        case 1:
-          Arrive(st.router[1].buffer[PW], o.router[0].out[PE], 1, PW);
-          Arrive(st.router[1].buffer[PE], o.portA, 1, PE);
-        case 2:
-          Arrive(st.router[2].buffer[PW], o.portB, 2, PW);
-          Arrive(st.router[2].buffer[PN], o.portGB, 2, PN);
+        if ackGranted[pp] then
+          Pop(st.router[r].ack[pp]);
+        end;
+        if arrive[pp].valid & !pass[pp] then
+          if IsAck(arrive[pp].id) then
+            Push(st.router[r].ack[pp], arrive[pp].id, CREDITS);
+          else
+            Push(st.router[r].data[pp], arrive[pp].id, DEPTH);
+          end;
+        end;
       end;
 
       -- local inject
-      if isundefined(o.delay[r]) & HasCoord(o, DomainOf(r)) & o.router[r].buffer[PL].count < INJECT
-         & o.next[r] < ListLength(o.scenario, r) then
-        word.valid := true;
-        word.id := ListWord(o.scenario, r, o.next[r]);
-        word.orient := 0;
-        Arrive(st.router[r].buffer[PL], word, r, PL);
-        st.next[r] := o.next[r] + 1;
+      if isundefined(o.delay[r]) & HasCoord(o, DomainOf(r)) & o.next[r] < ListLength(o.scenario, r) then
+        id := ListWord(o.scenario, r, o.next[r]);
+        if IsAck(id) & o.router[r].ack[PL].count < INJECT then
+          Push(st.router[r].ack[PL], id, INJECT);
+          st.next[r] := o.next[r] + 1;
+        elsif !IsAck(id) & o.router[r].data[PL].count < INJECT then
+          Push(st.router[r].data[PL], id, INJECT);
+          st.next[r] := o.next[r] + 1;
+        end;
       end;
     end;
   end;
 
   -- TILE EDGE PORT REGISTERS
   if Running(o, TILEA) then
-    st.portA := o.router[2].out[PW];
-    st.creditA := o.router[2].inCredit[PW];
+    st.portA := o.router[1].out[PW];
+    st.creditA := o.router[1].inCredit[PW];
   else
     Idle(st.portA);
     st.creditA := false;
   end;
   if Running(o, TILEB) then
-    st.portB := o.router[1].out[PE];
-    st.creditB := o.router[1].inCredit[PE];
+    st.portB := o.router[0].out[PE];
+    st.creditB := o.router[0].inCredit[PE];
     st.portGB := o.gbOut;
     st.creditGB := o.gbReturn;
   else
@@ -693,39 +802,42 @@ begin
   end;
 
   -- GB CHANNEL
+  -- The GB keeps the router's rules on its side of the channel.
   if Running(o, GB) then
     st.gbCreditReg := o.router[2].inCredit[PN];
-    st.gbCredit := o.gbCredit + (o.gbCreditReg ? 1 : 0);
-    if isundefined(o.delay[3]) & o.gbCredit > 0 & o.next[3] < ListLength(o.scenario, 3) then
-      st.gbOut.valid := true;
-      st.gbOut.id := ListWord(o.scenario, 3, o.next[3]);
-      st.gbOut.orient := 0;
+    st.gbCredit := o.gbCredit + (o.gbCreditReg & Live(o, GB) ? 1 : 0);
+    if isundefined(o.delay[3]) & o.gbCredit >= 2 & o.next[3] < ListLength(o.scenario, 3) then
+      Load(st.gbOut, ListWord(o.scenario, 3, o.next[3]));
       st.next[3] := o.next[3] + 1;
       st.gbCredit := st.gbCredit - 1;
     else
       Idle(st.gbOut);
     end;
-    assert st.gbCredit <= DEPTH "GB credit counter overflow";
-    st.gbRx := o.router[2].out[PN];
+    assert st.gbCredit <= CREDITS "GB credit counter overflow";
+    if Live(o, GB) then
+      st.gbRx := o.router[2].out[PN];
+    else
+      Idle(st.gbRx);
+    end;
     if o.gbRx.valid then
       Deliver(st, GBRX, o.gbRx);
     end;
-    ReturnCredit(st.gbOwed, st.gbReturn, o.gbOwed, o.gbRx.valid, Released(o, GB));
+    ReturnCredit(st.gbOwed, st.gbReturn, o.gbOwed, o.gbRx.valid ? 1 : 0, Released(o, GB));
   else
     Idle(st.gbOut);
     Idle(st.gbRx);
     st.gbCredit := 0;
     st.gbCreditReg := false;
     st.gbReturn := false;
-    st.gbOwed := DEPTH;
+    st.gbOwed := CREDITS;
   end;
 
   -- THROUGHPUT WATCH
-  if o.router[1].out[PE].valid & o.scenario = STREAM then
+  if o.router[1].out[PW].valid & o.scenario = STREAM then
     st.edgeWords := o.edgeWords + 1;
   end;
   if o.scenario = STREAM & o.edgeWords > 0 & o.edgeWords < STREAMLEN then
-    assert o.router[1].out[PE].valid "bubble on the tile edge link";
+    assert o.router[1].out[PW].valid "bubble on the tile edge link";
   end;
 
   -- SOURCE START
@@ -741,7 +853,7 @@ begin
 
   -- RESET RELEASE
   for d : Domain do
-    if o.age[d] < LATE then
+    if o.age[d] < SETTLE then
       st.age[d] := o.age[d] + 1;
     end;
   end;
@@ -802,7 +914,7 @@ begin
   st.gbCreditReg := false;
   Idle(st.gbRx);
   st.gbReturn := false;
-  st.gbOwed := DEPTH;
+  st.gbOwed := CREDITS;
   for k : Source do
     st.next[k] := 0;
     undefine st.delay[k];
@@ -821,7 +933,7 @@ end;
 ruleset d0 : 0..3; d1 : 0..3; d2 : 0..3; d3 : 0..3 do
   startstate "mixed traffic"
   begin
-    Start(MIXED, LATE, LATE, LATE, 0, 0);
+    Start(MIXED, SETTLE, SETTLE, SETTLE, 0, 0);
     if d0 > 0 then st.delay[0] := d0; end;
     if d1 > 0 then st.delay[1] := d1; end;
     if d2 > 0 then st.delay[2] := d2; end;
@@ -834,7 +946,7 @@ end;
 ruleset a : 0..SKEW; b : 0..SKEW; g : 0..SKEW; when : 0..3 do
   startstate "reset in mid-traffic"
   begin
-    Start(REPEAT, LATE, LATE, LATE, 0, 0);
+    Start(REPEAT, SETTLE, SETTLE, SETTLE, 0, 0);
     if a = 0 | b = 0 | g = 0 then
       st.resetIn[TILEA] := 6 + when + a;
       st.resetIn[TILEB] := 6 + when + b;
@@ -854,7 +966,7 @@ end;
 
 startstate "stream with eject back-pressure"
 begin
-  Start(BACKPRESSURE, LATE, LATE, LATE, 0, 0);
+  Start(BACKPRESSURE, SETTLE, SETTLE, SETTLE, 0, 0);
 end;
 
 -- Every skew up to SKEW between the three domains, with early and late coordinates.
@@ -875,7 +987,7 @@ end;
 function NewFor(k : Sink) : 0..LISTLEN;
 begin
   switch k
-    case EJ2: return RUN - st.firstNew[1];
+    case EJ0: return RUN - st.firstNew[1];
     case GBRX: return RUN - st.firstNew[2];
     case BC0, BC1, BC2: return RUN - st.firstNew[3];
   else
@@ -894,15 +1006,15 @@ begin
     & (forall k : Sink do st.delivered[k] = Expected(st.scenario, k) end);
 end;
 
--- In mixed traffic the (2,3) eject and the (3,3) stream buffer may refuse a word in any
--- cycle, and with back-pressure the (4,3) eject may. Refusals of nothing are left out.
+-- In mixed traffic the (5,3) eject and the (6,3) stream buffer may refuse a word in any
+-- cycle, and with back-pressure the (5,3) eject may. Refusals of nothing are left out.
 function Choice(ready : 0..3) : boolean;
 begin
   switch st.scenario
     case MIXED:
       return (Bit(ready, 0) | st.router[0].eject.valid) & (Bit(ready, 1) | st.router[1].stream.valid);
     case BACKPRESSURE:
-      return (Bit(ready, 0) | st.router[2].eject.valid) & Bit(ready, 1);
+      return (Bit(ready, 0) | st.router[0].eject.valid) & Bit(ready, 1);
   else
     return ready = 3;
   end;
@@ -919,38 +1031,45 @@ end;
 
 -- PROPERTIES
 
-invariant "credits conserved on (3,3) east"
-  (st.age[TILEA] >= 0 & st.age[TILEB] >= 0)
-  -> st.router[1].credit[PE] + (st.router[1].out[PE].valid ? 1 : 0) + (st.portB.valid ? 1 : 0)
-     + st.router[2].buffer[PW].count + st.router[2].owed[PW]
-     + (st.router[2].inCredit[PW] ? 1 : 0) + (st.creditA ? 1 : 0) = DEPTH;
+-- Both ends of a link have left the same reset and its first IGNORE cycles, so nothing from
+-- before the reset is still on the way.
+function Settled(x, y : Domain) : boolean;
+begin
+  return st.age[x] >= IGNORE & st.age[y] >= IGNORE & st.again[x] = st.again[y];
+end;
 
-invariant "credits conserved on (4,3) west"
-  (st.age[TILEA] >= 0 & st.age[TILEB] >= 0)
-  -> st.router[2].credit[PW] + (st.router[2].out[PW].valid ? 1 : 0) + (st.portA.valid ? 1 : 0)
-     + st.router[1].buffer[PE].count + st.router[1].owed[PE]
-     + (st.router[1].inCredit[PE] ? 1 : 0) + (st.creditB ? 1 : 0) = DEPTH;
+function Lanes(rs : RouterState; m : Mesh) : 0..2*CREDITS;
+begin
+  return rs.data[m].count + rs.ack[m].count + rs.owed[m] + (rs.inCredit[m] ? 1 : 0);
+end;
 
-invariant "credits conserved on (2,3) east"
-  st.age[TILEA] >= 0
-  -> st.router[0].credit[PE] + (st.router[0].out[PE].valid ? 1 : 0)
-     + st.router[1].buffer[PW].count + st.router[1].owed[PW] + (st.router[1].inCredit[PW] ? 1 : 0) = DEPTH;
+invariant "credits conserved on (5,3) east"
+  Settled(TILEA, TILEB)
+  -> st.router[0].credit[PE] + (st.router[0].out[PE].valid ? 1 : 0) + (st.portB.valid ? 1 : 0)
+     + Lanes(st.router[1], PW) + (st.creditA ? 1 : 0) = CREDITS;
 
-invariant "credits conserved on (3,3) west"
-  st.age[TILEA] >= 0
-  -> st.router[1].credit[PW] + (st.router[1].out[PW].valid ? 1 : 0)
-     + st.router[0].buffer[PE].count + st.router[0].owed[PE] + (st.router[0].inCredit[PE] ? 1 : 0) = DEPTH;
+invariant "credits conserved on (6,3) west"
+  Settled(TILEA, TILEB)
+  -> st.router[1].credit[PW] + (st.router[1].out[PW].valid ? 1 : 0) + (st.portA.valid ? 1 : 0)
+     + Lanes(st.router[0], PE) + (st.creditB ? 1 : 0) = CREDITS;
 
-invariant "credits conserved on the GB channel into (4,3)"
-  (st.age[GB] >= 0 & st.age[TILEB] >= 0)
+invariant "credits conserved on (6,3) east"
+  st.age[TILEB] >= 0
+  -> st.router[1].credit[PE] + (st.router[1].out[PE].valid ? 1 : 0) + Lanes(st.router[2], PW) = CREDITS;
+
+invariant "credits conserved on (7,3) west"
+  st.age[TILEB] >= 0
+  -> st.router[2].credit[PW] + (st.router[2].out[PW].valid ? 1 : 0) + Lanes(st.router[1], PE) = CREDITS;
+
+invariant "credits conserved on the GB channel into (7,3)"
+  Settled(GB, TILEB)
   -> st.gbCredit + (st.gbOut.valid ? 1 : 0) + (st.portGB.valid ? 1 : 0)
-     + st.router[2].buffer[PN].count + st.router[2].owed[PN]
-     + (st.router[2].inCredit[PN] ? 1 : 0) + (st.gbCreditReg ? 1 : 0) = DEPTH;
+     + Lanes(st.router[2], PN) + (st.gbCreditReg ? 1 : 0) = CREDITS;
 
-invariant "credits conserved on the GB channel out of (4,3)"
-  (st.age[GB] >= 0 & st.age[TILEB] >= 0)
+invariant "credits conserved on the GB channel out of (7,3)"
+  Settled(GB, TILEB)
   -> st.router[2].credit[PN] + (st.router[2].out[PN].valid ? 1 : 0) + (st.gbRx.valid ? 1 : 0)
-     + st.gbOwed + (st.gbReturn ? 1 : 0) + (st.creditGB ? 1 : 0) = DEPTH;
+     + st.gbOwed + (st.gbReturn ? 1 : 0) + (st.creditGB ? 1 : 0) = CREDITS;
 
 -- COVERAGE
 
@@ -961,33 +1080,36 @@ var
 begin
   n := 0;
   for p : Port do
-    if st.router[r].buffer[p].count > 0 then
-      Route(route, r, p, st.router[r].buffer[p].slot[0].id, st.router[r].buffer[p].slot[0].orient);
-      if route[q] & !route[OBC] then n := n + 1; end;
+    if st.router[r].data[p].count > 0 then
+      Route(route, r, p, st.router[r].data[p].slot[0]);
+      if route[q] & !IsBroadcast(st.router[r].data[p].slot[0]) then n := n + 1; end;
     end;
   end;
   return n;
 end;
 
-cover "two unicast heads want (3,3) east"
-  Requests(1, PE) >= 2;
+cover "two unicast heads want (6,3) west"
+  Requests(1, PW) >= 2;
 
-cover "broadcast and unicast heads at (4,3) both want west"
-  st.router[2].buffer[PN].count > 0 & Requests(2, PW) >= 1;
+cover "broadcast and unicast heads at (6,3) both want west"
+  st.router[1].data[PE].count > 0 & IsBroadcast(st.router[1].data[PE].slot[0]) & Requests(1, PW) >= 1;
 
-cover "broadcast head at (3,3) waits for the stream buffer while west has credit"
-  st.router[1].buffer[PE].count > 0 & IsBroadcast(st.router[1].buffer[PE].slot[0].id)
-  & st.router[1].stream.valid & st.router[1].credit[PW] > 0;
+cover "broadcast head at (6,3) waits for the stream buffer while west has credit"
+  st.router[1].data[PE].count > 0 & IsBroadcast(st.router[1].data[PE].slot[0])
+  & st.router[1].stream.valid & st.router[1].credit[PW] >= 2;
 
-cover "input buffer of (4,3) west full"
-  st.router[2].buffer[PW].count = DEPTH;
+cover "acknowledgement waits at (7,3) while west holds one credit"
+  st.router[2].ack[PL].count > 0 & st.router[2].credit[PW] = 1;
 
-cover "(3,3) east out of credits with a word waiting"
-  st.router[1].credit[PE] = 0 & st.router[1].buffer[PL].count > 0;
+cover "(6,3) west holds one credit, kept for acknowledgements"
+  st.router[1].credit[PW] = 1 & st.router[1].data[PL].count > 0;
+
+cover "input buffer of (5,3) east full"
+  st.router[0].data[PE].count = DEPTH;
 
 cover "a word leaves a buffer during the initial credits"
   exists r : Router do exists m : Mesh do
-    st.router[r].owed[m] > 0 & st.router[r].owed[m] < DEPTH & st.router[r].buffer[m].count > 0 end end;
+    st.router[r].owed[m] > 0 & st.router[r].owed[m] < CREDITS & st.router[r].data[m].count > 0 end end;
 
 liveness "every word reaches every sink it is sent to"
   Finished();

@@ -210,7 +210,7 @@ module pe_model_check;
   endfunction
 
   // Batched matrix multiply at tile (1,2): two nodes an engine take dot products in turn
-  // from one broadcast stream that enters on the east lane of channel 0.
+  // from one broadcast stream. The tree brings every word up both columns from the south.
   task automatic workload_case(int instances);
     pe_fabric_model fabric;
     pe_tile_model tile;
@@ -227,6 +227,7 @@ module pe_model_check;
     words.push_back(coord_word(1, 2));
     words.push_back(chain_header(CFG_MODE, 2, 1'b0, 0, 0, 0, 8'd0));
     for (int e = 0; e < 4; e++) begin
+      words.push_back(chain_header(CFG_ENGCFG, 2, 1'b0, e, 0, 0, 8'h20));
       words.push_back(chain_header(CFG_ISTORE, 2, 1'b0, e, 0, 2, 8'd0));
       for (int n = 0; n < 2; n++)
         words.push_back(instr(OP_MACBF, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(e / 2, 2 * (e % 2) + n)));
@@ -247,7 +248,8 @@ module pe_model_check;
 
     for (int i = 0; i < 2 * 16 * instances; i++) begin
       stream.push_back(random_bf16(127));
-      fabric.edge_input(3, 4, PORT_E, broadcast_tag(1'b1), stream[i]);
+      fabric.edge_input(2, 4, PORT_S, broadcast_tag(2'(i)), stream[i]);
+      fabric.edge_input(3, 4, PORT_S, broadcast_tag(2'(i)), stream[i]);
     end
 
     results = '{0, 0, 0, 0};
@@ -259,8 +261,10 @@ module pe_model_check;
       int n;
       word = fabric.exits[i];
       if (tag_kind(word.tag) == TAG_BROADCAST) begin
+        expect_value("broadcast tag", 32'(word.tag), 32'(broadcast_tag(2'(forwarded / 2))));
+        expect_value("broadcast exit", word.port, PORT_N);
+        expect_value("broadcast data", 32'(word.data), 32'(stream[forwarded / 2]));
         forwarded++;
-        expect_value("broadcast orientation", 32'(word.tag), 32'(broadcast_tag(1'b0)));
         continue;
       end
       expect_value("result port", word.port, PORT_E);
@@ -278,11 +282,191 @@ module pe_model_check;
       expect_value("result source", word.source, engine_source(2 + e % 2, 4 + e / 2, PATH_DRAIN, n));
     end
     foreach (results[e]) expect_value("results", results[e], 2 * instances);
-    expect_value("forwarded", forwarded, 4 * 32 * instances);
+    expect_value("forwarded", forwarded, 2 * 32 * instances);
+    expect_value("dropped", fabric.dropped, 0);
     expect_value("stored", tile.stored_words, 8 * instances);
     expect_value("channel", tile.channel_words, 8 * instances);
     expect_value("done", tile.nodes_done, 8);
     expect_value("model errors", fabric.errors.size(), 0);
+  endtask
+
+  // TAG DECODE
+  // Every tag against the decode table of the interface note, written out independently.
+  task automatic decode_case();
+    logic [7:0] tag;
+    int x;
+    int y;
+    int kind;
+    int channel;
+    int tags[8];
+
+    tags = '{0, 0, 0, 0, 0, 0, 0, 0};
+    for (int t = 0; t < 256; t++) begin
+      tag = 8'(t);
+      x = t / 32;
+      y = (t / 4) % 8;
+      channel = -1;
+      if (x <= 3 || y <= 3) begin
+        kind = TAG_ENGINE;
+      end else if (x == 4) begin
+        kind = TAG_GB;
+        channel = y - 4;
+      end else if (x <= 6) begin
+        kind = TAG_GB;
+        channel = y;
+      end else if (y <= 6) begin
+        kind = TAG_ACK;
+      end else begin
+        kind = TAG_BROADCAST;
+      end
+      expect_value($sformatf("kind %h", tag), tag_kind(tag), kind);
+      if (channel >= 0) begin
+        expect_value($sformatf("channel %h", tag), gb_channel(tag), channel);
+        tags[channel]++;
+        for (int m = 0; m < 4; m++)
+          expect_value($sformatf("member %0d %h", m, tag), 32'(member_tag(tag, m)),
+                       32'({tag[7:2], 2'(t % 4 + m)}));
+      end
+      if (kind == TAG_ACK || kind == TAG_BROADCAST)
+        for (int m = 0; m < 4; m++)
+          expect_value($sformatf("member %0d %h", m, tag), 32'(member_tag(tag, m)), 32'(tag));
+    end
+    for (int c = 0; c < 8; c++) begin
+      expect_value($sformatf("tags of channel %0d", c), tags[c], (c < 4) ? 4 : 8);
+      for (int sub = 0; sub < tags[c]; sub++) begin
+        expect_value($sformatf("gb_tag %0d %0d", c, sub), gb_channel(gb_tag(c, sub)), c);
+        for (int other = 0; other < sub; other++)
+          if (gb_tag(c, sub) == gb_tag(c, other)) expect_value("gb_tag distinct", sub, other);
+      end
+    end
+    expect_value("ack tag", tag_kind(ACK_TAG), TAG_ACK);
+    expect_value("broadcast tag", tag_kind(broadcast_tag(2'd3)), TAG_BROADCAST);
+  endtask
+
+  // Twelve tiles, with every engine present.
+  function automatic pe_fabric_model whole_array(logic [63:0] stream_enable);
+    pe_fabric_model fabric;
+    pe_tile_model tile;
+    logic [31:0] words[$];
+    fabric = new(16);
+    for (int tx = 0; tx < 4; tx++) begin
+      for (int ty = 0; ty < 4; ty++) begin
+        if (tx > 1 && ty > 1) continue;
+        tile = fabric.add_tile(tx, ty);
+        words.delete();
+        words.push_back(coord_word(tx, ty));
+        for (int e = 0; e < 4; e++)
+          words.push_back(chain_header(CFG_ENGCFG, ty, 1'b0, e, 0, 0,
+                                       {2'd0, stream_enable[8 * (2 * tx + e % 2) + 2 * ty + e / 2], 5'd0}));
+        configure(tile, words);
+      end
+    end
+    return fabric;
+  endfunction
+
+  function automatic int stream_words(pe_fabric_model fabric, int x, int y);
+    int t;
+    t = fabric.find_tile(x, y);
+    return fabric.tiles[t].engine[engine_index(fabric.tiles[t].tx, fabric.tiles[t].ty, x, y)].stream.size();
+  endfunction
+
+  // GB ROUTING
+  // A word injected at every engine for every channel tag leaves the array at that channel's
+  // exit engine and edge, and nowhere else.
+  task automatic channel_route_case();
+    pe_fabric_model fabric;
+    int exit_x;
+    int exit_y;
+    int exit_port;
+    int words;
+
+    fabric = whole_array('0);
+    words = 0;
+    for (int x = 0; x < 8; x++) begin
+      for (int y = 0; y < 8; y++) begin
+        if (!engine_exists(x, y)) continue;
+        for (int c = 0; c < 8; c++) begin
+          for (int sub = 0; sub < ((c < 4) ? 4 : 8); sub++) begin
+            fabric.route(x, y, -1, gb_tag(c, sub), 16'(words), 0);
+            words++;
+          end
+        end
+      end
+    end
+    expect_value("channel exits", fabric.exits.size(), words);
+    foreach (fabric.exits[i]) begin
+      exit_word_t word;
+      int t;
+      word = fabric.exits[i];
+      gb_exit(gb_channel(word.tag), exit_x, exit_y, exit_port);
+      expect_value($sformatf("exit of %h", word.tag), 100 * word.x + 10 * word.y + word.port,
+                   100 * exit_x + 10 * exit_y + exit_port);
+      t = fabric.find_tile(word.x, word.y);
+      expect_value($sformatf("lane of %h", word.tag),
+                   lane_channel(fabric.tiles[t].tx, fabric.tiles[t].ty, word.port,
+                                edge_lane(fabric.tiles[t].tx, fabric.tiles[t].ty, word.x, word.y, word.port)),
+                   gb_channel(word.tag));
+    end
+    expect_value("model errors", fabric.errors.size(), 0);
+  endtask
+
+  // BROADCAST TREE
+  // Channel 7 reaches every engine exactly once and nothing leaves the array. Engines with
+  // the stream enable clear pass words on without taking them. Words on other channels, on
+  // ports off the tree, or injected locally behave as the interface note says.
+  task automatic tree_case();
+    pe_fabric_model fabric;
+    logic [63:0] enable;
+    logic [15:0] data;
+    int expected;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      enable = (pass == 0) ? '1 : {$urandom, $urandom};
+      fabric = whole_array(enable);
+      for (int i = 0; i < 5; i++) fabric.edge_input(7, 3, PORT_N, broadcast_tag(2'(i)), 16'(100 + i));
+      expect_value("tree exits", fabric.exits.size(), 0);
+      expect_value("tree dropped", fabric.dropped, 0);
+      for (int x = 0; x < 8; x++) begin
+        for (int y = 0; y < 8; y++) begin
+          int t;
+          if (!engine_exists(x, y)) continue;
+          expected = enable[8 * x + y] ? 5 : 0;
+          expect_value($sformatf("stream of (%0d,%0d)", x, y), stream_words(fabric, x, y), expected);
+          t = fabric.find_tile(x, y);
+          for (int i = 0; i < expected; i++) begin
+            data = fabric.tiles[t].engine[engine_index(fabric.tiles[t].tx, fabric.tiles[t].ty, x, y)].stream[i];
+            expect_value($sformatf("stream order at (%0d,%0d)", x, y), 32'(data), 32'(100 + i));
+          end
+        end
+      end
+
+      // Other channels and ports off the tree: both notch edges, and a port of every kind
+      for (int c = 0; c < 4; c++) fabric.edge_input(3, 4 + c, PORT_E, broadcast_tag(), 16'd1);
+      for (int c = 4; c < 7; c++) fabric.edge_input(c, 3, PORT_N, broadcast_tag(), 16'd2);
+      fabric.edge_input(2, 3, PORT_N, broadcast_tag(), 16'd3);
+      fabric.edge_input(2, 2, PORT_W, broadcast_tag(), 16'd4);
+      fabric.edge_input(2, 2, PORT_E, broadcast_tag(), 16'd5);
+      fabric.edge_input(2, 2, PORT_S, broadcast_tag(), 16'd6);
+      fabric.edge_input(2, 5, PORT_N, broadcast_tag(), 16'd7);
+      fabric.edge_input(2, 5, PORT_E, broadcast_tag(), 16'd8);
+      fabric.edge_input(7, 3, PORT_E, broadcast_tag(), 16'd9);
+      expect_value("off-tree dropped", fabric.dropped, 14);
+      expect_value("off-tree exits", fabric.exits.size(), 0);
+
+      // Local inject: own stream buffer only, and nothing with the enable clear
+      fabric.route(1, 6, -1, broadcast_tag(), 16'd10, 0);
+      fabric.route(6, 1, -1, broadcast_tag(), 16'd11, 0);
+      for (int x = 0; x < 8; x++) begin
+        for (int y = 0; y < 8; y++) begin
+          if (!engine_exists(x, y)) continue;
+          expected = enable[8 * x + y] ? 5 : 0;
+          if ((x == 1 && y == 6) || (x == 6 && y == 1)) expected += int'(enable[8 * x + y]);
+          expect_value($sformatf("after local at (%0d,%0d)", x, y), stream_words(fabric, x, y), expected);
+        end
+      end
+      expect_value("local exits", fabric.exits.size(), 0);
+      expect_value("model errors", fabric.errors.size(), 0);
+    end
   endtask
 
   // Four-batch mode: a shared context fans out from the leader, private contexts do not,
@@ -363,6 +547,9 @@ module pe_model_check;
     random_cases(count);
     workload_case(4);
     batch_case();
+    decode_case();
+    channel_route_case();
+    tree_case();
     $display("total: %0d checks, %0d errors", checks, errors);
     if (errors != 0) $error("MODEL CHECK FAIL");
     else $display("MODEL CHECK PASS");

@@ -40,7 +40,7 @@ package pe_model_pkg;
   localparam logic [1:0] STS_CHANNEL = 2'd2;
   localparam logic [1:0] STS_REFUSED = 2'd3;
 
-  localparam logic [7:0] ACK_TAG = 8'hD0;   // {6, 4, 0}
+  localparam logic [7:0] ACK_TAG = 8'hF0;   // {7, 4, 0}
   localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
   localparam logic [15:0] BF16_NAN = 16'h7FC0;
 
@@ -49,14 +49,15 @@ package pe_model_pkg;
     return {3'(x), 3'(y), 2'(ctx)};
   endfunction
 
+  // Tag `sub` of a channel: 0 to 3 on channels 0 to 3, 0 to 7 on channels 4 to 7
   function automatic logic [7:0] gb_tag(int channel, int sub);
-    logic [2:0] c;
-    c = 3'(channel);
-    return {2'b10, c[2], 1'b1, c[1:0], 2'(sub)};
+    if (channel < 4) return {3'd4, 3'(4 + channel), 2'(sub)};
+    return {3'(5 + (sub / 4) % 2), 3'(channel), 2'(sub)};
   endfunction
 
-  function automatic logic [7:0] broadcast_tag(bit orientation);
-    return {3'd7, 3'd4, 1'b0, orientation};
+  // The low bits of a broadcast tag are free and pass unchanged
+  function automatic logic [7:0] broadcast_tag(logic [1:0] low = 2'd0);
+    return {3'd7, 3'd7, low};
   endfunction
 
   function automatic logic [15:0] ack_data(int x, int y, int node);
@@ -65,13 +66,14 @@ package pe_model_pkg;
 
   function automatic int tag_kind(logic [7:0] tag);
     if (tag[7:5] < 3'd4 || tag[4:2] < 3'd4) return TAG_ENGINE;
-    if (tag[7:6] == 2'b10) return TAG_GB;
-    if (tag[7:5] == 3'd6) return TAG_ACK;
+    if (tag[7:5] != 3'd7) return TAG_GB;
+    if (tag[4:2] != 3'd7) return TAG_ACK;
     return TAG_BROADCAST;
   endfunction
 
   function automatic int gb_channel(logic [7:0] tag);
-    return int'({tag[5], tag[3:2]});
+    if (tag[7:5] == 3'd4) return int'(tag[4:2]) - 4;
+    return int'(tag[4:2]);
   endfunction
 
   // Member offset as a member adds it to every word it injects.
@@ -352,44 +354,30 @@ package pe_model_pkg;
     endcase
   endfunction
 
-  function automatic bit from_notch(int x, int y, int from_port);
-    return (from_port == PORT_E && x == 3 && y >= 4) || (from_port == PORT_N && y == 3 && x >= 4);
+  // The one broadcast tree: in at (7, 3) from the notch (GB channel 7), west along row 3,
+  // south from row 3 in every column and north from it in columns 0 to 3
+  function automatic bit on_broadcast_tree(int x, int y, int from_port);
+    case (from_port)
+      PORT_N: return (y < 3) || (y == 3 && x == 7);
+      PORT_E: return y == 3 && x < 7;
+      PORT_S: return y > 3;
+      default: return 1'b0;
+    endcase
   endfunction
 
-  // Orientation a router gives a broadcast word: 0 for V (spine x = 3), 1 for H (spine y = 3)
-  function automatic bit broadcast_orientation(int x, int y, int from_port, logic [7:0] tag);
-    if (from_notch(x, y, from_port)) return from_port == PORT_N;
-    return tag[0];
-  endfunction
-
-  // Outputs {W, S, E, N} (bit = port index) a broadcast word takes at (x, y)
-  function automatic logic [3:0] broadcast_outputs(int x, int y, int from_port, bit orientation);
+  // Outputs {W, S, E, N} (bit = port index) a broadcast word takes at (x, y), none off the tree
+  function automatic logic [3:0] broadcast_outputs(int x, int y, int from_port);
     logic [3:0] out;
-    bit notch;
     out = 4'd0;
-    notch = from_notch(x, y, from_port);
-    if (!orientation) begin
-      if (x == 3) begin
-        if ((notch || from_port == PORT_S) && y < 7) out[PORT_N] = 1'b1;
-        if ((notch || from_port == PORT_N) && y > 0) out[PORT_S] = 1'b1;
-        out[PORT_W] = 1'b1;
-        if (y <= 3) out[PORT_E] = 1'b1;
-      end else if (x < 3) begin
-        if (x > 0) out[PORT_W] = 1'b1;
-      end else begin
-        if (x < 7) out[PORT_E] = 1'b1;
-      end
+    if (!on_broadcast_tree(x, y, from_port)) return out;
+    if (y == 3) begin
+      if (x > 0) out[PORT_W] = 1'b1;
+      out[PORT_S] = 1'b1;
+      if (x <= 3) out[PORT_N] = 1'b1;
+    end else if (y < 3) begin
+      if (y > 0) out[PORT_S] = 1'b1;
     end else begin
-      if (y == 3) begin
-        if ((notch || from_port == PORT_W) && x < 7) out[PORT_E] = 1'b1;
-        if ((notch || from_port == PORT_E) && x > 0) out[PORT_W] = 1'b1;
-        out[PORT_S] = 1'b1;
-        if (x <= 3) out[PORT_N] = 1'b1;
-      end else if (y < 3) begin
-        if (y > 0) out[PORT_S] = 1'b1;
-      end else begin
-        if (y < 7) out[PORT_N] = 1'b1;
-      end
+      if (y < 7) out[PORT_N] = 1'b1;
     end
     return out;
   endfunction
@@ -509,6 +497,7 @@ package pe_model_pkg;
     bit ctx_ack_en[4];
     int ctx_fill[4];
     logic [4:0] out_shift;
+    bit stream_enable;
     logic [15:0] stream[$];
     logic [31:0] acc;
     logic [31:0] partial[3];
@@ -530,6 +519,7 @@ package pe_model_pkg;
         ctx_fill[c] = 0;
       end
       out_shift = 5'd0;
+      stream_enable = 1'b0;
       acc = 32'd0;
       partial = '{32'd0, 32'd0, 32'd0};
       mac_count = 0;
@@ -700,7 +690,10 @@ package pe_model_pkg;
       case (kind)
         CFG_MODE: mode = int'(word[1:0]);
         CFG_START: start();
-        CFG_ENGCFG: engine[frame_engine].out_shift = word[4:0];
+        CFG_ENGCFG: begin
+          engine[frame_engine].out_shift = word[4:0];
+          engine[frame_engine].stream_enable = word[5];
+        end
         default: frame_apply = 1'b1;
       endcase
       return 1'b1;
@@ -792,7 +785,7 @@ package pe_model_pkg;
     endfunction
 
     function void broadcast_word(int e, logic [15:0] data);
-      engine[e].stream.push_back(data);
+      if (engine[e].stream_enable) engine[e].stream.push_back(data);
     endfunction
 
     // EXECUTION
@@ -1026,10 +1019,12 @@ package pe_model_pkg;
     int depth;
     pe_tile_model tiles[$];
     exit_word_t exits[$];
+    int dropped;                            // broadcast words that arrived off the tree
     string errors[$];
 
     function new(int depth);
       this.depth = depth;
+      dropped = 0;
     endfunction
 
     function pe_tile_model add_tile(int tx, int ty);
@@ -1060,26 +1055,27 @@ package pe_model_pkg;
         tiles[t].channel_words++;
     endfunction
 
+    // A broadcast word that reaches a router through a port off the tree is dropped there
     function void route_broadcast(int x, int y, int from_port, logic [7:0] tag, logic [15:0] data,
                                   int source);
-      bit orientation;
       logic [3:0] outputs;
-      logic [7:0] forward;
       int t;
       int nx;
       int ny;
+      if (!on_broadcast_tree(x, y, from_port)) begin
+        dropped++;
+        return;
+      end
       t = find_tile(x, y);
-      orientation = broadcast_orientation(x, y, from_port, tag);
-      forward = {tag[7:1], orientation};
       tiles[t].broadcast_word(engine_index(tiles[t].tx, tiles[t].ty, x, y), data);
-      outputs = broadcast_outputs(x, y, from_port, orientation);
+      outputs = broadcast_outputs(x, y, from_port);
       for (int p = 0; p < 4; p++) begin
         if (!outputs[p]) continue;
         nx = x;
         ny = y;
         port_step(p, nx, ny);
-        if (find_tile(nx, ny) >= 0) route_broadcast(nx, ny, opposite_port(p), forward, data, source);
-        else leave(x, y, p, forward, data, source);
+        if (find_tile(nx, ny) >= 0) route_broadcast(nx, ny, opposite_port(p), tag, data, source);
+        else leave(x, y, p, tag, data, source);
       end
     endfunction
 
@@ -1092,7 +1088,7 @@ package pe_model_pkg;
         errors.push_back($sformatf("word tag %h data %h at (%0d,%0d), which the model does not hold", tag, data, x, y));
         return;
       end
-      // A broadcast word that an engine injects stays in that engine's own stream buffer
+      // A broadcast word that an engine injects goes only to that engine's own stream buffer
       if (tag_kind(tag) == TAG_BROADCAST) begin
         t = find_tile(x, y);
         if (from_port < 0) tiles[t].broadcast_word(engine_index(tiles[t].tx, tiles[t].ty, x, y), data);

@@ -27,8 +27,8 @@ module pe_chain_node (
   output logic [3:0]  istore_we,
   output logic [3:0]  ctx_we,
   output logic [3:0]  opstore_we,
-  output logic [3:0]  shift_we,
-  output logic [4:0]  shift_data,
+  output logic [3:0]  setting_we,
+  output logic [5:0]  setting_data,     // stream enable, OUT_SHIFT
   output logic        kernel_we,
   output logic [1:0]  kernel_slot,
   output logic        mode_we,
@@ -164,7 +164,7 @@ module pe_chain_node (
   // Data words are written straight from the chain register under the latched header.
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine_select
     assign engine_select[engine] = (engine_q == 2'(engine));
-    assign shift_we[engine] = accept && (kind == KIND_ENGCFG) && (word_q[24:23] == 2'(engine));
+    assign setting_we[engine] = accept && (kind == KIND_ENGCFG) && (word_q[24:23] == 2'(engine));
   end
 
   assign write_data = word_q;
@@ -174,7 +174,7 @@ module pe_chain_node (
   assign opstore_we = {4{data_word && (target_q == KIND_OPSTORE[2:0])}} & engine_select;
   assign kernel_we = data_word && (target_q == KIND_KERNEL[2:0]);
   assign kernel_slot = engine_q;
-  assign shift_data = word_q[4:0];
+  assign setting_data = word_q[5:0];
   assign mode_we = accept && (kind == KIND_MODE);
   assign mode_data = word_q[1:0];
 

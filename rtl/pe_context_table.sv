@@ -24,7 +24,7 @@ module pe_context_table #(
   input  logic        ack_grant
 );
 
-  localparam logic [7:0] ACK_TAG = {3'd6, 3'd4, 2'd0};
+  localparam logic [7:0] ACK_TAG = {3'd7, 3'd4, 2'd0};
 
   // CONFIGURATION
   logic [4:0] base_q [4];               // already taken modulo OPERAND_DEPTH

@@ -25,8 +25,8 @@ module pe_engine #(
   input  logic              cfg_opstore_we,
   input  logic [4:0]        cfg_opstore_addr,
   input  logic [15:0]       cfg_opstore_data,
-  input  logic              cfg_shift_we,
-  input  logic [4:0]        cfg_shift_data,
+  input  logic              cfg_setting_we,
+  input  logic [5:0]        cfg_setting_data,  // stream enable, OUT_SHIFT
   input  logic [2:0]        istore_cal_addr,
   output logic [31:0]       istore_cal_data,
   input  logic [2:0]        istore_send_addr,
@@ -105,6 +105,7 @@ module pe_engine #(
   logic [7:0]  issue_dst;
   logic [1:0]  issue_node;
   logic [4:0]  out_shift_q;
+  logic        stream_enable_q;
   logic        wb_valid;
   logic [15:0] wb_data;
   logic        wb_route;
@@ -129,33 +130,34 @@ module pe_engine #(
   logic        ctx_ack_grant;
 
   pe_router u_router (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .coord_x     (coord_x),
-    .coord_y     (coord_y),
-    .coord_valid (coord_valid),
-    .in_valid    (mesh_in_valid),
-    .in_data     (mesh_in_data),
-    .in_tag      (mesh_in_tag),
-    .in_credit   (mesh_in_credit),
-    .out_valid   (mesh_out_valid),
-    .out_data    (mesh_out_data),
-    .out_tag     (mesh_out_tag),
-    .out_credit  (mesh_out_credit),
-    .inj_valid   (inj_valid),
-    .inj_data    (inj_data),
-    .inj_tag     (inj_tag),
-    .inj_ready   (inj_ready),
-    .ej_valid    (ej_valid),
-    .ej_data     (ej_data),
-    .ej_ctx      (ej_ctx),
-    .ej_ready    (ej_ready),
-    .ack_valid   (router_ack_valid),
-    .ack_node    (router_ack_node),
-    .bc_valid    (bc_valid),
-    .bc_data     (bc_data),
-    .bc_ready    (bc_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .coord_x       (coord_x),
+    .coord_y       (coord_y),
+    .coord_valid   (coord_valid),
+    .stream_enable (stream_enable_q),
+    .in_valid      (mesh_in_valid),
+    .in_data       (mesh_in_data),
+    .in_tag        (mesh_in_tag),
+    .in_credit     (mesh_in_credit),
+    .out_valid     (mesh_out_valid),
+    .out_data      (mesh_out_data),
+    .out_tag       (mesh_out_tag),
+    .out_credit    (mesh_out_credit),
+    .inj_valid     (inj_valid),
+    .inj_data      (inj_data),
+    .inj_tag       (inj_tag),
+    .inj_ready     (inj_ready),
+    .ej_valid      (ej_valid),
+    .ej_data       (ej_data),
+    .ej_ctx        (ej_ctx),
+    .ej_ready      (ej_ready),
+    .ack_valid     (router_ack_valid),
+    .ack_node      (router_ack_node),
+    .bc_valid      (bc_valid),
+    .bc_data       (bc_data),
+    .bc_ready      (bc_ready)
   );
 
   // EJECT STAGE
@@ -286,12 +288,14 @@ module pe_engine #(
     .issue_node     (issue_node)
   );
 
-  // OUT_SHIFT
+  // ENGINE SETTINGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_shift_q <= '0;
-    end else if (cfg_shift_we) begin
-      out_shift_q <= cfg_shift_data;
+      stream_enable_q <= 1'b0;
+    end else if (cfg_setting_we) begin
+      out_shift_q <= cfg_setting_data[4:0];
+      stream_enable_q <= cfg_setting_data[5];
     end
   end
 

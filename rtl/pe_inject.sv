@@ -39,6 +39,7 @@ module pe_inject #(
   logic                    queue_head;
   logic                    result_grant;
   logic                    fire;
+  logic                    channel_tag;  // GB codes 4, 5 and 6
   logic [15:0]             offset_data;
   logic [7:0]              unused_tag;
 
@@ -124,11 +125,13 @@ module pe_inject #(
   // STORED EVENT
   // Registered to keep the router's ready out of the tile's word counter, so
   // the event follows its injection by one cycle.
+  assign channel_tag = inj_tag[7] && inj_tag[4] && (inj_tag[6:5] != 2'b11);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored_valid <= 1'b0;
     end else begin
-      stored_valid <= fire && (inj_tag[7:6] == 2'b10) && inj_tag[4];
+      stored_valid <= fire && channel_tag;
     end
   end
 

@@ -16,8 +16,8 @@ module pe_member_offset (
   assign x = tag_in[7:5];
   assign y = tag_in[4:2];
   assign engine_class = !x[2] || !y[2];
-  assign channel_class = (x[2:1] == 2'b10) && y[2];
-  assign ack_class = (x == 3'd6) && y[2];
+  assign channel_class = !engine_class && (x != 3'd7);
+  assign ack_class = !engine_class && (x == 3'd7) && (y != 3'd7);
 
   always_comb begin
     tag_out = tag_in;

@@ -194,8 +194,8 @@ module pe_tile #(
   logic [3:0]  istore_we;
   logic [3:0]  ctx_we;
   logic [3:0]  opstore_we;
-  logic [3:0]  shift_we;
-  logic [4:0]  shift_data;
+  logic [3:0]  setting_we;
+  logic [5:0]  setting_data;
   logic        kernel_we;
   logic [1:0]  kernel_slot;
   logic        mode_we;
@@ -225,8 +225,8 @@ module pe_tile #(
     .istore_we       (istore_we),
     .ctx_we          (ctx_we),
     .opstore_we      (opstore_we),
-    .shift_we        (shift_we),
-    .shift_data      (shift_data),
+    .setting_we      (setting_we),
+    .setting_data    (setting_data),
     .kernel_we       (kernel_we),
     .kernel_slot     (kernel_slot),
     .mode_we         (mode_we),
@@ -357,8 +357,8 @@ module pe_tile #(
     .cfg_opstore_we   (opstore_we[0]),
     .cfg_opstore_addr (write_index),
     .cfg_opstore_data (write_data[15:0]),
-    .cfg_shift_we     (shift_we[0]),
-    .cfg_shift_data   (shift_data),
+    .cfg_setting_we   (setting_we[0]),
+    .cfg_setting_data (setting_data),
     .istore_cal_addr  (istore_cal_addr[0]),
     .istore_cal_data  (istore_cal_data[0]),
     .istore_send_addr (istore_send_addr[0]),
@@ -415,8 +415,8 @@ module pe_tile #(
     .cfg_opstore_we   (opstore_we[1]),
     .cfg_opstore_addr (write_index),
     .cfg_opstore_data (write_data[15:0]),
-    .cfg_shift_we     (shift_we[1]),
-    .cfg_shift_data   (shift_data),
+    .cfg_setting_we   (setting_we[1]),
+    .cfg_setting_data (setting_data),
     .istore_cal_addr  (istore_cal_addr[1]),
     .istore_cal_data  (istore_cal_data[1]),
     .istore_send_addr (istore_send_addr[1]),
@@ -473,8 +473,8 @@ module pe_tile #(
     .cfg_opstore_we   (opstore_we[2]),
     .cfg_opstore_addr (write_index),
     .cfg_opstore_data (write_data[15:0]),
-    .cfg_shift_we     (shift_we[2]),
-    .cfg_shift_data   (shift_data),
+    .cfg_setting_we   (setting_we[2]),
+    .cfg_setting_data (setting_data),
     .istore_cal_addr  (istore_cal_addr[2]),
     .istore_cal_data  (istore_cal_data[2]),
     .istore_send_addr (istore_send_addr[2]),
@@ -531,8 +531,8 @@ module pe_tile #(
     .cfg_opstore_we   (opstore_we[3]),
     .cfg_opstore_addr (write_index),
     .cfg_opstore_data (write_data[15:0]),
-    .cfg_shift_we     (shift_we[3]),
-    .cfg_shift_data   (shift_data),
+    .cfg_setting_we   (setting_we[3]),
+    .cfg_setting_data (setting_data),
     .istore_cal_addr  (istore_cal_addr[3]),
     .istore_cal_data  (istore_cal_data[3]),
     .istore_send_addr (istore_send_addr[3]),

@@ -19,6 +19,10 @@ LIBS_SS := $(call kit_libs,SS) $(call rvt_libs,SS)
 LIBS_TT := $(call kit_libs,TT) $(call rvt_libs,TT)
 LIBS_FF := $(call kit_libs,FF) $(call rvt_libs,FF)
 
+# Cell layouts for the GDS merge, one file for each threshold flavour that the layout may use.
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= python3
+
 # CELL CHOICE
 # Synthesis may use no flop without a scan twin, no latch and no RVT cell. Placement and repair
 # keep to the same cells and may also size the scan flops.
@@ -77,7 +81,10 @@ TILE_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/sta
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile \
+        cts-pe_tile groute-pe_tile route-pe_tile final-pe_tile gds-pe_tile \
         synth-pe_array floorplan-pe_array place-pe_array check-pe_array early-pe_array flow-ci \
+        cts-pe_array groute-pe_array route-pe_array final-pe_array gds-pe_array abstract-pe_array \
+        views-pe_tile views-pe_array views signoff \
         picture-pe_tile picture-pe_array
 FORCE:
 
@@ -133,16 +140,58 @@ early-pe_tile: $(TILE_DIR)/3_place.odb
 	$(call run_logged,signoff run signoff/pe_tile.toml --early $(TILE_DIR)/3_place.def,$(TILE_DIR)/logs/early.log)
 	@tail -3 $(TILE_DIR)/logs/early.log
 
+# PE_TILE: CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE, FINAL CHECKS, GDS
+# Each stage starts from the database of the one before and writes its own, with its DEF.
+TILE_STAGE = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
+TILE_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_tile/settings.tcl $(PNR_HOOK)
+
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS) flow/pe_tile/cts.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.stamp
+	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/cts.tcl,$(TILE_DIR)/logs/4_cts.log)
+	$(call sdc_match_check,$(TILE_DIR)/logs/4_cts.log)
+
+$(TILE_DIR)/groute.stamp: $(TILE_DIR)/4_cts.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/groute.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(TILE_DIR)/5_groute.odb: $(TILE_DIR)/groute.stamp
+	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/groute.tcl,$(TILE_DIR)/logs/5_groute.log)
+
+$(TILE_DIR)/route.stamp: $(TILE_DIR)/5_groute.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/route.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.stamp
+	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/route.tcl,$(TILE_DIR)/logs/5_route.log)
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/5_route.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/final.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/final.stamp
+	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/final.tcl,$(TILE_DIR)/logs/6_final.log)
+
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final_SS.spef $(TILE_DIR)/6_final_FF.spef: $(TILE_DIR)/6_final.odb ;
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def flow/common/gds.py
+	$(call run_logged,CELL_GDS="$(CELL_GDS)" $(KLAYOUT_PYTHON) flow/common/gds.py $< $@,$(TILE_DIR)/logs/6_gds.log)
+
+cts-pe_tile: $(TILE_DIR)/4_cts.odb
+groute-pe_tile: $(TILE_DIR)/5_groute.odb
+route-pe_tile: $(TILE_DIR)/5_route.odb
+final-pe_tile: $(TILE_DIR)/6_final.odb
+gds-pe_tile: $(TILE_DIR)/6_final.gds
+
 # PE_TILE: ABSTRACT AND TIMING VIEWS FOR THE TOP
-# One session a corner, so that no view takes another corner's clock-to-output.
+# From the routed database and its parasitics, one session a corner, so that no view takes another
+# corner's clock-to-output.
 TILE_ABSTRACT = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) flow/pe_tile/abstract.tcl $(FLOW_COMMON) FORCE
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/6_final.odb $(TILE_SDC_FUNC) flow/pe_tile/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(TILE_DIR)/views/pe_tile.lef: $(TILE_DIR)/abstract.stamp
-	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=SS $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/4_abstract_SS.log)
-	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=TT $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/4_abstract_TT.log)
-	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=FF $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/4_abstract_FF.log)
+	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=SS $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/7_abstract_SS.log)
+	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=TT $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/7_abstract_TT.log)
+	$(call run_logged,$(TILE_ABSTRACT) LIB_CORNER=FF $(PNR_CMD) flow/pe_tile/abstract.tcl,$(TILE_DIR)/logs/7_abstract_FF.log)
 
 $(TILE_DIR)/views/pe_tile_SS.lib $(TILE_DIR)/views/pe_tile_TT.lib $(TILE_DIR)/views/pe_tile_FF.lib: $(TILE_DIR)/views/pe_tile.lef ;
 
@@ -191,6 +240,126 @@ $(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/place.stamp
 
 place-pe_array: $(ARRAY_DIR)/3_place.odb
 
+# PE_ARRAY: CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE, FINAL CHECKS, GDS
+# Repair sees the tile's slow and fast views together.
+ARRAY_STAGE = FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
+  BLOCK_LIBS_FF=$(TILE_DIR)/views/pe_tile_FF.lib
+ARRAY_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_array/settings.tcl $(PNR_HOOK)
+ARRAY_ALL_VIEWS := $(ARRAY_BLOCK_VIEWS) $(TILE_DIR)/views/pe_tile_FF.lib
+
+$(ARRAY_DIR)/cts.stamp: $(ARRAY_DIR)/3_place.odb $(ARRAY_ALL_VIEWS) $(ARRAY_SDC_FUNC) $(ARRAY_STAGE_SCRIPTS) \
+                        flow/pe_array/cts.tcl flow/pe_array/geometry.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
+
+$(ARRAY_DIR)/4_cts.odb: $(ARRAY_DIR)/cts.stamp
+	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/cts.tcl,$(ARRAY_DIR)/logs/4_cts.log)
+	$(call sdc_match_check,$(ARRAY_DIR)/logs/4_cts.log)
+
+$(ARRAY_DIR)/groute.stamp: $(ARRAY_DIR)/4_cts.odb $(ARRAY_STAGE_SCRIPTS) flow/pe_array/groute.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(ARRAY_DIR)/5_groute.odb: $(ARRAY_DIR)/groute.stamp
+	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/groute.tcl,$(ARRAY_DIR)/logs/5_groute.log)
+
+$(ARRAY_DIR)/route.stamp: $(ARRAY_DIR)/5_groute.odb $(ARRAY_STAGE_SCRIPTS) flow/pe_array/route.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(ARRAY_DIR)/5_route.odb: $(ARRAY_DIR)/route.stamp
+	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/route.tcl,$(ARRAY_DIR)/logs/5_route.log)
+
+$(ARRAY_DIR)/final.stamp: $(ARRAY_DIR)/5_route.odb $(ARRAY_STAGE_SCRIPTS) flow/pe_array/final.tcl flow/pe_array/geometry.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(ARRAY_DIR)/6_final.odb: $(ARRAY_DIR)/final.stamp
+	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/final.tcl,$(ARRAY_DIR)/logs/6_final.log)
+
+$(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/6_final.v $(ARRAY_DIR)/6_final_SS.spef $(ARRAY_DIR)/6_final_FF.spef \
+  $(ARRAY_DIR)/notch.txt: $(ARRAY_DIR)/6_final.odb ;
+
+# The tile's GDS goes in as the layout of each tile instance, and the outline is the L.
+$(ARRAY_DIR)/6_final.gds: $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/notch.txt $(TILE_DIR)/6_final.gds flow/common/gds.py
+	$(call run_logged,CELL_GDS="$(CELL_GDS)" BLOCK_GDS=$(TILE_DIR)/6_final.gds BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef \
+	  NOTCH_UM="$$(cat $(ARRAY_DIR)/notch.txt)" $(KLAYOUT_PYTHON) flow/common/gds.py $< $@,$(ARRAY_DIR)/logs/6_gds.log)
+
+cts-pe_array: $(ARRAY_DIR)/4_cts.odb
+groute-pe_array: $(ARRAY_DIR)/5_groute.odb
+route-pe_array: $(ARRAY_DIR)/5_route.odb
+final-pe_array: $(ARRAY_DIR)/6_final.odb
+gds-pe_array: $(ARRAY_DIR)/6_final.gds
+
+# PE_ARRAY: ABSTRACT AND TIMING VIEWS
+ARRAY_ABSTRACT = FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef \
+  BLOCK_LIBS_SS=$(TILE_DIR)/views/pe_tile_SS.lib BLOCK_LIBS_TT=$(TILE_DIR)/views/pe_tile_TT.lib \
+  BLOCK_LIBS_FF=$(TILE_DIR)/views/pe_tile_FF.lib
+$(ARRAY_DIR)/abstract.stamp: $(ARRAY_DIR)/6_final.odb $(ARRAY_SDC_FUNC) flow/pe_array/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(ARRAY_DIR)/views/pe_array.lef: $(ARRAY_DIR)/abstract.stamp
+	$(call run_logged,$(ARRAY_ABSTRACT) LIB_CORNER=SS $(PNR_CMD) flow/pe_array/abstract.tcl,$(ARRAY_DIR)/logs/7_abstract_SS.log)
+	$(call run_logged,$(ARRAY_ABSTRACT) LIB_CORNER=TT $(PNR_CMD) flow/pe_array/abstract.tcl,$(ARRAY_DIR)/logs/7_abstract_TT.log)
+	$(call run_logged,$(ARRAY_ABSTRACT) LIB_CORNER=FF $(PNR_CMD) flow/pe_array/abstract.tcl,$(ARRAY_DIR)/logs/7_abstract_FF.log)
+
+$(ARRAY_DIR)/views/pe_array_SS.lib $(ARRAY_DIR)/views/pe_array_TT.lib $(ARRAY_DIR)/views/pe_array_FF.lib: $(ARRAY_DIR)/views/pe_array.lef ;
+
+abstract-pe_array: $(ARRAY_DIR)/views/pe_array.lef
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty by corner, netlist, SPEF by corner and the constraints of each mode as the
+# routed layout resolves them, for both levels, in one folder.
+VIEWS_DIR := $(BUILD_DIR)/views
+TILE_MODE_SDC = FLOW_DIR=flow DB=$(TILE_DIR)/6_final.odb
+ARRAY_MODE_SDC = FLOW_DIR=flow DB=$(ARRAY_DIR)/6_final.odb BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef \
+  BLOCK_LIBS_SS=$(TILE_DIR)/views/pe_tile_SS.lib
+
+views-pe_tile: $(TILE_DIR)/6_final.gds $(TILE_DIR)/views/pe_tile.lef
+	@mkdir -p $(VIEWS_DIR)
+	cp $(TILE_DIR)/6_final.gds $(VIEWS_DIR)/pe_tile.gds
+	cp $(TILE_DIR)/views/pe_tile.lef $(TILE_DIR)/views/pe_tile_SS.lib $(TILE_DIR)/views/pe_tile_TT.lib \
+	  $(TILE_DIR)/views/pe_tile_FF.lib $(VIEWS_DIR)/
+	cp $(TILE_DIR)/6_final.v $(VIEWS_DIR)/pe_tile.v
+	cp $(TILE_DIR)/6_final_SS.spef $(VIEWS_DIR)/pe_tile_SS.spef
+	cp $(TILE_DIR)/6_final_FF.spef $(VIEWS_DIR)/pe_tile_FF.spef
+	$(call run_logged,$(TILE_MODE_SDC) SDC=$(TILE_SDC_FUNC) SDC_OUT=$(VIEWS_DIR)/pe_tile.func.sdc \
+	  $(PNR_CMD) flow/common/mode_sdc.tcl,$(TILE_DIR)/logs/8_sdc_func.log)
+	$(call run_logged,$(TILE_MODE_SDC) SDC=$(TILE_SDC_SHIFT) SDC_OUT=$(VIEWS_DIR)/pe_tile.shift.sdc \
+	  $(PNR_CMD) flow/common/mode_sdc.tcl,$(TILE_DIR)/logs/8_sdc_shift.log)
+
+views-pe_array: $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/views/pe_array.lef
+	@mkdir -p $(VIEWS_DIR)
+	cp $(ARRAY_DIR)/6_final.gds $(VIEWS_DIR)/pe_array.gds
+	cp $(ARRAY_DIR)/views/pe_array.lef $(ARRAY_DIR)/views/pe_array_SS.lib $(ARRAY_DIR)/views/pe_array_TT.lib \
+	  $(ARRAY_DIR)/views/pe_array_FF.lib $(VIEWS_DIR)/
+	cp $(ARRAY_DIR)/6_final.v $(VIEWS_DIR)/pe_array.v
+	cp $(ARRAY_DIR)/6_final_SS.spef $(VIEWS_DIR)/pe_array_SS.spef
+	cp $(ARRAY_DIR)/6_final_FF.spef $(VIEWS_DIR)/pe_array_FF.spef
+	$(call run_logged,$(ARRAY_MODE_SDC) SDC=$(ARRAY_SDC_FUNC) SDC_OUT=$(VIEWS_DIR)/pe_array.func.sdc \
+	  $(PNR_CMD) flow/common/mode_sdc.tcl,$(ARRAY_DIR)/logs/8_sdc_func.log)
+	$(call run_logged,$(ARRAY_MODE_SDC) SDC=$(ARRAY_SDC_SHIFT) SDC_OUT=$(VIEWS_DIR)/pe_array.shift.sdc \
+	  $(PNR_CMD) flow/common/mode_sdc.tcl,$(ARRAY_DIR)/logs/8_sdc_shift.log)
+
+views: views-pe_tile views-pe_array
+
+# SIGN-OFF
+# Every level from its sources to GDS, a whole sign-off run of each, then the project's own checks,
+# which OWN_CHECKS names and which read the routed files named here. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+OWN_CHECK_FILES = TILE_ROUTED_DB=$(TILE_DIR)/6_final.odb TILE_ROUTED_NETLIST=$(TILE_DIR)/6_final.v \
+  TILE_ROUTED_SPEF_SS=$(TILE_DIR)/6_final_SS.spef TILE_ROUTED_SPEF_FF=$(TILE_DIR)/6_final_FF.spef \
+  ARRAY_ROUTED_DB=$(ARRAY_DIR)/6_final.odb ARRAY_ROUTED_NETLIST=$(ARRAY_DIR)/6_final.v \
+  ARRAY_ROUTED_SPEF_SS=$(ARRAY_DIR)/6_final_SS.spef ARRAY_ROUTED_SPEF_FF=$(ARRAY_DIR)/6_final_FF.spef
+
+signoff: views
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
+	  tail -40 $(SIGNOFF_DIR)/$$level.log; \
+	done; \
+	if [ -z "$(OWN_CHECKS)" ]; then echo "failed: OWN_CHECKS names no check"; status=1; \
+	else $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS)" $(OWN_CHECK_FILES) || status=1; fi; \
+	exit $$status
+
 # PE_ARRAY: FLOORPLAN AND SCAN CHECK
 check-pe_array: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_DIR)/3_place.odb
 	$(call run_logged,LEVEL=pe_array STAGE=floorplan DEF=$(ARRAY_DIR)/2_floorplan.def RESULTS_DIR=$(ARRAY_DIR) \
@@ -208,11 +377,11 @@ early-pe_array: $(ARRAY_DIR)/3_place.odb
 flow-ci: place-pe_tile check-pe_tile equiv-pe_tile early-pe_tile place-pe_array check-pe_array early-pe_array
 
 # PICTURES
-# Layout pictures for the documents, drawn by OpenROAD without a display.
-picture-pe_tile: $(TILE_DIR)/3_place.odb
-	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/3_place.def PNG=$(TILE_DIR)/pe_tile.png RESOLUTION=0.1 \
+# Layout pictures of the routed levels, drawn by OpenROAD without a display.
+picture-pe_tile: $(TILE_DIR)/6_final.def
+	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/6_final.def PNG=$(TILE_DIR)/pe_tile_routed.png RESOLUTION=0.1 \
 	  openroad -no_splash -exit flow/common/picture.tcl,$(TILE_DIR)/logs/picture.log)
 
-picture-pe_array: $(ARRAY_DIR)/3_place.odb
-	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(ARRAY_DIR)/3_place.def PNG=$(ARRAY_DIR)/pe_array.png RESOLUTION=0.4 \
+picture-pe_array: $(ARRAY_DIR)/6_final.def
+	$(call run_logged,QT_QPA_PLATFORM=offscreen DEF=$(ARRAY_DIR)/6_final.def PNG=$(ARRAY_DIR)/pe_array_routed.png RESOLUTION=0.4 \
 	  BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef openroad -no_splash -exit flow/common/picture.tcl,$(ARRAY_DIR)/logs/picture.log)

@@ -13,14 +13,14 @@ OWN_CHECKS := own-scan-pe_tile own-scan-pe_array own-reset-x own-layout-pe_tile 
 # DATABASES
 # The routed views of each level. OWN_ALLOW_PLACED=1 lets the checks run on the placed views while
 # routing is not done; every result line names the file it read.
-TILE_ROUTED_DB ?= $(CHECKS_TILE_DIR)/final.odb
-TILE_ROUTED_NETLIST ?= $(CHECKS_TILE_DIR)/final.v
-TILE_ROUTED_SPEF_SS ?= $(CHECKS_TILE_DIR)/final_SS.spef
-TILE_ROUTED_SPEF_FF ?= $(CHECKS_TILE_DIR)/final_FF.spef
-ARRAY_ROUTED_DB ?= $(CHECKS_ARRAY_DIR)/final.odb
-ARRAY_ROUTED_NETLIST ?= $(CHECKS_ARRAY_DIR)/final.v
-ARRAY_ROUTED_SPEF_SS ?= $(CHECKS_ARRAY_DIR)/final_SS.spef
-ARRAY_ROUTED_SPEF_FF ?= $(CHECKS_ARRAY_DIR)/final_FF.spef
+TILE_ROUTED_DB ?= $(CHECKS_TILE_DIR)/6_final.odb
+TILE_ROUTED_NETLIST ?= $(CHECKS_TILE_DIR)/6_final.v
+TILE_ROUTED_SPEF_SS ?= $(CHECKS_TILE_DIR)/6_final_SS.spef
+TILE_ROUTED_SPEF_FF ?= $(CHECKS_TILE_DIR)/6_final_FF.spef
+ARRAY_ROUTED_DB ?= $(CHECKS_ARRAY_DIR)/6_final.odb
+ARRAY_ROUTED_NETLIST ?= $(CHECKS_ARRAY_DIR)/6_final.v
+ARRAY_ROUTED_SPEF_SS ?= $(CHECKS_ARRAY_DIR)/6_final_SS.spef
+ARRAY_ROUTED_SPEF_FF ?= $(CHECKS_ARRAY_DIR)/6_final_FF.spef
 TILE_PLACED_DB ?= $(CHECKS_TILE_DIR)/3_place.odb
 TILE_PLACED_NETLIST ?= $(CHECKS_TILE_DIR)/3_place.v
 ARRAY_PLACED_DB ?= $(CHECKS_ARRAY_DIR)/3_place.odb

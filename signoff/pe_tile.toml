@@ -3,8 +3,8 @@ design = "designs/pe_tile.json"
 
 [files]
 synth = "build/pe_tile/synth.v"
-def = "build/pe_tile/final.def"
-gds = "build/pe_tile/final.gds"
+def = "build/pe_tile/6_final.def"
+gds = "build/pe_tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,13 @@ sdc = ["constraints/pe_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pe_tile.shift.sdc"]
+
+# Each scan chain ends on a lockup latch that opens on the falling edge of the chain's clock, so the
+# next chain segment takes its last bit a half cycle later.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch (DLLx1) ahead of each scan output, placed by the layout flow's scan stitch"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,13 +8,27 @@ foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}] {
 }
 
 # LIBERTY
-# One corner a session, the slow one unless LIB_CORNER names another.
-set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
-foreach lib $::env(LIBS_$corner) {
-  read_liberty $lib
+# One corner a session, the slow one unless LIB_CORNER names another. Repair after the clock tree
+# names several in LIB_CORNERS (slow first), so that setup at the slow corner and hold at the fast
+# one are mended together.
+proc read_corner_libs {corner {scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty {*}$options $lib
+  }
+  foreach lib [expr {[info exists ::env(BLOCK_LIBS_$corner)] ? $::env(BLOCK_LIBS_$corner) : ""}] {
+    read_liberty {*}$options $lib
+  }
 }
-foreach lib [expr {[info exists ::env(BLOCK_LIBS_$corner)] ? $::env(BLOCK_LIBS_$corner) : ""}] {
-  read_liberty $lib
+if {[info exists ::env(LIB_CORNERS)] && [llength $::env(LIB_CORNERS)] > 1} {
+  define_corners {*}$::env(LIB_CORNERS)
+  foreach corner $::env(LIB_CORNERS) {
+    read_corner_libs $corner $corner
+  }
+  set corner [lindex $::env(LIB_CORNERS) 0]
+} else {
+  set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+  read_corner_libs $corner
 }
 
 # CELL CHOICE

@@ -65,9 +65,102 @@ proc slvt_share {} {
   set slvt 0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP CORE_SPACER}} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   }
   return [list $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# Worst and total negative setup and hold slack in each corner of the session.
+proc corner_slacks {file} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach side {max min} label {setup hold} {
+      set worst [lindex [find_timing_paths -scenes $name -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      if {$worst eq ""} continue
+      set total 0.0
+      set failing [find_timing_paths -scenes $name -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+      foreach end $failing {
+        set total [expr {$total + [$end slack]}]
+      }
+      report_line $file [format "%-3s %-5s WNS %8.2f ps  TNS %10.2f ps  failing %d endpoints" $name $label \
+        [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui $total] [llength $failing]]
+    }
+  }
+}
+
+# Insertion delay and spread of a clock at its registers, midway between early and late, in each
+# corner; blocks, clock gates and dividers are left out.
+proc clock_spread {file clock} {
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    report_line $file [format "%-3s %s at %d registers: insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $scene $clock [llength $times] $low $high $mean [expr {$high - $low}]]
+  }
+}
+
+# Largest drift of the slice registers from the sites in slices.tsv.
+proc slice_drift {file sites tolerance} {
+  set channel [open $sites]
+  set worst 0.0
+  set over 0
+  set count 0
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name engine bit zone x y
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "slice register $name is gone"
+    }
+    lassign [$inst getLocation] ix iy
+    set drift [expr {hypot([microns $ix] - $x, [microns $iy] - $y)}]
+    set worst [expr {max($worst, $drift)}]
+    if {$drift > $tolerance} { incr over }
+    incr count
+  }
+  close $channel
+  report_line $file [format "slice registers: %d, largest drift %.3f um, %d beyond %.1f um" $count $worst $over $tolerance]
+  return $over
+}
+
+# Cells, taps and blocks over the core, fill and decaps aside.
+proc stage_summary {file} {
+  set area 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr count
+  }
+  report_line $file [format "utilization %.2f%%, %d instances without fill" [expr {100.0 * $area / [core_area]}] $count]
+  lassign [slvt_share] cells slvt
+  report_line $file [format "standard cells %d, SLVT %.1f%%" $cells $slvt]
+}
+
+# Arrival at each hardened block's clock pin in each corner, and the spread between them.
+proc block_clock_pins {file clock pin_name} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend pins "[$inst getName]/$pin_name" }
+  }
+  set head "($clock ^) r "
+  foreach scene [sta::scenes] {
+    set times {}
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene [$scene name] -digits 3 [get_pins $pin]}
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+        lappend times [expr {($early + $late) / 2}]
+      }
+    }
+    if {[llength $times] == 0} continue
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    report_line $file [format "%-3s %s at %d block clock pins: %.1f to %.1f ps, spread %.1f ps" [$scene name] $clock \
+      [llength $times] $low $high [expr {$high - $low}]]
+  }
 }

@@ -69,8 +69,12 @@ report_line $results/floorplan.txt "tiles: $placed_tiles placed"
 # NOTCH
 set notch [list $geo(notch_x) $geo(notch_y) $geo(die_width) $geo(die_height)]
 create_blockage -region $notch
+# On the pin layers the blockage stands back from the notch edges, so that the GB channels' pins,
+# which end at the edge, keep their line-end spacing to it.
+set clear $top(notch_pin_clearance)
+set pin_clear [list [expr {$geo(notch_x) + $clear}] [expr {$geo(notch_y) + $clear}] $geo(die_width) $geo(die_height)]
 foreach layer $top(blocked_layers) {
-  create_obstruction -region $notch -layer $layer
+  create_obstruction -region [expr {$layer in [list $top(pin_layer_side) $top(pin_layer_end)] ? $pin_clear : $notch}] -layer $layer
 }
 
 # TAPS

@@ -13,6 +13,7 @@ set top(notch) {2 2}                  ;# first column and row of the north-east 
 
 # PORTS
 set top(asynchronous_inputs) {core_rst_n fab_rst_n}   ;# bounded by set_max_delay, with no input delay
+set top(port_buffer_cell) BUFx4f_ASAP7_75t_L
 
 # TAPS
 set top(tap_cell) TAPCELL_ASAP7_75t_L
@@ -25,6 +26,8 @@ set top(pin_layer_side) M4
 set top(pin_layer_end) M5
 set top(blocked_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set top(pin_pitch) 0.192
+set top(pin_half_depth) 0.042         ;# half the depth of a placed M4 or M5 pin
+set top(notch_pin_clearance) 0.2      ;# notch edge to the blockage on the pin layers
 
 # GB CHANNELS
 # channel: tile, tile edge and lane
@@ -56,3 +59,25 @@ set top(place_density) 0.55
 set top(lockup_cell) DLLx1_ASAP7_75t_L
 set top(tile_chains) 4
 set top(strip_chains) {16 core_clk 17 fab_clk}
+
+# CLOCK TREE
+set top(clock_max_skew) 25            ;# ps, the tree's own skew with a reserve for routing
+set top(clock_max_slew) 50            ;# ps at the register pins, slow corner
+set top(clock_gates) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set top(repair_corners) {SS FF}
+
+# REPAIR
+set top(setup_margin) 10              ;# ps kept for routed wires
+set top(hold_margin) 5                ;# ps
+set top(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set top(hold_buffer_percent) 40
+
+# ROUTING
+set top(layer_adjustment) 0.25
+set top(route_iterations) 64
+set top(fill_cells) {}
+foreach flavour {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend top(fill_cells) ${cell}_ASAP7_75t_$flavour
+  }
+}

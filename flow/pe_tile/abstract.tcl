@@ -3,7 +3,7 @@ set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
 source $flow/common/kit.tcl
 
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 
 # TIMING VIEW
 # The view is written from the constraints without their driving cells: the timer would count the
@@ -18,9 +18,9 @@ foreach line [split $text \n] {
   }
 }
 close $channel
+set ::clock_tree_built 1
 read_sdc $results/abstract.sdc
-source $flow/common/parasitics.tcl
-estimate_parasitics -placement
+read_spef $results/6_final_SS.spef
 file mkdir $results/views
 write_timing_model -library_name pe_tile_$corner -cell_name pe_tile $results/views/pe_tile_$corner.lib
 

@@ -73,3 +73,28 @@ set tile(port_registers) {
   {port_data_q\[*} 16 {2 3 1 3 0 1 0 2}
   {port_tag_q\[*}  8  {2 3 1 3 0 1 0 2}
 }
+
+# CLOCK TREE
+set tile(clock_max_skew) 25           ;# ps, the tree's own skew with a reserve for routing
+set tile(clock_max_slew) 40           ;# ps at the register pins, slow corner
+set tile(clock_cluster_size) 16       ;# registers on one leaf buffer at most
+set tile(clock_cluster_span) 15       ;# um, widest leaf cluster
+set tile(repair_corners) {SS FF}      ;# setup at the slow corner, hold at the fast one
+set tile(clock_gates) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# REPAIR
+set tile(setup_margin) 10             ;# ps kept for routed wires
+set tile(hold_margin) 5               ;# ps
+set tile(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set tile(hold_buffer_percent) 40
+
+# ROUTING
+set tile(layer_adjustment) 0.25       ;# global-route capacity held back on every layer
+set tile(route_iterations) 64
+# Fill of each threshold flavour, so that every gap matches the implant of its neighbours.
+set tile(fill_cells) {}
+foreach flavour {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend tile(fill_cells) ${cell}_ASAP7_75t_$flavour
+  }
+}

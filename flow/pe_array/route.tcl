@@ -1,0 +1,34 @@
+set flow $::env(FLOW_DIR)
+set results $::env(RESULTS_DIR)
+source $flow/common/util.tcl
+source $flow/pe_array/settings.tcl
+set ::env(LIB_CORNERS) $top(repair_corners)
+source $flow/common/kit.tcl
+source $flow/common/reports.tcl
+
+read_db $results/5_groute.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $flow/common/parasitics.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+file delete $results/route.txt
+set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
+
+# FILL
+# Decaps and fillers go in before the wires, because the decaps carry first-metal shapes of their
+# own that later wires have to avoid.
+filler_placement $top(fill_cells)
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $top(route_iterations) -verbose 1
+set markers [finish_route]
+report_line $results/route.txt "router markers left: $markers"
+report_line $results/route.txt "wiring faults: [check_wiring]"
+
+write_db $results/5_route.odb
+write_def $results/5_route.def

@@ -1,0 +1,75 @@
+set flow $::env(FLOW_DIR)
+set results $::env(RESULTS_DIR)
+source $flow/common/util.tcl
+source $flow/pe_tile/settings.tcl
+set ::env(LIB_CORNERS) $tile(repair_corners)
+source $flow/common/kit.tcl
+source $flow/common/reports.tcl
+
+read_db $results/3_place.odb
+read_sdc $::env(SDC_FUNC)
+source $flow/common/parasitics.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
+file delete $results/cts.txt
+set_routing_layers -signal $tile(signal_layers) -clock $tile(clock_layers)
+
+# SLICE REGISTERS
+# Held in place from here to the end: repair may size them, never move them.
+set channel [open $results/slices.tsv]
+foreach line [split [string trim [read $channel]] \n] {
+  [[block] findInst [lindex [split $line \t] 0]] setPlacementStatus LOCKED
+}
+close $channel
+
+# PORT BUFFERS
+# Every switching port meets a buffer, beside its pin in the free band along the core edge.
+buffer_ports -inputs -outputs
+
+# LEGALIZATION
+detailed_placement
+
+# CLOCK TREE
+# The skew bound keeps the tree from spending skew on data paths: the port registers are held to
+# the mean arrival at sign-off. The instantiated gates are the weakest size, and the tree builder may size them by their loads:
+# an x1 gate ahead of a large branch alone put 60 ps of skew into the tree.
+unset_dont_use $tile(clock_gates)
+# Leaves are kept small and short: a gated group of function-unit registers spans the slices of
+# its engine, and one buffer for all of it left 75 ps of clock slew at TT against the limit of 60.
+clock_tree_synthesis -max_skew $tile(clock_max_skew) -max_slew $tile(clock_max_slew) -no_timing \
+  -sink_clustering_size $tile(clock_cluster_size) -sink_clustering_max_diameter $tile(clock_cluster_span)
+repair_clock_tree -max_skew $tile(clock_max_skew) -no_timing -rounds 4
+set_dont_use $tile(clock_gates)
+
+# Port budgets count from the registers' mean arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_line $results/cts.txt "after the tree:"
+corner_slacks $results/cts.txt
+
+# TIMING REPAIR
+# The delay cells, barred with the other weak cells, serve hold alone: scan links between gated
+# branches of the tree need tens of picoseconds each.
+repair_timing -setup -setup_margin $tile(setup_margin)
+unset_dont_use $tile(hold_cells)
+repair_timing -hold -hold_margin $tile(hold_margin) -max_buffer_percent $tile(hold_buffer_percent)
+set_dont_use $tile(hold_cells)
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_line $results/cts.txt "after repair:"
+corner_slacks $results/cts.txt
+clock_spread $results/cts.txt core_clk
+slice_drift $results/cts.txt $results/slices.tsv $tile(slice_tolerance)
+stage_summary $results/cts.txt
+report_clock_skew > $results/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $results/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $results/cts_hold.rpt
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def

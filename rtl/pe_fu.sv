@@ -717,7 +717,21 @@ module pe_fu (
   end
 
   // CHECKS
-  a_issue_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_valid |-> issue_ready);
-  a_held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(x4_result && held_valid && drain_valid[7]));
+`ifndef SYNTHESIS
+  // A tile's reset arrives through the chain a few cycles after power-up, and the state before
+  // it is arbitrary, so the checks start at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_issue_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) issue_valid |-> issue_ready);
+  a_held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(x4_result && held_valid && drain_valid[7]));
+`endif
 
 endmodule

@@ -22,6 +22,7 @@
     "rtl/pe_member_offset.sv",
     "rtl/pe_mode_engine.sv",
     "rtl/pe_opstore.sv",
+    "rtl/pe_prefix_add.sv",
     "rtl/pe_reset_sync.sv",
     "rtl/pe_router.sv",
     "rtl/pe_router_route.sv",
@@ -78,7 +79,9 @@
       "+test=fab_reset",
       "+test=core_reset",
       "+test=modes",
-      "+test=programs"
+      "+test=programs",
+      "+test=turns",
+      "+test=streams"
     ]
   },
   "spec": "doc/spec.rst",

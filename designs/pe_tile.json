@@ -16,6 +16,7 @@
     "rtl/pe_member_offset.sv",
     "rtl/pe_mode_engine.sv",
     "rtl/pe_opstore.sv",
+    "rtl/pe_prefix_add.sv",
     "rtl/pe_router.sv",
     "rtl/pe_router_route.sv",
     "rtl/pe_sched.sv",
@@ -57,7 +58,8 @@
       "+test=mesh",
       "+test=config",
       "+test=reset",
-      "+test=notch_h"
+      "+test=notch_h",
+      "+test=ack_lane"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,14 +8,15 @@ module pe_array_tb;
   localparam int COLUMNS = 4;
   localparam int CHANNELS = 8;
   localparam int STORE_ENTRIES = 16;          // operand-store depth of this build
-  localparam int GB_CREDITS = 6;              // gb_out buffer of the GB model
+  localparam int GB_CREDITS = 7;              // gb_out buffer of the GB model, the most it may grant
+  localparam int ARRAY_CREDITS = 7;           // credits an array input grants, data and acknowledgement buffers together
   localparam realtime WATCHDOG_NS = 60_000.0;
 
   // Loop bounds are variables so that Verilator keeps these loops rolled. Unrolled, with
   // the checker inlined into every copy, the bench took over ten minutes to build.
   int engine_count = ENGINES;
   int channel_count = CHANNELS;
-  int group_count = CHANNELS * 4;
+  int group_count = 256;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -156,6 +157,7 @@ module pe_array_tb;
   `include "pe_array_tb_config.svh"
   `include "pe_array_tb_cases.svh"
   `include "pe_array_tb_flow.svh"
+  `include "pe_array_tb_streams.svh"
 
   // TEST SELECTION
   initial begin
@@ -171,6 +173,25 @@ module pe_array_tb;
       "core_reset": run_core_reset();
       "modes": run_modes();
       "programs": run_programs();
+      "turns": run_turns();
+      "streams": begin
+        bench_reset();
+        run_idle_engine();
+        run_ack_lane();
+        run_one_tree();
+      end
+      "idle_engine": begin
+        bench_reset();
+        run_idle_engine();
+      end
+      "ack_lane": begin
+        bench_reset();
+        run_ack_lane();
+      end
+      "one_tree": begin
+        bench_reset();
+        run_one_tree();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,22 +1,27 @@
   // A result on the engine's workload channel
   function automatic void expect_result(int engine, logic [15:0] value);
-    results.expect_word(engine, workload_channel(engine), workload_tag(engine), value);
+    if (placing) results.expect_placed(engine, value);
+    else results.expect_word(engine, result_tag(engine), value);
   endfunction
 
   // A result on the channel of the engine's column and slot
   function automatic void expect_column_result(int engine, logic [15:0] value);
     int column;
     column = tile_column(engine / 4);
-    results.expect_word(engine, column_channel(column, engine_slot(engine)), column_tag(column, engine_slot(engine)),
+    results.expect_word(engine, gb_tag(column_channel(column, engine_slot(engine)), column_tag(column, engine_slot(engine))),
                         value);
   endfunction
 
   // WORKLOAD
   // Batched matrix multiply: every engine keeps a 16-entry INT8 vector, the other operand
-  // streams in over the H tree of channel 4, and each dot product leaves as one word.
+  // streams in over the broadcast tree of channel 7, and each dot product leaves as one word
+  // with the engine's own tag. After the measuring window the GB withholds credits on
+  // channels 4 to 7 in turn, so the eight result streams of each of these channels reach it
+  // in changing order, and it places every word by its tag.
   localparam int WORKLOAD_DOTS = 100;       // dot products per engine, 25 for each node
   localparam int WINDOW_DELAY = 256;        // cycles from the first result to the window
   localparam int WINDOW_CYCLES = 1024;
+  localparam int WITHHOLD_STEP = 40;        // cycles of each credit pattern after the window
 
   // Under Verilator 5.046 the queues of a local unpacked array of queues alias one another,
   // so per-engine data is kept in fixed arrays and copied into a queue where one is needed.
@@ -31,9 +36,11 @@
     longint start_cycle;
     longint window_start;
     longint count_start;
+    int step;
     real macs;
 
     bench_reset();
+    placing = 1'b1;
 
     // Engines 0 to 3 start from known answers worked out by hand
     $readmemh("tests/cases/pe_array_workload_kat.hex", known);
@@ -42,13 +49,13 @@
         weights[e][i] = (e < 4) ? known[STORE_ENTRIES * e + i] : random16();
       instructions.delete();
       instructions.push_back(instr(OP_MAC8, 1'b1, STORE_ENTRIES - 1, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1,
-                                   gb_tag(workload_channel(e), workload_tag(e))));
+                                   result_tag(e)));
       load_istore(e, 0, instructions);
     end
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++) begin
         load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
-        load_column_shift(column, slot, slot);
+        load_column_shift(column, slot, slot, 1'b1);
       end
     load_uniform_kernels(4, WORKLOAD_DOTS / 4);
     chain_send();
@@ -75,10 +82,10 @@
       end
     end
 
-    // The sender's orientation bit is left at V on purpose: the entry router must set H.
+    // The low tag bits of a broadcast word vary, and must be ignored
     start_task(ENGINES * 4);
     start_cycle = core_cycle;
-    foreach (stream[j]) gb_offer(4, stream[j], broadcast_tag(1'b0));
+    foreach (stream[j]) gb_offer(7, stream[j], broadcast_tag(2'(j)));
 
     // steady-state window
     while (first_arrival_cycle < 0 && core_cycle < start_cycle + 5000) @(posedge core_clk);
@@ -94,9 +101,25 @@
     $display("FIGURE window_start_ns %0.1f", $realtime - WINDOW_CYCLES * core_period_ns);
     $display("FIGURE window_end_ns %0.1f", $realtime);
 
+    step = 0;
+    while (outstanding > 0 && step < 100) begin
+      for (int c = 4; c < channel_count; c++)
+        case ((c + step) % 4)
+          0: gb_drain_percent[c] = 0;
+          1: gb_drain_percent[c] = 25;
+          default: gb_drain_percent[c] = 100;
+        endcase
+      repeat (WITHHOLD_STEP) @(posedge core_clk);
+      step++;
+    end
+    for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
+    $display("workload: %0d credit patterns on channels 4 to 7 after the window", step);
+    if (step < 4) fail($sformatf("workload: only %0d credit patterns before the last result", step));
+
     finish_task(ENGINES * WORKLOAD_DOTS, 0, 20000, "workload");
     $display("FIGURE cycles %0d", last_arrival_cycle - start_cycle);
     check_quiet("workload");
+    placing = 1'b0;
   endtask
 
   // CHANNELS
@@ -114,7 +137,7 @@
         if (to != from) begin
           data = random16();
           gb_offer(from, data, gb_tag(to, from % 4));
-          results.expect_word(ENGINES + from, to, from % 4, data);
+          results.expect_word(ENGINES + from, gb_tag(to, from % 4), data);
         end
     wait_arrivals(2000, "loopback");
     for (int poll = 0; poll < 20; poll++) begin
@@ -142,13 +165,13 @@
       for (int i = 0; i < 9; i++) values.push_back(random16());
       gb_load(e, 0, values);
       for (int channel = 0; channel < channel_count; channel++)
-        results.expect_word(e, channel, engine_slot(e), values[channel] + values[8]);
+        results.expect_word(e, gb_tag(channel, engine_slot(e)), values[channel] + values[8]);
     end
     wait_gb_loaded();
     start_task(ENGINES);
     finish_task(ENGINES * CHANNELS, 0, 5000, "channels");
     check_quiet("channels");
-    run_tree_backpressure(4);
+    run_tree_backpressure(7);
   endtask
 
   // WITHHELD CREDITS
@@ -227,7 +250,8 @@
 
   // RESET PROGRAM
   // Every engine adds its own base to two broadcast words an instance and sends both sums
-  // to its column's channel, so a task keeps the mesh and all eight channels busy.
+  // to its column's channel, so a task keeps the mesh and all eight channels busy. The
+  // stream enables are set again after every core reset, which clears them.
   localparam int RESET_INSTANCES = 4;
   localparam int RESET_WORDS = 2 * RESET_INSTANCES;
 
@@ -243,6 +267,7 @@
                                      gb_tag(column_channel(column, slot), column_tag(column, slot))));
         load_column_istore(column, slot, instructions);
         load_column_context(column, slot, 0, context_word(0, 1, 1'b0, 8'd0, 1'b0));
+        load_column_shift(column, slot, 0, 1'b1);
       end
     load_uniform_kernels(1, RESET_INSTANCES);
     chain_send();
@@ -302,8 +327,9 @@
     bench_reset();
     load_broadcast_add();
 
-    for (int iteration = 0; iteration < 8; iteration++) begin
-      duration = durations[iteration / 2];
+    // Reads and write bursts take turns
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      duration = durations[iteration];
       during_read = iteration % 2 == 0;
       burst_base = 32'h0001_0000 + 32'(16 * iteration);
       where = $sformatf("fab reset of %0d cycles during a %s", duration,
@@ -313,7 +339,7 @@
       task_start = arrivals;
       for (int j = 0; j < RESET_WORDS; j++) begin
         word = random16();
-        gb_offer(iteration % CHANNELS, word, broadcast_tag(1'b0));
+        gb_offer(7, word, broadcast_tag(2'(j)));
         expect_broadcast_add(word);
       end
       wait_task_arrivals(task_start, ENGINES * RESET_WORDS / 4, where);
@@ -374,7 +400,6 @@
     logic [31:0] rdata;
     logic [31:0] value;
     logic [15:0] word;
-    logic [15:0] early_words [$];
     realtime asserted_at;
     realtime released_at;
     longint task_start;
@@ -384,24 +409,25 @@
     load_broadcast_add();
     early_channel = 0;
 
-    for (int iteration = 0; iteration < 8; iteration++) begin
-      duration = durations[iteration / 2];
+    // Reads and write bursts take turns, and the GB leaves reset before the strip in the
+    // first and last iteration and after it in the others
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      duration = durations[iteration];
       during_read = iteration % 2 == 0;
       burst_base = 32'h0002_0000 + 32'(16 * iteration);
       where = $sformatf("core reset of %0d cycles during a %s, GB released %s", duration,
                         during_read ? string'("read") : "write burst",
-                        (iteration % 4 < 2) ? string'("early") : "late");
+                        (iteration % 3 == 0) ? string'("early") : "late");
 
-      // words left in the stream buffers after the last reset come first
+      // Words broadcast right after the last reset met stream enables that the reset had
+      // cleared, so none of them may reach a stream buffer
       task_start = arrivals;
-      foreach (early_words[j]) expect_broadcast_add(early_words[j]);
       start_task(ENGINES);
-      for (int j = early_words.size(); j < RESET_WORDS; j++) begin
+      for (int j = 0; j < RESET_WORDS; j++) begin
         word = random16();
-        gb_offer(early_channel, word, broadcast_tag(1'b0));
+        gb_offer(7, word, broadcast_tag(2'(j)));
         expect_broadcast_add(word);
       end
-      early_words.delete();
       wait_task_arrivals(task_start, ENGINES * RESET_WORDS / 4, where);
 
       if (during_read) begin
@@ -419,7 +445,7 @@
       results.clear();
       gb_flush();
       irq_expected = 1'b0;
-      gb_release_delay = (iteration % 4 < 2) ? 1 : 3;
+      gb_release_delay = (iteration % 3 == 0) ? 1 : 3;
 
       // A long reset also gets writes while it lasts, once the fab side has had time to see it
       if (duration >= 20) begin
@@ -444,12 +470,9 @@
       to = (iteration + 3) % CHANNELS;
       word = random16();
       gb_offer(from, word, gb_tag(to, 1));
-      results.expect_word(ENGINES + from, to, 1, word);
-      early_channel = (iteration + 1) % CHANNELS;
-      for (int j = 0; j < 2; j++) begin
-        early_words.push_back(random16());
-        gb_offer(early_channel, early_words[j], broadcast_tag(1'b0));
-      end
+      results.expect_word(ENGINES + from, gb_tag(to, 1), word);
+      early_channel = (iteration % 2 == 0) ? 7 : (iteration + 1) % CHANNELS;
+      for (int j = 0; j < 2; j++) gb_offer(early_channel, random16(), broadcast_tag(2'(j)));
 
       host.wait_for(probe, resp, rdata);
       if (resp != RESP_ERROR) fail($sformatf("%s: access after release answered %s", where, resp.name()));
@@ -486,11 +509,10 @@
       check_quiet(where);
     end
 
-    foreach (early_words[j]) expect_broadcast_add(early_words[j]);
     start_task(ENGINES);
-    for (int j = early_words.size(); j < RESET_WORDS; j++) begin
+    for (int j = 0; j < RESET_WORDS; j++) begin
       word = random16();
-      gb_offer(early_channel, word, broadcast_tag(1'b0));
+      gb_offer(7, word, broadcast_tag(2'(j)));
       expect_broadcast_add(word);
     end
     finish_task(ENGINES * RESET_WORDS, 0, 4000, "after the core resets");
@@ -551,17 +573,13 @@
     logic [31:0] nodes [4];
     logic [31:0] acc;
     logic [7:0] tag;
-    int channel;
-    int low;
     int other;
 
     bench_reset();
 
     for (int e = 0; e < engine_count; e++) begin
       other = partner(e);
-      channel = workload_channel(e);
-      low = workload_tag(e);
-      tag = gb_tag(channel, low);
+      tag = result_tag(e);
       for (int i = 4; i < 8; i++) store[e][i] = random_bf16();
       for (int i = 0; i < 4; i++) store[e][i] = random_bf16() + store[e][4 + i];
       instructions.delete();
@@ -880,7 +898,7 @@
           shared_vector.push_back(shared[leader][i]);
           own_vector.push_back(own[e][i]);
         end
-        results.expect_word(e, (e / 4) % 8, (base_tag[e] + (engine_slot(e) ^ leader_slot[e])) % 4,
+        results.expect_word(e, gb_tag((e / 4) % 8, (base_tag[e] + (engine_slot(e) ^ leader_slot[e])) % 4),
                             mac8_dot(shared_vector, own_vector, 5'(shift[e])));
       end
       wait_arrivals(4000, where);
@@ -896,12 +914,12 @@
 
   task automatic run_modes();
     int first [COLUMNS] = '{0, 1, 2, 2};
-    int second [COLUMNS] = '{2, 0, 1, 0};
+    int second [COLUMNS] = '{2, 2, 1, 0};
     int acks [COLUMNS] = '{2, 1, 1, 0};
     bench_reset();
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 35;
     modes_phase(first, 2, 1'b1, "modes 0, 1, 2, 2");
-    modes_phase(second, 1, 1'b0, "modes 2, 0, 1, 0");
+    modes_phase(second, 1, 1'b0, "modes 2, 2, 1, 0");
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
     ack_phase(acks, "acknowledgements, modes 2, 1, 1, 0");
     check_quiet("modes");

@@ -64,8 +64,13 @@
     foreach (words[i]) engine_data(engine, {16'd0, words[i]});
   endfunction
 
-  function automatic void load_shift(int engine, int shift);
-    engine_header(CFG_ENGCFG, engine, 0, 0, 8'(shift));
+  // ENGCFG carries OUT_SHIFT in immediate[4:0] and the stream enable in immediate[5]
+  function automatic logic [7:0] engine_setting(int shift, bit stream);
+    return {2'b00, stream, 5'(shift)};
+  endfunction
+
+  function automatic void load_shift(int engine, int shift, bit stream = 1'b0);
+    engine_header(CFG_ENGCFG, engine, 0, 0, engine_setting(shift, stream));
   endfunction
 
   // Kernel entries for all four nodes of one scheduler slot in every tile of a column
@@ -90,8 +95,8 @@
     chain_add(column, word);
   endfunction
 
-  function automatic void load_column_shift(int column, int slot, int shift);
-    column_header(CFG_ENGCFG, column, slot, 0, 0, 8'(shift));
+  function automatic void load_column_shift(int column, int slot, int shift, bit stream = 1'b0);
+    column_header(CFG_ENGCFG, column, slot, 0, 0, engine_setting(shift, stream));
   endfunction
 
   function automatic void load_column_mode(int column, int mode);

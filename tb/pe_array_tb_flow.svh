@@ -23,7 +23,7 @@
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++) begin
         load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
-        load_column_shift(column, slot, 3);
+        load_column_shift(column, slot, 3, 1'b1);
       end
     load_uniform_kernels(1, 1);
     for (int e = 0; e < engine_count; e++) begin
@@ -32,7 +32,7 @@
         instructions.push_back(instr(OP_NOP, 1'b0, ((delay > 32) ? 32 : delay) - 1, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0,
                                      8'd0));
       instructions.push_back(instr(OP_MAC8, 1'b1, TREE_WORDS - 1, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1,
-                                   gb_tag(workload_channel(e), workload_tag(e))));
+                                   result_tag(e)));
       load_istore(e, 0, instructions);
     end
     chain_send();
@@ -47,7 +47,7 @@
     end
     wait_gb_loaded();
 
-    foreach (stream[j]) gb_offer(channel, stream[j], broadcast_tag(1'b0));
+    foreach (stream[j]) gb_offer(channel, stream[j], broadcast_tag(2'(j)));
     repeat (100) @(posedge core_clk);
     start_task(ENGINES);
     finish_task(ENGINES, 0, 5000, $sformatf("tree of channel %0d", channel));
@@ -94,7 +94,7 @@
         words.push_back(values[s][i]);
       end
       gb_load(sources[s], 0, words);
-      for (int i = 0; i < RR_WORDS; i++) results.expect_word(sources[s], 0, s, values[s][i % STORE_ENTRIES]);
+      for (int i = 0; i < RR_WORDS; i++) results.expect_word(sources[s], gb_tag(0, s), values[s][i % STORE_ENTRIES]);
     end
     wait_gb_loaded();
 
@@ -286,8 +286,8 @@
       words.push_back(flow_code(e, 3));
       gb_load(e, 0, words);
       for (int round = 0; round < ACK_INSTANCES; round++) begin
-        results.expect_word(e, channel, (base + (engine_slot(e) ^ leader_slot)) % 4, flow_code(e, 2));
-        results.expect_word(ENGINES + CHANNELS + e, channel, (base + (engine_slot(e) ^ leader_slot)) % 4,
+        results.expect_word(e, gb_tag(channel, (base + (engine_slot(e) ^ leader_slot)) % 4), flow_code(e, 2));
+        results.expect_word(ENGINES + CHANNELS + e, gb_tag(channel, (base + (engine_slot(e) ^ leader_slot)) % 4),
                             flow_code(e, 3));
       end
     end
@@ -324,7 +324,7 @@
       instructions.delete();
       instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
       instructions.push_back(instr(OP_SEND, 1'b1, STORE_ENTRIES - 1, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1,
-                                   gb_tag(workload_channel(engine), workload_tag(engine))));
+                                   result_tag(engine)));
       load_istore(engine, 0, instructions);
       for (int node = 0; node < 4; node++)
         nodes[node] = (node == 0) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;

@@ -1,10 +1,11 @@
   // RESULT CHECKER
-  // Words of one source reach a channel in order, but sources that share a channel and tag
-  // interleave freely. Each (channel, low tag) group is therefore checked as a set of
-  // possible read positions, one per source stream, so equal values from two sources can
-  // never be matched to the wrong stream for good.
+  // Words of one source reach a channel in order, but sources that share a tag interleave
+  // freely. Each tag is therefore checked as a set of possible read positions, one per source
+  // stream, so equal values from two sources can never be matched to the wrong stream for
+  // good. Results of the workload map go instead to the row of the engine that their tag
+  // names, in arrival order, as the GB places them.
   localparam int SOURCES = 2 * ENGINES + CHANNELS;   // engines, looped-back channels, node 3 of each engine
-  localparam int GROUPS = CHANNELS * 4;
+  localparam int GROUPS = 256;
   localparam int GROUP_STREAMS = 16;
   localparam int GROUP_STATES = 64;
 
@@ -16,6 +17,9 @@
   bit           stream_listed [SOURCES * GROUPS];
   int           group_streams [GROUPS][$];
   group_state_t group_states [GROUPS][$];
+  logic [15:0]  row_values [][$];
+  int           row_taken [ENGINES];
+  bit           placing = 1'b0;
   int           outstanding = 0;
   longint       arrivals = 0;
   longint       first_arrival_cycle = -1;
@@ -32,28 +36,57 @@
         group_states[group].delete();
         group_states[group].push_back('0);
       end
+      row_values = new[ENGINES];
+      for (int e = 0; e < engine_count; e++) row_taken[e] = 0;
       outstanding = 0;
     endfunction
 
-    function void expect_word(int source, int channel, int tag_low, logic [15:0] value);
+    function void expect_word(int source, logic [7:0] tag, logic [15:0] value);
       int group;
       int key;
-      group = 4 * channel + tag_low;
+      group = int'(tag);
       key = GROUPS * source + group;
       if (!stream_listed[key]) begin
         if (group_streams[group].size() == GROUP_STREAMS) begin
-          fail($sformatf("more than %0d sources on channel %0d tag %0d", GROUP_STREAMS, channel, tag_low));
+          fail($sformatf("more than %0d sources with tag %h", GROUP_STREAMS, tag));
           return;
         end
         group_streams[group].push_back(key);
         stream_listed[key] = 1'b1;
       end
       if (expect_values[key].size() == 255) begin
-        fail($sformatf("source %0d queues over 255 words on channel %0d", source, channel));
+        fail($sformatf("source %0d queues over 255 words with tag %h", source, tag));
         return;
       end
       expect_values[key].push_back(value);
       outstanding++;
+    endfunction
+
+    // The next result of an engine on its workload channel and tag
+    function void expect_placed(int engine, logic [15:0] value);
+      row_values[engine].push_back(value);
+      outstanding++;
+    endfunction
+
+    function void place_arrival(int channel, logic [15:0] data, logic [7:0] tag);
+      int engine;
+      int column;
+      engine = result_engine(tag);
+      if (engine < 0 || workload_channel(engine) != channel) begin
+        fail($sformatf("channel %0d delivered tag %h, which names no engine that stores there (data %h)", channel,
+                       tag, data));
+        return;
+      end
+      column = row_taken[engine];
+      row_taken[engine]++;
+      if (column >= row_values[engine].size())
+        fail($sformatf("tag %h places %h at engine (%0d,%0d) column %0d, past its %0d results", tag, data,
+                       engine_x(engine), engine_y(engine), column, row_values[engine].size()));
+      else if (row_values[engine][column] != data)
+        fail($sformatf("tag %h places %h at engine (%0d,%0d) column %0d, which holds %h", tag, data, engine_x(engine),
+                       engine_y(engine), column, row_values[engine][column]));
+      else
+        outstanding--;
     endfunction
 
     function string group_heads(int group);
@@ -94,8 +127,12 @@
                        gb_channel(tag), channel, tag, data));
         return;
       end
+      if (placing) begin
+        place_arrival(channel, data, tag);
+        return;
+      end
 
-      group = 4 * channel + int'(tag[1:0]);
+      group = int'(tag);
       for (int s = 0; s < group_states[group].size(); s++) begin
         state = group_states[group][s];
         for (int i = 0; i < group_streams[group].size(); i++) begin
@@ -125,9 +162,19 @@
     endfunction
 
     function void report_missing();
+      int missing;
       for (int group = 0; group < group_count; group++)
-        if (group_heads(group) != " nothing")
-          $display("  channel %0d tag %0d still expects%s", group / 4, group % 4, group_heads(group));
+        if (group_streams[group].size() > 0 && group_heads(group) != " nothing")
+          $display("  tag %h still expects%s", 8'(group), group_heads(group));
+      missing = 0;
+      for (int e = 0; e < engine_count; e++)
+        if (row_taken[e] < row_values[e].size()) begin
+          if (missing < 8)
+            $display("  engine (%0d,%0d) holds %0d of %0d results", engine_x(e), engine_y(e), row_taken[e],
+                     row_values[e].size());
+          missing++;
+        end
+      if (missing > 8) $display("  and %0d more engines with results missing", missing - 8);
     endfunction
 
   endclass
@@ -146,7 +193,7 @@
   int       gb_out_buffer [CHANNELS];   // words the GB has taken and not drained
   int       gb_initial_left [CHANNELS];
   int       gb_drain_percent [CHANNELS];
-  int       gb_in_credit_level [CHANNELS];
+  int       gb_in_credit_level [CHANNELS];   // gb_in credits after the first reset, for waits
   int       gb_release_delay = 2;       // core_clk edges from core_rst_n release to the GB's
   int       gb_live_cycles = 0;
   int       gb_stale_words = 0;
@@ -229,20 +276,23 @@
         fail("gb_in_credit or gb_out_valid unknown after reset");
       for (int c = 0; c < channel_count; c++) begin
         if (gb_in_credit[c] && gb_live_cycles > 8) gb_in_credits[c]++;
-        if (gb_in_credit_level[c] >= 0 && gb_in_credits[c] > gb_in_credit_level[c])
-          fail($sformatf("channel %0d returned %0d gb_in credits for a buffer of %0d", c, gb_in_credits[c],
-                         gb_in_credit_level[c]));
+        if (gb_in_credits[c] > ARRAY_CREDITS)
+          fail($sformatf("channel %0d returned %0d gb_in credits, more than the %0d an input grants", c,
+                         gb_in_credits[c], ARRAY_CREDITS));
 
+        // The GB's count is never below the array's, so a data word that finds it at 1 was sent
+        // on the array's last credit.
         if (gb_out_valid[c] && gb_live_cycles > 8) begin
           if (gb_out_held[c] == 0) fail($sformatf("channel %0d sent a word to the GB without a credit", c));
-          else gb_out_held[c]--;
+          else if (gb_out_held[c] == 1) fail($sformatf("channel %0d sent a data word to the GB on its last credit", c));
+          if (gb_out_held[c] > 0) gb_out_held[c]--;
           gb_out_buffer[c]++;
           results.check_arrival(c, gb_out_data[16*c +: 16], gb_out_tag[8*c +: 8]);
           if (c == watch_channel) watch_tags.push_back(gb_out_tag[8*c +: 8]);
           flow_word_seen(gb_out_data[16*c +: 16]);
         end
 
-        if (gb_queue[c].size() > 0 && gb_in_credits[c] > 0) begin
+        if (gb_queue[c].size() > 0 && gb_in_credits[c] >= 2) begin
           word = gb_queue[c].pop_front();
           valid_next[c] = 1'b1;
           gb_in_data[16*c +: 16] <= word.data;
@@ -250,7 +300,7 @@
           gb_in_credits[c]--;
         end
 
-        if (gb_live_cycles > 8 && gb_initial_left[c] > 0) begin
+        if (gb_live_cycles > 16 && gb_initial_left[c] > 0) begin
           credit_next[c] = 1'b1;
           gb_initial_left[c]--;
           gb_out_held[c]++;
@@ -265,20 +315,16 @@
     gb_out_credit <= credit_next;
   end
 
-  // Credits are conserved: once traffic has stopped, the GB holds as many gb_in credits on
-  // every channel as after power-up, also after core resets, and has handed back its own.
+  // Credits are conserved: once traffic has stopped, the GB holds all the gb_in credits an
+  // input grants on every channel, also after core resets, and has its own handed back.
   task automatic check_quiet(string where);
     repeat (60) @(posedge core_clk);
     for (int c = 0; c < channel_count; c++) begin
       if (gb_queue[c].size() != 0)
         fail($sformatf("%s: channel %0d still holds %0d words for the array", where, c, gb_queue[c].size()));
       if (gb_in_credit_level[c] < 0) gb_in_credit_level[c] = gb_in_credits[c];
-      if (gb_in_credits[c] != gb_in_credit_level[c] || gb_in_credits[c] == 0 || gb_in_credits[c] > 32)
-        fail($sformatf("%s: channel %0d holds %0d gb_in credits, %0d before", where, c, gb_in_credits[c],
-                       gb_in_credit_level[c]));
-      if (gb_in_credits[c] != gb_in_credits[0])
-        fail($sformatf("%s: channel %0d holds %0d gb_in credits, channel 0 %0d", where, c, gb_in_credits[c],
-                       gb_in_credits[0]));
+      if (gb_in_credits[c] != ARRAY_CREDITS)
+        fail($sformatf("%s: channel %0d holds %0d gb_in credits of %0d", where, c, gb_in_credits[c], ARRAY_CREDITS));
       if (gb_out_buffer[c] != 0 || gb_out_held[c] != GB_CREDITS)
         fail($sformatf("%s: channel %0d gb_out credits %0d of %0d returned", where, c, gb_out_held[c],
                        GB_CREDITS));

@@ -26,8 +26,14 @@
     return 2 * tile_row(engine / 4) + (engine % 4) / 2;
   endfunction
 
-  // WORKLOAD CHANNEL MAP
-  // Results stay off the H tree of channel 4 and below one word a cycle on every channel.
+  function automatic int engine_at(int x, int y);
+    return 4 * tile_at(x / 2, y / 2) + 2 * (y % 2) + x % 2;
+  endfunction
+
+  // WORKLOAD RESULT MAP
+  // Each engine stores through one channel with a tag of its own there: the west arm east
+  // along its row, the bottom arm east and then north, and the GB places every result by
+  // its tag.
   function automatic int workload_channel(int engine);
     int x;
     int y;
@@ -35,18 +41,34 @@
     y = engine_y(engine);
     if (x >= 4) return x;
     if (y >= 4) return y - 4;
-    if (y == 3) return 4;
     return 4 + x;
   endfunction
 
-  // Engines sharing a channel get the low tag bits in turn, which keeps the result streams
-  // of one channel apart as far as two bits allow.
-  function automatic int workload_tag(int engine);
-    int position;
-    position = 0;
-    for (int other = 0; other < engine; other++)
-      if (workload_channel(other) == workload_channel(engine)) position++;
-    return position % 4;
+  function automatic logic [7:0] result_tag(int engine);
+    int x;
+    int y;
+    x = engine_x(engine);
+    y = engine_y(engine);
+    if (x >= 4) return gb_tag(x, 4 + y);
+    if (y >= 4) return gb_tag(y - 4, x);
+    return gb_tag(4 + x, y);
+  endfunction
+
+  // The engine whose result a GB tag names, or -1, decoded as the GB does
+  function automatic int result_engine(logic [7:0] tag);
+    int code;
+    int row;
+    int low;
+    code = int'(tag[7:5]);
+    row = int'(tag[4:2]);
+    low = int'(tag[1:0]);
+    if (row < 4) return -1;
+    case (code)
+      4: return engine_at(low, row);
+      5: return engine_at(row - 4, low);
+      6: return engine_at(row, low);
+      default: return -1;
+    endcase
   endfunction
 
   // COLUMN CHANNEL MAP

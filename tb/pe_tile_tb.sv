@@ -5,8 +5,9 @@ module pe_tile_tb;
 
   localparam int OPERAND_DEPTH = 16;
   localparam int LANES = 8;                 // lane k is side k / 2, lane k % 2
-  localparam int RX_DEPTH = 6;              // a neighbour router's buffer, which the tile's credit counters assume
-  localparam int RESET_CREDIT_DELAY = 9;    // edges out of reset before a credit may be seen
+  localparam int RX_CREDITS = 7;            // a neighbour input's data and acknowledgement buffers together
+  localparam int RESET_CREDIT_DELAY = 17;   // edges out of reset before a credit may be seen
+  localparam int RESET_DROP_CYCLES = 8;     // cycles out of reset in which words and credits are dropped
   localparam int RESET_ENTRY_SLACK = 1;     // edges in reset before the outputs must be idle
 
   // CLOCK, RESET AND WATCHDOG
@@ -107,6 +108,8 @@ module pe_tile_tb;
 
   logic [7:0] send_tag [LANES][$];
   logic [15:0] send_data [LANES][$];
+  logic [23:0] send_ack [LANES][$];        // acknowledgements, sent ahead of data words
+  int acks_on_last_credit [LANES];          // sent while data words waited for a second credit
   int send_credit [LANES];
   bit send_credit_reg [LANES];
   int send_idle_percent [LANES];
@@ -118,9 +121,11 @@ module pe_tile_tb;
   int rx_window [LANES];
   int rx_buffer [LANES];
   int rx_initial_left [LANES];
-  int rx_depth [LANES];
   int rx_stall_percent [LANES];
   bit rx_hold [LANES];
+  int stale_word_lane;                      // a word and a credit pulse that arrive too early after reset
+  int stale_credit_lane;
+  int stale_at;
   int received_count [LANES];
   longint last_receive_cycle [LANES];
   expect_word_t expected [LANES][$];
@@ -194,34 +199,36 @@ module pe_tile_tb;
     if (fabric.errors.size() > 0) fail($sformatf("model: %s", fabric.errors[0]));
   endtask
 
-  // Matches a word to the oldest expected word of some source on that lane. A node frees its
-  // contexts only once its results have been injected, so on a shared lane its
-  // acknowledgement must not overtake them.
+  // An acknowledgement is its kind and its target. The tag's low five bits and the data's high
+  // byte are ignored by every router, so the tile may forward them changed.
+  function automatic bit same_word(logic [7:0] tag_a, logic [15:0] data_a, logic [7:0] tag_b, logic [15:0] data_b);
+    if (tag_kind(tag_a) == TAG_ACK || tag_kind(tag_b) == TAG_ACK)
+      return tag_kind(tag_a) == tag_kind(tag_b) && data_a[7:0] == data_b[7:0];
+    return tag_a == tag_b && data_a == data_b;
+  endfunction
+
+  // Acknowledgements never wait behind data words, so those of a source form a stream of their
+  // own, which may overtake the source's data words.
+  function automatic int order_key(expect_word_t item);
+    return 2 * item.source + int'(tag_kind(item.tag) == TAG_ACK);
+  endfunction
+
+  // Matches a word to the oldest expected word of some source on that lane
   function automatic bit take_expected(int k, logic [7:0] tag, logic [15:0] data);
     bit passed [int];
-    int source;
-    int earlier;
+    int key;
     for (int i = 0; i < expected[k].size(); i++) begin
-      source = expected[k][i].source;
-      if (passed.exists(source)) continue;
-      if (expected[k][i].tag == tag && expected[k][i].data == data) begin
+      key = order_key(expected[k][i]);
+      if (passed.exists(key)) continue;
+      if (same_word(expected[k][i].tag, expected[k][i].data, tag, data)) begin
         for (int j = i + 1; j < expected[k].size(); j++)
-          if (!passed.exists(expected[k][j].source) && expected[k][j].source != source &&
-              expected[k][j].tag == tag && expected[k][j].data == data)
+          if (!passed.exists(order_key(expected[k][j])) && order_key(expected[k][j]) != key &&
+              same_word(expected[k][j].tag, expected[k][j].data, tag, data))
             ambiguous_matches++;
-        if (source < 1024 && (source / 4) % 4 == PATH_ACK) begin
-          for (int j = 0; j < i; j++) begin
-            earlier = expected[k][j].source;
-            if (earlier < 1024 && earlier / 16 == source / 16 && earlier % 4 == source % 4 &&
-                ((earlier / 4) % 4 == PATH_FU || (earlier / 4) % 4 == PATH_DRAIN))
-              fail($sformatf("lane %s: acknowledgement %s overtook result %s of its node", lane_name(k),
-                             word_text(tag, data), word_text(expected[k][j].tag, expected[k][j].data)));
-          end
-        end
         expected[k].delete(i);
         return 1'b1;
       end
-      passed[source] = 1'b1;
+      passed[key] = 1'b1;
     end
     return 1'b0;
   endfunction
@@ -231,8 +238,8 @@ module pe_tile_tb;
     bit passed [int];
     text = "";
     for (int i = 0; i < expected[k].size(); i++) begin
-      if (passed.exists(expected[k][i].source)) continue;
-      passed[expected[k][i].source] = 1'b1;
+      if (passed.exists(order_key(expected[k][i]))) continue;
+      passed[order_key(expected[k][i])] = 1'b1;
       text = {text, " [", word_text(expected[k][i].tag, expected[k][i].data), "]"};
     end
     return (text == "") ? " none" : text;
@@ -252,7 +259,7 @@ module pe_tile_tb;
       fail($sformatf("lane %s: unexpected %s, expected heads:%s%s", lane_name(k), word_text(tag, data),
                      expected_heads(k), (ambiguous_matches > 0) ?
                      $sformatf(" (%0d earlier words matched more than one source)", ambiguous_matches) : ""));
-    if (tag == ACK_TAG) begin
+    if (tag_kind(tag) == TAG_ACK) begin
       if (acks_seen.exists(data[7:0])) acks_seen[data[7:0]]++;
       else acks_seen[data[7:0]] = 1;
     end
@@ -330,12 +337,15 @@ module pe_tile_tb;
       if (checking && live && mesh_out_valid[side][lane] !== 1'b0) begin
         if (mesh_out_valid[side][lane] !== 1'b1) fail($sformatf("out_valid unknown on lane %s", lane_name(k)));
         if (rx_window[k] == 0) fail($sformatf("lane %s sent a word without a credit", lane_name(k)));
+        if (rx_window[k] == 1 && tag_kind(mesh_out_tag[side][8 * lane +: 8]) != TAG_ACK)
+          fail($sformatf("lane %s sent %s on its last credit", lane_name(k),
+                         word_text(mesh_out_tag[side][8 * lane +: 8], mesh_out_data[side][16 * lane +: 16])));
         rx_window[k]--;
         rx_buffer[k]++;
         receive_word(k, mesh_out_tag[side][8 * lane +: 8], mesh_out_data[side][16 * lane +: 16]);
       end
       pulse = 1'b0;
-      if (out_of_reset >= 8 && rx_initial_left[k] > 0) begin
+      if (out_of_reset >= 16 && rx_initial_left[k] > 0) begin
         pulse = 1'b1;
         rx_initial_left[k]--;
       end else if (rx_buffer[k] > 0 && !rx_hold[k] && $urandom_range(0, 99) >= rx_stall_percent[k]) begin
@@ -343,6 +353,8 @@ module pe_tile_tb;
         rx_buffer[k]--;
       end
       if (pulse) rx_window[k]++;
+      // A pulse inside the tile's first cycles out of reset, which it must ignore
+      if (checking && rst_now && out_of_reset == stale_at && k == stale_credit_lane) pulse = 1'b1;
       mesh_out_credit[side][lane] <= pulse;
 
       // sender, whose credit input passes a port register as at a tile
@@ -360,13 +372,25 @@ module pe_tile_tb;
         credits_seen[k]++;
         send_credit_reg[k] = 1'b1;
       end
+      // Data and broadcast words need two credits, so that one always stays free for an
+      // acknowledgement, which goes first
       mesh_in_valid[side][lane] <= 1'b0;
-      if (live && send_tag[k].size() > 0 && send_credit[k] > 0 &&
-          $urandom_range(0, 99) >= send_idle_percent[k]) begin
+      if (checking && rst_now && out_of_reset == stale_at && k == stale_word_lane) begin
+        mesh_in_valid[side][lane] <= 1'b1;
+        mesh_in_tag[side][8 * lane +: 8] <= engine_tag(2, 6, 0);
+        mesh_in_data[side][16 * lane +: 16] <= 16'hDEAD;
+      end else if (live && (send_ack[k].size() > 0 && send_credit[k] >= 1 ||
+                            send_tag[k].size() > 0 && send_credit[k] >= 2) &&
+                   $urandom_range(0, 99) >= send_idle_percent[k]) begin
         logic [7:0] tag;
         logic [15:0] data;
-        tag = send_tag[k].pop_front();
-        data = send_data[k].pop_front();
+        if (send_ack[k].size() > 0) begin
+          {tag, data} = send_ack[k].pop_front();
+          if (send_credit[k] == 1 && send_tag[k].size() > 0) acks_on_last_credit[k]++;
+        end else begin
+          tag = send_tag[k].pop_front();
+          data = send_data[k].pop_front();
+        end
         send_credit[k]--;
         sent_count[k]++;
         last_send_cycle[k] = cycle;
@@ -429,13 +453,15 @@ module pe_tile_tb;
     for (int k = 0; k < LANES; k++) begin
       send_tag[k].delete();
       send_data[k].delete();
+      send_ack[k].delete();
+      acks_on_last_credit[k] = 0;
       send_credit[k] = 0;
       send_credit_reg[k] = 1'b0;
       credits_seen[k] = 0;
       first_credit_cycle[k] = -1;
       rx_window[k] = 0;
       rx_buffer[k] = 0;
-      rx_initial_left[k] = rx_depth[k];
+      rx_initial_left[k] = RX_CREDITS;
       expected[k].delete();
     end
     cfg_queue.delete();
@@ -483,12 +509,16 @@ module pe_tile_tb;
   endtask
 
   task automatic send_word(int k, logic [7:0] tag, logic [15:0] data);
-    send_tag[k].push_back(tag);
-    send_data[k].push_back(data);
+    if (tag_kind(tag) == TAG_ACK) begin
+      send_ack[k].push_back({tag, data});
+    end else begin
+      send_tag[k].push_back(tag);
+      send_data[k].push_back(data);
+    end
   endtask
 
   function automatic bit senders_empty();
-    for (int k = 0; k < LANES; k++) if (send_tag[k].size() > 0) return 1'b0;
+    for (int k = 0; k < LANES; k++) if (send_tag[k].size() > 0 || send_ack[k].size() > 0) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -547,6 +577,9 @@ module pe_tile_tb;
     cycle = 0;
     watchdog_cycle = 200000;
     sts_traffic_percent = 0;
+    stale_word_lane = -1;
+    stale_credit_lane = -1;
+    stale_at = -1;
     checking = 1'b0;
     rst_now = 1'b0;
     rst_prev = 1'b0;
@@ -564,7 +597,6 @@ module pe_tile_tb;
       mesh_out_credit[side] = 2'b00;
     end
     for (int k = 0; k < LANES; k++) begin
-      rx_depth[k] = RX_DEPTH;
       rx_stall_percent[k] = 0;
       rx_hold[k] = 1'b0;
       send_idle_percent[k] = 0;
@@ -593,6 +625,7 @@ module pe_tile_tb;
       "config": test_config();
       "reset": test_reset();
       "notch_h": test_notch_h();
+      "ack_lane": test_ack_lane();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

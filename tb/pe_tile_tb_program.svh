@@ -18,8 +18,9 @@
     program_words.push_back(header(CFG_START, 0, 0, 0));
   endtask
 
-  task automatic add_shift(int engine, int shift);
-    program_words.push_back(header(CFG_ENGCFG, engine, 0, 0, 8'(shift)));
+  // OUT_SHIFT in immediate[4:0], the stream enable in immediate[5]
+  task automatic add_shift(int engine, int shift, bit stream = 1'b0);
+    program_words.push_back(header(CFG_ENGCFG, engine, 0, 0, {2'b00, stream, 5'(shift)}));
   endtask
 
   task automatic add_block(logic [3:0] kind, int engine, int index, logic [31:0] words[$]);

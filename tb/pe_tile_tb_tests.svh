@@ -24,7 +24,7 @@
   // Each engine keeps a 16-entry stationary vector and four nodes take 16-word dot products from
   // one broadcast stream, so that the nodes that drain leave the issue slots to the others. The
   // nodes share one instruction, and each engine's results follow the stream in issue order
-  // whichever node takes a block.
+  // whichever node takes a block. The tree enters tile (1,2) from the south in both columns.
   task automatic test_workload();
     int instances;
     int results;
@@ -50,12 +50,18 @@
       weights.delete();
       for (int i = 0; i < 16; i++) weights.push_back(random_bf16());
       add_opstore(e, 0, weights);
+      add_shift(e, 0, 1'b1);
     end
     add_start();
     send_program();
 
     result_cycles.delete();
-    for (int i = 0; i < 4 * 16 * instances; i++) send_word(E0, broadcast_tag(1'b0), random_bf16());
+    for (int i = 0; i < 4 * 16 * instances; i++) begin
+      logic [15:0] value;
+      value = random_bf16();
+      send_word(S0, broadcast_tag(2'(i)), value);
+      send_word(S1, broadcast_tag(2'(i)), value);
+    end
     wait_quiet(8000, "workload");
 
     results = 16 * instances;
@@ -386,6 +392,7 @@
     values.delete();
     for (int i = 0; i < 3; i++) values.push_back(corner_value());
     add_opstore(2, 0, values);
+    add_shift(2, 0, 1'b1);
 
     // Four nodes of one-instruction instances on EE0 (ADD) and EE1 (one-MAC MAC8)
     words.delete();
@@ -484,6 +491,63 @@
     producers.delete();
     if (flow_words != 24) fail($sformatf("slow consumer got %0d of 24 words", flow_words));
     wait_quiet(2000, "producers and consumers");
+
+    // EE0 sends a sum to its own context 1, which node 1 adds to entry 2 and sends out W0
+    add_clear_kernels();
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, engine_tag(2, 4, 1)));
+    words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 12, 1'b0, 1'b0, 2, 1'b1, engine_tag(0, 4, 1)));
+    add_istore(0, 0, words);
+    words.delete();
+    words.push_back(context_word(12, 1, 1'b0, 8'd0, 1'b0));
+    add_context(0, 1, words);
+    words.delete();
+    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0));
+    words.push_back(kernel_entry(1, 1, 0, 1'b0, 0, 1'b0, 1, 4'b0010, 0));
+    add_kernel(0, words);
+    values.delete();
+    for (int i = 0; i < 3; i++) values.push_back(corner_value());
+    add_opstore(0, 0, values);
+    add_start();
+    send_program();
+    wait_quiet(1000, "a result into the engine's own context");
+
+    // Four words into each of four 3-entry contexts, one context after another, so each
+    // context wraps while the others stand at other fill positions
+    add_clear_kernels();
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b1, 5, 1'b1, 4, 1'b0, 1'b0, 10, 1'b1, engine_tag(0, 4, 2)));
+    add_istore(0, 0, words);
+    words.delete();
+    for (int c = 0; c < 4; c++) words.push_back(context_word(4 + 3 * c, 3, 1'b0, 8'd0, 1'b0));
+    add_context(0, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 16, 4'b1111, 0));
+    add_kernel(0, words);
+    add_start();
+    send_program();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 4; i++) send_word(W0, engine_tag(2, 4, c), corner_value());
+    wait_quiet(1000, "contexts wrapping in turn");
+
+    // EE3's node 2 drains a BF16 dot product into entry 9 and its FLOW sends that entry at
+    // once, so node 2 may leave DRAIN only when its own drain result is written
+    add_clear_kernels();
+    words.delete();
+    words.push_back(instr(OP_MACBF, 1'b1, 5, 1'b1, 0, 1'b0, 1'b0, 6, 1'b0, 8'd9));
+    words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 9, 1'b0, 1'b0, 0, 1'b1, engine_tag(3, 7, 0)));
+    add_istore(3, 0, words);
+    words.delete();
+    words.push_back(32'd0);
+    words.push_back(32'd0);
+    words.push_back(kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 0, 4'b0000, 0));
+    add_kernel(3, words);
+    values.delete();
+    for (int i = 0; i < 12; i++) values.push_back(random_bf16());
+    add_opstore(3, 0, values);
+    add_start();
+    send_program();
+    wait_quiet(1000, "FLOW right after a BF16 drain");
   endtask
 
   // MESH
@@ -533,7 +597,8 @@
     add_route(W0, ACK_TAG, ack_data(3, 7, 1));
     add_route(N1, ACK_TAG, ack_data(0, 0, 2));
     add_route(E1, ACK_TAG, ack_data(1, 4, 3));
-    add_route(S0, {3'd6, 3'd7, 2'd3}, {8'h5A, ack_data(2, 7, 0)});
+    add_route(E0, ACK_TAG, ack_data(2, 6, 1));
+    add_route(S0, {3'd7, 3'd6, 2'd3}, {8'h5A, ack_data(2, 7, 0)});
   endtask
 
   task automatic stream_consumers(int instances, logic [3:0] op);
@@ -550,10 +615,25 @@
       values.delete();
       for (int i = 0; i < 16; i++) values.push_back(corner_value());
       add_opstore(e, 0, values);
-      add_shift(e, $urandom_range(0, 8));
+      add_shift(e, $urandom_range(0, 8), 1'b1);
     end
     add_start();
     send_program();
+  endtask
+
+  // The stream of the tree enters tile (1,2) from the south in both columns. Broadcast words
+  // from the notch and from the north are off the tree and must be dropped where they enter.
+  task automatic send_stream(int words, bit bf16, bit off_tree);
+    logic [15:0] value;
+    for (int i = 0; i < words; i++) begin
+      value = bf16 ? random_bf16() : 16'($urandom);
+      send_word(S0, broadcast_tag(2'(i)), value);
+      send_word(S1, broadcast_tag(2'(i)), value);
+      if (off_tree) begin
+        send_word(E0, broadcast_tag(2'(i)), 16'($urandom));
+        send_word(N1, broadcast_tag(2'(i)), 16'($urandom));
+      end
+    end
   endtask
 
   task automatic test_mesh();
@@ -571,7 +651,8 @@
     wait_cycles(40);
     for (int k = 0; k < LANES; k++) begin
       initial_credits[k] = credits_seen[k];
-      if (initial_credits[k] < 2) fail($sformatf("lane %s gave %0d credits", lane_name(k), initial_credits[k]));
+      if (initial_credits[k] != RX_CREDITS)
+        fail($sformatf("lane %s gave %0d credits, not %0d", lane_name(k), initial_credits[k], RX_CREDITS));
     end
     $display("mesh: initial credits %p", initial_credits);
 
@@ -595,6 +676,15 @@
                latency);
     end
 
+    // Acknowledgements pile up behind held N1 in the acknowledgement buffers of (3,5) and
+    // (3,4), then leave with their targets intact
+    rx_hold[N1] = 1'b1;
+    for (int i = 0; i < 4 * RX_CREDITS; i++) send_word(S1, ACK_TAG, ack_data(3, 6 + i % 2, i % 4));
+    wait_cycles(80);
+    if (senders_empty()) fail("acknowledgements for held N1 were all taken");
+    rx_hold[N1] = 1'b0;
+    wait_quiet(400, "acknowledgements behind held N1");
+
     // One word a cycle through one and through three routers
     for (int pass = 0; pass < 2; pass++) begin
       int in_lane;
@@ -617,11 +707,11 @@
     end
 
     // Random traffic in every direction against stalling receivers, with a broadcast stream
-    // from channel 0 that every engine consumes
+    // that every engine consumes and broadcast words off the tree that none may see
     set_senders(30);
     set_receivers(60);
     stream_consumers(6, OP_MAC8);
-    for (int i = 0; i < 6 * 16; i++) send_word(E0, broadcast_tag(1'b1), 16'($urandom));
+    send_stream(6 * 16, 1'b0, 1'b1);
     for (int i = 0; i < 1500; i++) begin
       int pick;
       pick = $urandom_range(0, routes.size() - 1);
@@ -637,20 +727,19 @@
     end
     wait_quiet(20000, "random mesh traffic");
 
-    // Broadcast that enters from the south (orientation H) on both lanes, and one that comes
-    // down the spine from the north (orientation V)
+    // Broadcast words from the north and the notch first, which must all be dropped, then the
+    // stream from the south
     set_receivers(30);
     stream_consumers(4, OP_MACBF);
     for (int i = 0; i < 4 * 16; i++) begin
-      logic [15:0] value;
-      value = random_bf16();
-      send_word(S0, broadcast_tag(1'b1), value);
-      send_word(S1, broadcast_tag(1'b1), value);
+      send_word(N0, broadcast_tag(2'(i)), random_bf16());
+      send_word(N1, broadcast_tag(2'(i)), random_bf16());
+      send_word(E0, broadcast_tag(2'(i)), random_bf16());
+      send_word(E1, broadcast_tag(2'(i)), random_bf16());
     end
-    wait_quiet(4000, "broadcast from the south");
-    stream_consumers(4, OP_MAC8);
-    for (int i = 0; i < 4 * 16; i++) send_word(N1, broadcast_tag(1'b0), 16'($urandom));
-    wait_quiet(4000, "broadcast from the north");
+    wait_cycles(200);
+    send_stream(4 * 16, 1'b1, 1'b0);
+    wait_quiet(4000, "broadcast off the tree, then from the south");
 
     set_senders(0);
     set_receivers(0);
@@ -737,7 +826,7 @@
   // RESET
   task automatic reset_traffic(int broadcast_words);
     stream_consumers(broadcast_words / 16, OP_MACBF);
-    for (int i = 0; i < broadcast_words; i++) send_word(E0, broadcast_tag(1'b0), random_bf16());
+    send_stream(broadcast_words, 1'b1, 1'b0);
     tile_routes();
     for (int i = 0; i < 200; i++) begin
       int pick;
@@ -749,21 +838,39 @@
 
   // Coordinates come the given cycles after the first cycle out of reset, while a mesh word
   // waits at two edges from the start
-  task automatic coordinates_after_reset(int delay);
+  // A word on W0 for (2, 6) and a credit pulse on N0 arrive `stale` cycles out of reset, as from
+  // a neighbour that has not yet been reset. The word must vanish, and with N0 held the tile
+  // may then send no more than its real credits allow.
+  task automatic coordinates_after_reset(int delay, int stale);
+    int held;
     reset_tile(5, 1, 2);
     send_word(W0, engine_tag(2, 6, 0), 16'h5A5A);
     send_word(E1, engine_tag(0, 5, 1), 16'hA5A5);
+    stale_word_lane = W0;
+    stale_credit_lane = N0;
+    stale_at = stale;
     release_reset();
     wait_cycles(delay);
     add_coord(1, 2);
     add_mode(0);
     send_program();
     wait_cycles(30);
+    stale_at = -1;
     for (int k = 0; k < LANES; k++)
       if (first_credit_cycle[k] < 0)
         fail($sformatf("lane %s returned no credit after coordinates sent %0d cycles after reset", lane_name(k),
                        delay));
     wait_quiet(200, "first words after reset");
+
+    rx_hold[N0] = 1'b1;
+    held = received_count[N0];
+    for (int i = 0; i < RX_CREDITS + 2; i++) send_word(W0, engine_tag(2, 6, 0), 16'(i));
+    wait_cycles(60);
+    if (received_count[N0] - held != RX_CREDITS - 1)
+      fail($sformatf("N0 took %0d data words on %0d credits after a credit pulse %0d cycles out of reset",
+                     received_count[N0] - held, RX_CREDITS, stale));
+    rx_hold[N0] = 1'b0;
+    wait_quiet(200, "words for a held lane after reset");
     $display("reset: coordinates %0d cycles after release, first credit %0d cycles after them", delay,
              first_credit_cycle[W0] - coord_cycle);
   endtask
@@ -772,9 +879,9 @@
     int lengths[4];
     lengths = '{1, 2, 7, 20};
     watchdog_cycle = 40000;
-    coordinates_after_reset(15);
-    coordinates_after_reset(3);
-    coordinates_after_reset(1);
+    coordinates_after_reset(15, 1);
+    coordinates_after_reset(3, 3);
+    coordinates_after_reset(1, 5);
 
     // Reset in the middle of traffic, then the same again from clean state
     foreach (lengths[i]) begin
@@ -793,23 +900,13 @@
     set_receivers(0);
 
     // The chain sends coordinates right behind the reset
-    coordinates_after_reset(0);
-  endtask
-
-  // Only one broadcast stream may be in the tile at a time, so the next waits until every
-  // copy of the last has left
-  task automatic wait_broadcast();
-    bit pending;
-    do begin
-      @(negedge core_clk);
-      pending = !senders_empty();
-      for (int k = 0; k < LANES; k++)
-        for (int i = 0; i < expected[k].size(); i++) if (tag_kind(expected[k][i].tag) == TAG_BROADCAST) pending = 1'b1;
-    end while (pending);
+    coordinates_after_reset(0, 2);
   endtask
 
   // TILE (2,1) ON THE SOUTH EDGE OF THE NOTCH
-  // North lanes are channels 4 and 5. EE0 (4,2), EE1 (5,2), EE2 (4,3), EE3 (5,3).
+  // North lanes are channels 4 and 5. EE0 (4,2), EE1 (5,2), EE2 (4,3), EE3 (5,3). The tree
+  // enters from the east at (5,3) and leaves west at (4,3) and south at both columns. EE0 runs
+  // no node and keeps its stream enable clear, so it must pass the stream on untouched.
   task automatic test_notch_h();
     logic [31:0] words[$];
     logic [15:0] values[$];
@@ -823,29 +920,27 @@
       words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(4 + e % 2, e / 2)));
       add_istore(e, 0, words);
       words.delete();
-      words.push_back(kernel_entry(12, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      if (e != 0) words.push_back(kernel_entry(12, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
       add_kernel(e, words);
       values.delete();
       for (int i = 0; i < 16; i++) values.push_back(16'($urandom));
       add_opstore(e, 0, values);
-      add_shift(e, e);
+      add_shift(e, e, e != 0);
     end
     add_start();
     send_program();
 
-    // Channel 4 from the notch, then V words along rows 2 and 3 from the spine, then H words
-    // coming west along row 3 from channel 6
+    // Broadcast words from channels 4 and 5 and from the west first, all off the tree, then
+    // the stream from the east
     set_receivers(20);
-    for (int i = 0; i < 64; i++) send_word(N0, broadcast_tag(1'b0), 16'($urandom));
-    wait_broadcast();
     for (int i = 0; i < 64; i++) begin
-      logic [15:0] value;
-      value = 16'($urandom);
-      send_word(W0, broadcast_tag(1'b0), value);
-      send_word(W1, broadcast_tag(1'b0), value);
+      send_word(N0, broadcast_tag(2'(i)), 16'($urandom));
+      send_word(N1, broadcast_tag(2'(i)), 16'($urandom));
+      send_word(W0, broadcast_tag(2'(i)), 16'($urandom));
+      send_word(W1, broadcast_tag(2'(i)), 16'($urandom));
     end
-    wait_broadcast();
-    for (int i = 0; i < 64; i++) send_word(E1, broadcast_tag(1'b1), 16'($urandom));
+    wait_cycles(200);
+    for (int i = 0; i < 12 * 16; i++) send_word(E1, broadcast_tag(2'(i)), 16'($urandom));
 
     // Unicast and GB words through the tile
     for (int i = 0; i < 200; i++) begin
@@ -860,4 +955,67 @@
     end
     wait_quiet(8000, "tile (2,1)");
     set_receivers(0);
+  endtask
+
+  // ACKNOWLEDGEMENT LANE
+  // EE1 (3,4) takes 16-word dot products from the stream on S1, and its FLOW sends each to
+  // channel 0, waiting for one acknowledgement before every FLOW but the first. It pops nothing
+  // while it waits, so its stream buffer and the S1 buffer fill with broadcast words. The bench
+  // acknowledges each FLOW word 40 cycles after it arrives, on S1, on the credit that data
+  // words leave free. EE3 above takes the same dot products from the stream and keeps up.
+  task automatic test_ack_lane();
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    int flow_words;
+    int acks_sent;
+    longint ack_due[$];
+
+    watchdog_cycle = 20000;
+    bring_up(1, 2);
+    add_mode(0);
+    add_clear_kernels();
+    words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b0, 8'd15));
+    words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 15, 1'b0, 1'b0, 0, 1'b1, gb_tag(0, 1)));
+    add_istore(1, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(4, 0, 1, 1'b1, 0, 1'b0, 0, 4'd0, 1));
+    add_kernel(1, words);
+    words.delete();
+    words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(1, 2)));
+    add_istore(3, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(4, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    add_kernel(3, words);
+    for (int e = 1; e < 4; e += 2) begin
+      values.delete();
+      for (int i = 0; i < 16; i++) values.push_back(16'($urandom));
+      add_opstore(e, 0, values);
+    end
+    for (int e = 0; e < 4; e++) add_shift(e, 2, e % 2 == 1);
+    add_start();
+    send_program();
+
+    for (int i = 0; i < 4 * 16; i++) send_word(S1, broadcast_tag(2'(i)), 16'($urandom));
+    flow_words = 0;
+    acks_sent = 0;
+    for (int waited = 0; waited < 4000; waited++) begin
+      while (received_count[E0] > flow_words) begin
+        if (flow_words > acks_sent)
+          fail($sformatf("FLOW word %0d left before its acknowledgement", flow_words));
+        flow_words++;
+        if (flow_words < 4) ack_due.push_back(cycle + 40);
+      end
+      if (ack_due.size() > 0 && cycle >= ack_due[0]) begin
+        void'(ack_due.pop_front());
+        send_word(S1, ACK_TAG, ack_data(3, 4, 0));
+        acks_sent++;
+      end
+      if (flow_words == 4) break;
+      @(negedge core_clk);
+    end
+    if (flow_words != 4) fail($sformatf("EE1 sent %0d of 4 FLOW words", flow_words));
+    wait_quiet(2000, "acknowledgements behind broadcast words");
+    $display("ack_lane: %0d of %0d acknowledgements went in on the last credit, behind waiting broadcast words",
+             acks_on_last_credit[S1], acks_sent);
+    if (acks_on_last_credit[S1] == 0) fail("no acknowledgement met a full S1 buffer");
   endtask

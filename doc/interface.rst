@@ -75,8 +75,8 @@ count of free entries (its credits).
   reset, plus one for every word that leaves either buffer) and, once it may return
   credits, sends one pulse a cycle while that count is above zero. A word that leaves a
   buffer before the input may return credits returns none.
-* The GB follows the sender rule on ``gb_in`` (it sends no acknowledgements, so it sends
-  only while it holds at least 2 credits) and may grant at most 7 credits on each
+* The GB follows the sender rule on ``gb_in``: a data or broadcast word needs at least 2
+  credits and an acknowledgement at least 1. It may grant at most 7 credits on each
   ``gb_out`` channel. No acknowledgement is ever routed to a GB channel.
 * Every sender leaves reset with zero credits. This holds for router outputs, for the GB
   side of ``gb_in`` and for the array side of ``gb_out``.
@@ -298,6 +298,9 @@ op    name     operation
 
 * CAL blocks run ops 0 to 8, and a SEND there is a NOP. FLOW and ST blocks run SEND, and
   every other op there is a NOP.
+* An instruction with ``bs`` set waits in the issue stage while the stream buffer is
+  empty, and holds the engine's issue for every node of the cluster while it waits. A
+  program therefore grants a stream-popping node only while its stream is open.
 * A MAC instruction drains at its end unless ``keep`` is set. The drain costs no issue
   slot, so back-to-back dot products run at one MAC a cycle. INT8 and BF16 accumulations
   must not be interleaved.

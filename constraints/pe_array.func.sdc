@@ -68,11 +68,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}
 # No hold check on the resets: the synchronisers take the release on their own clock.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
-# A reset reaches the outputs in this mode only through a synchroniser's asynchronous clear, which
-# the timer does not follow. Each synchroniser's bypass mux is built hazard-free, and its redundant
-# term keeps a timed path from the reset port to the outputs that scan_mode held low cannot cut.
-set_false_path -from [get_ports {core_rst_n fab_rst_n}] -to [all_outputs]
-
 # CROSSINGS
 # fab_clk and core_clk are asynchronous. Every path between them goes through the Gray-coded
 # pointers and data words of the two crossing FIFOs, the reset handshake or the interrupt

@@ -283,6 +283,8 @@ module pe_array (
   // TILE NETS
   logic        tile_rst_n     [4][4];
   logic        tile_rst_n_out [4][4];
+  logic [3:0]  tile_scan_in   [4][4];
+  logic [3:0]  tile_scan_out  [4][4];
   logic        cfg_in_valid   [4][4];
   logic [31:0] cfg_in_data    [4][4];
   logic        cfg_out_valid  [4][4];
@@ -306,12 +308,14 @@ module pe_array (
     for (genvar y = 0; y < column_rows(x); y++) begin : gen_row
       if (y == 0) begin : gen_bottom
         assign tile_rst_n[x][y]   = head_rst_n[x];
+        assign tile_scan_in[x][y] = scan_in[4*x +: 4];
         assign cfg_in_valid[x][y] = head_valid[x];
         assign cfg_in_data[x][y]  = head_word[x];
         assign column_sts_valid[x] = sts_out_valid[x][y];
         assign column_sts_data[x]  = sts_out_data[x][y];
       end else begin : gen_upper
         assign tile_rst_n[x][y]   = tile_rst_n_out[x][y-1];
+        assign tile_scan_in[x][y] = tile_scan_out[x][y-1];
         assign cfg_in_valid[x][y] = cfg_out_valid[x][y-1];
         assign cfg_in_data[x][y]  = cfg_out_data[x][y-1];
       end
@@ -319,6 +323,7 @@ module pe_array (
       if (y == column_rows(x) - 1) begin : gen_top
         assign sts_in_valid[x][y] = 1'b0;
         assign sts_in_data[x][y]  = '0;
+        assign scan_out[4*x +: 4] = tile_scan_out[x][y];
       end else begin : gen_below_top
         assign sts_in_valid[x][y] = sts_out_valid[x][y+1];
         assign sts_in_data[x][y]  = sts_out_data[x][y+1];
@@ -383,8 +388,10 @@ module pe_array (
   end
 
   // SCAN
-  // The chains are stitched after placement, so the ports are only placeholders here.
-  assign scan_out = '0;
+  // Chain k of column x runs from scan_in[4x+k] through chain k of each tile of the column, south
+  // to north, to scan_out[4x+k], as the layout joins them. The strip's own chains (16 and 17) are
+  // stitched after placement, so their outputs are only placeholders here.
+  assign scan_out[17:16] = '0;
 
   // TILES
   pe_tile u_tile_x0_y0 (
@@ -432,8 +439,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[0][0]),
     .sts_out_data  (sts_out_data[0][0]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[0][0]),
+    .scan_out      (tile_scan_out[0][0])
   );
 
   pe_tile u_tile_x1_y0 (
@@ -481,8 +488,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[1][0]),
     .sts_out_data  (sts_out_data[1][0]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[1][0]),
+    .scan_out      (tile_scan_out[1][0])
   );
 
   pe_tile u_tile_x2_y0 (
@@ -530,8 +537,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[2][0]),
     .sts_out_data  (sts_out_data[2][0]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[2][0]),
+    .scan_out      (tile_scan_out[2][0])
   );
 
   pe_tile u_tile_x3_y0 (
@@ -579,8 +586,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[3][0]),
     .sts_out_data  (sts_out_data[3][0]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[3][0]),
+    .scan_out      (tile_scan_out[3][0])
   );
 
   pe_tile u_tile_x0_y1 (
@@ -628,8 +635,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[0][1]),
     .sts_out_data  (sts_out_data[0][1]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[0][1]),
+    .scan_out      (tile_scan_out[0][1])
   );
 
   pe_tile u_tile_x1_y1 (
@@ -677,8 +684,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[1][1]),
     .sts_out_data  (sts_out_data[1][1]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[1][1]),
+    .scan_out      (tile_scan_out[1][1])
   );
 
   pe_tile u_tile_x2_y1 (
@@ -726,8 +733,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[2][1]),
     .sts_out_data  (sts_out_data[2][1]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[2][1]),
+    .scan_out      (tile_scan_out[2][1])
   );
 
   pe_tile u_tile_x3_y1 (
@@ -775,8 +782,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[3][1]),
     .sts_out_data  (sts_out_data[3][1]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[3][1]),
+    .scan_out      (tile_scan_out[3][1])
   );
 
   pe_tile u_tile_x0_y2 (
@@ -824,8 +831,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[0][2]),
     .sts_out_data  (sts_out_data[0][2]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[0][2]),
+    .scan_out      (tile_scan_out[0][2])
   );
 
   pe_tile u_tile_x1_y2 (
@@ -873,8 +880,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[1][2]),
     .sts_out_data  (sts_out_data[1][2]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[1][2]),
+    .scan_out      (tile_scan_out[1][2])
   );
 
   pe_tile u_tile_x0_y3 (
@@ -922,8 +929,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[0][3]),
     .sts_out_data  (sts_out_data[0][3]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[0][3]),
+    .scan_out      (tile_scan_out[0][3])
   );
 
   pe_tile u_tile_x1_y3 (
@@ -971,8 +978,8 @@ module pe_array (
     .sts_out_valid (sts_out_valid[1][3]),
     .sts_out_data  (sts_out_data[1][3]),
     .scan_en       (scan_en),
-    .scan_in       (4'b0000),
-    .scan_out      ()
+    .scan_in       (tile_scan_in[1][3]),
+    .scan_out      (tile_scan_out[1][3])
   );
 
 endmodule

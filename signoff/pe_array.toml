@@ -46,9 +46,50 @@ reason = "AHB-Lite inputs that the slave does not need: byte lanes below the wor
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains, and joins each column's tiles into its chains; the RTL carries the scan ports only"
+reason = "the layout flow swaps in scan flops and stitches the strip's chains. The RTL joins the tiles' chains by column and ties the strip's scan outputs low"
+
+# CROSSINGS
+# Resets of one domain (specification, Resets of one domain). Each raw reset clears only the stages
+# of its synchronisers, asynchronously, and everything behind them resets synchronously. The entries
+# hold in func alone: with scan_mode high the raw resets pass the synchronisers to every synchronous
+# reset, so that capture controls them. The check does not search shift, which only shifts the
+# chains, so an entry of its own for that mode would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_q", "u_core_reset_fab_sync.stage_q", "gen_notch[*].u_channel_reset_sync.stage_q"]
+modes = ["func"]
+reason = "core reset synchronisers of the strip on core_clk, of its copy on fab_clk for the slave and of the GB channel gates at both notch edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.stage_q"]
+modes = ["func"]
+reason = "fab reset synchroniser of the AHB-Lite slave and its side of the crossing"
+
+# Host crossing: request lines of the four-phase reset handshake and the interrupt level, each one
+# bit into a two-stage synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_handshake.request_q", "u_fab_handshake.request_q", "u_csr.irq_level"]
+reason = "single-bit levels, each handshake side's request into the other side and the interrupt level into fab_clk ahead of irq"
+
+# Gray pointers of both FIFOs. Their synchronisers are cleared while the receiving side is out of
+# RUN, so the handshake state of that side gates them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray"]
+gated_by = ["u_core_handshake.request_q", "u_core_handshake.cleared_q", "u_fab_handshake.request_q", "u_fab_handshake.cleared_q"]
+reason = "Gray-coded FIFO pointers, of which one bit changes at a push or pop. The receiving side's handshake holds their synchronisers clear until the link is up"
+
+# FIFO words are read only after the write pointer that covers them has passed its synchroniser.
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.gen_entry[*].value", "u_response_fifo.gen_entry[*].value"]
+reason = "FIFO entries, written a cycle before the Gray write pointer moves and read only where the synchronised pointer shows them"
 
 [power]
 workload = "test=workload"

@@ -21,10 +21,14 @@ set_routing_layers -signal $top(signal_layers) -clock $top(clock_layers)
 buffer_ports -inputs -outputs
 
 # The asynchronous resets, which no input delay times, are left out above and get theirs here.
+# Repair removes a buffer that no timing check needs, so these are kept from it.
 foreach name $top(asynchronous_inputs) {
   set net [[[block] findBTerm $name] getNet]
   insert_buffer -buffer_cell $top(port_buffer_cell) -net [get_nets [$net getName]] \
     -buffer_name ${name}_buffer -net_name ${name}_buffered
+  foreach load [$net getITerms] {
+    set_dont_touch [get_cells [[$load getInst] getName]]
+  }
 }
 detailed_placement
 
@@ -37,6 +41,47 @@ unset_dont_use $top(clock_gates)
 clock_tree_synthesis -max_skew $top(clock_max_skew) -max_slew $top(clock_max_slew) -no_timing
 set_dont_use $top(clock_gates)
 
+# TILE CLOCK PINS
+# The tree leaves the twelve tile clock pins 25 ps apart at SS and 30 ps at FF after routing, and
+# the pattern differs between the corners. Each tile's pin has a leaf buffer of its own, and the
+# cells below go ahead of it, first listed nearest the leaf. They come from the routed arrivals of
+# this tree with each chain tried in place, and must be chosen again whenever the tree changes.
+set tile_delays {
+  u_tile_x0_y0 {BUFx12f BUFx2}
+  u_tile_x0_y1 {BUFx2 BUFx8}
+  u_tile_x0_y2 {BUFx2 BUFx8}
+  u_tile_x0_y3 {BUFx2 BUFx8}
+  u_tile_x1_y0 {BUFx8 BUFx8 BUFx8}
+  u_tile_x1_y1 {BUFx12f BUFx2}
+  u_tile_x1_y2 {BUFx2 BUFx2 BUFx2}
+  u_tile_x1_y3 {BUFx8 BUFx8}
+  u_tile_x2_y0 {BUFx2 BUFx8}
+  u_tile_x2_y1 {BUFx2 BUFx2}
+  u_tile_x3_y0 {BUFx8 BUFx8}
+  u_tile_x3_y1 {BUFx2 BUFx8}
+}
+foreach {tile cells} $tile_delays {
+  set pin_net [[[block] findITerm $tile/core_clk] getNet]
+  set leaf ""
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+  }
+  if {$leaf eq "" || [llength [$pin_net getITerms]] != 2} {
+    error "the clock pin of $tile has no leaf buffer of its own; choose the tile delays again"
+  }
+  set load "[$leaf getName]/A"
+  set added {}
+  foreach cell $cells {
+    insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins [list $load] \
+      -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay
+    foreach iterm [[[[block] findITerm $load] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set load "[[$iterm getInst] getName]/A" }
+    }
+    lappend added [lindex [split $load /] 0]
+  }
+  set_dont_touch [get_cells $added]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
@@ -48,6 +93,37 @@ repair_timing -setup -setup_margin $top(setup_margin)
 unset_dont_use $top(hold_cells)
 repair_timing -hold -hold_margin $top(hold_margin) -max_buffer_percent $top(hold_buffer_percent)
 set_dont_use $top(hold_cells)
+
+# SCAN RETURNS
+# A column chain comes back from its column top to the west edge through the ring. Only shift
+# times it, from the falling edge at the tiles' lockup latches with 4 ns outside, so func repair
+# leaves its repeaters at the smallest size and the return from the east column misses by a few
+# ps. Its repeaters are sized up here and held; the one at the tile pin keeps its size, so the
+# tile's output sees no more load.
+set upsized 0
+foreach bterm [[block] getBTerms] {
+  if {![string match "scan_out*" [$bterm getName]]} continue
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(INV|BUF)x(1|2)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind size flavour]} break
+    set input [[$driver findITerm A] getNet]
+    set from_block 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set from_block 1 }
+    }
+    if {$from_block} break
+    replace_cell [$driver getName] [expr {$kind eq "INV" ? "INVx3" : "BUFx4f"}]_$flavour
+    set_dont_touch [get_cells [$driver getName]]
+    incr upsized
+    set net $input
+  }
+}
+report_line $results/cts.txt "scan return repeaters sized up: $upsized"
+
 detailed_placement
 check_placement
 

@@ -73,46 +73,8 @@ report_line $results/place.txt "strip chains: [lmap chain $strip_chains {llength
 
 # COLUMN CHAINS
 # Chain k of column c runs from scan_in[4c+k] through scan chain k of every tile of the column,
-# south to north, and back to scan_out[4c+k]. Each tile's chain already ends on its own lockup latch.
-proc join_pin {inst_name pin net} {
-  set iterm [[[block] findInst $inst_name] findITerm $pin]
-  set old [$iterm getNet]
-  $iterm disconnect
-  # A tie cell left without loads goes.
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-    }
-  }
-  $iterm connect $net
-}
-set column_links 0
-for {set column 0} {$column < $top(columns)} {incr column} {
-  set tiles {}
-  for {set row 0} {$row < $top(rows)} {incr row} {
-    set name "u_tile_x${column}_y${row}"
-    if {[[block] findInst $name] ne "NULL"} { lappend tiles $name }
-  }
-  for {set chain 0} {$chain < $top(tile_chains)} {incr chain} {
-    set index [expr {$top(tile_chains) * $column + $chain}]
-    set net [port_net "scan_in\[$index\]"]
-    foreach tile $tiles {
-      join_pin $tile "scan_in\[$chain\]" $net
-      set net [odb::dbNet_create [block] "scan_${tile}_$chain"]
-      [[[block] findInst $tile] findITerm "scan_out\[$chain\]"] connect $net
-      incr column_links
-    }
-    set out [free_output "scan_out\[$index\]"]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    odb::dbNet_destroy $net
-  }
-}
-report_line $results/place.txt "column chains: $column_links tile links"
+# south to north, and back to scan_out[4c+k]. The RTL wires these chains, so that the tiles' scan
+# inputs compare with it, and each tile's chain already ends on its own lockup latch.
 
 # ELECTRICAL REPAIR
 # Slew, load and fanout are mended on placed wires before timing is read. Ports under case

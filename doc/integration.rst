@@ -8,16 +8,17 @@ array is one L-shaped hard block, ``pe_array``, with twelve copies of the hard t
 Hand-off views
 --------------
 
-The hand-off set will hold the views below. The layout now ends at global placement, so
-only the tile's abstract and its timing models from placement exist yet
-(``build/pe_tile/views/``, from ``make abstract-pe_tile``), and the target that gathers the
-set is still to be written.
+``make views`` gathers the hand-off set in ``build/views`` from the routed databases of both
+levels.
 
 ============================  ================================================
 view                          contents
 ============================  ================================================
 ``pe_array.gds``              top merged with the tile's GDS, outline the L
-``pe_array.lef``              L-shaped abstract, pins on the west and notch edges
+``pe_array.lef``              abstract, pins on the west and notch edges; the
+                              SIZE is the bounding rectangle (the kit's
+                              technology LEF has no OVERLAP layer), and the
+                              obstructions on every layer cover only the L
 ``pe_array.v``                final netlist of the top, tiles as instances
 ``pe_array_{SS,FF}.spef``     top parasitics
 ``pe_array_{func,shift}.sdc`` constraints by mode
@@ -50,11 +51,17 @@ Global-buffer channels
 * Budgets are 0.47 ns of outside delay in and out, on ``core_clk``, against the mean clock
   arrival at the array's registers. The GB side drives with at most a BUFx4 and loads each
   output with at most 4 fF.
-* The GB is in the core reset domain and follows the array's link rules: it leaves reset
-  with zero credits on ``gb_in``, and returns initial credits on ``gb_out`` only after it
-  has been out of reset for 8 cycles. Its release may differ from the array's by one cycle
-  either way.
-* Only one channel may carry broadcast words at a time.
+* The GB is in the core reset domain and follows the array's link rules
+  (``doc/interface.rst``, Links and credits). It leaves reset with zero credits on
+  ``gb_in``, drops words and credits that arrive in its first 8 cycles out of reset, and
+  returns initial credits on ``gb_out`` only after 16 cycles out of reset, at most 7 of
+  them. It sends a data word only while it holds at least 2 credits. Its release may
+  differ from the array's by one cycle either way.
+* Broadcast words enter only through channel 7. A broadcast-coded word on any other
+  channel is dropped inside the array with its credit returned.
+* Every result word carries a tag that names its sender on its channel: 4 tags on
+  channels 0 to 3 and 8 on channels 4 to 7 (two notch codes each). The GB places results
+  by tag, not by arrival order.
 
 Host port
 ---------

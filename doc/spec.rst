@@ -150,6 +150,11 @@ receiver's input logic ``T - 0.65``, with T = 1.176 ns. Both together take
 and its buffer. At a GB channel the top's budget is 0.47 ns outside the array, so the top's
 port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
 
+For hold, input data may change 60 ps before the mean clock arrival inside the tile
+(a minimum input delay of -60 ps). The tile pays that margin beside its own port registers,
+because the top has no rows beside the tile pins for hold buffers, and it covers the spread
+of the tile clock pins at the top and the tile's late registers.
+
 Top
 ---
 
@@ -272,7 +277,9 @@ Tile
   scan netlist has 9,395.6 um2 of cells and 62.1 um2 of taps, so the core is
   ``(9,395.6 + 62.1) / 0.58 = 16,306`` um2, 127.98 x 127.44 um (472 rows), and with two rows
   of margin the die is 129.06 x 128.52 um (``runs/pe_tile_place_01.rst``). The same rule on
-  the netlist of commit 0e9bef0 gives 128.25 x 128.52 um (``runs/ci_01.rst``).
+  the netlist of commit 0e9bef0 gives 128.25 x 128.52 um (``runs/ci_01.rst``). With the
+  router's acknowledgement lane (65,208 cells after synthesis) it gives 138.19 x 137.70 um
+  (``runs/pe_tile_route_01.rst``).
 * Each engine takes its quadrant. Its router sits at the tile's outer corner beside its
   two lanes, the operand store and the FU lie between the router and the centre, and the
   FU's issue stage faces the centre.

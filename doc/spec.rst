@@ -305,13 +305,23 @@ Top
   (543.19 um with the 128.25 um tile of ``runs/ci_01.rst``).
   Its height is the 8.64 um strip, a 6 um channel, four 128.52 um tiles, three 6.07 um
   channels and the 6 um ring, 552.96 um (``runs/pe_array_place_01.rst``). Channels are a
-  little over 6 um so that every tile origin falls on the top's M4 and M5 tracks. The notch gets hard placement and routing blockages on every layer
-  and no rows, and the GDS and LEF outline are the L.
-* ``core_clk`` enters on the west edge. A trunk takes it to the inner corner of the L,
-  near ``u_tile_x1_y1``, and a tree reaches the twelve tile clock pins and the strip. The
-  tree is balanced at the registers: each tile clock pin is driven earlier by the tile's
-  insertion delay from its Liberty view, so strip and tile registers share one mean
-  arrival. The target is 20 ps between tile clock pins.
+  little over 6 um so that every tile origin falls on the top's M4 and M5 tracks. The
+  notch gets hard placement and routing blockages on every layer and no rows.
+* ``core_clk`` enters on the west edge. The plan takes it by a trunk to the inner corner
+  of the L, near ``u_tile_x1_y1``, and a tree reaches the twelve tile clock pins and the
+  strip. The tree is balanced at the registers: each tile clock pin is driven earlier by
+  the tile's insertion delay from its Liberty view, so strip and tile registers share one
+  mean arrival. The target is 20 ps between tile clock pins.
+* The trunk is not built. Its run up the channel west of column 2 is about 280 um without
+  a row for a buffer, and with it the insertion delay doubled and global routing
+  overflowed (``runs/pe_array_route_01.rst``). The tree starts at the west port instead,
+  and a short chain of delay buffers ahead of each tile's clock leaf evens the tile clock
+  pins, to 17.9 ps at SS and 21.3 ps at FF (``runs/pe_array_signoff_01.rst``). Because
+  cell delay is about 1.8 times larger at SS than at FF and wire delay is not, the
+  quantity ``t_SS - 1.8 t_FF`` of each pin moves with wire alone, and 20 ps at both
+  corners needs its spread over the twelve pins within 20 + 1.8 x 20 = 56 ps.
+* The GDS outline is the L. The LEF's SIZE is the bounding rectangle, because the kit's
+  technology LEF has no OVERLAP layer, and its obstructions cover only the L.
 
 Power
 -----

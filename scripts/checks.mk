@@ -102,10 +102,15 @@ own-clock-pe_tile:
 	  LEVEL=pe_tile STAGE=$(TILE_DB) DB=$(TILE_DB) SDC_FUNC=$(TILE_SDC_FUNC) \
 	    SPEF=$(if $(call own_routed,$(TILE_ROUTED_DB)),$(TILE_ROUTED_SPEF_SS)) $(PNR_CMD) scripts/clock_checks.tcl)
 
+# The top's tile clock pins at both corners, since cell and wire delay scale apart between them.
 own-clock-pe_array:
 	$(call own_check,own_clock_pe_array,\
 	  LEVEL=pe_array STAGE=$(ARRAY_DB) DB=$(ARRAY_DB) SDC_FUNC=$(ARRAY_SDC_FUNC) $(OWN_TILE_VIEWS) \
-	    SPEF=$(if $(call own_routed,$(ARRAY_ROUTED_DB)),$(ARRAY_ROUTED_SPEF_SS)) $(PNR_CMD) scripts/clock_checks.tcl)
+	    SPEF=$(if $(call own_routed,$(ARRAY_ROUTED_DB)),$(ARRAY_ROUTED_SPEF_SS)) $(PNR_CMD) scripts/clock_checks.tcl; \
+	  status=$$?; \
+	  LEVEL=pe_array STAGE=$(ARRAY_DB) DB=$(ARRAY_DB) SDC_FUNC=$(ARRAY_SDC_FUNC) $(OWN_TILE_VIEWS) LIB_CORNER=FF \
+	    SPEF=$(if $(call own_routed,$(ARRAY_ROUTED_DB)),$(ARRAY_ROUTED_SPEF_FF)) $(PNR_CMD) scripts/clock_checks.tcl || status=1; \
+	  exit $$status)
 
 # STATIC IR DROP
 # Typical corner, as sign-off's power check. Without a workload every net toggles IR_ACTIVITY times a

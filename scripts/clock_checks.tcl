@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+set suffix [expr {$corner eq "SS" ? "" : "_$corner"}]
 set stage $::env(STAGE)
 set flow flow
 source $flow/common/util.tcl
@@ -61,7 +63,7 @@ if {$direct > 0} {
 }
 
 # ARRIVALS
-# Latest rising arrival at each sink of core_clk, at the slow corner.
+# Latest rising arrival at each sink of core_clk, at the session's corner.
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -87,8 +89,8 @@ if {[llength $register_arrivals] == 0} {
 }
 
 lassign [summary $register_arrivals] low mean high
-puts [format "NOTE  own_clock_insertion_$level  registers %d, insertion %.1f ps mean, %.1f to %.1f ps, at SS with %s (%s)" \
-  [llength $register_arrivals] $mean $low $high $parasitics $stage]
+puts [format "NOTE  own_clock_insertion_$level$suffix  registers %d, insertion %.1f ps mean, %.1f to %.1f ps, at %s with %s (%s)" \
+  [llength $register_arrivals] $mean $low $high $corner $parasitics $stage]
 
 if {$level eq "pe_array"} {
   if {[dict size $tile_arrivals] != 12} {
@@ -102,8 +104,8 @@ if {$level eq "pe_array"} {
     if {$value == $low} { set early $name }
     if {$value == $high} { set late $name }
   }
-  result own_clock_spread_$level [expr {$high - $low <= $target(tile_pin_spread)}] \
-    [format "tile clock pins %.1f to %.1f ps (%s to %s), spread %.1f ps, target %.0f ps, mean %.1f ps, at SS with %s (%s)" \
-       $low $high $early $late [expr {$high - $low}] $target(tile_pin_spread) $mean $parasitics $stage]
+  result own_clock_spread_$level$suffix [expr {$high - $low <= $target(tile_pin_spread)}] \
+    [format "tile clock pins %.1f to %.1f ps (%s to %s), spread %.1f ps, target %.0f ps, mean %.1f ps, at %s with %s (%s)" \
+       $low $high $early $late [expr {$high - $low}] $target(tile_pin_spread) $mean $corner $parasitics $stage]
 }
 finish

@@ -34,9 +34,10 @@ foreach lib $::env(LIBS_$corner) {
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(ARRAY_NETLIST)
 link_design -hier pe_array
-read_sdc $::env(SDC)
 
 # PARASITICS
+# Read ahead of the constraints, whose port budgets are placed at the mean clock arrival that
+# these wires give.
 read_spef $::env(ARRAY_SPEF)
 set tiles {}
 foreach cell [get_cells u_tile_x*_y*] {
@@ -51,8 +52,13 @@ foreach tile $tiles {
   read_spef -path $tile $::env(TILE_SPEF)
 }
 
-# CLOCKS
-# Ideal before the trees are built, propagated after.
+# CONSTRAINTS AND CLOCKS
+# Ideal before the trees are built, propagated after. With the trees built, the port budgets stand
+# at the mean arrival over every register of the flat design, tile registers included.
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }

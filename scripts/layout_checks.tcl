@@ -40,11 +40,17 @@ if {$stage eq "start"} {
 # FINAL UTILIZATION
 # Reported only: the specification sets the starting figure.
 if {$level eq "pe_tile"} {
+  # Fill and decap cells are the kit's FILLER and DECAP masters, of class CORE like logic.
   set cells 0
+  set area 0.0
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_SPACER}} { incr cells }
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set utilization [expr {100.0 * [placed_area] / [core_area]}]
+  set utilization [expr {100.0 * $area / [core_area]}]
   puts [format "NOTE  own_utilization_final_$level  %.2f%% of the core, %d cells without fill (%s)" \
     $utilization $cells $stage]
 }

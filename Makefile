@@ -16,16 +16,20 @@ ci: lock model-check bench flow-ci
 lock:
 	signoff lock
 
-# Function checks of both levels; an item on the pending lists leaves the verdict OPEN.
+# Function checks of both levels, side by side; an item on the pending lists leaves the verdict
+# OPEN.
 bench:
 	@mkdir -p $(BUILD_DIR)/ci
-	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/ci/$$level \
-	    > $(BUILD_DIR)/ci/$$level.log 2>&1 || status=1; \
+	@for level in $(LEVELS); do \
+	  ( signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/ci/$$level \
+	      > $(BUILD_DIR)/ci/$$level.log 2>&1; echo $$? > $(BUILD_DIR)/ci/$$level.status ) & \
+	done; wait; \
+	status=0; for level in $(LEVELS); do \
 	  tail -25 $(BUILD_DIR)/ci/$$level.log; \
+	  [ "$$(cat $(BUILD_DIR)/ci/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; exit $$status
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # REFERENCE MODEL AGAINST THE HOST'S IEEE ARITHMETIC
 model-check:
@@ -58,7 +62,12 @@ early: early-pe_tile early-pe_array
 clean:
 	rm -rf $(BUILD_DIR)/*
 
-# README PICTURE
+# README PICTURES
+# The routed top from its GDS, M6 to M9 only, where the tiles' supply pins, the top's grid and the
+# L show and the wires do not.
+doc/images/pe_array_routed.png: $(ARRAY_DIR)/6_final.gds flow/common/gds_picture.py
+	GDS=$< PNG=$@ WIDTH=600 LAYERS="60 70 80 90" $(KLAYOUT_PYTHON) flow/common/gds_picture.py
+
 # Drawn at 0.3 um a pixel, where the placer's regions show and single cells do not.
 doc/images/pe_tile_placed.png: $(TILE_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/3_place.def PNG=$@ RESOLUTION=0.3 \

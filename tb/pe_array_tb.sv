@@ -177,7 +177,7 @@ module pe_array_tb;
       "streams": begin
         bench_reset();
         run_idle_engine();
-        run_ack_lane();
+        run_ack_lane(1'b1);
         run_one_tree();
       end
       "idle_engine": begin
@@ -186,7 +186,7 @@ module pe_array_tb;
       end
       "ack_lane": begin
         bench_reset();
-        run_ack_lane();
+        run_ack_lane(1'b0);
       end
       "one_tree": begin
         bench_reset();

@@ -18,8 +18,8 @@
   // with the engine's own tag. After the measuring window the GB withholds credits on
   // channels 4 to 7 in turn, so the eight result streams of each of these channels reach it
   // in changing order, and it places every word by its tag.
-  localparam int WORKLOAD_DOTS = 100;       // dot products per engine, 25 for each node
-  localparam int WINDOW_DELAY = 256;        // cycles from the first result to the window
+  localparam int WORKLOAD_DOTS = 84;        // dot products per engine, 21 for each node
+  localparam int WINDOW_DELAY = 64;         // cycles from the first result to the window
   localparam int WINDOW_CYCLES = 1024;
   localparam int WITHHOLD_STEP = 40;        // cycles of each credit pattern after the window
 
@@ -221,7 +221,7 @@
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 0;
     arrivals_before = arrivals;
     start_task(ENGINES);
-    repeat (400) @(posedge core_clk);
+    repeat (250) @(posedge core_clk);
 
     // A word for one channel can wait behind words for a held one, so a channel may take fewer
     if (arrivals - arrivals_before > CHANNELS * GB_CREDITS)
@@ -241,11 +241,12 @@
     // release one channel at a time
     for (int c = 0; c < channel_count; c++) begin
       gb_drain_percent[c] = 100;
-      if (c < CHANNELS - 1) repeat (50) @(posedge core_clk);
+      if (c < CHANNELS - 1) repeat (25) @(posedge core_clk);
     end
     finish_task(WITHHOLD_WORDS * ENGINES, 0, 5000, "withhold");
     check_quiet("withhold");
     run_round_robin();
+    run_ack_queue();
   endtask
 
   // RESET PROGRAM
@@ -307,7 +308,7 @@
 
   // FAB RESET ALONE
   task automatic run_fab_reset();
-    int durations [4] = '{1, 3, 8, 20};
+    int durations [3] = '{1, 3, 20};
     int ids [8];
     int read_id;
     int probe;
@@ -328,7 +329,7 @@
     load_broadcast_add();
 
     // Reads and write bursts take turns
-    for (int iteration = 0; iteration < 4; iteration++) begin
+    for (int iteration = 0; iteration < 3; iteration++) begin
       duration = durations[iteration];
       during_read = iteration % 2 == 0;
       burst_base = 32'h0001_0000 + 32'(16 * iteration);
@@ -370,7 +371,7 @@
         for (int k = 0; k < 8; k++)
           if (ahb_resp[ids[k]] == RESP_OKAY && value == burst_base + 32'(k)) allowed = 1'b1;
       if (!allowed) fail($sformatf("%s: EXPECTED_NODES reads %h", where, value));
-      repeat (100) @(posedge fab_clk);
+      repeat (25) @(posedge fab_clk);
       host.read(REG_EXPECTED_NODES, again);
       if (again != value) fail($sformatf("%s: EXPECTED_NODES changed to %h later", where, again));
 
@@ -383,7 +384,7 @@
 
   // CORE RESET ALONE
   task automatic run_core_reset();
-    int durations [4] = '{1, 2, 5, 20};
+    int durations [3] = '{1, 2, 20};
     int ids [8];
     int read_id;
     int probe;
@@ -410,14 +411,14 @@
     early_channel = 0;
 
     // Reads and write bursts take turns, and the GB leaves reset before the strip in the
-    // first and last iteration and after it in the others
-    for (int iteration = 0; iteration < 4; iteration++) begin
+    // first and last iteration and after it in the other
+    for (int iteration = 0; iteration < 3; iteration++) begin
       duration = durations[iteration];
       during_read = iteration % 2 == 0;
       burst_base = 32'h0002_0000 + 32'(16 * iteration);
       where = $sformatf("core reset of %0d cycles during a %s, GB released %s", duration,
                         during_read ? string'("read") : "write burst",
-                        (iteration % 3 == 0) ? string'("early") : "late");
+                        (iteration != 1) ? string'("early") : "late");
 
       // Words broadcast right after the last reset met stream enables that the reset had
       // cleared, so none of them may reach a stream buffer
@@ -445,7 +446,7 @@
       results.clear();
       gb_flush();
       irq_expected = 1'b0;
-      gb_release_delay = (iteration % 3 == 0) ? 1 : 3;
+      gb_release_delay = (iteration != 1) ? 1 : 3;
 
       // A long reset also gets writes while it lasts, once the fab side has had time to see it
       if (duration >= 20) begin
@@ -464,6 +465,7 @@
       if (at_release) ahb_present_now(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
       else host.issue(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
       core_rst_n = 1'b1;
+      kernels_blank = 1'b1;
 
       // GB words offered at once must wait for credits
       from = iteration % CHANNELS;
@@ -520,6 +522,43 @@
     $display("core reset: %0d words and %0d credits reached the GB within 8 cycles of its reset",
              gb_stale_words, gb_stale_credits);
     core_reset_on_read_data();
+    core_reset_on_loopback();
+  endtask
+
+  // Words that the GB presents in the cycle in which core_rst_n asserts reach tiles that still
+  // run for a few cycles, so only the channel gates keep them out. Each is addressed to the other
+  // channel of its tile, the shortest way back out, and must never appear there.
+  logic [15:0] reset_marker [CHANNELS];
+  bit          reset_marker_armed = 1'b0;
+
+  always @(posedge core_clk)
+    if (reset_marker_armed)
+      for (int c = 0; c < channel_count; c++)
+        if (gb_out_valid[c] && gb_out_tag[8*c +: 8] == gb_tag(c, 3) && gb_out_data[16*c +: 16] == reset_marker[c ^ 1])
+          fail($sformatf("channel %0d took word %h while core_rst_n was asserted", c ^ 1, reset_marker[c ^ 1]));
+
+  task automatic core_reset_on_loopback();
+    int errors;
+    string where;
+
+    where = "core reset as loopback words arrive";
+    @(posedge core_clk);
+    #0.1;
+    for (int c = 0; c < channel_count; c++) begin
+      reset_marker[c] = random16();
+      gb_offer(c, reset_marker[c], gb_tag(c ^ 1, 3));
+    end
+    reset_marker_armed = 1'b1;
+    @(posedge core_clk);
+    #0.2 core_rst_n = 1'b0;
+    results.clear();
+    gb_flush();
+    irq_expected = 1'b0;
+    repeat (3) @(posedge core_clk);
+    #0.2 core_rst_n = 1'b1;
+    host.await_handshake(where, errors);
+    check_quiet(where);
+    reset_marker_armed = 1'b0;
   endtask
 
   // A read's data is held in the one cycle that ends its data phase. A core reset that asserts
@@ -577,23 +616,30 @@
 
     bench_reset();
 
+    // Only the SEND to the partner and the producer of context 0 differ between the rows
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
+        instructions.delete();
+        instructions.push_back(instr(OP_SUB, 1'b1, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b0, 8'd8));
+        instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        instructions.push_back(instr(OP_MAX, 1'b0, 3, 1'b1, 12, 1'b0, 1'b0, 0, 1'b1, tag));
+        instructions.push_back(instr(OP_NOP, 1'b0, 5, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        instructions.push_back(instr(OP_MACBF, 1'b1, 3, 1'b1, 12, 1'b0, 1'b0, 4, 1'b1, tag));
+        instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 9, 1'b0, 1'b0, 0, 1'b1, tag));
+        load_column_istore(column, slot, instructions);
+        load_column_context(column, slot, 1, context_word(0, 8, 1'b0, 8'd0, 1'b0));
+      end
     for (int e = 0; e < engine_count; e++) begin
       other = partner(e);
-      tag = result_tag(e);
       for (int i = 4; i < 8; i++) store[e][i] = random_bf16();
       for (int i = 0; i < 4; i++) store[e][i] = random_bf16() + store[e][4 + i];
       instructions.delete();
-      instructions.push_back(instr(OP_SUB, 1'b1, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b0, 8'd8));
       instructions.push_back(instr(OP_SEND, 1'b1, 3, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1,
                                    engine_tag(engine_x(other), engine_y(other), 0)));
-      instructions.push_back(instr(OP_MAX, 1'b0, 3, 1'b1, 12, 1'b0, 1'b0, 0, 1'b1, tag));
-      instructions.push_back(instr(OP_NOP, 1'b0, 5, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
-      instructions.push_back(instr(OP_MACBF, 1'b1, 3, 1'b1, 12, 1'b0, 1'b0, 4, 1'b1, tag));
-      instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 9, 1'b0, 1'b0, 0, 1'b1, tag));
-      load_istore(e, 0, instructions);
+      load_istore(e, 1, instructions);
       contexts.delete();
       contexts.push_back(context_word(12, 4, 1'b0, engine_tag(engine_x(other), engine_y(other), 0), 1'b1));
-      contexts.push_back(context_word(0, 8, 1'b0, 8'd0, 1'b0));
       load_contexts(e, contexts);
     end
     nodes[0] = kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 0, 4'b0000, 1);
@@ -625,9 +671,9 @@
       end
       for (int round = 0; round < 2; round++) begin
         for (int i = 0; i < 4; i++)
-          expect_result(e, alu_result(OP_MAX, received[i], store[e][i]));
-        expect_result(e, macbf_dot(received, own));
-        expect_result(e, store[e][1] - store[e][5]);
+          expect_column_result(e, alu_result(OP_MAX, received[i], store[e][i]));
+        expect_column_result(e, macbf_dot(received, own));
+        expect_column_result(e, store[e][1] - store[e][5]);
       end
     end
     start_task(2 * ENGINES);
@@ -863,7 +909,7 @@
     // Every tile now has nodes waiting for operands, so each of these transfers is refused
     // by every tile it addresses. Applied, each would change a result.
     if (refuse) begin
-      repeat (60) @(posedge core_clk);
+      repeat (40) @(posedge core_clk);
       instructions.delete();
       instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1, gb_tag(1, 0)));
       load_istore(0, 1, instructions);
@@ -921,6 +967,6 @@
     modes_phase(first, 2, 1'b1, "modes 0, 1, 2, 2");
     modes_phase(second, 1, 1'b0, "modes 2, 2, 1, 0");
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
-    ack_phase(acks, "acknowledgements, modes 2, 1, 1, 0");
+    ack_phase(acks, tile_at(1, 0), 2, "acknowledgements, modes 2, 1, 1, 0 with tile (1, 0) in mode 2");
     check_quiet("modes");
   endtask

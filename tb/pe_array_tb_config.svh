@@ -44,8 +44,8 @@
       host.wait_for(ids[i], resp, rdata);
       if (resp != RESP_OKAY) fail($sformatf("CFG_PUSH answered %s", resp.name()));
     end
-    // Nothing orders CTRL.START behind words still in a column FIFO, so let the chains drain
-    repeat (40) @(posedge core_clk);
+    // Operand words through the GB must not overtake the CONTEXT words still in a column FIFO
+    repeat (20) @(posedge core_clk);
   endtask
 
   // PROGRAM PIECES
@@ -73,13 +73,18 @@
     engine_header(CFG_ENGCFG, engine, 0, 0, engine_setting(shift, stream));
   endfunction
 
+  // A core reset sets every kernel entry to 0 instances. A task leaves the entries as loaded.
+  bit kernels_blank = 1'b0;
+
   // Kernel entries for all four nodes of one scheduler slot in every tile of a column
   function automatic void load_column_kernel(int column, int slot, logic [31:0] nodes [4]);
+    kernels_blank = 1'b0;
     column_header(CFG_KERNEL, column, slot, 0, 4, 8'd0);
     for (int node = 0; node < 4; node++) chain_add(column, nodes[node]);
   endfunction
 
   function automatic void load_tile_kernel(int tile, int slot, logic [31:0] nodes [4]);
+    kernels_blank = 1'b0;
     chain_add(tile_column(tile), chain_header(CFG_KERNEL, tile_row(tile), 1'b0, slot, 0, 4, 8'd0));
     for (int node = 0; node < 4; node++) chain_add(tile_column(tile), nodes[node]);
   endfunction
@@ -104,15 +109,25 @@
   endfunction
 
   // Mode 0 everywhere and the same kernel in every scheduler: nodes 0 to used - 1 each run
-  // CAL block 0 for a number of instances and wait for no operands.
+  // CAL block 0 for a number of instances and wait for no operands. Right after a reset only
+  // the used entries are written.
   function automatic void load_uniform_kernels(int used, int instances);
     logic [31:0] nodes [4];
+    bit blank;
+    blank = kernels_blank;
     for (int node = 0; node < 4; node++)
       nodes[node] = (node < used) ? kernel_entry(instances, 0, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0) : 32'd0;
     for (int column = 0; column < COLUMNS; column++) begin
       load_column_mode(column, 0);
-      for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
+      for (int slot = 0; slot < 4; slot++)
+        if (!blank) begin
+          load_column_kernel(column, slot, nodes);
+        end else if (used > 0) begin
+          column_header(CFG_KERNEL, column, slot, 0, used, 8'd0);
+          for (int node = 0; node < used; node++) chain_add(column, nodes[node]);
+        end
     end
+    kernels_blank = 1'b0;
   endfunction
 
   // LOADS THROUGH THE GB
@@ -138,7 +153,7 @@
         if (gb_queue[c].size() > 0 || gb_in_credits[c] != gb_in_credit_level[c]) busy = 1'b1;
     end
     if (busy) fail("operand words through the GB never all went in");
-    repeat (60) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
   endtask
 
   // TASK CONTROL
@@ -150,6 +165,7 @@
   task automatic start_task(int nodes);
     logic [31:0] status;
     task_nodes = nodes;
+    kernels_blank = 1'b0;
     host.write(REG_EXPECTED_NODES, 32'(nodes));
     host.write(REG_IRQ_EN, 32'h1);
     irq_expected = 1'b1;
@@ -205,6 +221,7 @@
     @(posedge core_clk);
     #0.2 core_rst_n = 1'b1;
     host.await_handshake("power-up", errors);
+    kernels_blank = 1'b1;
     host.expect_value(REG_STATUS, 32'h0, "STATUS after reset");
     host.expect_value(REG_EXPECTED_NODES, 32'h0, "EXPECTED_NODES after reset");
     host.expect_value(REG_CFG_ERRORS, 32'h0, "CFG_ERRORS after reset");

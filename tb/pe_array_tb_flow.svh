@@ -48,7 +48,7 @@
     wait_gb_loaded();
 
     foreach (stream[j]) gb_offer(channel, stream[j], broadcast_tag(2'(j)));
-    repeat (100) @(posedge core_clk);
+    repeat (60) @(posedge core_clk);
     start_task(ENGINES);
     finish_task(ENGINES, 0, 5000, $sformatf("tree of channel %0d", channel));
     check_quiet("tree backpressure");
@@ -137,7 +137,8 @@
   // that each member's own CAL block sends to itself as a routed result. The GB acknowledges
   // the members one at a time, in rising member order before the second FLOW and in falling
   // order before the third, so a FLOW that starts before its last member is acknowledged shows.
-  // Slots that lead no cluster get the same kernel entries, which must stay idle.
+  // Slots that lead no cluster get the same kernel entries, which must stay idle. One tile may
+  // run in another mode than its column, which leaves the programs of slot 0 as they are.
   localparam int ACK_INSTANCES = 3;
   localparam int ACK_GAP = 120;               // cycles between acknowledgements, twice an ack-to-FLOW-word delay
   localparam int ACK_GATES = ACK_INSTANCES - 1;
@@ -220,7 +221,7 @@
     end
   end
 
-  task automatic ack_phase(int column_mode [COLUMNS], string where);
+  task automatic ack_phase(int column_mode [COLUMNS], int other_tile, int other_mode, string where);
     int mode;
     int leader_slot;
     int leaders;
@@ -267,12 +268,13 @@
         load_column_istore(column, slot, instructions);
       end
     end
+    chain_add(tile_column(other_tile), chain_header(CFG_MODE, tile_row(other_tile), 1'b0, 0, 0, 0, 8'(other_mode)));
     chain_send();
 
     // Identity words and each member's own acknowledgement target go in through the GB
     for (int e = 0; e < engine_count; e++) begin
       column = tile_column(e / 4);
-      mode = column_mode[column];
+      mode = (e / 4 == other_tile) ? other_mode : column_mode[column];
       leader_slot = (mode == 1) ? (engine_slot(e) & 2) : (mode == 2) ? 0 : engine_slot(e);
       flow_leader[e] = 4 * (e / 4) + leader_slot;
       flow_size[flow_leader[e]]++;
@@ -297,6 +299,50 @@
     start_task(2 * leaders);
     finish_task(2 * ACK_INSTANCES * ENGINES, 0, 6000, where);
     ack_phase_on = 1'b0;
+  endtask
+
+  // QUEUED ACKNOWLEDGEMENTS
+  // Engine (1, 7) runs two nodes. Node 1 sends itself a long run of acknowledgements for node 2,
+  // which is unused, so they are lost at the engine but hold its ack output every cycle. Node 0
+  // sends a word to the GB from each of its two FLOW blocks and waits for seven acknowledgements
+  // before the second. The GB sends these from channel 3 along row 7 while the run lasts, so
+  // they queue in the east input of (1, 7) and share its ack output with the local port.
+  localparam int QUEUE_ACKS = 7;
+
+  task automatic run_ack_queue();
+    int engine;
+    logic [15:0] identity;
+    logic [15:0] words [$];
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+
+    engine = engine_at(1, 7);
+    identity = random16();
+    load_uniform_kernels(0, 0);
+    instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+    instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, result_tag(engine)));
+    instructions.push_back(instr(OP_NOP, 1'b0, 31, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+    for (int k = 0; k < 3; k++)
+      instructions.push_back(instr(OP_ADD, k == 2, 31, 1'b0, 1, 1'b0, 1'b0, 2, 1'b1, ACK_TAG));
+    load_istore(engine, 0, instructions);
+    nodes[0] = kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 0, 4'b0000, QUEUE_ACKS);
+    nodes[1] = kernel_entry(1, 2, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0);
+    nodes[2] = 32'd0;
+    nodes[3] = 32'd0;
+    load_tile_kernel(engine / 4, engine_slot(engine), nodes);
+    words.push_back(identity);
+    words.push_back(ack_data(1, 7, 2));
+    words.push_back(16'd0);
+    load_opstore(engine, 0, words);
+    chain_send();
+
+    results.expect_word(engine, result_tag(engine), identity);
+    results.expect_word(engine, result_tag(engine), identity);
+    start_task(2);
+    repeat (50) @(posedge core_clk);
+    for (int k = 0; k < QUEUE_ACKS; k++) gb_ack(3, 1, 7, 0);
+    finish_task(2, 0, 2000, "acknowledgements queued at (1, 7)");
+    check_quiet("queued acknowledgements");
   endtask
 
   // SLOW CORE

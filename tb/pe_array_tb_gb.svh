@@ -318,7 +318,7 @@
   // Credits are conserved: once traffic has stopped, the GB holds all the gb_in credits an
   // input grants on every channel, also after core resets, and has its own handed back.
   task automatic check_quiet(string where);
-    repeat (60) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
     for (int c = 0; c < channel_count; c++) begin
       if (gb_queue[c].size() != 0)
         fail($sformatf("%s: channel %0d still holds %0d words for the array", where, c, gb_queue[c].size()));

@@ -110,7 +110,7 @@
   // meanwhile, so its stream buffer and the broadcast words behind it in that link stay full.
   localparam int ACK_DOTS = 3;
 
-  task automatic run_ack_lane();
+  task automatic run_ack_lane(bit after_idle_engine);
     int producer;
     int consumer;
     logic [15:0] sum;
@@ -122,7 +122,13 @@
     placing = 1'b1;
     producer = engine_at(2, 3);
     consumer = engine_at(3, 3);
-    load_stream_dots(STORE_ENTRIES, ACK_DOTS);
+    if (after_idle_engine) begin
+      // Its dot products and weights are still in place, only (0, 0) takes the stream again
+      load_uniform_kernels(1, ACK_DOTS);
+      load_shift(engine_at(0, 0), 0, 1'b1);
+    end else begin
+      load_stream_dots(STORE_ENTRIES, ACK_DOTS);
+    end
 
     // P: the dot product goes to entry 15, which the next one reads as its last weight
     instructions.delete();
@@ -177,13 +183,12 @@
   // result. A second stream then finds nothing left over in any stream buffer, also at the
   // engines that had the enable clear.
   localparam int TREE_ADDS = 16;
-  localparam int TREE_CHECK = 8;
 
   function automatic bit tree_enabled(int e);
     return !(e == engine_at(0, 0) || e == engine_at(5, 2) || e == engine_at(2, 6) || e == engine_at(7, 3));
   endfunction
 
-  task automatic load_stream_adds(int words, bit all_engines);
+  task automatic load_stream_adds(int words);
     logic [31:0] instructions [$];
     logic [31:0] nodes [4];
     for (int e = 0; e < engine_count; e++) begin
@@ -196,7 +201,7 @@
     load_uniform_kernels(1, 1);
     for (int node = 0; node < 4; node++) nodes[node] = 32'd0;
     for (int e = 0; e < engine_count; e++)
-      if (!all_engines && !tree_enabled(e)) begin
+      if (!tree_enabled(e)) begin
         load_tile_kernel(e / 4, engine_slot(e), nodes);
         load_shift(e, 0, 1'b0);
       end
@@ -213,7 +218,7 @@
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++)
         load_column_context(column, slot, 0, context_word(0, 1, 1'b0, 8'd0, 1'b0));
-    load_stream_adds(TREE_ADDS, 1'b0);
+    load_stream_adds(TREE_ADDS);
     for (int e = 0; e < engine_count; e++) begin
       base.push_back(random16());
       word.delete();
@@ -241,13 +246,16 @@
     finish_task(enabled * TREE_ADDS, 0, 3000, "one tree");
     check_quiet("one tree");
 
-    // every engine, the four that had the enable clear included
-    load_stream_adds(TREE_CHECK, 1'b1);
-    new_stream(TREE_CHECK);
+    // every engine, the four that had the enable clear included, with the same programs
+    load_uniform_kernels(1, 1);
+    for (int e = 0; e < engine_count; e++)
+      if (!tree_enabled(e)) load_shift(e, 0, 1'b1);
+    chain_send();
+    new_stream(TREE_ADDS);
     for (int e = 0; e < engine_count; e++) foreach (stream_words[j]) expect_result(e, base[e] + stream_words[j]);
     start_task(ENGINES);
     offer_stream(7);
-    finish_task(ENGINES * TREE_CHECK, 0, 3000, "stream after the discarded words");
+    finish_task(ENGINES * TREE_ADDS, 0, 3000, "stream after the discarded words");
     check_quiet("one tree, second stream");
     placing = 1'b0;
   endtask
@@ -389,7 +397,7 @@
         end
         wait_nodes_done(3, 3000, "unicast traffic beside a broadcast on channel 0");
         wait_channel_taken(0, 200, "broadcast on channel 0");
-        repeat (100) @(posedge core_clk);
+        repeat (30) @(posedge core_clk);
       end
       offer_stream(7);
       finish_task((ENGINES - 3) * TURN_DOTS, 0, 4000,

@@ -493,9 +493,11 @@ if {$level eq "pe_array"} {
     }
   }
   expect notch:empty [expr {[llength $in_notch] == 0}] "[llength $in_notch] rows, cells or supply wires in the notch [lrange $in_notch 0 3]"
-  proc covers_notch {box} {
+  # The GB pins end at the notch edges, so a routing blockage may start up to 0.25 um inside them
+  # to keep the pins' line ends clear; a placement blockage must reach the edges.
+  proc covers_notch {box {inset 0.0}} {
     upvar notch_x nx notch_y ny die_width w die_height h
-    return [expr {[microns [$box xMin]] <= $nx + 0.001 && [microns [$box yMin]] <= $ny + 0.001 &&
+    return [expr {[microns [$box xMin]] <= $nx + $inset + 0.001 && [microns [$box yMin]] <= $ny + $inset + 0.001 &&
                   [microns [$box xMax]] >= $w - 0.001 && [microns [$box yMax]] >= $h - 0.001}]
   }
   set placement_blocked 0
@@ -504,7 +506,7 @@ if {$level eq "pe_array"} {
   }
   set blocked_layers {}
   foreach obstruction [[block] getObstructions] {
-    if {[covers_notch [$obstruction getBBox]]} { lappend blocked_layers [[[$obstruction getBBox] getTechLayer] getName] }
+    if {[covers_notch [$obstruction getBBox] 0.25]} { lappend blocked_layers [[[$obstruction getBBox] getTechLayer] getName] }
   }
   set metal_layers {}
   foreach layer [[[ord::get_db] getTech] getLayers] {

@@ -17,19 +17,36 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.456 -pitch $m7_pitch 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 
+# UPPER MESH
+# M8 rows of both nets alternate over the whole die, so that the strip and the rings have rows of
+# each net beside them and every M9 strap meets its own net's rows along its length. The two nets'
+# rows sit a quarter of the row pitch either side of the VDD lattice, and a pad covers two rows of
+# its net.
+set row_pitch $top(mesh_row_pitch)
+foreach net {VDD VSS} center [list [expr {$top(bump_offset) - $row_pitch / 4}] [expr {$top(bump_offset) + $row_pitch / 4}]] {
+  add_pdn_stripe -grid top -layer M8 -width $top(upper_strap_width) -pitch $row_pitch \
+    -offset [expr {fmod($center, $row_pitch)}] -nets $net
+}
+
 # BUMP STRAPS
-# Groups of M8 and M9 straps under each row and column of bumps; the VSS lattice sits half a
-# pitch from the VDD lattice.
+# A group of M9 straps under each column of pads, and one strap of each net in every gap between
+# the groups, which carries current from the outer rings to the nearest rows of pads. The VSS
+# lattice sits half a bump pitch from the VDD lattice. Offsets are strap centres.
 set group [expr {int(floor($top(pad_width) / $top(upper_strap_pitch)))}]
-for {set strap 0} {$strap < $group} {incr strap} {
-  set shift [expr {($strap - ($group - 1) / 2.0) * $top(upper_strap_pitch) - $top(upper_strap_width) / 2}]
-  foreach net {VDD VSS} lattice [list $top(bump_offset) [expr {$top(bump_offset) + $top(bump_pitch) / 2}]] {
-    foreach layer {M8 M9} {
-      add_pdn_stripe -grid top -layer $layer -width $top(upper_strap_width) -pitch $top(bump_pitch) \
-        -offset [expr {$lattice + $shift}] -nets $net
-    }
+set gap_offset [expr {$top(bump_pitch) / 4 - $top(upper_strap_pitch) / 2}]
+foreach net {VDD VSS} lattice [list $top(bump_offset) [expr {$top(bump_offset) + $top(bump_pitch) / 2}]] {
+  set offsets {}
+  for {set strap 0} {$strap < $group} {incr strap} {
+    lappend offsets [expr {$lattice + ($strap - ($group - 1) / 2.0) * $top(upper_strap_pitch)}]
+  }
+  foreach side {-1 1} {
+    lappend offsets [expr {fmod($lattice + $side * $gap_offset + $top(bump_pitch), $top(bump_pitch))}]
+  }
+  foreach offset $offsets {
+    add_pdn_stripe -grid top -layer M9 -width $top(upper_strap_width) -pitch $top(bump_pitch) -offset $offset -nets $net
   }
 }
+
 # Via arrays spaced for the V6, V7 and V8 rules that the default arrays break.
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

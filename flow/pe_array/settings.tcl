@@ -45,12 +45,15 @@ set top(gb_fields) {data 16 tag 8 valid 1 credit 1}
 
 # POWER BUMPS
 # Each rail's bumps lie on a 50 um lattice, VSS offset by 25 um from VDD in both axes, with a 16 um
-# pad over a group of M9 straps and the matching M8 straps below.
+# pad over a group of M9 straps. M8 rows of both nets run across the whole die below them.
 set top(bump_pitch) 50.0
 set top(bump_offset) 25.0
 set top(pad_width) 16.0
 set top(upper_strap_width) 1.6
-set top(upper_strap_pitch) 3.6       ;# within a pad's group
+# The grid generator drops straps of 1.6 um and wider that stand 2.0 um or less from another one,
+# without a message: every second strap of a group at a 3.6 um pitch, or all but one VSS row of M8.
+set top(upper_strap_pitch) 4.0       ;# within a pad's group
+set top(mesh_row_pitch) 8.0          ;# M8 rows of one net
 
 # PLACEMENT
 set top(place_density) 0.55

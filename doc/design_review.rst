@@ -6,6 +6,8 @@ alone, by reviewers who had no part in it. Each review worked concrete cases thr
 design for one kind of failure (ordinary operation, limits and mode changes, budgets), and
 only faults shown with a failing case were kept. The plan was fixed for every row below.
 The last columns name the test or run that covers each row and where it stands.
+Rows DR-17 to DR-21 came later, from a second reading of the plan, and each was shown by a
+directed run that failed on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +55,10 @@ The last columns name the test or run that covers each row and where it stands.
        of reset and once they hold coordinates.
      - Link model with release skew; ``pe_array_tb`` resets with the GB released at each
        end of its window
-     - passed for resets that overlap at both ends of a link (``+test=core_reset``; link
-       models with skew up to 7 cycles); open for a core reset shorter than the release
-       skew, which leaves a sender one credit too many (link model case
-       ``short_core_reset``; the fix is not in this state)
+     - passed (``+test=core_reset``, tile ``+test=reset``; link models with skew up to 7
+       cycles and a one-cycle core reset). Words and credits in the first 8 cycles out of
+       reset are dropped and initial credits wait 16 cycles, which closed the
+       ``short_core_reset`` case
    * - DR-5
      - The completion event reached the tracker before the last store left the array, so
        ``irq`` rose before the data reached the GB.
@@ -89,8 +91,9 @@ The last columns name the test or run that covers each row and where it stands.
      - A 6 um ring with rows and taps outside the outer tile edges and along both notch
        edges.
      - Top floorplan and structure check; scan shift simulation through all 18 chains
-     - ring built and placed (``pe_array_place_01``); structure check and scan shift
-       simulation not yet run
+     - passed: the ring holds the port buffers, ties and scan returns; the structure
+       check passes at the routed top, and ``make own-checks`` shifts a pattern through
+       all 18 chains of the routed netlists (``runs/signoff_01.rst``)
    * - DR-9
      - Tile budgets of 0.55 ns left facing tiles short of the period plus channel, and a
        tree balanced at tile clock pins made tile registers late by the insertion delay.
@@ -98,7 +101,10 @@ The last columns name the test or run that covers each row and where it stands.
      - Tile budgets of 0.65 ns in and out; the top tree balanced at the registers, each
        tile clock pin driven early by the tile's insertion delay.
      - Flat timing across the hierarchy at SS and FF in both modes
-     - open: needs the routed tile and its parasitics
+     - open: flat timing of the routed netlists with every tile's parasitics
+       (``make own-checks``) meets setup and hold at SS in both modes (setup +35.9 ps,
+       hold +7.5 ps) but misses hold at FF by 5.3 ps, from a register of
+       ``u_tile_x3_y1`` to ``gb_out_data[121]``
    * - DR-10
      - The FP32 add, leading-zero count, normalise and round in one stage was about 1.3 ns
        at SS against 0.985 ns of logic.
@@ -107,7 +113,8 @@ The last columns name the test or run that covers each row and where it stands.
        adder of its own.
      - Placed timing of the tile within 5% of the period; bench cases on rounding order,
        ties, subnormals and infinities
-     - passed: tile WNS +18.5 ps at placement (``pe_tile_place_01``); ``+test=arith``
+     - passed: tile setup slack +46.5 ps at SS with extracted parasitics in the whole
+       sign-off run (``runs/signoff_01.rst``); ``+test=arith``
    * - DR-11
      - Draining the partial sums through the MAC adder cost one issue slot a result.
      - minor
@@ -150,5 +157,51 @@ The last columns name the test or run that covers each row and where it stands.
      - Locked figures unchanged at twice each level's estimate; the table says what they
        bound.
      - Sign-off size check
-     - open: the size check has not run; synthesis gives 56,949 tile cells against the
-       bound of 90,000
+     - passed: the size check of both whole runs; the tile synthesizes to 65,208 cells
+       against the bound of 90,000, the top's own logic to 3,828 against 36,000
+   * - DR-17
+     - Broadcast trees entered from channels 0 to 6 turned north to west or east to south,
+       which negative-first routing forbids. A channel-0 stream beside unicast words
+       through (2..3, 4..5) filled four buffers that each waited for the next.
+     - serious
+     - Broadcast enters only through channel 7. Its tree turns only south to west, west to
+       south and west to north, and broadcast words on other channels are dropped with
+       their credit returned.
+     - ``pe_array_tb`` ``+test=turns``; tree cases of ``make model-check``;
+       ``scripts/link_loads.py`` (no result path on a tree link)
+     - passed; the run hung on the previous router
+   * - DR-18
+     - A GB channel offered 4 tags for up to 11 senders in the workload, so results whose
+       order changed with credit stalls landed at wrong matrix positions.
+     - serious
+     - Channels 4 to 7 have two codes (8 tags each); the workload gives every engine its
+       own tag on its channel and the GB places results by tag.
+     - ``pe_array_tb`` ``+test=workload`` with credits withheld in 10 patterns on channels
+       4 to 7
+     - passed (48.00 MAC a cycle); the previous codes gave two engines one tag
+   * - DR-19
+     - An engine that runs no stream-consuming node filled its stream buffer, stopped the
+       tree and starved the other 47.
+     - serious
+     - Stream enable per engine (ENGCFG), cleared by reset; an engine without it forwards
+       broadcast words and ejects none.
+     - ``pe_array_tb`` ``+test=streams`` (idle engine part)
+     - passed; the run hung on the previous RTL
+   * - DR-20
+     - Acknowledgements had no code of their own on the links, and one that needed a link
+       full of broadcast words waited behind them while its producer held the stream.
+     - serious
+     - Acknowledgement code (x = 7); each router input has an acknowledgement buffer
+       beside its data buffer, data words need 2 credits and acknowledgements 1, and
+       buffered acknowledgements take their outputs first.
+     - Link model case with the acknowledgement on the stream's link (fails with a shared
+       buffer); ``pe_tile_tb`` ``+test=ack_lane``; ``pe_array_tb`` ``+test=streams``
+     - passed; the tile run held the acknowledgement for good on the previous router
+   * - DR-21
+     - One broadcast code served the trees of two channels, which crossed at (2,3), so a
+       router either duplicated one stream's words or lost the other's.
+     - minor
+     - One tree only (DR-17).
+     - ``pe_array_tb`` ``+test=streams`` (channel-0 words beside a channel-7 stream);
+       ``make model-check`` tree case (each engine reached exactly once)
+     - passed

@@ -27,10 +27,12 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
-# The notch, for the outline of the GDS.
-source $flow/pe_array/geometry.tcl
+# The notch, for the outline of the GDS, from the tiles that face it. The geometry script would size
+# the strip again from a netlist that repair has grown, and move the notch.
+set notch_x [microns [[[[block] findInst u_tile_x2_y1] getBBox] xMin]]
+set notch_y [microns [[[[block] findInst u_tile_x1_y2] getBBox] yMin]]
 set channel [open $results/notch.txt w]
-puts $channel "$geo(notch_x) $geo(notch_y)"
+puts $channel "$notch_x $notch_y"
 close $channel
 
 # PARASITICS

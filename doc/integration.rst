@@ -11,22 +11,22 @@ Hand-off views
 ``make views`` gathers the hand-off set in ``build/views`` from the routed databases of both
 levels.
 
-============================  ================================================
-view                          contents
-============================  ================================================
-``pe_array.gds``              top merged with the tile's GDS, outline the L
-``pe_array.lef``              abstract, pins on the west and notch edges; the
-                              SIZE is the bounding rectangle (the kit's
-                              technology LEF has no OVERLAP layer), and the
-                              obstructions on every layer cover only the L
-``pe_array.v``                final netlist of the top, tiles as instances
-``pe_array_{SS,FF}.spef``     top parasitics
-``pe_array_{func,shift}.sdc`` constraints by mode
-``pe_tile.gds``, ``.lef``     tile views
-``pe_tile_{SS,TT,FF}.lib``    tile timing models, each written with one corner loaded
-``pe_tile.v``                 final tile netlist
-``pe_tile_{SS,FF}.spef``      tile parasitics
-============================  ================================================
+===============================  ==========================================================
+view                             contents
+===============================  ==========================================================
+``pe_array.gds``                 top merged with the tile's GDS, outline the L
+``pe_array.lef``                 abstract, pins on the west and notch edges; the SIZE is
+                                 the bounding rectangle (the kit's technology LEF has no
+                                 OVERLAP layer), and the obstructions on every layer cover
+                                 only the L
+``pe_array.v``                   final netlist of the top, tiles as instances
+``pe_array_{SS,FF}.spef``        top parasitics
+``pe_array_{func,shift}.sdc``    constraints by mode
+``pe_tile.gds``, ``.lef``        tile views
+``pe_tile_{SS,TT,FF}.lib``       tile timing models, each written with one corner loaded
+``pe_tile.v``                    final tile netlist
+``pe_tile_{SS,FF}.spef``         tile parasitics
+===============================  ==========================================================
 
 The README says which of them are built and whether they are signed off.
 

@@ -225,15 +225,15 @@ Contexts
 
 Every engine has four contexts, written by configuration:
 
-=======  =====  ================================================
-bits     field  meaning
-=======  =====  ================================================
-31:27    base   first entry
-26:21    length entries (1 to 32)
-20       shared fanned out to every member when the leader ejects into it
-19:12    tag    producer to acknowledge when the context is freed
-11       ack    send that acknowledgement
-=======  =====  ================================================
+=======  ======  ===========================================================
+bits     field   meaning
+=======  ======  ===========================================================
+31:27    base    first entry
+26:21    length  entries (1 to 32)
+20       shared  fanned out to every member when the leader ejects into it
+19:12    tag     producer to acknowledge when the context is freed
+11       ack     send that acknowledgement
+=======  ======  ===========================================================
 
 A fill pointer per context starts at 0. A word for a context that no node owns is stored
 like any other and counts for no node, which is how operands can be loaded from the GB. A word for context c is written at
@@ -277,24 +277,24 @@ bits     field   meaning
 7:0      dst     store address (bits 4:0) or tag
 =======  ======  ===============================================================
 
-====  =======  ====================================================================
-op    name     operation
-====  =======  ====================================================================
-0     NOP      rep + 1 idle issue cycles
-1     ADD      a + b, 16-bit wrap
-2     SUB      a - b
-3     SHL      a << b[3:0]
-4     SHR      a >>> b[3:0] (arithmetic)
-5     LT       1 if a < b (signed), else 0
-6     MAX      signed maximum
-7     MAC8     acc += sext(a[7:0]) * sext(b[7:0]), 32-bit wrap; drain gives
-               sat16(acc >>> OUT_SHIFT) and restarts acc at 0
-8     MACBF    BF16 a times BF16 b, exact into FP32, added with RNE into partial
-               sum p[j mod 3], j counting repeats since the last drain; drain gives
-               bf16_rne(fp32_add(fp32_add(p0, p1), p2))
-9     SEND     rep + 1 store words from a, a + 1, ... to tag ``dst``
-10-15 (none)   behave as NOP
-====  =======  ====================================================================
+=====  =======  ====================================================================
+op     name     operation
+=====  =======  ====================================================================
+0      NOP      rep + 1 idle issue cycles
+1      ADD      a + b, 16-bit wrap
+2      SUB      a - b
+3      SHL      a << b[3:0]
+4      SHR      a >>> b[3:0] (arithmetic)
+5      LT       1 if a < b (signed), else 0
+6      MAX      signed maximum
+7      MAC8     acc += sext(a[7:0]) * sext(b[7:0]), 32-bit wrap; drain gives
+                sat16(acc >>> OUT_SHIFT) and restarts acc at 0
+8      MACBF    BF16 a times BF16 b, exact into FP32, added with RNE into partial
+                sum p[j mod 3], j counting repeats since the last drain; drain gives
+                bf16_rne(fp32_add(fp32_add(p0, p1), p2))
+9      SEND     rep + 1 store words from a, a + 1, ... to tag ``dst``
+10-15  (none)   behave as NOP
+=====  =======  ====================================================================
 
 * CAL blocks run ops 0 to 8, and a SEND there is a NOP. FLOW and ST blocks run SEND, and
   every other op there is a NOP.

@@ -129,13 +129,13 @@ interface           ports                                           edge
 ==================  ==============================================  =====================
 clock               core_clk                                        south, centre
 reset               rst_n (synchronous, active low), rst_n_out      south in, north out
-mesh, E in n e s w  E_in_data[31:0], E_in_tag[15:0], E_in_valid[1:0],  own edge
-                    E_in_credit[1:0] (out), E_out_data[31:0],
-                    E_out_tag[15:0], E_out_valid[1:0],
-                    E_out_credit[1:0] (in)
-chain               cfg_in_valid, cfg_in_data[31:0], cfg_out_valid,  south in, north out
-                    cfg_out_data[31:0]
-status              sts_in_valid, sts_in_data[7:0], sts_out_valid,   north in, south out
+mesh, E in n e s w  E_in_data[31:0], E_in_tag[15:0],                own edge
+                    E_in_valid[1:0], E_in_credit[1:0] (out),
+                    E_out_data[31:0], E_out_tag[15:0],
+                    E_out_valid[1:0], E_out_credit[1:0] (in)
+chain               cfg_in_valid, cfg_in_data[31:0],                south in, north out
+                    cfg_out_valid, cfg_out_data[31:0]
+status              sts_in_valid, sts_in_data[7:0], sts_out_valid,  north in, south out
                     sts_out_data[7:0]
 scan                scan_en, scan_in[3:0], scan_out[3:0]             south in, north out
 ==================  ==============================================  =====================

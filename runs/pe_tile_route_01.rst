@@ -31,11 +31,11 @@ with ``repair_clock_tree``, and frees the ``HB`` delay cells for hold repair alo
 gates came out as ``ICGx4`` or ``ICGx5``.
 
 ==========================================  ==============  ==============
-Figure (placement estimates, before repair)  first tree      final tree
+Figure (placement estimates, no repair)     first tree      final tree
 ==========================================  ==============  ==============
 register arrival spread, SS / FF            127 / 102 ps    51 / 48 ps
 hold misses at FF                           3,886           2,731
-hold buffers after repair                   12,460 (capped) 7,735
+hold buffers after repair                   12,460 capped   7,735
 setup WNS at SS after repair                +21.7 ps        +26.2 ps
 ==========================================  ==============  ==============
 

@@ -113,3 +113,16 @@ Not run
   not run.
 - Sign-off's own IR drop check, which needs the workload's activity on the final netlist.
 - The flat timing across the hierarchy and the other own checks on ``build/p4``.
+
+Sign-off's ir check on the new grid
+-----------------------------------
+
+``signoff run --only power,ir`` on the rebuilt top, with the bump feed points of
+``signoff/pe_array.toml`` and each tile counted at the 15.46 mW of its whole run (run
+``p4_ir3``)::
+
+   PASS  power        4 of 4 items passed, 492 s
+   PASS  ir           2 of 2 items passed, 725 s
+           note: static, with ideal supplies: VDD at the 1728 points of power.sources; VSS at the 1408 points of power.sources
+
+The drop is 0.61% (4.29 mV) at 186.9 mW, of which the tiles draw 185.5 mW.

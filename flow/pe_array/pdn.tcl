@@ -15,7 +15,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 set m7_pitch [expr {$geo(pitch_x) / 10}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.456 -pitch $m7_pitch -offset 1.2 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack's V6 row under each M7 strap gets the cut pitch of the tiles' M6-M7 arrays: at the
+# default pitch its cuts stand 34 nm apart, and the V6 spacing rule wants 45.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 
 # UPPER MESH
 # M8 rows of both nets alternate over the whole die, so that the strip and the rings have rows of

@@ -71,7 +71,7 @@ set top(repair_corners) {SS FF}
 
 # REPAIR
 set top(setup_margin) 10              ;# ps kept for routed wires
-set top(hold_margin) 5                ;# ps
+set top(hold_margin) 15               ;# ps; flat timing read a tile output to a GB port 12 ps worse at FF than the tile's view
 set top(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set top(hold_buffer_percent) 40
 

@@ -160,3 +160,21 @@ own-checks:
 	  else echo "FAIL  $$key  no result, see $(CHECKS_DIR)/$$check.make.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# TILE CLOCK CHAINS
+# Not a check: tries every candidate delay chain ahead of each tile's leaf buffer on the routed top,
+# one corner a session, and prints a table for flow/pe_array/cts.tcl that keeps both corners' spreads
+# between the tile clock pins smallest.
+CHAINS_DIR := $(CHECKS_DIR)/chains
+.PHONY: tile-clock-chains
+tile-clock-chains:
+	@mkdir -p $(CHAINS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	  spef=$(CHECKS_ARRAY_DIR)/6_final_$$corner.spef; \
+	  ( DB=$(ARRAY_ROUTED_DB) SDC_FUNC=$(ARRAY_SDC_FUNC) SPEF=$$spef LIB_CORNER=$$corner $(OWN_TILE_VIEWS) \
+	      $(PNR_CMD) scripts/tile_clock_chains.tcl > $(CHAINS_DIR)/$$corner.log 2>&1 ) & \
+	done; \
+	wait; \
+	for corner in SS FF; do grep -q "^CORNER $$corner" $(CHAINS_DIR)/$$corner.log || { tail -20 $(CHAINS_DIR)/$$corner.log; status=1; }; done; \
+	[ $$status -eq 0 ] && python3 scripts/tile_clock_chains.py $(CHAINS_DIR)/SS.log $(CHAINS_DIR)/FF.log

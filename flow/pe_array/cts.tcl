@@ -42,23 +42,25 @@ clock_tree_synthesis -max_skew $top(clock_max_skew) -max_slew $top(clock_max_sle
 set_dont_use $top(clock_gates)
 
 # TILE CLOCK PINS
-# The tree leaves the twelve tile clock pins 25 ps apart at SS and 30 ps at FF after routing, and
-# the pattern differs between the corners. Each tile's pin has a leaf buffer of its own, and the
-# cells below go ahead of it, first listed nearest the leaf. They come from the routed arrivals of
-# this tree with each chain tried in place, and must be chosen again whenever the tree changes.
+# The tree leaves the twelve tile clock pins about 60 ps apart at SS, and the pattern differs
+# between the corners, since cell and wire delay scale apart. Each tile's pin has a leaf buffer of
+# its own, and the cells below go ahead of it, first listed nearest the leaf. The table is the
+# output of 'make tile-clock-chains' (scripts/tile_clock_chains.tcl and .py), which tries each
+# chain in place on the routed top with its extracted parasitics at SS and at FF; it must be made
+# again whenever the tree or the grid changes.
 set tile_delays {
-  u_tile_x0_y0 {BUFx12f BUFx2}
-  u_tile_x0_y1 {BUFx2 BUFx8}
-  u_tile_x0_y2 {BUFx2 BUFx8}
-  u_tile_x0_y3 {BUFx2 BUFx8}
-  u_tile_x1_y0 {BUFx8 BUFx8 BUFx8}
-  u_tile_x1_y1 {BUFx12f BUFx2}
-  u_tile_x1_y2 {BUFx2 BUFx2 BUFx2}
-  u_tile_x1_y3 {BUFx8 BUFx8}
-  u_tile_x2_y0 {BUFx2 BUFx8}
-  u_tile_x2_y1 {BUFx2 BUFx2}
-  u_tile_x3_y0 {BUFx8 BUFx8}
-  u_tile_x3_y1 {BUFx2 BUFx8}
+  u_tile_x0_y0 {BUFx2 BUFx8}
+  u_tile_x0_y1 {BUFx8 BUFx8}
+  u_tile_x0_y2 {BUFx12f BUFx12f BUFx2}
+  u_tile_x0_y3 {BUFx12f BUFx2 BUFx12f}
+  u_tile_x1_y0 {BUFx12f BUFx12f BUFx2}
+  u_tile_x1_y1 {BUFx4f BUFx2}
+  u_tile_x1_y2 {BUFx12f BUFx2 BUFx8}
+  u_tile_x1_y3 {BUFx12f BUFx12f BUFx12f}
+  u_tile_x2_y0 {BUFx8 BUFx8}
+  u_tile_x2_y1 {BUFx12f BUFx2}
+  u_tile_x3_y0 {BUFx8 BUFx8 BUFx8}
+  u_tile_x3_y1 {BUFx12f BUFx2}
 }
 foreach {tile cells} $tile_delays {
   set pin_net [[[block] findITerm $tile/core_clk] getNet]

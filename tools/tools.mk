@@ -19,6 +19,7 @@ PNR_CMD = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -effort $(PNR_EFFORT)
 
 # EQUIVALENCE
 EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_ROUTED_SCRIPT := tools/equiv_routed.sh
 EQUIV_WALL ?= 900
 
 # SIMULATION

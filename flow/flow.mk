@@ -83,7 +83,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/sta
 .PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile \
         cts-pe_tile groute-pe_tile route-pe_tile final-pe_tile gds-pe_tile \
         synth-pe_array floorplan-pe_array place-pe_array check-pe_array early-pe_array flow-ci \
-        cts-pe_array groute-pe_array route-pe_array final-pe_array gds-pe_array abstract-pe_array \
+        cts-pe_array groute-pe_array route-pe_array final-pe_array gds-pe_array abstract-pe_array equiv-pe_array \
         views-pe_tile views-pe_array views signoff \
         picture-pe_tile picture-pe_array
 FORCE:
@@ -302,6 +302,12 @@ $(ARRAY_DIR)/views/pe_array.lef: $(ARRAY_DIR)/abstract.stamp
 $(ARRAY_DIR)/views/pe_array_SS.lib $(ARRAY_DIR)/views/pe_array_TT.lib $(ARRAY_DIR)/views/pe_array_FF.lib: $(ARRAY_DIR)/views/pe_array.lef ;
 
 abstract-pe_array: $(ARRAY_DIR)/views/pe_array.lef
+
+# PE_ARRAY: EQUIVALENCE OF THE ROUTED NETLIST WITH THE RTL
+# Each tile is a box, compared at its pins; the tile's own netlist is proved in equiv-pe_tile.
+equiv-pe_array: $(ARRAY_DIR)/6_final.odb $(TILE_DIR)/views/pe_tile.lef
+	$(call run_logged,FLOW_DIR=flow sh $(EQUIV_ROUTED_SCRIPT) pe_array $(ARRAY_DIR)/6_final.odb \
+	  $(TILE_DIR)/views/pe_tile.lef $(ARRAY_DIR)/stages $(ARRAY_DIR)/equiv_routed $(RTL_FILES),$(ARRAY_DIR)/logs/9_equiv.log)
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty by corner, netlist, SPEF by corner and the constraints of each mode as the

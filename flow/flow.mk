@@ -364,6 +364,7 @@ signoff: views
 	done; \
 	if [ -z "$(OWN_CHECKS)" ]; then echo "failed: OWN_CHECKS names no check"; status=1; \
 	else $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS)" $(OWN_CHECK_FILES) || status=1; fi; \
+	$(MAKE) --no-print-directory equiv-pe_array || status=1; \
 	exit $$status
 
 # PE_ARRAY: FLOORPLAN AND SCAN CHECK

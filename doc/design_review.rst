@@ -101,10 +101,11 @@ directed run that failed on the RTL before its fix.
      - Tile budgets of 0.65 ns in and out; the top tree balanced at the registers, each
        tile clock pin driven early by the tile's insertion delay.
      - Flat timing across the hierarchy at SS and FF in both modes
-     - open: flat timing of the routed netlists with every tile's parasitics
-       (``make own-checks``) meets setup and hold at SS in both modes (setup +35.9 ps,
-       hold +7.5 ps) but misses hold at FF by 5.3 ps, from a register of
-       ``u_tile_x3_y1`` to ``gb_out_data[121]``
+     - passed: flat timing of the routed netlists with every tile's parasitics
+       (``make own-checks``) meets setup and hold in both modes, setup +35.9 ps at SS and
+       hold +7.5 ps at SS and +1.5 ps at FF, the worst of each inside a tile; paths between
+       a tile and the top hold +11.9 ps at FF, after the top's hold margin went to 15 ps
+       (``runs/pe_array_clock_01.rst``)
    * - DR-10
      - The FP32 add, leading-zero count, normalise and round in one stage was about 1.3 ns
        at SS against 0.985 ns of logic.

@@ -30,6 +30,8 @@ pe_array_signoff_01   pe_array  GDS               +91.3 core_clk   0         +5.
 pe_array_ir_01        pe_array  GDS               +102.6 core_clk  0         +6.7  0         0    343,520 die
 signoff_01            pe_tile   whole sign-off    +46.5            0         +0.4  0         0    19,028 die
 signoff_01            pe_array  whole sign-off    +88.1 core_clk   0         +5.7  0         --   343,520 die
+pe_array_clock_01     pe_array  GDS               +51.1 core_clk   0         +14.5 0         --   343,521 die
+signoff_02            pe_array  whole sign-off    +66.3 core_clk   0         +14.3 0         0    343,521 die
 ====================  ========  ================  ===============  ========  ====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
@@ -46,3 +48,9 @@ west port, since the planned trunk to the inner corner crossed 280 um of channel
 The top's reset bypass, column chains, port buffers and tile clock pins followed
 (``pe_array_signoff_01``), then its M8 and M9 mesh for the bump-fed IR drop
 (``pe_array_ir_01``). The tile passed its whole sign-off run (``signoff_01``).
+
+The delay chains ahead of the tile clock leaves were then chosen by a script on the routed top,
+the strip's via stacks got the V6 cut pitch, and the top's hold margin rose to 15 ps for the
+paths between tiles and GB ports that flat timing read worse than the tile's view
+(``pe_array_clock_01``). On that layout the top passed its whole sign-off run
+(``signoff_02``).

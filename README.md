@@ -14,43 +14,45 @@ The routed top (582.82 x 589.41 um), drawn from its GDS with M6 to M9 only: the 
 M6 supply pins under the top's M7 to M9 grid, the strip along the south edge and the notch
 left to the GB. `doc/images/pe_tile_placed.png` shows the tile's placement regions.
 
-**The design is not signed off.** Both levels are routed to GDS and have had whole sign-off
-runs; the misses are listed in `signoff/pending` and below.
+Both levels are signed off: the tile and the top each passed a whole run of the sign-off
+command (SIGNOFF PASS), and the project's own checks pass on the same layouts. What stays
+open is listed under Status.
 
 ## Targets and results
 
 Tile figures come from the whole sign-off run `signoff_tile_03` on the tile built from commit
-ad67de3, whose tile sources equal this commit's (`runs/signoff_01.rst`). Top figures come from
-the whole run `signoff_array_03` on the top of commit ad67de3 (the grid before d7a106a), and
-from the runs named in the last column. Own checks are `make own-checks` on those layouts,
-except where a row names `pe_array_ir_01`, the rebuilt top with the present grid. Bench
-figures are from the sign-off command's bench check on this commit's RTL and benches.
+ad67de3, whose tile sources equal this commit's (`runs/signoff_01.rst`). Top figures come
+from the whole run `signoff_array_04` on the top built from commit 07ffaeb, whose layout
+equals this commit's (`runs/signoff_02.rst`). Own checks are `make own-checks` on those two
+layouts (`runs/pe_array_clock_01.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| array throughput | 48 MAC a cycle | 48.00 | `pe_array_tb +test=workload` (`b2_array_1`) |
-| tile throughput | 4 MAC a cycle | 4.00 | `pe_tile_tb +test=workload` (`signoff_tile_03`) |
+| array throughput | 48 MAC a cycle | 48.00 | `signoff_array_04` bench (`+test=workload`) |
+| tile throughput | 4 MAC a cycle | 4.00 | `signoff_tile_03` bench (`+test=workload`) |
 | tile crossing without contention | at most 5 cycles | 3 straight, 4 turning | `pe_tile_tb +test=mesh` |
 | tile setup at SS, 5% OCV, extracted | no negative slack | +46.5 ps (TT +179.0, FF +250.7) | `signoff_tile_03` |
 | tile hold at SS and FF | no negative slack | +7.1 ps SS, +0.4 ps FF | `signoff_tile_03` |
-| top setup and hold | no negative slack | setup +88.1 ps (SS), hold +24.6 ps (SS) and +5.7 ps (FF); present grid: +102.6, +25.0, +6.7 ps by the flow's own timing (`pe_array_ir_01`) | `signoff_array_03` |
-| flat timing across the hierarchy | no negative slack | SS: setup +35.9, hold +7.5 ps; FF: hold -5.3 ps (miss) | `own_flat_*` on the ad67de3 top |
-| tile static IR drop | at most 1.0% | 0.52% (sign-off, workload power, fed at the M6 pins) | `signoff_tile_03` |
-| top static IR drop, fed at the bumps | at most 2.0% | 0.61% (sign-off, workload power); own check at activity 0.2: VDD 0.89%, VSS 1.43% (2.10% and 4.97% with the old grid) | `p4_ir3`, `pe_array_ir_01` |
-| tile clock pins at the top | within 20 ps | 37.3 ps SS, 32.7 ps FF (miss); 17.3 and 24.1 ps with the old grid | `pe_array_ir_01`, `own_clock_spread_*` |
-| clock insertion | reported | tile 335.6 ps mean at SS; top registers 1,018.9 ps, tile pins about 714 ps | `own_clock_insertion_*` |
+| top setup and hold | no negative slack | setup +66.3 ps (SS), +218.6 (TT), +279.4 (FF); hold +35.7 ps (SS), +23.6 (TT), +14.3 (FF) | `signoff_array_04` |
+| flat timing across the hierarchy | no negative slack | setup +35.9 ps at SS; hold +7.5 ps at SS, +1.5 ps at FF (inside a tile), +11.9 ps at FF between tiles and top | `own_flat_*` |
+| tile static IR drop | at most 1.0% | 0.52% (sign-off, workload power, fed at the M6 pins); own check 0.97% at activity 0.2 | `signoff_tile_03`, `own_ir_pe_tile` |
+| top static IR drop, fed at the bumps | at most 2.0% | 0.61% (sign-off, workload power); own check at activity 0.2: VDD 0.86%, VSS 1.60% | `signoff_array_04`, `own_ir_pe_array` |
+| tile clock pins at the top | within 20 ps | 15.8 ps SS, 13.9 ps FF | `own_clock_spread_*` |
+| clock insertion | reported | tile 335.6 ps mean at SS; top registers 1,034.8 ps, tile pins about 802 ps | `signoff_array_04`, `own_clock_insertion_*` |
 | tile size | 30,000 cells planned, 90,000 at most | 65,208 (synthesis), 79,745 placed | `signoff_tile_03` |
-| top's own size | 12,000 cells planned | 3,828 (synthesis), 6,918 placed | `signoff_array_03` |
+| top's own size | 12,000 cells planned | 3,816 (synthesis), 8,198 placed | `signoff_array_04` |
 | tile utilization | 58% at the floorplan | 57.99%; 64.05% routed, without fill | `own_utilization_*` |
 | slice registers within 2 um of their sites | through routing | 3,072 registers, 0.000 um | `own_slices_pe_tile` |
-| SLVT share | at most 28% of cells | tile 3.42%, top 0.87%, array 3.40% | `own_slvt_*` |
+| SLVT share | at most 28% of cells | tile 3.42%, top 0.65%, array 3.40% | `own_slvt_*` |
 | channels between tiles | at most 10 um | 6.006 to 6.012 um | `own_channels_pe_array` |
 | scan shift through every chain | all chains | 4 tile chains, 18 array chains, routed netlists | `own_scan_*` |
 | control outputs after reset, four states | none unknown | none unknown at either level | `own_reset_x` |
+| routed netlists against the RTL | equivalent | tile (placed) and top (routed, tiles as boxes, 3,423 points) equivalent | `make equiv-pe_tile`, `make equiv-pe_array` |
 | mutants caught, tile | 85% and 70% | 93.3% and 80.0% | `signoff_tile_03` |
-| mutants caught, array | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20) | `b2_array_1` |
-| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array passed | `signoff_tile_03`, `b_array_2` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not reached; the whole run `signoff_array_03` (grid before d7a106a) passed 24 checks, failed ir and had not finished mutants and DRC at this landing | `signoff_01` |
+| mutants caught, array | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20) | `signoff_array_04` |
+| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | `signoff_tile_03`, `signoff_array_04` |
+| power, workload at TT | reported | tile 15.46 mW; array 187.0 mW | `signoff_tile_03`, `signoff_array_04` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `signoff_01`, `signoff_02` |
 
 ## Status
 
@@ -68,52 +70,41 @@ Closed in this state:
   words and credits in the first cycles out of reset, which closed the short core reset case
   (DR-4).
 - Both levels are routed to GDS with no router marker and no overflow, with hand-off views
-  (`make views`) and `make signoff`. The tile passes its whole sign-off run (SIGNOFF PASS).
-- The project's own checks (`make own-checks`, `runs/own_checks_01.rst`): scan shift through
-  all 22 chains, four-state reset, utilization, slice displacement, SLVT share, channel
-  widths, clock insertion, IR drop and flat timing. Each was seen to fail on a spoiled input.
+  (`make views`) and `make signoff`, and both pass their whole sign-off runs.
+- The top's grid is fed at the plan's power bumps; the delay chains ahead of the tile clock
+  leaves are chosen by `make tile-clock-chains` on the routed top; flat timing meets setup
+  and hold at both corners in both modes (DR-9).
+- The project's own checks (`make own-checks`): scan shift through all 22 chains, four-state
+  reset, utilization, slice displacement, SLVT share, channel widths, clock insertion and
+  tile pin spread, IR drop and flat timing. Each was seen to fail on a spoiled input
+  (`runs/own_checks_01.rst`). The routed top's equivalence proof is a make target and was
+  seen to fail on a netlist with one gate changed (`tools/logs.rst`).
 
-Open (each miss of a check stands in `signoff/pending`, the one list of open items that the sign-off command reads):
+Open (`signoff/pending` is empty: no check of the sign-off command fails):
 
-- The top's whole sign-off run: `signoff_array_03`, on the top of commit ad67de3, passed 24
-  checks (among them slack, clocks, crossings, electrical, equivalence, RTL, routing, LVS,
-  gate-level simulation, bench and coverage) and failed ir: its configuration had no feed
-  points, so each rail was fed at the top's M8 pins on the die edge and dropped 25.8% and
-  27.9%. Its mutants and DRC had not finished when this state landed (`runs/signoff_01.rst`).
-  The configuration now feeds the grid at the plan's bumps, and on the present grid
-  (rebuilt as in `pe_array_ir_01`) the command's ir check passed with 0.61% (4.29 mV), each
-  tile counted at the 15.46 mW of its own run (`--only power,ir`, run `p4_ir3`).
-- The top's grid was rebuilt for the bump-fed IR drop after that run (commit d7a106a). The
-  new grid has been through routing, the grid check and the own IR check only, and it gives
-  a different clock tree, on which the delay chains ahead of the tile clock leaves
-  (`flow/pe_array/cts.tcl`), chosen for the old tree, leave the tile clock pins 37.3 ps
-  apart at SS and 32.7 ps at FF against 20 ps. They are to be chosen again for this tree.
+- The DRC of both whole runs covers the windows that the command draws: 40 of 196 at the
+  tile and 697 of 3,481 at the top. The rest of the die was not checked.
 - The plan's clock trunk to the inner corner of the L is not built: its run up the channel
-  west of column 2 has no rows for buffers (`runs/pe_array_route_01.rst`).
-- Flat timing across the hierarchy misses hold at FF by 5.3 ps, from a register of
-  `u_tile_x3_y1` to `gb_out_data[121]` (DR-9 open), on the top before the grid change. The
-  tile's own hold at FF is +0.35 ps, with no margin.
+  west of column 2 has no rows for buffers (`runs/pe_array_route_01.rst`). The tree runs from
+  the west port and gives the top's registers 1,035 ps of insertion at SS.
 - The clock nets of `u_tile_x1_y1` and `u_tile_x2_y1` cross a tile on M7 with no buffer and
-  reach 84 and 74 ps of slew at TT; the sign-off's clock check counts the top's own
-  registers only and passed.
-- A partial DRC run on the new grid (32 of 504 windows) showed V6.S.1-2-3 at the M2 to M7
-  via stacks of the strip and rings and V7.M8.AUX.2 at the M7 to M8 vias
-  (`runs/pe_array_ir_01.rst`).
-- The top's GDS and abstract of the whole run cut the notch from y = 344.256 um instead of
-  302.112 um, because the final stage sized the strip again from the grown netlist, so the
-  outline kept a 42 um band of the notch. The final stage now reads the corner from the
-  tiles (commit c547623); the GDS has not been written again since.
+  reach 87 and 79 ps of slew at TT at the tile pins (91 and 82 ps at SS), against 31 to 42 ps
+  at the other pins. The channels between tiles have no rows, so the leaf buffers cannot
+  stand beside those pins; moving them there by script left them in the strip and the ring.
+  The sign-off's clock check counts the top's own registers only, and flat timing, which
+  sees that slew, passes.
+- Hold margins are thin inside the tile: +0.35 ps at FF in the tile's own run and +1.5 ps in
+  flat timing.
 - The tile needs about 7,700 hold cells, mostly on scan links between clock-gate branches;
   stitching the chains in the order of the tree's leaves is not done.
-- Two array mutants survive that change no output the specification fixes (the east input of
-  (6,3) cannot take the mutated branch; the fab handshake's peer age only shortens the
-  handshake), and two tile mutants (a BF16 tie bit, an inject order bit).
-- The array bench's nine runs take 37.2 s of the 40 s allowed.
+- Mutants that survive: in the array, the east input of (6,3) taking a tree branch, the fab
+  handshake's peer age and a router's round-robin pointer update; in the tile, a BF16 tie
+  bit, an inject order bit, an arrival count bit, a router pass check, an inject ready term
+  and an acknowledgement buffer count bit.
+- The array bench's nine runs take 35.2 s of the 40 s allowed (`signoff_array_04`).
 - The tile is 65,208 cells after synthesis against the plan's 30,000 (bound 90,000); the
   routers grew to about 5,000 cells each with the acknowledgement lane. `OPERAND_DEPTH`
   stays at 16.
-- The routed top netlist was proved equal to the RTL by the equivalence tool by hand
-  (3,423 points); that proof is not a make target yet.
 
 ## Building
 
@@ -123,15 +114,15 @@ Open (each miss of a check stands in `signoff/pending`, the one list of open ite
 | `make synth`, `make place` | synthesis and placement of both levels into `build/` |
 | `make gds-pe_tile`, `make gds-pe_array` | clock tree, routing, fill and GDS of a level |
 | `make views` | hand-off views of both levels in `build/views` (GDS, LEF, Liberty by corner, netlists, SPEF by corner, constraints by mode) |
-| `make signoff` | both levels from the sources to GDS, a whole sign-off run of each, then `make own-checks` |
+| `make signoff` | both levels from the sources to GDS, a whole sign-off run of each, then `make own-checks` and `make equiv-pe_array` |
+| `make tile-clock-chains` | tries each delay chain ahead of the tile clock leaves on the routed top and prints the table for `flow/pe_array/cts.tcl` |
+| `make equiv-pe_array` | the routed top's netlist against the RTL, tiles as boxes |
 | `make own-checks` | the project's own checks: scan shift, four-state reset, utilization, slices, SLVT, channels, clock, IR drop, flat timing |
 | `make check`, `make early` | floorplan and scan checks; early sign-off of both levels |
 | `make model` | the Murphi models of the link protocol (needs the `rumur` package) |
 | `make model-check` | the reference model against the host's IEEE arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit 9cbfe38
-passed in 1,549 s; later commits change documents, the open-items list and the top's final
-stage, which CI does not reach). It runs `signoff lock`, the model's
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff lock`, the model's
 self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
 levels, the flow of both levels through global placement with the floorplan and scan
 checks (the tile through routing first, since the top is placed against the tile's routed

@@ -83,7 +83,8 @@ Closed in this state:
 Open (`signoff/pending` is empty: no check of the sign-off command fails):
 
 - The DRC of both whole runs covers the windows that the command draws: 40 of 196 at the
-  tile and 697 of 3,481 at the top. The rest of the die was not checked.
+  tile and 697 of 3,481 at the top. Two more draws at the tile (seeds 1 and 2) passed too;
+  the rest of each die was not checked.
 - The plan's clock trunk to the inner corner of the L is not built: its run up the channel
   west of column 2 has no rows for buffers (`runs/pe_array_route_01.rst`). The tree runs from
   the west port and gives the top's registers 1,035 ps of insertion at SS.

@@ -68,6 +68,10 @@ clean:
 doc/images/pe_array_routed.png: $(ARRAY_DIR)/6_final.gds flow/common/gds_picture.py
 	GDS=$< PNG=$@ WIDTH=600 LAYERS="60 70 80 90" $(KLAYOUT_PYTHON) flow/common/gds_picture.py
 
+# The routed tile from its GDS, M4 to M6: the signal wiring over the four engines and the M6 straps.
+doc/images/pe_tile_routed.png: $(TILE_DIR)/6_final.gds flow/common/gds_picture.py
+	GDS=$< PNG=$@ WIDTH=600 LAYERS="40 50 60" $(KLAYOUT_PYTHON) flow/common/gds_picture.py
+
 # Drawn at 0.3 um a pixel, where the placer's regions show and single cells do not.
 doc/images/pe_tile_placed.png: $(TILE_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/3_place.def PNG=$@ RESOLUTION=0.3 \

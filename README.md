@@ -12,7 +12,8 @@ clusters of one, two or four.
 
 The routed top (582.82 x 589.41 um), drawn from its GDS with M6 to M9 only: the twelve tiles'
 M6 supply pins under the top's M7 to M9 grid, the strip along the south edge and the notch
-left to the GB. `doc/images/pe_tile_placed.png` shows the tile's placement regions.
+left to the GB. `doc/images/pe_tile_routed.png` shows the routed tile on M4 to M6, and
+`doc/images/pe_tile_placed.png` its placement regions.
 
 Both levels are signed off: the tile and the top each passed a whole run of the sign-off
 command (SIGNOFF PASS), and the project's own checks pass on the same layouts. What stays

@@ -14,6 +14,63 @@
   localparam logic [31:0] STATUS_DONE = 32'h2;
   localparam logic [31:0] STATUS_REFUSED = 32'h4;
 
+  // RESET HANDSHAKE MODEL
+  // Both sides of the four-phase handshake, run from the reset ports and the clocks as the
+  // specification gives them (Resets of one domain): release of a reset after two edges,
+  // request lines through two stages, and ACK once the other side's request has been seen
+  // for 3 cycles. The model takes the request FIFO as drained at once, so its fab side
+  // returns to RUN no later than the array's can, and an OKAY to an address phase that the
+  // model places before that is an error.
+  typedef enum logic [2:0] {HS_RUN, HS_REQ, HS_HELD, HS_ACK, HS_WAIT} handshake_t;
+
+  handshake_t model_core_side = HS_REQ;
+  handshake_t model_fab_side = HS_REQ;
+  logic [1:0] model_core_reset = 2'b00;
+  logic [1:0] model_fab_reset = 2'b00;
+  logic [1:0] model_core_sees = 2'b00;
+  logic [1:0] model_fab_sees = 2'b00;
+  int         model_core_seen = 0;
+  int         model_fab_seen = 0;
+
+  function automatic bit requesting(handshake_t side);
+    return side == HS_REQ || side == HS_HELD || side == HS_ACK;
+  endfunction
+
+  // A side whose pointers are cleared stays cleared when its own reset asserts again
+  function automatic handshake_t handshake_next(handshake_t side, bit in_reset, bit peer, int seen);
+    if (in_reset) return (side != HS_RUN && side != HS_REQ || peer) ? HS_HELD : HS_REQ;
+    case (side)
+      HS_RUN: return (seen >= 3) ? HS_ACK : HS_RUN;
+      HS_REQ: return peer ? HS_HELD : HS_REQ;
+      HS_HELD: return HS_WAIT;
+      default: return peer ? side : HS_RUN;
+    endcase
+  endfunction
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) model_core_reset <= 2'b00;
+    else model_core_reset <= {model_core_reset[0], 1'b1};
+
+  always @(posedge fab_clk or negedge fab_rst_n)
+    if (!fab_rst_n) model_fab_reset <= 2'b00;
+    else model_fab_reset <= {model_fab_reset[0], 1'b1};
+
+  always @(posedge core_clk) begin
+    int seen;
+    seen = model_core_sees[1] ? model_core_seen + 1 : 0;
+    model_core_seen <= seen;
+    model_core_sees <= {model_core_sees[0], requesting(model_fab_side)};
+    model_core_side <= handshake_next(model_core_side, !model_core_reset[1], model_core_sees[1], seen);
+  end
+
+  always @(posedge fab_clk) begin
+    int seen;
+    seen = model_fab_sees[1] ? model_fab_seen + 1 : 0;
+    model_fab_seen <= seen;
+    model_fab_sees <= {model_fab_sees[0], requesting(model_core_side)};
+    model_fab_side <= handshake_next(model_fab_side, !model_fab_reset[1], model_fab_sees[1], seen);
+  end
+
   // AHB MASTER
   // Transfers queue up and go out back to back, one address phase a cycle. The master is in
   // the fab_clk reset domain: fab_rst_n forces htrans to IDLE and drops whatever is in
@@ -39,6 +96,7 @@
   ahb_resp_t   ahb_resp [AHB_IDS];
   logic [31:0] ahb_rdata [AHB_IDS];
   realtime     ahb_accepted_at [AHB_IDS];
+  bit          ahb_link_was_up [AHB_IDS];       // the model's fab side was in RUN at the address phase
   int          ahb_next_id = 0;
   logic        master_hsel = 1'b0;
   logic [1:0]  master_htrans = 2'b00;
@@ -77,11 +135,15 @@
         if (ahb_data_busy) begin
           ahb_resp[ahb_data_op.id] = ahb_hresp ? RESP_ERROR : RESP_OKAY;
           ahb_rdata[ahb_data_op.id] = ahb_hrdata;
+          if (!ahb_hresp && !ahb_link_was_up[ahb_data_op.id])
+            fail($sformatf("transfer %0d to %h answered OKAY, its address phase came before the handshake could end",
+                           ahb_data_op.id, ahb_data_op.address));
         end
         ahb_data_busy = ahb_address_busy;
         ahb_data_op = ahb_address_op;
         if (ahb_address_busy) begin
           ahb_accepted_at[ahb_address_op.id] = $realtime;
+          ahb_link_was_up[ahb_address_op.id] = model_fab_side == HS_RUN;
           ahb_hwdata <= ahb_address_op.wdata;
         end
         ahb_address_busy = ahb_queue.size() > 0;

@@ -142,6 +142,7 @@ module pe_tile_tb;
   logic [7:0] sts_expect_data;
   int sts_seen[4];                          // own events: stored and channel counts, done and refused events
   int sts_inserted[4];
+  int done_needs_stored;                    // stored words that must be counted before the next node-done event
 
   bit rst_now;                              // rst_n as the tile samples it at this edge
   bit rst_prev;                             // and at the edge before, which set the outputs read now
@@ -279,6 +280,8 @@ module pe_tile_tb;
       end
       default: begin
         if (count != 0) fail($sformatf("status event %h has a nonzero payload", event_word));
+        if (kind == STS_NODE_DONE && sts_seen[STS_STORED] < done_needs_stored)
+          fail($sformatf("node-done event after %0d of %0d stored words", sts_seen[STS_STORED], done_needs_stored));
         sts_seen[kind]++;
       end
     endcase
@@ -580,6 +583,7 @@ module pe_tile_tb;
     stale_word_lane = -1;
     stale_credit_lane = -1;
     stale_at = -1;
+    done_needs_stored = -1;
     checking = 1'b0;
     rst_now = 1'b0;
     rst_prev = 1'b0;

@@ -492,6 +492,21 @@
     if (flow_words != 24) fail($sformatf("slow consumer got %0d of 24 words", flow_words));
     wait_quiet(2000, "producers and consumers");
 
+    // The same subtract on EE2's other nodes, one late word an instance, so a node that
+    // entered CAL before its last arrival would read a stale operand
+    for (int n = 1; n < 4; n++) begin
+      add_clear_kernels();
+      words.delete();
+      for (int i = 0; i < 4; i++) words.push_back((i == n) ? kernel_entry(4, 0, 0, 1'b0, 0, 1'b0, 2, 4'b0011, 0) : 32'd0);
+      add_kernel(2, words);
+      add_start();
+      send_program();
+      add_producer(W1, engine_tag(2, 5, 0), engine_tag(1, 5, 0), 1, 4, 12, 1);
+      add_producer(N0, engine_tag(2, 5, 1), engine_tag(2, 6, 0), 1, 4, 12, 0);
+      drive_producers(2000);
+      wait_quiet(1000, $sformatf("two producers for node %0d of EE2", n));
+    end
+
     // EE0 sends a sum to its own context 1, which node 1 adds to entry 2 and sends out W0
     add_clear_kernels();
     words.delete();
@@ -548,6 +563,52 @@
     add_start();
     send_program();
     wait_quiet(1000, "FLOW right after a BF16 drain");
+
+    // A node that has not ended may report no node-done event, and a node has not ended while
+    // an operation of it waits to issue or a result of it waits in its engine. Node 0 of each
+    // engine runs two 32-cycle NOP instances, while the only instruction of another node, granted
+    // right behind the first, waits to issue and then stores one word. No node-done event may
+    // come before that word has been counted.
+    for (int e = 0; e < 4; e++)
+      for (int n = 1; n < 4; n++) begin
+        add_clear_kernels();
+        words.delete();
+        words.push_back(instr(OP_NOP, 1'b1, 31, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, gb_tag(e / 2, e % 2)));
+        add_istore(e, 0, words);
+        words.delete();
+        for (int i = 0; i < 4; i++)
+          words.push_back((i == 0) ? kernel_entry(2, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0) :
+                          (i == n) ? kernel_entry(1, 1, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0) : 32'd0);
+        add_kernel(e, words);
+        add_start();
+        send_program();
+        done_needs_stored = tile.stored_words;
+        wait_quiet(1000, $sformatf("node %0d of EE%0d behind a NOP", n, e));
+      end
+
+    // EE2 stores 15 results through channel 1 while E1 takes nothing. Six leave on the lane's
+    // credits and the buffers on the way take eight, so the last one waits in the engine after
+    // the node's only instruction has issued. Four rounds leave it in each place of the engine's
+    // four-entry result queue in turn.
+    add_clear_kernels();
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b1, 14, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, gb_tag(1, 1)));
+    add_istore(2, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    add_kernel(2, words);
+    for (int round = 0; round < 4; round++) begin
+      rx_hold[E1] = 1'b1;
+      add_start();
+      send_program();
+      done_needs_stored = tile.stored_words;
+      wait_cycles(150);
+      if (sts_seen[STS_STORED] >= done_needs_stored) fail("every result was counted while E1 was held");
+      rx_hold[E1] = 1'b0;
+      wait_quiet(1000, "node done behind its stored words");
+    end
+    done_needs_stored = -1;
   endtask
 
   // MESH
@@ -598,6 +659,8 @@
     add_route(N1, ACK_TAG, ack_data(0, 0, 2));
     add_route(E1, ACK_TAG, ack_data(1, 4, 3));
     add_route(E0, ACK_TAG, ack_data(2, 6, 1));
+    add_route(N1, ACK_TAG, ack_data(3, 1, 2));
+    add_route(E1, ACK_TAG, ack_data(3, 0, 1));
     add_route(S0, {3'd7, 3'd6, 2'd3}, {8'h5A, ack_data(2, 7, 0)});
   endtask
 
@@ -638,7 +701,12 @@
 
   task automatic test_mesh();
     int latency;
-    string slow_routes;
+    int hops;
+    int in_x;
+    int in_y;
+    int out_x;
+    int out_y;
+    string mistimed_routes;
     int initial_credits[LANES];
     int burst_start;
     longint first_cycle;
@@ -656,9 +724,9 @@
     end
     $display("mesh: initial credits %p", initial_credits);
 
-    // Latency of a lone word in every direction. A slow route is reported at the end, so that
-    // the traffic below still runs.
-    slow_routes = "";
+    // Latency of a lone word in every direction. A route of another latency is reported at the
+    // end, so that the traffic below still runs.
+    mistimed_routes = "";
     tile_routes();
     foreach (routes[i]) begin
       int out_lane;
@@ -669,9 +737,16 @@
       out_lane = -1;
       for (int k = 0; k < LANES; k++) if (received_count[k] != received_before[k]) out_lane = k;
       latency = int'(last_receive_cycle[out_lane] - last_send_cycle[routes[i].lane]) - 1;
-      if (latency > 5)
-        slow_routes = {slow_routes, $sformatf(" %s to %s (tag %h) in %0d cycles,", lane_name(routes[i].lane),
-                                              lane_name(out_lane), routes[i].tag, latency)};
+
+      // The port register, then one cycle at each router of the shortest path between the
+      // engines at the two lanes, which negative-first routing always takes
+      lane_engine(tile.tx, tile.ty, routes[i].lane / 2, routes[i].lane % 2, in_x, in_y);
+      lane_engine(tile.tx, tile.ty, out_lane / 2, out_lane % 2, out_x, out_y);
+      hops = ((in_x > out_x) ? in_x - out_x : out_x - in_x) + ((in_y > out_y) ? in_y - out_y : out_y - in_y);
+      if (latency != 2 + hops)
+        mistimed_routes = {mistimed_routes, $sformatf(" %s to %s (tag %h) in %0d cycles, not %0d,",
+                                                      lane_name(routes[i].lane), lane_name(out_lane), routes[i].tag,
+                                                      latency, 2 + hops)};
       $display("mesh: %s %h to %s in %0d cycles", lane_name(routes[i].lane), routes[i].tag, lane_name(out_lane),
                latency);
     end
@@ -684,6 +759,14 @@
     if (senders_empty()) fail("acknowledgements for held N1 were all taken");
     rx_hold[N1] = 1'b0;
     wait_quiet(400, "acknowledgements behind held N1");
+
+    // The same southward, through the acknowledgement buffers of (3,5) and (3,4) behind held S1
+    rx_hold[S1] = 1'b1;
+    for (int i = 0; i < 4 * RX_CREDITS; i++) send_word(N1, ACK_TAG, ack_data(3, i % 2, i % 4));
+    wait_cycles(80);
+    if (senders_empty()) fail("acknowledgements for held S1 were all taken");
+    rx_hold[S1] = 1'b0;
+    wait_quiet(400, "acknowledgements behind held S1");
 
     // One word a cycle through one and through three routers
     for (int pass = 0; pass < 2; pass++) begin
@@ -748,7 +831,7 @@
       if (send_credit[k] + int'(send_credit_reg[k]) != initial_credits[k])
         fail($sformatf("lane %s holds %0d credits after the traffic, %0d before", lane_name(k),
                        send_credit[k] + int'(send_credit_reg[k]), initial_credits[k]));
-    if (slow_routes != "") fail($sformatf("words crossed the tile in more than 5 cycles:%s", slow_routes));
+    if (mistimed_routes != "") fail($sformatf("lone words took other than a cycle a router:%s", mistimed_routes));
   endtask
 
   // CONFIGURATION AND STATUS

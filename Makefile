@@ -6,7 +6,7 @@ include scripts/checks.mk
 
 LEVELS := pe_tile pe_array
 
-.PHONY: all ci bench lock model model-check synth place check early signoff clean
+.PHONY: all ci bench lock model model-check route-arm-proof synth place check early signoff clean
 
 all: place
 
@@ -52,6 +52,13 @@ model:
 	  grep -E "states, |No error|error\(s\) found" $(BUILD_DIR)/model/$$m.log; \
 	  [ $$status -eq 0 ] || { tail -40 $(BUILD_DIR)/model/$$m.log; exit 1; }; \
 	done
+
+# BROADCAST TREE BRANCH AT THE EAST INPUT (outside CI; needs yosys)
+# The branch for rows other than row 3 cannot be reached from the east input, which a surviving
+# mutant at (6,3) rests on. The north input, where the branch is used, must show a difference.
+route-arm-proof:
+	sh formal/route_tree_arm.sh 1 $(BUILD_DIR)/formal/route_arm
+	sh formal/route_tree_arm.sh 0 $(BUILD_DIR)/formal/route_arm; [ $$? -eq 1 ]
 
 # LAYOUT
 synth: synth-pe_tile synth-pe_array

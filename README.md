@@ -49,8 +49,8 @@ layouts (`runs/pe_array_clock_01.rst`).
 | scan shift through every chain | all chains | 4 tile chains, 18 array chains, routed netlists | `own_scan_*` |
 | control outputs after reset, four states | none unknown | none unknown at either level | `own_reset_x` |
 | routed netlists against the RTL | equivalent | tile (placed) and top (routed, tiles as boxes, 3,423 points) equivalent | `make equiv-pe_tile`, `make equiv-pe_array` |
-| mutants caught, tile | 85% and 70% | 93.3% and 80.0% | `signoff_tile_03` |
-| mutants caught, array | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20) | `signoff_array_04` |
+| mutants caught, tile | 85% and 70% | 100% (30 of 30) and 95.0% (19 of 20); 93.3% and 80.0% in `signoff_tile_03` before the tests for survivors | CI run of cc96fc5 (`runs/mutants_01.rst`) |
+| mutants caught, array | 85% and 70% | 96.7% (29 of 30) and 95.0% (19 of 20); 93.3% and 95.0% in `signoff_array_04` | CI run of cc96fc5 (`runs/mutants_01.rst`) |
 | coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | `signoff_tile_03`, `signoff_array_04` |
 | power, workload at TT | reported | tile 15.46 mW; array 187.0 mW | `signoff_tile_03`, `signoff_array_04` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `signoff_01`, `signoff_02` |
@@ -99,11 +99,15 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
   flat timing.
 - The tile needs about 7,700 hold cells, mostly on scan links between clock-gate branches;
   stitching the chains in the order of the tree's leaves is not done.
-- Mutants that survive: in the array, the east input of (6,3) taking a tree branch, the fab
-  handshake's peer age and a router's round-robin pointer update; in the tile, a BF16 tie
-  bit, an inject order bit, an arrival count bit, a router pass check, an inject ready term
-  and an acknowledgement buffer count bit.
-- The array bench's nine runs take 35.2 s of the 40 s allowed (`signoff_array_04`).
+- Three mutants survive, with no test, and are argued in `runs/mutants_01.rst`: at the top,
+  the broadcast tree's branch for other rows at the east input of (6,3), which
+  `make route-arm-proof` proves unreachable, and a router's round-robin pointer after an idle
+  cycle, which changes only an order that the specification leaves open; at the tile, an
+  inject ready term in the first cycle of a reset. The tile's whole run and the top's whole
+  run used the benches before the tests for the other survivors (commit cc96fc5).
+- The array bench's runs take 35.2 s in `signoff_array_04` and 41.0 s in the CI run beside
+  the layout flow; over 40 s the sign-off command notes that its gate-level simulation and
+  mutant checks run slowly.
 - The tile is 65,208 cells after synthesis against the plan's 30,000 (bound 90,000); the
   routers grew to about 5,000 cells each with the acknowledgement lane. `OPERAND_DEPTH`
   stays at 16.
@@ -124,7 +128,8 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
 | `make model` | the Murphi models of the link protocol (needs the `rumur` package) |
 | `make model-check` | the reference model against the host's IEEE arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff lock`, the model's
+The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit
+cc96fc5 passed in 1,706 s). It runs `signoff lock`, the model's
 self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
 levels, the flow of both levels through global placement with the floorplan and scan
 checks (the tile through routing first, since the top is placed against the tile's routed

@@ -60,7 +60,9 @@ V6.S.1-2-3 markers of a partial run on this grid are gone with the cut pitch of 
 Not covered: the DRC ran on the 697 windows that the command drew with seed 0, a fifth of the
 die; the others were not checked in this run. Two further draws of the tile's windows
 (``signoff run signoff/pe_tile.toml --only drc --seed 1`` and ``--seed 2``, 40 windows each)
-passed as well, with no marker outside the stock rules. The clocks check reads the top's own registers, so the clock
+passed as well, with no marker outside the stock rules, and so did a second draw of the top's
+windows (``signoff run signoff/pe_array.toml --only drc --seed 1``, another 697 windows,
+79 minutes). The draws may overlap, and the rest of each die was not checked. The clocks check reads the top's own registers, so the clock
 slew at the tile clock pins is not part of it (see the README's open items). Three mutants
 survived, as in ``signoff_array_03``: the east input of (6,3) taking a tree branch, the fab
 handshake's peer age and a router's round-robin pointer update.

@@ -84,8 +84,8 @@ Closed in this state:
 Open (`signoff/pending` is empty: no check of the sign-off command fails):
 
 - The DRC of both whole runs covers the windows that the command draws: 40 of 196 at the
-  tile and 697 of 3,481 at the top. Two more draws at the tile (seeds 1 and 2) passed too;
-  the rest of each die was not checked.
+  tile and 697 of 3,481 at the top. Two more draws at the tile (seeds 1 and 2) and one more
+  at the top (seed 1) passed too; the rest of each die was not checked.
 - The plan's clock trunk to the inner corner of the L is not built: its run up the channel
   west of column 2 has no rows for buffers (`runs/pe_array_route_01.rst`). The tree runs from
   the west port and gives the top's registers 1,035 ps of insertion at SS.
@@ -129,7 +129,7 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
 | `make model-check` | the reference model against the host's IEEE arithmetic |
 
 The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit
-cc96fc5 passed in 1,706 s). It runs `signoff lock`, the model's
+b1508ad passed in 1,646 s; later commits change documents only). It runs `signoff lock`, the model's
 self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
 levels, the flow of both levels through global placement with the floorplan and scan
 checks (the tile through routing first, since the top is placed against the tile's routed

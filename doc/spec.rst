@@ -152,8 +152,8 @@ port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
 
 For hold, input data may change 60 ps before the mean clock arrival inside the tile
 (a minimum input delay of -60 ps). The tile pays that margin beside its own port registers,
-because the top has no rows beside the tile pins for hold buffers, and it covers the spread
-of the tile clock pins at the top and the tile's late registers.
+because the wires between facing tiles carry no top cells, and it covers the spread of the
+tile clock pins at the top and the tile's late registers.
 
 Top
 ---
@@ -301,6 +301,10 @@ Top
   arm, east of the bottom arm) and along both notch edges. It holds the top's port
   buffers, the tie cells of the outer lanes and of the column-top ``sts_in`` pins, and the
   scan returns from the column tops to the west edge.
+* The channels between tile rows have rows and taps as well, from the west ring to the east
+  ring or the notch. Every tile clock pin sits at its tile's south edge, so the clock leaf
+  of each tile stands in the channel or the strip beside its pin. The channels between tile
+  columns have no rows.
 * With the 129.06 um tile the die is ``6 + 4 x 129.06 + 3 x 6.01 + 6 = 546.32`` um wide
   (543.19 um with the 128.25 um tile of ``runs/ci_01.rst``).
   Its height is the 8.64 um strip, a 6 um channel, four 128.52 um tiles, three 6.07 um
@@ -311,12 +315,14 @@ Top
   of the L, near ``u_tile_x1_y1``, and a tree reaches the twelve tile clock pins and the
   strip. The tree is balanced at the registers: each tile clock pin is driven earlier by
   the tile's insertion delay from its Liberty view, so strip and tile registers share one
-  mean arrival. The target is 20 ps between tile clock pins.
-* The trunk is not built. Its run up the channel west of column 2 is about 280 um without
-  a row for a buffer, and with it the insertion delay doubled and global routing
-  overflowed (``runs/pe_array_route_01.rst``). The tree starts at the west port instead,
-  and a short chain of delay buffers ahead of each tile's clock leaf evens the tile clock
-  pins, to 17.9 ps at SS and 21.3 ps at FF (``runs/pe_array_signoff_01.rst``). Because
+  mean arrival. The target is 20 ps between tile clock pins, and the slew at each tile
+  clock pin is held to the 60 ps that the tile's own registers are held to.
+* The trunk is not built, and the tree starts at the west port. With the clock port on the
+  west edge a trunk to the inner corner lengthens every path: the farthest sink, the east
+  end of the strip, lies about 870 um of wire from the port through the corner and about
+  600 um directly. The tree builder's tree from the port uses the channel rows for its
+  buffers. A short chain of delay buffers ahead of each tile's clock leaf evens the tile
+  clock pins (``make tile-clock-chains``, ``runs/pe_array_clock_02.rst``). Because
   cell delay is about 1.8 times larger at SS than at FF and wire delay is not, the
   quantity ``t_SS - 1.8 t_FF`` of each pin moves with wire alone, and 20 ps at both
   corners needs its spread over the twelve pins within 20 + 1.8 x 20 = 56 ps.

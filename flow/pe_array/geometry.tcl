@@ -48,8 +48,11 @@ proc tile_exists {column row} {
 }
 
 # ROW AREAS
-# Rows lie only in the strip and the ring. The ring runs along the west edge, north of the west
-# arm, east of the bottom arm and along both notch edges; the channels between tiles stay plain.
+# Rows lie in the strip and the ring, and in the channels between tile rows. The ring runs along the
+# west edge, north of the west arm, east of the bottom arm and along both notch edges. A channel
+# between tile rows runs from the west ring to the east ring or the notch, and holds the clock
+# buffers ahead of the tile clock pins, which sit at the tiles' south edges. The channels between
+# tile columns stay plain.
 set geo(row_areas) [list \
   [list strip 0 0 $geo(die_width) $geo(strip)] \
   [list west_ring 0 $geo(strip) $geo(x,0) $geo(die_height)] \
@@ -59,3 +62,9 @@ set geo(row_areas) [list \
   [list notch_south_ring $geo(notch_x) [expr {$geo(notch_y) - $geo(channel_y)}] $geo(die_width) $geo(notch_y)] \
   [list east_ring [expr {$geo(x,$last_column) + $geo(tile_width)}] $geo(strip) $geo(die_width) \
      [expr {$geo(notch_y) - $geo(channel_y)}]]]
+lassign $top(notch) notch_column notch_row
+for {set row 1} {$row < $top(rows)} {incr row} {
+  set east [expr {$row < $notch_row ? $geo(x,$last_column) + $geo(tile_width) : $geo(notch_x) - $geo(channel_x)}]
+  lappend geo(row_areas) [list channel_$row $geo(x,0) [expr {$geo(y,[expr {$row - 1}]) + $geo(tile_height)}] \
+    $east $geo(y,$row)]
+}

@@ -20,6 +20,7 @@ proc finish {} {
 
 # TARGETS
 set target(tile_pin_spread) 20.0
+set target(tile_pin_slew) 60.0        ;# ps, the clock-pin slew that the tile's own registers are held to
 
 foreach file [list $::env(DB) $::env(SDC_FUNC)] {
   if {![file readable $file]} {
@@ -107,5 +108,20 @@ if {$level eq "pe_array"} {
   result own_clock_spread_$level$suffix [expr {$high - $low <= $target(tile_pin_spread)}] \
     [format "tile clock pins %.1f to %.1f ps (%s to %s), spread %.1f ps, target %.0f ps, mean %.1f ps, at %s with %s (%s)" \
        $low $high $early $late [expr {$high - $low}] $target(tile_pin_spread) $mean $corner $parasitics $stage]
+
+  # The tile's timing view and its own tree take the clock at its pin with a sharp edge, so the top's
+  # leaf must stand close to the pin.
+  set slews [dict create]
+  foreach name [dict keys $tile_arrivals] {
+    dict set slews $name [get_property [get_pins $name/core_clk] slew_max_rise]
+  }
+  lassign [summary [dict values $slews]] low mean high
+  set worst ""
+  dict for {name value} $slews {
+    if {$value == $high} { set worst $name }
+  }
+  result own_clock_slew_$level$suffix [expr {$high <= $target(tile_pin_slew)}] \
+    [format "tile clock pin slew %.1f to %.1f ps, worst at %s, target %.0f ps, at %s with %s (%s)" \
+       $low $high $worst $target(tile_pin_slew) $corner $parasitics $stage]
 }
 finish

@@ -32,6 +32,7 @@ signoff_01            pe_tile   whole sign-off    +46.5            0         +0.
 signoff_01            pe_array  whole sign-off    +88.1 core_clk   0         +5.7  0         --   343,520 die
 pe_array_clock_01     pe_array  GDS               +51.1 core_clk   0         +14.5 0         --   343,521 die
 signoff_02            pe_array  whole sign-off    +66.3 core_clk   0         +14.3 0         0    343,521 die
+pe_array_clock_02     pe_array  GDS               +135.7 core_clk  0         +14.7 0         --   343,521 die
 ====================  ========  ================  ===============  ========  ====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
@@ -54,3 +55,7 @@ the strip's via stacks got the V6 cut pitch, and the top's hold margin rose to 1
 paths between tiles and GB ports that flat timing read worse than the tile's view
 (``pe_array_clock_01``). On that layout the top passed its whole sign-off run
 (``signoff_02``).
+
+Rows in the channels between tile rows let the tree builder buffer the clock beside every tile
+clock pin: the slew there fell from 90.6 to 46.3 ps at SS and the top's register insertion from
+1,038 to 673 ps (``pe_array_clock_02``).

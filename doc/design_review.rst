@@ -6,8 +6,9 @@ alone, by reviewers who had no part in it. Each review worked concrete cases thr
 design for one kind of failure (ordinary operation, limits and mode changes, budgets), and
 only faults shown with a failing case were kept. The plan was fixed for every row below.
 The last columns name the test or run that covers each row and where it stands.
-Rows DR-17 to DR-21 came later, from a second reading of the plan, and each was shown by a
-directed run that failed on the RTL before its fix.
+Rows DR-17 to DR-21 came later, from a second reading of the plan. Their directed runs pass on
+the present RTL and fail on copies of it with the row's fix taken out
+(``runs/review_cases_01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +104,9 @@ directed run that failed on the RTL before its fix.
      - Flat timing across the hierarchy at SS and FF in both modes
      - passed: flat timing of the routed netlists with every tile's parasitics
        (``make own-checks``) meets setup and hold in both modes, setup +35.9 ps at SS and
-       hold +7.5 ps at SS and +1.5 ps at FF, the worst of each inside a tile; paths between
-       a tile and the top hold +11.9 ps at FF, after the top's hold margin went to 15 ps
-       (``runs/pe_array_clock_01.rst``)
+       hold +7.7 ps at SS and +1.5 ps at FF, the worst of each inside a tile; paths between
+       a tile and the top hold +24.2 ps at FF with the top's hold margin of 15 ps and the
+       tree buffered in the channels between tile rows (``runs/pe_array_clock_02.rst``)
    * - DR-10
      - The FP32 add, leading-zero count, normalise and round in one stage was about 1.3 ns
        at SS against 0.985 ns of logic.
@@ -170,7 +171,7 @@ directed run that failed on the RTL before its fix.
        their credit returned.
      - ``pe_array_tb`` ``+test=turns``; tree cases of ``make model-check``;
        ``scripts/link_loads.py`` (no result path on a tree link)
-     - passed; the run hung on the previous router
+     - passed; fails on a copy with the earlier router's two trees
    * - DR-18
      - A GB channel offered 4 tags for up to 11 senders in the workload, so results whose
        order changed with credit stalls landed at wrong matrix positions.
@@ -179,7 +180,7 @@ directed run that failed on the RTL before its fix.
        own tag on its channel and the GB places results by tag.
      - ``pe_array_tb`` ``+test=workload`` with credits withheld in 10 patterns on channels
        4 to 7
-     - passed (48.00 MAC a cycle); the previous codes gave two engines one tag
+     - passed (48.00 MAC a cycle); fails when two engines of a channel share a tag
    * - DR-19
      - An engine that runs no stream-consuming node filled its stream buffer, stopped the
        tree and starved the other 47.
@@ -187,7 +188,7 @@ directed run that failed on the RTL before its fix.
      - Stream enable per engine (ENGCFG), cleared by reset; an engine without it forwards
        broadcast words and ejects none.
      - ``pe_array_tb`` ``+test=streams`` (idle engine part)
-     - passed; the run hung on the previous RTL
+     - passed; hangs on a copy that ignores the stream enable
    * - DR-20
      - Acknowledgements had no code of their own on the links, and one that needed a link
        full of broadcast words waited behind them while its producer held the stream.
@@ -197,7 +198,9 @@ directed run that failed on the RTL before its fix.
        buffered acknowledgements take their outputs first.
      - Link model case with the acknowledgement on the stream's link (fails with a shared
        buffer); ``pe_tile_tb`` ``+test=ack_lane``; ``pe_array_tb`` ``+test=streams``
-     - passed; the tile run held the acknowledgement for good on the previous router
+     - passed; both runs fail with acknowledgements in the data buffer. The tile run
+       passes a copy in which acknowledgements only need 2 credits, and the array run
+       catches it
    * - DR-21
      - One broadcast code served the trees of two channels, which crossed at (2,3), so a
        router either duplicated one stream's words or lost the other's.
@@ -205,4 +208,5 @@ directed run that failed on the RTL before its fix.
      - One tree only (DR-17).
      - ``pe_array_tb`` ``+test=streams`` (channel-0 words beside a channel-7 stream);
        ``make model-check`` tree case (each engine reached exactly once)
-     - passed
+     - passed; a copy whose tree also takes other channels' broadcast words fails, but no
+       copy was made with one code on two crossing trees

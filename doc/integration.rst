@@ -35,6 +35,10 @@ Clocks and resets
 
 * ``core_clk`` (850 MHz) and ``fab_clk`` (500 MHz) enter on the west edge and are
   asynchronous to each other. Both must run while either reset is asserted.
+* The array's own tree takes ``core_clk`` from its port to every register, in the tiles and
+  in the strip alike, with a mean insertion of 679 ps at SS, 510 ps at TT and 413 ps at FF
+  (``signoff_array_05``, ``runs/signoff_03.rst``). ``fab_clk`` reaches its registers after
+  115 ps at SS. A chip-level tree balances the array's ports against these figures.
 * ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. At power-up both must
   be held for at least 4 cycles of the slower clock. Either may later be asserted alone;
   the crossing's handshake then keeps the other domain consistent (``doc/spec.rst``,

@@ -3,19 +3,19 @@ pe_array,bench_cycles,1435
 pe_array,bench_macs_per_cycle,48
 pe_array,bench_window_end_ns,2446.7
 pe_array,bench_window_start_ns,1242
-pe_array,cell_area_um2,1079.72
+pe_array,cell_area_um2,1021.81
 pe_array,core_area_um2,343521
 pe_array,die_area_um2,343521
 pe_array,excepted_endpoints,404
 pe_array,exceptions,16
-pe_array,hold_slack_ns,0.01433
+pe_array,hold_slack_ns,0.013794
 pe_array,max_delays_ns,1
 pe_array,period_ns,1.17647
-pe_array,power_mw,187.021
-pe_array,setup_slack_ns,0.066275
+pe_array,power_mw,186.729
+pe_array,setup_slack_ns,0.154099
 pe_array,synth_cells,3816
 pe_array,timed_endpoints,11347
-pe_array,wire_length_um,95767
+pe_array,wire_length_um,91519.7
 pe_tile,bench_cycles,1729
 pe_tile,bench_macs_per_cycle,4
 pe_tile,cell_area_um2,11930.6

@@ -23,37 +23,38 @@ open is listed under Status.
 
 Tile figures come from the whole sign-off run `signoff_tile_03` on the tile built from commit
 ad67de3, whose tile sources equal this commit's (`runs/signoff_01.rst`). Top figures come
-from the whole run `signoff_array_04` on the top built from commit 07ffaeb, whose layout
-equals this commit's (`runs/signoff_02.rst`). Own checks are `make own-checks` on those two
-layouts (`runs/pe_array_clock_01.rst`).
+from the whole run `signoff_array_05` on the top built from commit 454e3df, whose layout
+equals this commit's (`runs/signoff_03.rst`). Own checks are `make own-checks` on those two
+layouts (`runs/pe_array_clock_02.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| array throughput | 48 MAC a cycle | 48.00 | `signoff_array_04` bench (`+test=workload`) |
+| array throughput | 48 MAC a cycle | 48.00 | `signoff_array_05` bench (`+test=workload`) |
 | tile throughput | 4 MAC a cycle | 4.00 | `signoff_tile_03` bench (`+test=workload`) |
 | tile crossing without contention | at most 5 cycles | 3 straight, 4 turning | `pe_tile_tb +test=mesh` |
 | tile setup at SS, 5% OCV, extracted | no negative slack | +46.5 ps (TT +179.0, FF +250.7) | `signoff_tile_03` |
 | tile hold at SS and FF | no negative slack | +7.1 ps SS, +0.4 ps FF | `signoff_tile_03` |
-| top setup and hold | no negative slack | setup +66.3 ps (SS), +218.6 (TT), +279.4 (FF); hold +35.7 ps (SS), +23.6 (TT), +14.3 (FF) | `signoff_array_04` |
-| flat timing across the hierarchy | no negative slack | setup +35.9 ps at SS; hold +7.5 ps at SS, +1.5 ps at FF (inside a tile), +11.9 ps at FF between tiles and top | `own_flat_*` |
+| top setup and hold | no negative slack | setup +154.1 ps (SS), +270.1 (TT), +326.2 (FF); hold +34.3 ps (SS), +22.8 (TT), +13.8 (FF) | `signoff_array_05` |
+| flat timing across the hierarchy | no negative slack | setup +35.9 ps at SS; hold +7.7 ps at SS, +1.5 ps at FF (inside a tile), +24.2 ps at FF between tiles and top | `own_flat_*` |
 | tile static IR drop | at most 1.0% | 0.52% (sign-off, workload power, fed at the M6 pins); own check 0.97% at activity 0.2 | `signoff_tile_03`, `own_ir_pe_tile` |
-| top static IR drop, fed at the bumps | at most 2.0% | 0.61% (sign-off, workload power); own check at activity 0.2: VDD 0.86%, VSS 1.60% | `signoff_array_04`, `own_ir_pe_array` |
-| tile clock pins at the top | within 20 ps | 15.8 ps SS, 13.9 ps FF | `own_clock_spread_*` |
-| clock insertion | reported | tile 335.6 ps mean at SS; top registers 1,034.8 ps, tile pins about 802 ps | `signoff_array_04`, `own_clock_insertion_*` |
+| top static IR drop, fed at the bumps | at most 2.0% | 0.70% (sign-off, workload power); own check at activity 0.2: VDD 0.95%, VSS 1.53% | `signoff_array_05`, `own_ir_pe_array` |
+| tile clock pins at the top | within 20 ps | 18.2 ps SS, 14.8 ps FF | `own_clock_spread_*` |
+| clock slew at the tile clock pins | at most 60 ps, as at the tile's registers | 16.8 to 46.3 ps at SS, 9.8 to 23.4 ps at FF | `own_clock_slew_*` |
+| clock insertion | reported | tile 335.6 ps mean at SS; top registers 679.1 ps, tile pins about 422 ps | `signoff_array_05`, `own_clock_insertion_*` |
 | tile size | 30,000 cells planned, 90,000 at most | 65,208 (synthesis), 79,745 placed | `signoff_tile_03` |
-| top's own size | 12,000 cells planned | 3,816 (synthesis), 8,198 placed | `signoff_array_04` |
+| top's own size | 12,000 cells planned | 3,816 (synthesis), 7,522 placed | `signoff_array_05` |
 | tile utilization | 58% at the floorplan | 57.99%; 64.05% routed, without fill | `own_utilization_*` |
 | slice registers within 2 um of their sites | through routing | 3,072 registers, 0.000 um | `own_slices_pe_tile` |
-| SLVT share | at most 28% of cells | tile 3.42%, top 0.65%, array 3.40% | `own_slvt_*` |
+| SLVT share | at most 28% of cells | tile 3.42%, top 0.76%, array 3.40% | `own_slvt_*` |
 | channels between tiles | at most 10 um | 6.006 to 6.012 um | `own_channels_pe_array` |
 | scan shift through every chain | all chains | 4 tile chains, 18 array chains, routed netlists | `own_scan_*` |
 | control outputs after reset, four states | none unknown | none unknown at either level | `own_reset_x` |
 | routed netlists against the RTL | equivalent | tile (placed) and top (routed, tiles as boxes, 3,423 points) equivalent | `make equiv-pe_tile`, `make equiv-pe_array` |
 | mutants caught, tile | 85% and 70% | 100% (30 of 30) and 95.0% (19 of 20); 93.3% and 80.0% in `signoff_tile_03` before the tests for survivors | CI run of cc96fc5 (`runs/mutants_01.rst`) |
-| mutants caught, array | 85% and 70% | 96.7% (29 of 30) and 95.0% (19 of 20); 93.3% and 95.0% in `signoff_array_04` | CI run of cc96fc5 (`runs/mutants_01.rst`) |
-| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | `signoff_tile_03`, `signoff_array_04` |
-| power, workload at TT | reported | tile 15.46 mW; array 187.0 mW | `signoff_tile_03`, `signoff_array_04` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `signoff_01`, `signoff_02` |
+| mutants caught, array | 85% and 70% | 96.7% (29 of 30) and 95.0% (19 of 20) | `signoff_array_05`; CI run of cc96fc5 (`runs/mutants_01.rst`) |
+| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | `signoff_tile_03`, `signoff_array_05` |
+| power, workload at TT | reported | tile 15.46 mW; array 186.7 mW | `signoff_tile_03`, `signoff_array_05` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `signoff_01`, `signoff_03` |
 
 ## Status
 
@@ -63,10 +64,11 @@ report, a review finding or a failing test. Coverage joined the CI checks with t
 Closed in this state:
 
 - Specification, interface, review table (DR-1 to DR-21) and the link-protocol models. The
-  second review's five cases (DR-17 to DR-21) each failed a directed run on the earlier RTL
-  and pass now: broadcast only through channel 7 over one tree, a tag for every sender on
-  its GB channel, a stream enable per engine, an acknowledgement lane in every router input,
-  and one tree for one code.
+  second review's five cases (DR-17 to DR-21) are fixed: broadcast only through channel 7
+  over one tree, a tag for every sender on its GB channel, a stream enable per engine, an
+  acknowledgement lane in every router input, and one tree for one code. Their directed
+  runs pass, and each fails on a copy of the RTL with its fix taken out
+  (`runs/review_cases_01.rst`).
 - The router takes one cycle a hop (3 cycles straight across a tile, 4 turning) and drops
   words and credits in the first cycles out of reset, which closed the short core reset case
   (DR-4).
@@ -75,10 +77,14 @@ Closed in this state:
 - The top's grid is fed at the plan's power bumps; the delay chains ahead of the tile clock
   leaves are chosen by `make tile-clock-chains` on the routed top; flat timing meets setup
   and hold at both corners in both modes (DR-9).
+- The channels between tile rows have rows, so each tile's clock leaf stands beside its pin:
+  the tile clock pins see 16.8 to 46.3 ps of slew at SS (target 60 ps), where two of them
+  saw 91 ps before, and the top's register insertion fell from 1,038 to 673 ps at SS
+  (`runs/pe_array_clock_02.rst`).
 - The project's own checks (`make own-checks`): scan shift through all 22 chains, four-state
-  reset, utilization, slice displacement, SLVT share, channel widths, clock insertion and
-  tile pin spread, IR drop and flat timing. Each was seen to fail on a spoiled input
-  (`runs/own_checks_01.rst`). The routed top's equivalence proof is a make target and was
+  reset, utilization, slice displacement, SLVT share, channel widths, clock insertion, tile
+  pin spread and slew, IR drop and flat timing. Each was seen to fail on a spoiled input
+  (`runs/own_checks_01.rst`; the tile pin slew in `runs/pe_array_clock_02.rst`). The routed top's equivalence proof is a make target and was
   seen to fail on a netlist with one gate changed (`tools/logs.rst`).
 
 Open (`signoff/pending` is empty: no check of the sign-off command fails):
@@ -86,15 +92,10 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
 - The DRC of both whole runs covers the windows that the command draws: 40 of 196 at the
   tile and 697 of 3,481 at the top. Two more draws at the tile (seeds 1 and 2) and one more
   at the top (seed 1) passed too; the rest of each die was not checked.
-- The plan's clock trunk to the inner corner of the L is not built: its run up the channel
-  west of column 2 has no rows for buffers (`runs/pe_array_route_01.rst`). The tree runs from
-  the west port and gives the top's registers 1,035 ps of insertion at SS.
-- The clock nets of `u_tile_x1_y1` and `u_tile_x2_y1` cross a tile on M7 with no buffer and
-  reach 87 and 79 ps of slew at TT at the tile pins (91 and 82 ps at SS), against 31 to 42 ps
-  at the other pins. The channels between tiles have no rows, so the leaf buffers cannot
-  stand beside those pins; moving them there by script left them in the strip and the ring.
-  The sign-off's clock check counts the top's own registers only, and flat timing, which
-  sees that slew, passes.
+- The plan's clock trunk to the inner corner of the L is not built. With the clock port on
+  the west edge it would lengthen every path of the tree (the east end of the strip lies
+  about 870 um of wire from the port through the corner, and about 600 um directly); this
+  was worked out from the floorplan, not built. The tree runs from the west port.
 - Hold margins are thin inside the tile: +0.35 ps at FF in the tile's own run and +1.5 ps in
   flat timing.
 - The tile needs about 7,700 hold cells, mostly on scan links between clock-gate branches;
@@ -105,6 +106,11 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
   cycle, which changes only an order that the specification leaves open; at the tile, an
   inject ready term in the first cycle of a reset. The tile's whole run and the top's whole
   run used the benches before the tests for the other survivors (commit cc96fc5).
+- Weak spots of the second review's runs, found with seeded faults
+  (`runs/review_cases_01.rst`): the tile's `ack_lane` passes a router whose acknowledgements
+  need 2 credits (the array's `ack_lane` fails on it); `turns` stops on a wrong result before
+  the deadlock that DR-17 describes would show; no seeded copy gave one code two crossing
+  trees (DR-21).
 - The array bench's runs take 35.2 s in `signoff_array_04` and 41.0 s in the CI run beside
   the layout flow; over 40 s the sign-off command notes that its gate-level simulation and
   mutant checks run slowly.

@@ -79,6 +79,11 @@ doc/images/pe_array_routed.png: $(ARRAY_DIR)/6_final.gds flow/common/gds_picture
 doc/images/pe_tile_routed.png: $(TILE_DIR)/6_final.gds flow/common/gds_picture.py
 	GDS=$< PNG=$@ WIDTH=600 LAYERS="40 50 60" $(KLAYOUT_PYTHON) flow/common/gds_picture.py
 
+# The top's clock tree from its DEF, clock nets and tile outlines only, at 0.8 um a pixel.
+doc/images/pe_array_clock.png: $(ARRAY_DIR)/6_final.def flow/common/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ RESOLUTION=0.8 BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef \
+	  openroad -no_splash -exit flow/common/clock_picture.tcl > $(ARRAY_DIR)/logs/readme_clock_picture.log 2>&1
+
 # Drawn at 0.3 um a pixel, where the placer's regions show and single cells do not.
 doc/images/pe_tile_placed.png: $(TILE_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/3_place.def PNG=$@ RESOLUTION=0.3 \

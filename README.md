@@ -15,6 +15,12 @@ M6 supply pins under the top's M7 to M9 grid, the strip along the south edge and
 left to the GB. `doc/images/pe_tile_routed.png` shows the routed tile on M4 to M6, and
 `doc/images/pe_tile_placed.png` its placement regions.
 
+![pe_array clock tree](doc/images/pe_array_clock.png)
+
+The top's clock tree, drawn from the routed DEF with only the clock nets: `core_clk` enters at
+the west edge, runs along the strip and rises over the tiles on M7 to the channels between
+tile rows, where the buffers ahead of each tile clock pin stand.
+
 Both levels are signed off: the tile and the top each passed a whole run of the sign-off
 command (SIGNOFF PASS), and the project's own checks pass on the same layouts. What stays
 open is listed under Status.

@@ -1057,18 +1057,21 @@
     bring_up(1, 2);
     add_mode(0);
     add_clear_kernels();
+    // EE3 pops the stream and waits for an acknowledgement before each FLOW but the first. The
+    // acknowledgements enter at S1 and cross EE1's north link, which carries the stream to EE3,
+    // so they need the credit that data words leave free on a link between routers.
     words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b0, 8'd15));
     words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 15, 1'b0, 1'b0, 0, 1'b1, gb_tag(0, 1)));
-    add_istore(1, 0, words);
-    words.delete();
-    words.push_back(kernel_entry(4, 0, 1, 1'b1, 0, 1'b0, 0, 4'd0, 1));
-    add_kernel(1, words);
-    words.delete();
-    words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(1, 2)));
     add_istore(3, 0, words);
     words.delete();
-    words.push_back(kernel_entry(4, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    words.push_back(kernel_entry(4, 0, 1, 1'b1, 0, 1'b0, 0, 4'd0, 1));
     add_kernel(3, words);
+    words.delete();
+    words.push_back(instr(OP_MAC8, 1'b1, 15, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1, result_tag(0, 0)));
+    add_istore(1, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(4, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    add_kernel(1, words);
     for (int e = 1; e < 4; e += 2) begin
       values.delete();
       for (int i = 0; i < 16; i++) values.push_back(16'($urandom));
@@ -1090,13 +1093,13 @@
       end
       if (ack_due.size() > 0 && cycle >= ack_due[0]) begin
         void'(ack_due.pop_front());
-        send_word(S1, ACK_TAG, ack_data(3, 4, 0));
+        send_word(S1, ACK_TAG, ack_data(3, 5, 0));
         acks_sent++;
       end
       if (flow_words == 4) break;
       @(negedge core_clk);
     end
-    if (flow_words != 4) fail($sformatf("EE1 sent %0d of 4 FLOW words", flow_words));
+    if (flow_words != 4) fail($sformatf("EE3 sent %0d of 4 FLOW words", flow_words));
     wait_quiet(2000, "acknowledgements behind broadcast words");
     $display("ack_lane: %0d of %0d acknowledgements went in on the last credit, behind waiting broadcast words",
              acks_on_last_credit[S1], acks_sent);

@@ -198,9 +198,8 @@ the present RTL and fail on copies of it with the row's fix taken out
        buffered acknowledgements take their outputs first.
      - Link model case with the acknowledgement on the stream's link (fails with a shared
        buffer); ``pe_tile_tb`` ``+test=ack_lane``; ``pe_array_tb`` ``+test=streams``
-     - passed; both runs fail with acknowledgements in the data buffer. The tile run
-       passes a copy in which acknowledgements only need 2 credits, and the array run
-       catches it
+     - passed; both runs fail with acknowledgements in the data buffer, and with
+       acknowledgements that need 2 credits
    * - DR-21
      - One broadcast code served the trees of two channels, which crossed at (2,3), so a
        router either duplicated one stream's words or lost the other's.

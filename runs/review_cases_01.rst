@@ -1,5 +1,5 @@
 Second review's cases: directed runs on the present RTL and on seeded faults
-===========================================================================
+============================================================================
 
 The five cases of the second reading of the plan (DR-17 to DR-21 in ``doc/design_review.rst``)
 each have a directed bench run. We ran them on the RTL of commit 454e3df, and then on copies of
@@ -29,26 +29,42 @@ That replay shows none of the cases, so the fixes were taken out of the present 
 Seeded faults
 -------------
 
-=====  ==========================================  ==================  ==========================================
-case   fault (one copy each)                       runs                first failure
-=====  ==========================================  ==================  ==========================================
-DR-17  the earlier router's two trees: channels    array ``turns``,    ``tag 93 places fda5 at engine (3,4)
-       0 to 3 feed a column-3 tree that turns      ``one_tree``        column 0, which holds 0677``
-       north to west, 4 to 7 a row-3 tree
-DR-21  the present tree also takes broadcast       array ``one_tree``, ``tag 93 places f52c at engine (3,4)
-       words at the other channels' entries        ``turns``           column 0, which holds e2db``
-DR-18  workload program (bench side): engines on   array ``workload``  ``tag bf places e497 at engine (3,3)
-       channels 4 to 7 use one code, so (x, y)                         column 0, which holds f1ec``
-       and (x + 4, y) share a tag
-DR-19  stream enable ignored: every engine ejects  array               ``stream with engine (0,0) taking none of
-       broadcast words                             ``idle_engine``,    it: no irq after 3000 cycles, 51 result
-                                                   ``streams``         words missing``
-DR-20  acknowledgements in the data buffer, with   tile ``ack_lane``   ``EE1 sent 1 of 4 FLOW words``
-       2 credits and no priority
-DR-20  acknowledgements need 2 credits (one line)  array ``ack_lane``, ``acknowledgements behind a stalled
-                                                   ``streams``         stream: no irq after 3000 cycles, 34
-                                                                       result words missing``
-=====  ==========================================  ==================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 20 36
+
+   * - case
+     - fault (one copy each)
+     - runs
+     - first failure
+   * - DR-17
+     - the earlier router's two trees: channels 0 to 3 feed a column-3 tree that turns north to west, 4 to 7 a row-3 tree
+     - array ``turns``, ``one_tree``
+     - ``tag 93 places fda5 at engine (3,4) column 0, which holds 0677``
+   * - DR-21
+     - the present tree also takes broadcast words at the other channels' entries
+     - array ``one_tree``, ``turns``
+     - ``tag 93 places f52c at engine (3,4) column 0, which holds e2db``
+   * - DR-18
+     - workload program (bench side): engines on channels 4 to 7 use one code, so (x, y) and (x + 4, y) share a tag
+     - array ``workload``
+     - ``tag bf places e497 at engine (3,3) column 0, which holds f1ec``
+   * - DR-19
+     - stream enable ignored: every engine ejects broadcast words
+     - array ``idle_engine``, ``streams``
+     - ``stream with engine (0,0) taking none of it: no irq after 3000 cycles, 51 result words missing``
+   * - DR-20
+     - acknowledgements in the data buffer, with 2 credits and no priority
+     - tile ``ack_lane`` (first form)
+     - ``EE1 sent 1 of 4 FLOW words``
+   * - DR-20
+     - acknowledgements need 2 credits (one line)
+     - array ``ack_lane``, ``streams``
+     - ``acknowledgements behind a stalled stream: no irq after 3000 cycles, 34 result words missing``
+   * - DR-20
+     - both of the above
+     - tile ``ack_lane`` (present form)
+     - ``EE3 sent 1 of 4 FLOW words``
 
 What each failure shows, and what it does not:
 
@@ -63,9 +79,12 @@ What each failure shows, and what it does not:
 - DR-18: ``workload`` fails before its measuring window, because the GB model places every tag at
   one engine, so a shared tag fails whatever the arrival order. ``withhold`` passes on this fault:
   its results use column tags shared by several engines, and it does not cover DR-18.
-- DR-20: the tile's ``ack_lane`` passes on the one-line fault, since its acknowledgement enters
-  on the last credit straight into the engine that it names and crosses no router-to-router
-  link. The array's ``ack_lane`` catches both faults.
+- DR-20: the tile's ``ack_lane`` first passed on the one-line fault, since its acknowledgement
+  entered on the last credit straight into the engine that it named and crossed no link
+  between routers. The run now has EE3 pop the stream and wait for the acknowledgements, which
+  enter at S1 and cross EE1's north link, full of broadcast words on their way to EE3. On both
+  faults it now fails with ``EE3 sent 1 of 4 FLOW words``, and it passes on the present RTL.
+  The array's ``ack_lane`` catches both faults too.
 - DR-19 fails with the case's own symptom, the stalled stream.
 
 The copies were made from commit 454e3df and are not kept in the repository.

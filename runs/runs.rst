@@ -7,33 +7,33 @@ specification's uncertainty, on wires estimated from placement and with ideal cl
 is the placer's density overflow until the flow reaches global routing. Hold and DRC are given
 from the clock tree and routing on.
 
-====================  ========  ================  ===============  ========  ====  ========  ===  ================
-Record                Level     Stage reached     WNS (ps)         TNS (ps)  Hold  Overflow  DRC  Area (um2)
-====================  ========  ================  ===============  ========  ====  ========  ===  ================
-synthesis_01          pe_tile   synthesis         +4 (estimate)    --        --    --        --   8,400 of cells
-synthesis_01          pe_array  synthesis         -109 (estimate)  --        --    --        --   556 of cells
-pe_tile_place_01      pe_tile   global placement  +18.5            0         --    0.099     --   16,587 die
-pe_tile_equiv_01      pe_tile   global placement  --               --        --    --        --   --
-check_floorplan_01    both      global placement  --               --        --    --        --   --
-pe_array_place_01     pe_array  legal placement   -121.3 core_clk  -499.5    --    0.099     --   302,092 die
+====================  ========  ================  ===============  ========  =====  ========  ===  ================
+Record                Level     Stage reached     WNS (ps)         TNS (ps)  Hold   Overflow  DRC  Area (um2)
+====================  ========  ================  ===============  ========  =====  ========  ===  ================
+synthesis_01          pe_tile   synthesis         +4 (estimate)    --        --     --        --   8,400 of cells
+synthesis_01          pe_array  synthesis         -109 (estimate)  --        --     --        --   556 of cells
+pe_tile_place_01      pe_tile   global placement  +18.5            0         --     0.099     --   16,587 die
+pe_tile_equiv_01      pe_tile   global placement  --               --        --     --        --   --
+check_floorplan_01    both      global placement  --               --        --     --        --   --
+pe_array_place_01     pe_array  legal placement   -121.3 core_clk  -499.5    --     0.099     --   302,092 die
                                                   +545.1 fab_clk
-pe_array_place_02     pe_array  legal placement   +161.0 core_clk  0         --    0.098     --   300,360 die
+pe_array_place_02     pe_array  legal placement   +161.0 core_clk  0         --     0.098     --   300,360 die
                                                   +451.4 fab_clk
-ci_01 run 1           pe_tile   global placement  +31.9            0         --    --        --   16,483 die
-ci_01 run 1           pe_array  legal placement   +195.7 core_clk  0         --    --        --   300,369 die
+ci_01 run 1           pe_tile   global placement  +31.9            0         --     --        --   16,483 die
+ci_01 run 1           pe_array  legal placement   +195.7 core_clk  0         --     --        --   300,369 die
                                                   +465.6 fab_clk
-ci_01 run 2           pe_tile   global placement  -99.1            -661.5    --    --        --   16,636 die
-own_checks_01         both      global placement  --               --        --    --        --   --
-pe_tile_route_01      pe_tile   GDS, sign-off     +52.7            0         +1.6  0         0    19,028 die
-pe_array_route_01     pe_array  GDS, sign-off     +60.4 core_clk   0         +7.3  0         0    343,520 die
-pe_array_signoff_01   pe_array  GDS               +91.3 core_clk   0         +5.8  0         0    343,520 die
-pe_array_ir_01        pe_array  GDS               +102.6 core_clk  0         +6.7  0         0    343,520 die
-signoff_01            pe_tile   whole sign-off    +46.5            0         +0.4  0         0    19,028 die
-signoff_01            pe_array  whole sign-off    +88.1 core_clk   0         +5.7  0         --   343,520 die
-pe_array_clock_01     pe_array  GDS               +51.1 core_clk   0         +14.5 0         --   343,521 die
-signoff_02            pe_array  whole sign-off    +66.3 core_clk   0         +14.3 0         0    343,521 die
-pe_array_clock_02     pe_array  GDS               +135.7 core_clk  0         +14.7 0         --   343,521 die
-====================  ========  ================  ===============  ========  ====  ========  ===  ================
+ci_01 run 2           pe_tile   global placement  -99.1            -661.5    --     --        --   16,636 die
+own_checks_01         both      global placement  --               --        --     --        --   --
+pe_tile_route_01      pe_tile   GDS, sign-off     +52.7            0         +1.6   0         0    19,028 die
+pe_array_route_01     pe_array  GDS, sign-off     +60.4 core_clk   0         +7.3   0         0    343,520 die
+pe_array_signoff_01   pe_array  GDS               +91.3 core_clk   0         +5.8   0         0    343,520 die
+pe_array_ir_01        pe_array  GDS               +102.6 core_clk  0         +6.7   0         0    343,520 die
+signoff_01            pe_tile   whole sign-off    +46.5            0         +0.4   0         0    19,028 die
+signoff_01            pe_array  whole sign-off    +88.1 core_clk   0         +5.7   0         --   343,520 die
+pe_array_clock_01     pe_array  GDS               +51.1 core_clk   0         +14.5  0         --   343,521 die
+signoff_02            pe_array  whole sign-off    +66.3 core_clk   0         +14.3  0         0    343,521 die
+pe_array_clock_02     pe_array  GDS               +135.7 core_clk  0         +14.7  0         --   343,521 die
+====================  ========  ================  ===============  ========  =====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
 first core_clk miss came from the register file's write into the far chain heads

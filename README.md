@@ -113,10 +113,8 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
   inject ready term in the first cycle of a reset. The tile's whole run and the top's whole
   run used the benches before the tests for the other survivors (commit cc96fc5).
 - Weak spots of the second review's runs, found with seeded faults
-  (`runs/review_cases_01.rst`): the tile's `ack_lane` passes a router whose acknowledgements
-  need 2 credits (the array's `ack_lane` fails on it); `turns` stops on a wrong result before
-  the deadlock that DR-17 describes would show; no seeded copy gave one code two crossing
-  trees (DR-21).
+  (`runs/review_cases_01.rst`): `turns` stops on a wrong result before the deadlock that
+  DR-17 describes would show, and no seeded copy gave one code two crossing trees (DR-21).
 - The array bench's runs take 35.2 s in `signoff_array_04` and 41.0 s in the CI run beside
   the layout flow; over 40 s the sign-off command notes that its gate-level simulation and
   mutant checks run slowly.

@@ -9,6 +9,7 @@ module pe_tile_tb;
   localparam int RESET_CREDIT_DELAY = 17;   // edges out of reset before a credit may be seen
   localparam int RESET_DROP_CYCLES = 8;     // cycles out of reset in which words and credits are dropped
   localparam int RESET_ENTRY_SLACK = 1;     // edges in reset before the outputs must be idle
+  localparam int QUIET_REPORT_CYCLES = 24;  // from a GB word at the port to its partial count on sts_out
 
   // CLOCK, RESET AND WATCHDOG
   real period_ns;
@@ -155,6 +156,10 @@ module pe_tile_tb;
   // Acknowledgements that reach the bench, by the producer tag they carry
   int acks_seen [logic [7:0]];
 
+  // Targets of the acknowledgements that reach one lane, in arrival order
+  int order_lane;
+  logic [7:0] order_targets[$];
+
   // Result timing of the workload run
   longint result_cycles[$];
 
@@ -263,6 +268,7 @@ module pe_tile_tb;
     if (tag_kind(tag) == TAG_ACK) begin
       if (acks_seen.exists(data[7:0])) acks_seen[data[7:0]]++;
       else acks_seen[data[7:0]] = 1;
+      if (k == order_lane) order_targets.push_back(data[7:0]);
     end
     if (tag_kind(tag) == TAG_GB) result_cycles.push_back(cycle);
   endtask
@@ -584,6 +590,7 @@ module pe_tile_tb;
     stale_credit_lane = -1;
     stale_at = -1;
     done_needs_stored = -1;
+    order_lane = -1;
     checking = 1'b0;
     rst_now = 1'b0;
     rst_prev = 1'b0;

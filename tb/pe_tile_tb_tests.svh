@@ -230,11 +230,12 @@
   // Two nodes a cluster combine a shared block with a private block: node A over contexts 0
   // and 1 (four words each), node B over contexts 2 and 3 (two words each). Shared words enter
   // the leader from the west while private words enter the members from the south and north,
-  // so a fan-out meets a private word at a member. Node A ends its CAL block with an 8-cycle
-  // NOP, during which node B's instruction waits in the fetch path. Node A also sends an
-  // acknowledgement word of its own from entry 14, once as an ALU result and once from its
-  // store block, and each member offsets it. Receivers stall, so that results queue at the
-  // engines while their nodes drain.
+  // so a fan-out meets a private word at a member. In every second instance the members'
+  // private words for node A come 24 cycles late, so that only the members' counts hold the
+  // node in WAIT. Node A ends its CAL block with an 8-cycle NOP, during which node B's
+  // instruction waits in the fetch path. Node A also sends an acknowledgement word of its own
+  // from entry 14, once as an ALU result and once from its store block, and each member
+  // offsets it. Receivers stall, so that results queue at the engines while their nodes drain.
   function automatic int member_of(int mode, int engine);
     case (mode)
       1: return engine & 1;
@@ -302,7 +303,8 @@
         add_producer(shared_lane, engine_tag(2 + e % 2, 4 + e / 2, 2), engine_tag(1, 4 + e / 2, 2 + e % 2), 2,
                      instances);
       end
-      add_producer(private_lane[e], engine_tag(2 + e % 2, 4 + e / 2, 1), engine_tag(e % 2, e / 2, 1), 4, instances);
+      add_producer(private_lane[e], engine_tag(2 + e % 2, 4 + e / 2, 1), engine_tag(e % 2, e / 2, 1), 4, instances,
+                   (member != 0) ? 24 : 0, (member != 0) ? 1 : -1);
       add_producer(private_lane[e], engine_tag(2 + e % 2, 4 + e / 2, 3), engine_tag(e % 2, e / 2, 3), 2, instances);
     end
     drive_producers(6000);
@@ -320,6 +322,8 @@
     batch_phase(3, OP_MAX, 4, 2);
     batch_phase(1, OP_MAC8, 6, 0);
     set_receivers(0);
+    batch_flow_acks(2);
+    batch_flow_acks(1);
   endtask
 
   // SCHEDULING
@@ -367,6 +371,135 @@
     if (high - low > 4) fail($sformatf("%s: four ready nodes took %0d cycles to issue", what, high - low + 1));
   endtask
 
+  // FLOW AFTER ACKNOWLEDGEMENTS IN A CLUSTER
+  // Each node of every cluster sends one word a member from its FLOW block, and each FLOW but
+  // the first waits for one acknowledgement at every member. The bench returns them after
+  // the whole FLOW has arrived, and holds one member's back for 40 cycles, a different member
+  // in each instance. The ST blocks are disabled but name a SEND of a word no FLOW sends.
+  localparam int FLOW_INSTANCES = 5;
+
+  typedef struct {
+    longint due;
+    int engine;
+    int node;
+  } ack_due_t;
+
+  task automatic batch_flow_acks(int mode);
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    ack_due_t due[$];
+    int ack_lane[4];
+    int ack_order[4][$];
+    int ack_base[4];
+    int acks_in[4][4];
+    int flow_seen[4][4];
+    int rounds[4][4];
+    int size;
+    int logged;
+
+    ack_lane = '{S0, S1, N0, N1};
+    size = (mode == 2) ? 4 : 2;
+    add_mode(mode);
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      if (member_of(mode, e) == 0) begin
+        words.delete();
+        words.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        for (int n = 0; n < 4; n++)
+          words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 8 + n, 1'b0, 1'b0, 0, 1'b1, engine_tag(0, 4 + e / 2, n)));
+        words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 12, 1'b0, 1'b0, 0, 1'b1, engine_tag(0, 4 + e / 2, 0)));
+        add_istore(e, 0, words);
+        words.delete();
+        for (int n = 0; n < 4; n++) words.push_back(kernel_entry(FLOW_INSTANCES, 0, 1 + n, 1'b1, 5, 1'b0, 0, 4'd0, 1));
+        add_kernel(e, words);
+      end
+      values.delete();
+      for (int n = 0; n < 4; n++) values.push_back(16'(256 * e + n));
+      values.push_back(16'hE5E5);
+      add_opstore(e, 8, values);
+    end
+    for (int e = 0; e < 4; e++) begin
+      ack_order[e].delete();
+      ack_base[e] = sent_count[ack_lane[e]];
+      for (int n = 0; n < 4; n++) begin
+        acks_in[e][n] = 0;
+        flow_seen[e][n] = 0;
+        rounds[e][n] = 0;
+      end
+    end
+    arrival_log.delete();
+    log_arrivals = 1'b1;
+    logged = 0;
+    add_start();
+    send_program();
+
+    for (int waited = 0; waited < 3000; waited++) begin
+      bit finished;
+
+      // Acknowledgements on the wire
+      for (int e = 0; e < 4; e++)
+        while (sent_count[ack_lane[e]] > ack_base[e] && ack_order[e].size() > 0) begin
+          int n;
+          n = ack_order[e].pop_front();
+          acks_in[e][n]++;
+          ack_base[e]++;
+        end
+
+      // FLOW words; the word of member m carries x + m[0] and y + m[1]
+      while (logged < arrival_log.size()) begin
+        arrival_t item;
+        int e;
+        int n;
+        int leader;
+        bit complete;
+        item = arrival_log[logged++];
+        if (item.lane != W0 && item.lane != W1) continue;
+        e = int'(item.tag[7:5]) + 2 * (int'(item.tag[4:2]) - 4);
+        n = int'(item.tag[1:0]);
+        leader = e ^ member_of(mode, e);
+        for (int m = 0; m < size; m++)
+          if (acks_in[leader ^ m][n] < flow_seen[e][n])
+            fail($sformatf("mode %0d: FLOW %0d of node %0d left EE%0d before EE%0d's acknowledgement", mode,
+                           flow_seen[e][n], n, e, leader ^ m));
+        flow_seen[e][n]++;
+        complete = 1'b1;
+        for (int m = 0; m < size; m++) if (flow_seen[leader ^ m][n] <= rounds[leader][n]) complete = 1'b0;
+        if (complete && rounds[leader][n] < FLOW_INSTANCES - 1) begin
+          for (int m = 0; m < size; m++) begin
+            ack_due_t item_due;
+            item_due.due = cycle + ((m == (rounds[leader][n] + n) % size) ? 40 : 4);
+            item_due.engine = leader ^ m;
+            item_due.node = n;
+            due.push_back(item_due);
+          end
+          rounds[leader][n]++;
+        end
+      end
+
+      // Acknowledgements that fall due
+      for (int i = due.size() - 1; i >= 0; i--)
+        if (cycle >= due[i].due) begin
+          send_word(ack_lane[due[i].engine], ACK_TAG,
+                    ack_data(2 + due[i].engine % 2, 4 + due[i].engine / 2, due[i].node));
+          ack_order[due[i].engine].push_back(due[i].node);
+          due.delete(i);
+        end
+
+      finished = 1'b1;
+      for (int e = 0; e < 4; e++)
+        for (int n = 0; n < 4; n++) if (flow_seen[e][n] < FLOW_INSTANCES) finished = 1'b0;
+      if (finished) break;
+      @(negedge core_clk);
+    end
+    log_arrivals = 1'b0;
+    for (int e = 0; e < 4; e++)
+      for (int n = 0; n < 4; n++)
+        if (flow_seen[e][n] != FLOW_INSTANCES)
+          fail($sformatf("mode %0d: EE%0d sent %0d of %0d FLOW words of node %0d", mode, e, flow_seen[e][n],
+                         FLOW_INSTANCES, n));
+    wait_quiet(1000, $sformatf("FLOW after acknowledgements in mode %0d", mode));
+  endtask
+
   task automatic test_schedule();
     logic [31:0] words[$];
     logic [15:0] values[$];
@@ -375,8 +508,12 @@
     int flow_base;
     int ack_base;
     longint ack_due[$];
+    int operand_lane[4];
+    int result_lane[4];
+    longint pace;
 
     watchdog_cycle = 30000;
+    result_lane = '{W0, S1, N0, E1};
     bring_up(1, 2);
     add_mode(0);
     add_clear_kernels();
@@ -527,23 +664,77 @@
     send_program();
     wait_quiet(1000, "a result into the engine's own context");
 
-    // Four words into each of four 3-entry contexts, one context after another, so each
-    // context wraps while the others stand at other fill positions
-    add_clear_kernels();
-    words.delete();
-    words.push_back(instr(OP_ADD, 1'b1, 5, 1'b1, 4, 1'b0, 1'b0, 10, 1'b1, engine_tag(0, 4, 2)));
-    add_istore(0, 0, words);
-    words.delete();
-    for (int c = 0; c < 4; c++) words.push_back(context_word(4 + 3 * c, 3, 1'b0, 8'd0, 1'b0));
-    add_context(0, 0, words);
-    words.delete();
-    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 16, 4'b1111, 0));
-    add_kernel(0, words);
-    add_start();
-    send_program();
-    for (int c = 0; c < 4; c++)
-      for (int i = 0; i < 4; i++) send_word(W0, engine_tag(2, 4, c), corner_value());
-    wait_quiet(1000, "contexts wrapping in turn");
+    // Four words into each of four 3-entry contexts of every engine, one context after
+    // another, so each context wraps while the others stand at other fill positions. The
+    // words come back to back, then three cycles apart, so a fill pointer must also hold
+    // its place between words.
+    operand_lane = '{W0, S1, W1, N1};
+    for (int pass = 0; pass < 2; pass++) begin
+      add_clear_kernels();
+      for (int e = 0; e < 4; e++) begin
+        words.delete();
+        words.push_back(instr(OP_ADD, 1'b1, 5, 1'b1, 4, 1'b0, 1'b0, 10, 1'b1, result_tag(e, 2)));
+        add_istore(e, 0, words);
+        words.delete();
+        for (int c = 0; c < 4; c++) words.push_back(context_word(4 + 3 * c, 3, 1'b0, 8'd0, 1'b0));
+        add_context(e, 0, words);
+        words.delete();
+        words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 16, 4'b1111, 0));
+        add_kernel(e, words);
+      end
+      add_start();
+      send_program();
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < 4; i++) begin
+          for (int e = 0; e < 4; e++)
+            send_word(operand_lane[e], engine_tag(2 + e % 2, 4 + e / 2, c), corner_value());
+          if (pass == 1) wait_cycles(3);
+        end
+      wait_quiet(1000, (pass == 0) ? "contexts wrapping in turn" : "contexts wrapping in turn, words apart");
+    end
+
+    // A node that runs alone keeps the same pace in every kernel entry of every engine, since
+    // the entry only orders the pick among ready nodes. Each instance sends a sum and then one
+    // word from its ST block, and the next instance, which waits for no operand, must go to
+    // CAL as soon as the block ends.
+    for (int n = 0; n < 4; n++) begin
+      add_clear_kernels();
+      for (int e = 0; e < 4; e++) begin
+        words.delete();
+        words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, result_tag(e, 0)));
+        words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 2, 1'b0, 1'b0, 0, 1'b1, result_tag(e, 1)));
+        add_istore(e, 0, words);
+        words.delete();
+        for (int i = 0; i < 4; i++) words.push_back((i == n) ? kernel_entry(4, 0, 0, 1'b0, 1, 1'b1, 0, 4'd0, 0) : 32'd0);
+        add_kernel(e, words);
+        values.delete();
+        for (int i = 0; i < 3; i++) values.push_back(corner_value());
+        add_opstore(e, 0, values);
+      end
+      arrival_log.delete();
+      log_arrivals = 1'b1;
+      add_start();
+      send_program();
+      wait_quiet(1000, $sformatf("node %0d alone with an ST block", n));
+      log_arrivals = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        longint first;
+        longint last;
+        first = -1;
+        last = -1;
+        foreach (arrival_log[i])
+          if (arrival_log[i].lane == result_lane[e]) begin
+            if (first < 0) first = arrival_log[i].cycle;
+            last = arrival_log[i].cycle;
+          end
+        if (first < 0) fail($sformatf("node %0d of EE%0d sent nothing", n, e));
+        if (n == 0 && e == 0) pace = last - first;
+        else if (last - first != pace)
+          fail($sformatf("four instances of node %0d on EE%0d took %0d cycles, node 0 on EE0 %0d", n, e,
+                         last - first, pace));
+      end
+    end
+    $display("schedule: four instances of a node alone span %0d cycles in every entry", pace);
 
     // EE3's node 2 drains a BF16 dot product into entry 9 and its FLOW sends that entry at
     // once, so node 2 may leave DRAIN only when its own drain result is written
@@ -608,6 +799,34 @@
       rx_hold[E1] = 1'b0;
       wait_quiet(1000, "node done behind its stored words");
     end
+
+    // The same with a SEND in the ST block of each engine while the channel's lane takes
+    // nothing. Six words leave on the lane's credits and the local port takes two, and the
+    // words of EE0 and EE2 find six more places in the router that they cross, so the last
+    // word waits in the send unit after the block's only instruction has been handed over.
+    values.delete();
+    for (int i = 0; i < 16; i++) values.push_back(16'($urandom));
+    for (int e = 0; e < 4; e++) add_opstore(e, 0, values);
+    for (int e = 0; e < 4; e++) begin
+      add_clear_kernels();
+      words.delete();
+      words.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+      words.push_back(instr(OP_SEND, 1'b1, (e % 2 == 1) ? 8 : 14, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1,
+                            gb_tag(e / 2, e % 2)));
+      add_istore(e, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'd0, 0));
+      add_kernel(e, words);
+      rx_hold[(e < 2) ? E0 : E1] = 1'b1;
+      add_start();
+      send_program();
+      done_needs_stored = tile.stored_words;
+      wait_cycles(60);
+      if (sts_seen[STS_STORED] >= done_needs_stored)
+        fail($sformatf("every SEND word of EE%0d was counted while its lane was held", e));
+      rx_hold[(e < 2) ? E0 : E1] = 1'b0;
+      wait_quiet(1000, "node done behind the words of its SEND");
+    end
     done_needs_stored = -1;
   endtask
 
@@ -641,9 +860,11 @@
     add_route(E0, engine_tag(2, 0, 1));
     add_route(E0, engine_tag(3, 0, 2));
     add_route(E0, engine_tag(3, 7, 3));
+    add_route(E0, engine_tag(2, 6, 3));
     add_route(E1, engine_tag(0, 5, 0));
     add_route(E1, engine_tag(3, 1, 1));
     add_route(E1, engine_tag(1, 0, 2));
+    add_route(E1, engine_tag(2, 7, 0));
     add_route(N0, engine_tag(2, 0, 0));
     add_route(N0, engine_tag(0, 5, 1));
     add_route(N0, engine_tag(0, 4, 2));
@@ -659,6 +880,7 @@
     add_route(N1, ACK_TAG, ack_data(0, 0, 2));
     add_route(E1, ACK_TAG, ack_data(1, 4, 3));
     add_route(E0, ACK_TAG, ack_data(2, 6, 1));
+    add_route(E0, ACK_TAG, ack_data(3, 7, 2));
     add_route(N1, ACK_TAG, ack_data(3, 1, 2));
     add_route(E1, ACK_TAG, ack_data(3, 0, 1));
     add_route(S0, {3'd7, 3'd6, 2'd3}, {8'h5A, ack_data(2, 7, 0)});
@@ -697,6 +919,48 @@
         send_word(N1, broadcast_tag(2'(i)), 16'($urandom));
       end
     end
+  endtask
+
+  // Acknowledgements pile up behind a held lane in the acknowledgement buffers on their way,
+  // then leave with their targets intact. Where the two streams share a router output they
+  // take it in turn, so after the release neither stream may arrive twice in a row while both
+  // still wait. The receiver then stalls, so that the output also idles between grants.
+  task automatic acks_behind_held(int held, int lane_a, int x_a, int y_a, int lane_b, int x_b, int y_b);
+    int run;
+    int longest;
+    string order;
+
+    rx_hold[held] = 1'b1;
+    for (int i = 0; i < 3 * RX_CREDITS; i++) begin
+      send_word(lane_a, ACK_TAG, ack_data(x_a, y_a, i % 4));
+      send_word(lane_b, ACK_TAG, ack_data(x_b, y_b, i % 4));
+    end
+    wait_cycles(80);
+    if (senders_empty()) fail($sformatf("acknowledgements for held %s were all taken", lane_name(held)));
+
+    order_targets.delete();
+    order_lane = held;
+    rx_stall_percent[held] = 50;
+    rx_hold[held] = 1'b0;
+    wait_quiet(600, $sformatf("acknowledgements behind held %s", lane_name(held)));
+    rx_stall_percent[held] = 0;
+    order_lane = -1;
+
+    // At most RX_CREDITS words of each stream left before the release, so both streams still
+    // wait for the next 2 * RX_CREDITS
+    run = 0;
+    longest = 0;
+    order = "";
+    for (int i = 0; i < 2 * RX_CREDITS; i++) begin
+      run = (i > 0 && order_targets[i][7:2] == order_targets[i - 1][7:2]) ? run + 1 : 1;
+      if (run > longest) longest = run;
+      order = {order, (order_targets[i][7:2] == {3'(x_a), 3'(y_a)}) ? "a" : "b"};
+    end
+    $display("acknowledgements from %s (a) and %s (b) left %s as %s", lane_name(lane_a), lane_name(lane_b),
+             lane_name(held), order);
+    if (longest > 1)
+      fail($sformatf("acknowledgements from %s and %s did not take turns at %s: %s", lane_name(lane_a),
+                     lane_name(lane_b), lane_name(held), order));
   endtask
 
   task automatic test_mesh();
@@ -751,22 +1015,12 @@
                latency);
     end
 
-    // Acknowledgements pile up behind held N1 in the acknowledgement buffers of (3,5) and
-    // (3,4), then leave with their targets intact
-    rx_hold[N1] = 1'b1;
-    for (int i = 0; i < 4 * RX_CREDITS; i++) send_word(S1, ACK_TAG, ack_data(3, 6 + i % 2, i % 4));
-    wait_cycles(80);
-    if (senders_empty()) fail("acknowledgements for held N1 were all taken");
-    rx_hold[N1] = 1'b0;
-    wait_quiet(400, "acknowledgements behind held N1");
-
-    // The same southward, through the acknowledgement buffers of (3,5) and (3,4) behind held S1
-    rx_hold[S1] = 1'b1;
-    for (int i = 0; i < 4 * RX_CREDITS; i++) send_word(N1, ACK_TAG, ack_data(3, i % 2, i % 4));
-    wait_cycles(80);
-    if (senders_empty()) fail("acknowledgements for held S1 were all taken");
-    rx_hold[S1] = 1'b0;
-    wait_quiet(400, "acknowledgements behind held S1");
+    // Acknowledgements from two lanes meet at one router output: northward at (3,4) from the
+    // south and the east, southward at (3,4) from the north and the east, and southward at
+    // (2,5) from the north and the east
+    acks_behind_held(N1, S1, 3, 6, E0, 3, 7);
+    acks_behind_held(S1, N1, 3, 1, E0, 3, 2);
+    acks_behind_held(S0, N0, 2, 3, E1, 2, 2);
 
     // One word a cycle through one and through three routers
     for (int pass = 0; pass < 2; pass++) begin
@@ -855,6 +1109,11 @@
 
   task automatic test_config();
     int refused_before;
+    int channel_before;
+    int done_before;
+    int waited;
+    logic [31:0] words[$];
+    logic [15:0] values[$];
 
     watchdog_cycle = 20000;
     bring_up(1, 2);
@@ -904,6 +1163,40 @@
     wait_quiet(1000, "status path");
     $display("config: %0d own refused events, %0d forwarded events", sts_seen[STS_REFUSED],
              sts_inserted[0] + sts_inserted[1] + sts_inserted[2] + sts_inserted[3]);
+
+    // Partial counts go out after 15 cycles without a new word, long before the node ends.
+    // Each engine stores one sum and then idles through three 32-cycle NOPs.
+    add_mode(0);
+    add_clear_kernels();
+    for (int e = 0; e < 4; e++) begin
+      words.delete();
+      words.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 4, 1'b0, 1'b0, 5, 1'b1, gb_tag(e / 2, e % 2)));
+      for (int i = 0; i < 3; i++) words.push_back(instr(OP_NOP, i == 2, 31, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+      add_istore(e, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(e, words);
+      values.delete();
+      values.push_back(16'($urandom));
+      values.push_back(16'($urandom));
+      add_opstore(e, 4, values);
+    end
+    channel_before = received_count[E0] + received_count[E1];
+    done_before = sts_seen[STS_NODE_DONE];
+    add_start();
+    send_program();
+    while (received_count[E0] + received_count[E1] < channel_before + 4) @(negedge core_clk);
+    waited = 0;
+    while (sts_seen[STS_STORED] != tile.stored_words || sts_seen[STS_CHANNEL] != tile.channel_words) begin
+      if (waited++ == QUIET_REPORT_CYCLES)
+        fail($sformatf("%0d cycles after the last word, %0d of %0d stored and %0d of %0d channel words reported",
+                       QUIET_REPORT_CYCLES, sts_seen[STS_STORED], tile.stored_words, sts_seen[STS_CHANNEL],
+                       tile.channel_words));
+      @(negedge core_clk);
+    end
+    if (sts_seen[STS_NODE_DONE] != done_before) fail("a node ended before its NOPs");
+    $display("config: partial counts reported %0d cycles after the last word", waited);
+    wait_quiet(1000, "partial counts ahead of node-done events");
   endtask
 
   // RESET
@@ -1038,6 +1331,9 @@
     end
     wait_quiet(8000, "tile (2,1)");
     set_receivers(0);
+
+    // Acknowledgements from channel 5 turn east at (5,2) and meet those from the west there
+    acks_behind_held(E0, N1, 6, 2, W0, 7, 2);
   endtask
 
   // ACKNOWLEDGEMENT LANE
@@ -1046,12 +1342,16 @@
   // while it waits, so its stream buffer and the S1 buffer fill with broadcast words. The bench
   // acknowledges each FLOW word 40 cycles after it arrives, on S1, on the credit that data
   // words leave free. EE3 above takes the same dot products from the stream and keeps up.
+  // EE0 runs the same FLOW rule on node 0 without a stream, and is acknowledged on W0.
   task automatic test_ack_lane();
     logic [31:0] words[$];
     logic [15:0] values[$];
-    int flow_words;
-    int acks_sent;
-    longint ack_due[$];
+    int flow_lane[2];
+    int ack_lane[2];
+    logic [15:0] ack_target[2];
+    int flow_words[2];
+    int acks_sent[2];
+    longint ack_due[2][$];
 
     watchdog_cycle = 20000;
     bring_up(1, 2);
@@ -1077,31 +1377,56 @@
       for (int i = 0; i < 16; i++) values.push_back(16'($urandom));
       add_opstore(e, 0, values);
     end
+
+    // EE0 node 0, an empty CAL block and a FLOW of one word south
+    words.delete();
+    words.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+    words.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 15, 1'b0, 1'b0, 0, 1'b1, engine_tag(2, 0, 1)));
+    add_istore(0, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(4, 0, 1, 1'b1, 0, 1'b0, 0, 4'd0, 1));
+    add_kernel(0, words);
+    values.delete();
+    values.push_back(16'($urandom));
+    add_opstore(0, 15, values);
+
     for (int e = 0; e < 4; e++) add_shift(e, 2, e % 2 == 1);
     add_start();
     send_program();
 
+    flow_lane[0] = E0;
+    ack_lane[0] = S1;
+    ack_target[0] = ack_data(3, 5, 0);
+    flow_lane[1] = S0;
+    ack_lane[1] = W0;
+    ack_target[1] = ack_data(2, 4, 0);
     for (int i = 0; i < 4 * 16; i++) send_word(S1, broadcast_tag(2'(i)), 16'($urandom));
-    flow_words = 0;
-    acks_sent = 0;
+    for (int f = 0; f < 2; f++) begin
+      flow_words[f] = 0;
+      acks_sent[f] = 0;
+    end
     for (int waited = 0; waited < 4000; waited++) begin
-      while (received_count[E0] > flow_words) begin
-        if (flow_words > acks_sent)
-          fail($sformatf("FLOW word %0d left before its acknowledgement", flow_words));
-        flow_words++;
-        if (flow_words < 4) ack_due.push_back(cycle + 40);
+      for (int f = 0; f < 2; f++) begin
+        while (received_count[flow_lane[f]] > flow_words[f]) begin
+          if (flow_words[f] > acks_sent[f])
+            fail($sformatf("FLOW word %0d on %s left before its acknowledgement", flow_words[f],
+                           lane_name(flow_lane[f])));
+          flow_words[f]++;
+          if (flow_words[f] < 4) ack_due[f].push_back(cycle + 40);
+        end
+        if (ack_due[f].size() > 0 && cycle >= ack_due[f][0]) begin
+          void'(ack_due[f].pop_front());
+          send_word(ack_lane[f], ACK_TAG, ack_target[f]);
+          acks_sent[f]++;
+        end
       end
-      if (ack_due.size() > 0 && cycle >= ack_due[0]) begin
-        void'(ack_due.pop_front());
-        send_word(S1, ACK_TAG, ack_data(3, 5, 0));
-        acks_sent++;
-      end
-      if (flow_words == 4) break;
+      if (flow_words[0] == 4 && flow_words[1] == 4) break;
       @(negedge core_clk);
     end
-    if (flow_words != 4) fail($sformatf("EE3 sent %0d of 4 FLOW words", flow_words));
+    for (int f = 0; f < 2; f++)
+      if (flow_words[f] != 4) fail($sformatf("%0d of 4 FLOW words on %s", flow_words[f], lane_name(flow_lane[f])));
     wait_quiet(2000, "acknowledgements behind broadcast words");
     $display("ack_lane: %0d of %0d acknowledgements went in on the last credit, behind waiting broadcast words",
-             acks_on_last_credit[S1], acks_sent);
+             acks_on_last_credit[S1], acks_sent[0]);
     if (acks_on_last_credit[S1] == 0) fail("no acknowledgement met a full S1 buffer");
   endtask

@@ -64,7 +64,7 @@ Seeded faults
    * - DR-20
      - both of the above
      - tile ``ack_lane`` (present form)
-     - ``EE3 sent 1 of 4 FLOW words``
+     - ``1 of 4 FLOW words on E0``
 
 What each failure shows, and what it does not:
 
@@ -83,7 +83,8 @@ What each failure shows, and what it does not:
   entered on the last credit straight into the engine that it named and crossed no link
   between routers. The run now has EE3 pop the stream and wait for the acknowledgements, which
   enter at S1 and cross EE1's north link, full of broadcast words on their way to EE3. On both
-  faults it now fails with ``EE3 sent 1 of 4 FLOW words``, and it passes on the present RTL.
+  faults it now fails with ``1 of 4 FLOW words on E0`` (EE3's FLOW words leave on E0), and it
+  passes on the present RTL.
   The array's ``ack_lane`` catches both faults too.
 - DR-19 fails with the case's own symptom, the stalled stream.
 

@@ -33,6 +33,8 @@ signoff_01            pe_array  whole sign-off    +88.1 core_clk   0         +5.
 pe_array_clock_01     pe_array  GDS               +51.1 core_clk   0         +14.5  0         --   343,521 die
 signoff_02            pe_array  whole sign-off    +66.3 core_clk   0         +14.3  0         0    343,521 die
 pe_array_clock_02     pe_array  GDS               +135.7 core_clk  0         +14.7  0         --   343,521 die
+signoff_03            pe_array  whole sign-off    +154.1 core_clk  0         +13.8  0         0    343,521 die
+signoff_03 (seed 17)  pe_tile   whole sign-off    +46.5            0         +0.4   0         0    19,028 die
 ====================  ========  ================  ===============  ========  =====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
@@ -59,3 +61,7 @@ paths between tiles and GB ports that flat timing read worse than the tile's vie
 Rows in the channels between tile rows let the tree builder buffer the clock beside every tile
 clock pin: the slew there fell from 90.6 to 46.3 ps at SS and the top's register insertion from
 1,038 to 673 ps (``pe_array_clock_02``).
+On that layout the top passed its whole sign-off run (``signoff_03``). A whole run of the tile
+with another draw (seed 17) failed only its mutant check, at 70%; the tile bench got checks for
+those survivors, and the same draw of the array's mutants showed that bench to be weak as well
+(``mutants_02``).

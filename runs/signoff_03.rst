@@ -57,3 +57,33 @@ clock pins of ``u_tile_x1_y1`` and ``u_tile_x0_y2``, where the channels meet the
 notch's west ring and a channel between columns) were cut from the GDS and run through the
 flow's KLayout deck by hand. Inside them only rules that stock blocks break showed markers, and
 ``GCUT.AUX.1`` and ``ACTIVE.LUP.1`` appeared only on the cut edges.
+
+Tile
+----
+
+``signoff run signoff/pe_tile.toml -j 10 --seed 17 --record`` (``signoff_tile_04``, 42 minutes),
+on the tile of ``signoff_tile_03`` with the benches of commit 591d73d. The seed draws other DRC
+windows, and other mutants too. Verdict: SIGNOFF FAIL, on the mutant check alone::
+
+   FAIL  mutants      1 of 2 items passed, 1936 s
+           fail all: 70 % (at least 85), 21 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL pe_tile (not signed off): 26 passed; failed: mutants
+
+Every other check passed with the figures of ``signoff_tile_03``: setup +46.5 ps at SS, hold
++7.1 ps at SS and +0.35 ps at FF, IR drop 0.52%, 15.46 mW, 99.18% of lines and 99.33% of
+branches. The draw of seed 0, which ``make ci`` and ``signoff_tile_03`` use, catches 100% and
+95.0% of its mutants with these benches (``runs/mutants_01.rst``); this draw left nine general
+survivors (1, 7, 18, 24, 25, 26, 30, 31, 32) and six control survivors (90, 95, 99, 105, 107,
+108, 70%). The tile bench's runs are therefore weaker than the seed-0 figure says, in the
+scheduler's arrival and acknowledgement counts, the context table, the routers' same-cycle pass
+and acknowledgement arbitration, and the send unit (``runs/mutants_02.rst``).
+
+DRC windows of the tile
+-----------------------
+
+Further draws of the tile's DRC windows ran with ``signoff run signoff/pe_tile.toml --only drc
+--seed N`` for seeds 3 to 11, 40 windows each, and all passed with no marker outside the rules
+that stock blocks break. With seeds 0, 1, 2 and 17 they make thirteen draws. Placed by the
+position of each window's clip in the 14 x 14 grid of the die, the draws cover 178 of the 196
+windows; the other 18 were not checked.
+

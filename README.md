@@ -22,13 +22,16 @@ the west edge, runs along the strip and rises over the tiles on M7 to the channe
 tile rows, where the buffers ahead of each tile clock pin stand.
 
 Both levels are signed off: the tile and the top each passed a whole run of the sign-off
-command (SIGNOFF PASS), and the project's own checks pass on the same layouts. What stays
-open is listed under Status.
+command (SIGNOFF PASS), and the project's own checks pass on the same layouts. A second whole
+run of the tile with another draw of mutants and DRC windows (seed 17) failed its mutant check,
+and that is open, with the rest of what stays open, under Status.
 
 ## Targets and results
 
 Tile figures come from the whole sign-off run `signoff_tile_03` on the tile built from commit
-ad67de3, whose tile sources equal this commit's (`runs/signoff_01.rst`). Top figures come
+ad67de3, whose tile sources equal this commit's (`runs/signoff_01.rst`); `signoff_tile_04`
+repeated them with seed 17, and the tile's bench, coverage and mutant figures come from
+`--only` runs on the benches of commit eaf350b (`runs/mutants_02.rst`). Top figures come
 from the whole run `signoff_array_05` on the top built from commit 454e3df, whose layout
 equals this commit's (`runs/signoff_03.rst`). Own checks are `make own-checks` on those two
 layouts (`runs/pe_array_clock_02.rst`).
@@ -56,9 +59,9 @@ layouts (`runs/pe_array_clock_02.rst`).
 | scan shift through every chain | all chains | 4 tile chains, 18 array chains, routed netlists | `own_scan_*` |
 | control outputs after reset, four states | none unknown | none unknown at either level | `own_reset_x` |
 | routed netlists against the RTL | equivalent | tile (placed) and top (routed, tiles as boxes, 3,423 points) equivalent | `make equiv-pe_tile`, `make equiv-pe_array` |
-| mutants caught, tile | 85% and 70% | 100% (30 of 30) and 95.0% (19 of 20); 93.3% and 80.0% in `signoff_tile_03` before the tests for survivors | CI run of cc96fc5 (`runs/mutants_01.rst`) |
-| mutants caught, array | 85% and 70% | 96.7% (29 of 30) and 95.0% (19 of 20) | `signoff_array_05`; CI run of cc96fc5 (`runs/mutants_01.rst`) |
-| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | `signoff_tile_03`, `signoff_array_05` |
+| mutants caught, tile | 85% and 70% | 100% (30 of 30) and 95.0% (19 of 20) on the default draw; 96.7% and 100% on a second draw (seed 17), which caught 70.0% and 70.0% before its tests | `--only` runs of eaf350b (`runs/mutants_02.rst`) |
+| mutants caught, array | 85% and 70% | 96.7% (29 of 30) and 95.0% (19 of 20) on the default draw; 73.3% (22 of 30) and 70.0% on a second draw (seed 17), below the bar | `signoff_array_05`; `runs/mutants_02.rst` |
+| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | tile `--only` run of eaf350b, `signoff_array_05` |
 | power, workload at TT | reported | tile 15.46 mW; array 186.7 mW | `signoff_tile_03`, `signoff_array_05` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `signoff_01`, `signoff_03` |
 
@@ -85,19 +88,21 @@ Closed in this state:
   and hold at both corners in both modes (DR-9).
 - The channels between tile rows have rows, so each tile's clock leaf stands beside its pin:
   the tile clock pins see 16.8 to 46.3 ps of slew at SS (target 60 ps), where two of them
-  saw 91 ps before, and the top's register insertion fell from 1,038 to 673 ps at SS
-  (`runs/pe_array_clock_02.rst`).
+  saw 91 ps before, and the top's register insertion fell from 1,035 to 679 ps at SS
+  (`runs/pe_array_clock_02.rst`, `runs/signoff_03.rst`).
 - The project's own checks (`make own-checks`): scan shift through all 22 chains, four-state
   reset, utilization, slice displacement, SLVT share, channel widths, clock insertion, tile
   pin spread and slew, IR drop and flat timing. Each was seen to fail on a spoiled input
-  (`runs/own_checks_01.rst`; the tile pin slew in `runs/pe_array_clock_02.rst`). The routed top's equivalence proof is a make target and was
-  seen to fail on a netlist with one gate changed (`tools/logs.rst`).
+  (`runs/own_checks_01.rst`; the tile pin slew in `runs/pe_array_clock_02.rst`). The routed
+  top's equivalence proof is a make target and was seen to fail on a netlist with one gate
+  changed (`tools/logs.rst`).
 
 Open (`signoff/pending` is empty: no check of the sign-off command fails):
 
-- The DRC of both whole runs covers the windows that the command draws: 40 of 196 at the
-  tile and 697 of 3,481 at the top. Two more draws at the tile (seeds 1 and 2) and one more
-  at the top (seed 1) passed too; the rest of each die was not checked.
+- DRC covers the windows that the command draws. At the tile, thirteen draws (seeds 0 to 11
+  and 17) passed and cover 178 of the 196 windows (`runs/signoff_03.rst`). At the top, the
+  whole run on the present layout checked 697 of 3,481 windows; the two earlier draws were
+  made on the layout before the channel rows. The rest of each die was not checked.
 - The plan's clock trunk to the inner corner of the L is not built. With the clock port on
   the west edge it would lengthen every path of the tree (the east end of the strip lies
   about 870 um of wire from the port through the corner, and about 600 um directly); this
@@ -106,17 +111,22 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
   flat timing.
 - The tile needs about 7,700 hold cells, mostly on scan links between clock-gate branches;
   stitching the chains in the order of the tree's leaves is not done.
-- Three mutants survive, with no test, and are argued in `runs/mutants_01.rst`: at the top,
-  the broadcast tree's branch for other rows at the east input of (6,3), which
-  `make route-arm-proof` proves unreachable, and a router's round-robin pointer after an idle
-  cycle, which changes only an order that the specification leaves open; at the tile, an
-  inject ready term in the first cycle of a reset. The tile's whole run and the top's whole
-  run used the benches before the tests for the other survivors (commit cc96fc5).
+- The array bench is weaker than its default draw shows: a second draw of mutants (seed 17)
+  caught 73.3% of the general ones, below the 85% bar, and 70.0% of the control ones. Its
+  fourteen survivors have no tests yet (`runs/mutants_02.rst`). The tile's second draw had
+  the same weakness (70.0% and 70.0%); its tests are in, and the whole tile run with that seed
+  (`signoff_tile_04`, SIGNOFF FAIL on the mutant check alone) was made before them.
+- Mutants that survive with no test, argued rather than tested: at the top, the broadcast
+  tree's branch for other rows at the east input of (6,3), which `make route-arm-proof` proves
+  unreachable, and a router's round-robin pointer after an idle cycle, which changes only an
+  order that the specification leaves open (`runs/mutants_01.rst`); at the tile, an inject
+  ready term in the first cycle of a reset (`runs/mutants_01.rst`), and a west turn at EE1's
+  north input, which negative-first routing never asks for (`runs/mutants_02.rst`).
 - Weak spots of the second review's runs, found with seeded faults
   (`runs/review_cases_01.rst`): `turns` stops on a wrong result before the deadlock that
   DR-17 describes would show, and no seeded copy gave one code two crossing trees (DR-21).
-- The array bench's runs take 35.2 s in `signoff_array_04` and 41.0 s in the CI run beside
-  the layout flow; over 40 s the sign-off command notes that its gate-level simulation and
+- The array bench's runs take 36.3 s in `signoff_array_05` and 41.0 s in an earlier CI run
+  beside the layout flow; over 40 s the sign-off command notes that its gate-level simulation and
   mutant checks run slowly.
 - The tile is 65,208 cells after synthesis against the plan's 30,000 (bound 90,000); the
   routers grew to about 5,000 cells each with the acknowledgement lane. `OPERAND_DEPTH`

@@ -35,8 +35,9 @@ detailed_placement
 # CLOCK TREE
 # One tree a clock from its west port, balanced at the registers: the tree builder counts each
 # tile's insertion delay from its timing view, so the tile clock pins are driven that much earlier
-# than the strip's registers. A trunk of our own to the inner corner of the L needs an unbuffered
-# run of about 280 um up a plain channel, which doubled the insertion delay.
+# than the strip's registers. The tree's buffers stand in the strip, the ring and the channels
+# between tile rows. A trunk to the inner corner of the L is left out: with the port on the west
+# edge it would lengthen every path of the tree.
 unset_dont_use $top(clock_gates)
 clock_tree_synthesis -max_skew $top(clock_max_skew) -max_slew $top(clock_max_slew) -no_timing
 set_dont_use $top(clock_gates)

@@ -97,7 +97,7 @@ Closed in this state:
   top's equivalence proof is a make target and was seen to fail on a netlist with one gate
   changed (`tools/logs.rst`).
 
-Open (`signoff/pending` is empty: no check of the sign-off command fails):
+Open (`signoff/pending` is empty: no check of the sign-off command fails on its default draws):
 
 - DRC covers the windows that the command draws. At the tile, thirteen draws (seeds 0 to 11
   and 17) passed and cover 178 of the 196 windows (`runs/signoff_03.rst`). At the top, the
@@ -126,8 +126,8 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
   (`runs/review_cases_01.rst`): `turns` stops on a wrong result before the deadlock that
   DR-17 describes would show, and no seeded copy gave one code two crossing trees (DR-21).
 - The array bench's runs take 36.3 s in `signoff_array_05` and 41.0 s in an earlier CI run
-  beside the layout flow; over 40 s the sign-off command notes that its gate-level simulation and
-  mutant checks run slowly.
+  beside the layout flow; over 40 s the sign-off command notes that its gate-level simulation
+  and mutant checks run slowly.
 - The tile is 65,208 cells after synthesis against the plan's 30,000 (bound 90,000); the
   routers grew to about 5,000 cells each with the acknowledgement lane. `OPERAND_DEPTH`
   stays at 16.
@@ -149,9 +149,10 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails):
 | `make model-check` | the reference model against the host's IEEE arithmetic |
 
 The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit
-b1508ad passed in 1,646 s; later commits change documents only). It runs `signoff lock`, the model's
-self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both
-levels, the flow of both levels through global placement with the floorplan and scan
+eaf350b passed in 1,375 s; later commits change documents and a comment only). It runs
+`signoff lock`, the model's self-check, the sign-off command's `lock`, `design`, `bench`,
+`mutants` and `coverage` checks on both levels, the flow of both levels through global
+placement with the floorplan and scan
 checks (the tile through routing first, since the top is placed against the tile's routed
 views), the equivalence proof of the placed tile netlist against the RTL, and early
 sign-off of both levels.

@@ -82,8 +82,8 @@ DRC windows of the tile
 -----------------------
 
 Further draws of the tile's DRC windows ran with ``signoff run signoff/pe_tile.toml --only drc
---seed N`` for seeds 3 to 11, 40 windows each, and all passed with no marker outside the rules
-that stock blocks break. With seeds 0, 1, 2 and 17 they make thirteen draws. Placed by the
-position of each window's clip in the 14 x 14 grid of the die, the draws cover 178 of the 196
-windows; the other 18 were not checked.
+--seed N`` for seeds 3 to 13, 40 windows each, and all passed with no marker outside the rules
+that stock blocks break. With seeds 0, 1, 2 and 17 they make fifteen draws. Placed by the
+position of each window's clip in the 14 x 14 grid of the die, the draws cover 181 of the 196
+windows; the other 15 were not checked.
 

@@ -99,8 +99,8 @@ Closed in this state:
 
 Open (`signoff/pending` is empty: no check of the sign-off command fails on its default draws):
 
-- DRC covers the windows that the command draws. At the tile, thirteen draws (seeds 0 to 11
-  and 17) passed and cover 178 of the 196 windows (`runs/signoff_03.rst`). At the top, the
+- DRC covers the windows that the command draws. At the tile, fifteen draws (seeds 0 to 13
+  and 17) passed and cover 181 of the 196 windows (`runs/signoff_03.rst`). At the top, the
   whole run on the present layout checked 697 of 3,481 windows; the two earlier draws were
   made on the layout before the channel rows. The rest of each die was not checked.
 - The plan's clock trunk to the inner corner of the L is not built. With the clock port on
@@ -149,7 +149,7 @@ Open (`signoff/pending` is empty: no check of the sign-off command fails on its 
 | `make model-check` | the reference model against the host's IEEE arithmetic |
 
 The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit
-eaf350b passed in 1,375 s; later commits change documents and a comment only). It runs
+cd30760 passed in 1,376 s; later commits change documents only). It runs
 `signoff lock`, the model's self-check, the sign-off command's `lock`, `design`, `bench`,
 `mutants` and `coverage` checks on both levels, the flow of both levels through global
 placement with the floorplan and scan

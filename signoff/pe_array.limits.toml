@@ -70,3 +70,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 48
+
+# Outline frozen with the RTL: bounding box of the L (tiles, channels of at most 10 um, ring and strip).
+[[goal]]
+figure = "die_area_um2"
+max = 347000

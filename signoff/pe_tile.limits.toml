@@ -24,3 +24,8 @@ uncertainty_ns = [0.010, 0.035]
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 4
+
+# Outline frozen with the RTL: near-square at 58% starting utilization of the scan netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 19220

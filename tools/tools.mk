@@ -14,6 +14,8 @@ SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 # The hook holds the router's own settings, which plain OpenROAD would refuse.
 PNR_HOOK := tools/pnr_hook.tcl
+# One proc a layout step where the router's own commands or options serve.
+PNR_STEPS := tools/pnr_steps.tcl
 PNR_EFFORT ?= normal
 PNR_CMD = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -effort $(PNR_EFFORT)
 
@@ -29,4 +31,4 @@ SIM_LIBRARY := -v
 # Gate-level runs: cell models without timing checks
 SIM_GATE_FLAGS = -nospecify --threads $(THREADS)
 
-export SYNTH_TOOL PNR_TOOL EQUIV_TOOL PNR_HOOK SYNTH_EFFORT SYNTH_SLVT_PRICE PNR_EFFORT EQUIV_WALL
+export SYNTH_TOOL PNR_TOOL EQUIV_TOOL PNR_HOOK PNR_STEPS SYNTH_EFFORT SYNTH_SLVT_PRICE PNR_EFFORT EQUIV_WALL

@@ -112,7 +112,7 @@ floorplan-pe_tile: $(TILE_DIR)/2_floorplan.odb
 
 # PE_TILE: GLOBAL PLACEMENT, SCAN STITCH
 $(TILE_DIR)/place.stamp: $(TILE_DIR)/2_floorplan.odb $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) \
-                         $(TILE_PLACE_SCRIPTS) $(PNR_HOOK) FORCE
+                         $(TILE_PLACE_SCRIPTS) $(PNR_HOOK) $(PNR_STEPS) FORCE
 	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.stamp
@@ -143,7 +143,7 @@ early-pe_tile: $(TILE_DIR)/3_place.odb
 # PE_TILE: CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE, FINAL CHECKS, GDS
 # Each stage starts from the database of the one before and writes its own, with its DEF.
 TILE_STAGE = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
-TILE_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_tile/settings.tcl $(PNR_HOOK)
+TILE_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_tile/settings.tcl $(PNR_HOOK) $(PNR_STEPS)
 
 $(TILE_DIR)/cts.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS) flow/pe_tile/cts.tcl FORCE
 	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
@@ -230,7 +230,7 @@ floorplan-pe_array: $(ARRAY_DIR)/2_floorplan.odb
 
 # PE_ARRAY: GLOBAL PLACEMENT, SCAN STITCH
 $(ARRAY_DIR)/place.stamp: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_BLOCK_VIEWS) $(ARRAY_SDC_FUNC) $(ARRAY_SDC_SHIFT) \
-                          $(ARRAY_PLACE_SCRIPTS) $(PNR_HOOK) FORCE
+                          $(ARRAY_PLACE_SCRIPTS) $(PNR_HOOK) $(PNR_STEPS) FORCE
 	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
 
 $(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/place.stamp
@@ -244,7 +244,7 @@ place-pe_array: $(ARRAY_DIR)/3_place.odb
 # Repair sees the tile's slow and fast views together.
 ARRAY_STAGE = FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
   BLOCK_LIBS_FF=$(TILE_DIR)/views/pe_tile_FF.lib
-ARRAY_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_array/settings.tcl $(PNR_HOOK)
+ARRAY_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_array/settings.tcl $(PNR_HOOK) $(PNR_STEPS)
 ARRAY_ALL_VIEWS := $(ARRAY_BLOCK_VIEWS) $(TILE_DIR)/views/pe_tile_FF.lib
 
 $(ARRAY_DIR)/cts.stamp: $(ARRAY_DIR)/3_place.odb $(ARRAY_ALL_VIEWS) $(ARRAY_SDC_FUNC) $(ARRAY_STAGE_SCRIPTS) \

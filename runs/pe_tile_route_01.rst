@@ -13,7 +13,7 @@ merge. Each writes its database and DEF. The whole flow from synthesis takes und
 Clock tree and hold
 -------------------
 
-The first tree, built timing-driven with ``-max_skew 25``, spread the register arrivals over
+The first tree, built timing-driven under a skew bound of 25 ps, spread the register arrivals over
 127 ps at SS, and 6,082 endpoints missed hold. Hold repair stopped at its cap of 12,460 buffers
 with misses left. The failing ends were mostly scan links (3,165 of 3,886 at FF): a chain runs
 by location across branches behind different clock gates, and the late branches were late by
@@ -26,8 +26,8 @@ up to 60 ps::
 
 The instantiated gates are the weakest size (``ICGx1``), which the flow's cell list bars from
 resizing, and the tree builder hung large buffers behind them. The flow now frees ``ICGx2`` to
-``ICGx5`` (LVT) while the tree is built, builds it without timing (``-no_timing``), evens it
-with ``repair_clock_tree``, and frees the ``HB`` delay cells for hold repair alone. All 300
+``ICGx5`` (LVT) while the tree is built, builds it without timing, evens it out towards the
+skew bound in a second step (both are the router's own steps, in ``tools/``), and frees the ``HB`` delay cells for hold repair alone. All 300
 gates came out as ``ICGx4`` or ``ICGx5``.
 
 ==========================================  ==============  ==============

@@ -1,6 +1,7 @@
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
+source $::env(PNR_STEPS)
 source $flow/pe_array/settings.tcl
 set ::env(LIB_CORNERS) $top(repair_corners)
 source $flow/common/kit.tcl
@@ -9,7 +10,7 @@ source $flow/common/reports.tcl
 read_db $results/3_place.odb
 read_sdc $::env(SDC_FUNC)
 source $flow/common/parasitics.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
 }
@@ -39,7 +40,7 @@ detailed_placement
 # between tile rows. A trunk to the inner corner of the L is left out: with the port on the west
 # edge it would lengthen every path of the tree.
 unset_dont_use $top(clock_gates)
-clock_tree_synthesis -max_skew $top(clock_max_skew) -max_slew $top(clock_max_slew) -no_timing
+build_clock_tree $top(clock_max_skew) $top(clock_max_slew)
 set_dont_use $top(clock_gates)
 
 # TILE CLOCK PINS

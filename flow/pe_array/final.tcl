@@ -1,6 +1,7 @@
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
+source $::env(PNR_STEPS)
 source $flow/pe_array/settings.tcl
 set ::env(LIB_CORNERS) $top(repair_corners)
 source $flow/common/kit.tcl
@@ -18,7 +19,7 @@ file delete $results/final.txt
 # CHECKS
 check_placement
 report_line $results/final.txt "antenna violations: [check_antennas -report_file $results/final_antenna.rpt]"
-report_line $results/final.txt "wiring faults: [check_wiring]"
+report_line $results/final.txt "wiring faults: [wiring_faults]"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -1,6 +1,7 @@
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
+source $::env(PNR_STEPS)
 source $flow/common/kit.tcl
 source $flow/common/scan_stitch.tcl
 source $flow/common/stage_checks.tcl
@@ -17,7 +18,7 @@ file delete $results/place.txt
 
 # GLOBAL PLACEMENT
 # The tiles are held; the strip's logic, port buffers and tie cells settle in the rows.
-global_placement -timing_driven -virtual_cts -density $top(place_density)
+place_ahead_of_tree $top(place_density)
 
 # CLOCK DOMAINS
 # A flop's domain is the clock port reached by walking up its clock net through buffers,
@@ -80,7 +81,7 @@ report_line $results/place.txt "strip chains: [lmap chain $strip_chains {llength
 # Slew, load and fanout are mended on placed wires before timing is read. Ports under case
 # analysis are buffered too: the scan enable reaches every scan flop.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical
 
 # LEGALIZATION
 # Rows lie only in the strip and the ring, but global placement also leaves cells in the channels

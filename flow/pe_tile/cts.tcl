@@ -1,6 +1,7 @@
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
+source $::env(PNR_STEPS)
 source $flow/pe_tile/settings.tcl
 set ::env(LIB_CORNERS) $tile(repair_corners)
 source $flow/common/kit.tcl
@@ -9,7 +10,7 @@ source $flow/common/reports.tcl
 read_db $results/3_place.odb
 read_sdc $::env(SDC_FUNC)
 source $flow/common/parasitics.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
 }
@@ -38,9 +39,9 @@ detailed_placement
 unset_dont_use $tile(clock_gates)
 # Leaves are kept small and short: a gated group of function-unit registers spans the slices of
 # its engine, and one buffer for all of it left 75 ps of clock slew at TT against the limit of 60.
-clock_tree_synthesis -max_skew $tile(clock_max_skew) -max_slew $tile(clock_max_slew) -no_timing \
+build_clock_tree $tile(clock_max_skew) $tile(clock_max_slew) \
   -sink_clustering_size $tile(clock_cluster_size) -sink_clustering_max_diameter $tile(clock_cluster_span)
-repair_clock_tree -max_skew $tile(clock_max_skew) -no_timing -rounds 4
+balance_clock_tree $tile(clock_max_skew) 4
 set_dont_use $tile(clock_gates)
 
 # Port budgets count from the registers' mean arrival, which exists only now.

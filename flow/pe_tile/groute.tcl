@@ -1,6 +1,7 @@
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
+source $::env(PNR_STEPS)
 source $flow/pe_tile/settings.tcl
 set ::env(LIB_CORNERS) $tile(repair_corners)
 source $flow/common/kit.tcl
@@ -10,7 +11,7 @@ read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $flow/common/parasitics.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
 }

@@ -1,6 +1,7 @@
 set flow $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 source $flow/common/util.tcl
+source $::env(PNR_STEPS)
 source $flow/common/kit.tcl
 source $flow/common/scan_stitch.tcl
 source $flow/common/stage_checks.tcl
@@ -18,7 +19,7 @@ file delete $results/place.txt
 # GLOBAL PLACEMENT
 # Timing-driven, with the clock tree's latency still to come on the ports. Slice registers are
 # held, and the other logic settles around them.
-global_placement -timing_driven -virtual_cts -density $tile(place_density)
+place_ahead_of_tree $tile(place_density)
 
 # SCAN STITCH
 set flops [lmap inst [[block] getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
@@ -37,7 +38,7 @@ report_line $results/place.txt "scan chains: [lmap chain $chains {llength $chain
 # Slew, load and fanout are mended on placed wires before timing is read. Ports under case
 # analysis are buffered too: the scan enable reaches every scan flop.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical
 
 # TIMING
 estimate_parasitics -placement

@@ -80,10 +80,10 @@ TILE_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/sta
 # A stage that fails leaves no result behind, so the next make redoes it.
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile \
-        cts-pe_tile groute-pe_tile route-pe_tile final-pe_tile gds-pe_tile \
+.PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile equiv-routed-pe_tile \
+        cts-pe_tile groute-pe_tile route-pe_tile eco-pe_tile final-pe_tile gds-pe_tile \
         synth-pe_array floorplan-pe_array place-pe_array check-pe_array early-pe_array flow-ci \
-        cts-pe_array groute-pe_array route-pe_array final-pe_array gds-pe_array abstract-pe_array equiv-pe_array \
+        cts-pe_array groute-pe_array route-pe_array eco-pe_array final-pe_array gds-pe_array abstract-pe_array equiv-pe_array \
         views-pe_tile views-pe_array views signoff \
         picture-pe_tile picture-pe_array
 FORCE:
@@ -135,6 +135,12 @@ equiv-pe_tile: $(TILE_DIR)/3_place.odb
 	$(call run_logged,FLOW_DIR=flow sh $(EQUIV_SCRIPT) pe_tile $(TILE_DIR)/synth.v $(TILE_DIR)/stages \
 	  $(TILE_DIR)/3_place.odb $(TILE_DIR)/equiv $(RTL_FILES),$(TILE_DIR)/logs/5_equiv.log)
 
+# PE_TILE: EQUIVALENCE OF THE ROUTED NETLIST WITH THE RTL
+# The same two proofs on the final database, hold buffers and the restitched chains included.
+equiv-routed-pe_tile: $(TILE_DIR)/6_final.odb
+	$(call run_logged,FLOW_DIR=flow sh $(EQUIV_SCRIPT) pe_tile $(TILE_DIR)/synth.v $(TILE_DIR)/stages \
+	  $(TILE_DIR)/6_final.odb $(TILE_DIR)/equiv_routed $(RTL_FILES),$(TILE_DIR)/logs/9_equiv.log)
+
 # PE_TILE: EARLY SIGN-OFF ON THE PLACED LAYOUT
 early-pe_tile: $(TILE_DIR)/3_place.odb
 	$(call run_logged,signoff run signoff/pe_tile.toml --early $(TILE_DIR)/3_place.def,$(TILE_DIR)/logs/early.log)
@@ -145,7 +151,8 @@ early-pe_tile: $(TILE_DIR)/3_place.odb
 TILE_STAGE = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
 TILE_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_tile/settings.tcl $(PNR_HOOK) $(PNR_STEPS)
 
-$(TILE_DIR)/cts.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS) flow/pe_tile/cts.tcl FORCE
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS) flow/pe_tile/cts.tcl \
+                       flow/common/scan_stitch.tcl FORCE
 	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.stamp
@@ -164,7 +171,15 @@ $(TILE_DIR)/route.stamp: $(TILE_DIR)/5_groute.odb $(TILE_STAGE_SCRIPTS) flow/pe_
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.stamp
 	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/route.tcl,$(TILE_DIR)/logs/5_route.log)
 
-$(TILE_DIR)/final.stamp: $(TILE_DIR)/5_route.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/final.tcl FORCE
+# ECO on the routed database: repair where extracted slack falls short, then the changed nets are
+# routed again. It copies the database when nothing fails.
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/5_route.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/eco.tcl flow/common/eco.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(TILE_DIR)/5_eco.odb: $(TILE_DIR)/eco.stamp
+	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/eco.tcl,$(TILE_DIR)/logs/5_eco.log)
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/5_eco.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/final.tcl FORCE
 	$(call stamp,$(PNR_DONT_USE))
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/final.stamp
@@ -178,6 +193,7 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def flow/common/gds.py
 cts-pe_tile: $(TILE_DIR)/4_cts.odb
 groute-pe_tile: $(TILE_DIR)/5_groute.odb
 route-pe_tile: $(TILE_DIR)/5_route.odb
+eco-pe_tile: $(TILE_DIR)/5_eco.odb
 final-pe_tile: $(TILE_DIR)/6_final.odb
 gds-pe_tile: $(TILE_DIR)/6_final.gds
 
@@ -267,7 +283,15 @@ $(ARRAY_DIR)/route.stamp: $(ARRAY_DIR)/5_groute.odb $(ARRAY_STAGE_SCRIPTS) flow/
 $(ARRAY_DIR)/5_route.odb: $(ARRAY_DIR)/route.stamp
 	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/route.tcl,$(ARRAY_DIR)/logs/5_route.log)
 
-$(ARRAY_DIR)/final.stamp: $(ARRAY_DIR)/5_route.odb $(ARRAY_STAGE_SCRIPTS) flow/pe_array/final.tcl flow/pe_array/geometry.tcl FORCE
+# ECO on the routed database: repair where extracted slack falls short, then the changed nets are
+# routed again. It copies the database when nothing fails.
+$(ARRAY_DIR)/eco.stamp: $(ARRAY_DIR)/5_route.odb $(ARRAY_STAGE_SCRIPTS) flow/pe_array/eco.tcl flow/common/eco.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE))
+
+$(ARRAY_DIR)/5_eco.odb: $(ARRAY_DIR)/eco.stamp
+	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/eco.tcl,$(ARRAY_DIR)/logs/5_eco.log)
+
+$(ARRAY_DIR)/final.stamp: $(ARRAY_DIR)/5_eco.odb $(ARRAY_STAGE_SCRIPTS) flow/pe_array/final.tcl flow/pe_array/geometry.tcl FORCE
 	$(call stamp,$(PNR_DONT_USE))
 
 $(ARRAY_DIR)/6_final.odb: $(ARRAY_DIR)/final.stamp
@@ -284,6 +308,7 @@ $(ARRAY_DIR)/6_final.gds: $(ARRAY_DIR)/6_final.def $(ARRAY_DIR)/notch.txt $(TILE
 cts-pe_array: $(ARRAY_DIR)/4_cts.odb
 groute-pe_array: $(ARRAY_DIR)/5_groute.odb
 route-pe_array: $(ARRAY_DIR)/5_route.odb
+eco-pe_array: $(ARRAY_DIR)/5_eco.odb
 final-pe_array: $(ARRAY_DIR)/6_final.odb
 gds-pe_array: $(ARRAY_DIR)/6_final.gds
 
@@ -346,10 +371,12 @@ views-pe_array: $(ARRAY_DIR)/6_final.gds $(ARRAY_DIR)/views/pe_array.lef
 views: views-pe_tile views-pe_array
 
 # SIGN-OFF
-# Every level from its sources to GDS, a whole sign-off run of each, then the project's own checks,
-# which OWN_CHECKS names and which read the routed files named here. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# Every level from its sources to GDS, ECOs included, a whole sign-off run of each with its figures
+# recorded in runs/signoff.csv, then the project's own checks, which OWN_CHECKS names and which read
+# the routed files named here, and the equivalence proofs of both routed netlists. Every part runs
+# even when an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_JOBS ?= 12
 OWN_CHECK_FILES = TILE_ROUTED_DB=$(TILE_DIR)/6_final.odb TILE_ROUTED_NETLIST=$(TILE_DIR)/6_final.v \
   TILE_ROUTED_SPEF_SS=$(TILE_DIR)/6_final_SS.spef TILE_ROUTED_SPEF_FF=$(TILE_DIR)/6_final_FF.spef \
   ARRAY_ROUTED_DB=$(ARRAY_DIR)/6_final.odb ARRAY_ROUTED_NETLIST=$(ARRAY_DIR)/6_final.v \
@@ -359,11 +386,12 @@ signoff: views
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
 	  tail -40 $(SIGNOFF_DIR)/$$level.log; \
 	done; \
 	if [ -z "$(OWN_CHECKS)" ]; then echo "failed: OWN_CHECKS names no check"; status=1; \
 	else $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS)" $(OWN_CHECK_FILES) || status=1; fi; \
+	$(MAKE) --no-print-directory equiv-routed-pe_tile || status=1; \
 	$(MAKE) --no-print-directory equiv-pe_array || status=1; \
 	exit $$status
 

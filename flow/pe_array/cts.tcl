@@ -51,18 +51,18 @@ set_dont_use $top(clock_gates)
 # chain in place on the routed top with its extracted parasitics at SS and at FF; it must be made
 # again whenever the tree or the grid changes.
 set tile_delays {
-  u_tile_x0_y0 {BUFx12f BUFx2 BUFx12f}
-  u_tile_x0_y1 {BUFx12f BUFx12f}
-  u_tile_x0_y2 {BUFx12f BUFx4f BUFx8}
-  u_tile_x0_y3 {BUFx8}
-  u_tile_x1_y0 {BUFx12f BUFx2}
-  u_tile_x1_y1 {BUFx12f BUFx4f}
-  u_tile_x1_y2 {BUFx12f BUFx12f BUFx12f}
-  u_tile_x1_y3 {BUFx12f BUFx12f}
-  u_tile_x2_y0 {BUFx2}
-  u_tile_x2_y1 {BUFx8 BUFx12f}
-  u_tile_x3_y0 {BUFx8}
-  u_tile_x3_y1 {BUFx12f BUFx12f}
+  u_tile_x0_y0 {BUFx12f BUFx8}
+  u_tile_x0_y1 {BUFx8 BUFx8 BUFx8}
+  u_tile_x0_y2 {BUFx8 BUFx8}
+  u_tile_x0_y3 {BUFx12f BUFx2}
+  u_tile_x1_y0 {BUFx12f BUFx12f BUFx2}
+  u_tile_x1_y1 {BUFx4f BUFx2}
+  u_tile_x1_y2 {BUFx8 BUFx8}
+  u_tile_x1_y3 {BUFx12f BUFx2}
+  u_tile_x2_y0 {BUFx8 BUFx8 BUFx8}
+  u_tile_x2_y1 {BUFx8 BUFx8 BUFx12f}
+  u_tile_x3_y0 {BUFx2 BUFx8}
+  u_tile_x3_y1 {BUFx8 BUFx2 BUFx8}
 }
 foreach {tile cells} $tile_delays {
   set pin_net [[[block] findITerm $tile/core_clk] getNet]

@@ -84,3 +84,7 @@ foreach flavour {L SL R} {
     lappend top(fill_cells) ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ECO ON THE ROUTED DATABASE
+set top(eco_setup_margin) 2          ;# ps, repairs run only below these extracted slacks
+set top(eco_hold_margin) 5           ;# ps

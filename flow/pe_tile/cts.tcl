@@ -6,6 +6,7 @@ source $flow/pe_tile/settings.tcl
 set ::env(LIB_CORNERS) $tile(repair_corners)
 source $flow/common/kit.tcl
 source $flow/common/reports.tcl
+source $flow/common/scan_stitch.tcl
 
 read_db $results/3_place.odb
 read_sdc $::env(SDC_FUNC)
@@ -43,6 +44,12 @@ build_clock_tree $tile(clock_max_skew) $tile(clock_max_slew) \
   -sink_clustering_size $tile(clock_cluster_size) -sink_clustering_max_diameter $tile(clock_cluster_span)
 balance_clock_tree $tile(clock_max_skew) 4
 set_dont_use $tile(clock_gates)
+
+# SCAN RESTITCH
+set chains [restitch_by_tree $results/scan_chains.tsv $tile(scan_unit_strip)]
+write_chains $results/scan_chains_tree.tsv $chains
+report_line $results/cts.txt "scan chains after the tree: [lmap chain $chains {llength $chain}] cells"
+detailed_placement
 
 # Port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1

@@ -46,6 +46,7 @@ set tile(slice_tolerance) 2.0         ;# allowed drift from the scripted site th
 set tile(scan_chains) 4
 set tile(lockup_cell) DLLx1_ASAP7_75t_L
 set tile(scan_strip) 2.16             ;# height of the serpentine strips along a chain
+set tile(scan_unit_strip) 12.0        ;# the same for the clock-tree units when the chains are stitched again
 
 # SLICE REGISTERS
 # zone, register name pattern under the engine instance, word width: index mod word gives the slice.
@@ -98,3 +99,7 @@ foreach flavour {L SL R} {
     lappend tile(fill_cells) ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ECO ON THE ROUTED DATABASE
+set tile(eco_setup_margin) 2          ;# ps, repairs run only below these extracted slacks
+set tile(eco_hold_margin) 10          ;# ps

@@ -10,6 +10,51 @@ foreach lef [concat $::env(SC_LEFS) [expr {[info exists ::env(BLOCK_LEFS)] ? $::
 }
 read_def $::env(DEF)
 
+# The next cell of a chain from a net: a scan flop by its SI, a lockup latch by its D, or, after
+# routing, either of them behind buffers.
+proc chain_step {net through_buffers} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set next_nets {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" && [string match SDFH* $master]} {
+          lappend found [list flop $inst]
+        } elseif {$pin eq "D" && [string match "$::target(lockup_prefix)*" $master]} {
+          lappend found [list latch $inst]
+        } elseif {$through_buffers && [$iterm isInputSignal] && [regexp {^(HB|BUF|INV|CKINV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
+          }
+        }
+      }
+    }
+    if {[llength $found] > 0} break
+    set nets $next_nets
+  }
+  if {[llength $found] > 1} { return [list many ""] }
+  if {[llength $found] == 0} { return [list none ""] }
+  return [lindex $found 0]
+}
+
+# Ports reached from a net, directly or behind buffers.
+proc ports_through {net} {
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(HB|BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend ports {*}[ports_through [$output getNet]] }
+      }
+    }
+  }
+  return $ports
+}
+
 set passed 0
 set failed 0
 proc expect {name ok detail} {
@@ -117,7 +162,17 @@ if {$level eq "pe_tile"} {
   set aspect [expr {$core_height / $core_width}]
   expect outline:square [expr {abs($aspect - 1.0) <= $target(aspect_band)}] \
     [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
-  set utilization [expr {100.0 * [placed_area] / [core_area]}]
+  # Fill and decaps, which the routed layout carries in every gap, do not count.
+  set area [placed_area]
+  if {$stage eq "routed"} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER"} continue
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set utilization [expr {100.0 * $area / [core_area]}]
   if {$stage eq "floorplan"} {
     # Placed slice registers, unplaced logic and taps all count: the floorplan holds the scan netlist.
     expect outline:utilization [expr {abs($utilization - $target(utilization)) <= $target(utilization_band)}] \
@@ -361,41 +416,42 @@ if {$level eq "pe_tile"} {
   # SCAN CHAINS
   # Each chain is traced in the netlist from scan_in through SI and QN to a lockup latch that
   # drives scan_out. After placement every scan flop lies on exactly one chain of about equal length.
-  if {$stage eq "placed"} {
+  # After routing a link may pass hold and repair buffers, and the chains follow the clock tree: a
+  # link leaves a leaf net only where the chain moves on to the next leaf.
+  if {$stage in {placed routed}} {
     set on_chain [dict create]
     set lengths {}
     set chain_errors {}
+    set leaf_changes 0
+    set leaf_nets [dict create]
     for {set chain 0} {$chain < $target(scan_chains)} {incr chain} {
       set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
       set length 0
       set end ""
+      set previous_leaf ""
       while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set pin [[$iterm getMTerm] getName]
-          set master [[$inst getMaster] getName]
-          if {$pin eq "SI" && [string match SDFH* $master]} {
-            if {[dict exists $on_chain [$inst getName]]} {
-              lappend chain_errors "[$inst getName] twice"
-              set next "NULL"
-              break
-            }
-            dict set on_chain [$inst getName] $chain
-            incr length
-            set next [[$inst findITerm QN] getNet]
+        lassign [chain_step $net [expr {$stage eq "routed"}]] kind inst
+        set net "NULL"
+        if {$kind eq "flop"} {
+          if {[dict exists $on_chain [$inst getName]]} {
+            lappend chain_errors "[$inst getName] twice"
             break
           }
-          if {$pin eq "D" && [string match "$target(lockup_prefix)*" $master]} {
-            set end [[$inst findITerm Q] getNet]
-            set next "NULL"
-            break
-          }
+          dict set on_chain [$inst getName] $chain
+          incr length
+          set leaf [[$inst findITerm CLK] getNet]
+          dict set leaf_nets $leaf 1
+          if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr leaf_changes }
+          set previous_leaf $leaf
+          set net [[$inst findITerm QN] getNet]
+        } elseif {$kind eq "latch"} {
+          set end [[$inst findITerm Q] getNet]
+        } elseif {$kind eq "many"} {
+          lappend chain_errors "a link of chain $chain reaches more than one scan input"
         }
-        set net $next
       }
       set out [[[block] findBTerm "scan_out\[$chain\]"] getNet]
-      if {$end eq "" || $end ne $out} {
+      if {$end eq "" || ($end ne $out && [ports_through $end] ne [list "scan_out\[$chain\]"])} {
         lappend chain_errors "chain $chain does not end on a lockup latch at scan_out\[$chain\]"
       }
       lappend lengths $length
@@ -410,6 +466,11 @@ if {$level eq "pe_tile"} {
     expect scan:coverage [expr {[dict size $on_chain] == $flops}] "[dict size $on_chain] of $flops scan flops on a chain"
     expect scan:balance [expr {$longest - $shortest <= max(1, $target(chain_spread) * $longest)}] \
       "longest $longest, shortest $shortest"
+    if {$stage eq "routed"} {
+      set leaves [dict size $leaf_nets]
+      expect scan:tree_order [expr {$leaf_changes <= $leaves + 2 * $target(scan_chains)}] \
+        "$leaf_changes links change leaf net, $leaves leaf nets"
+    }
   }
 }
 

@@ -54,11 +54,15 @@ $(CELL_MODELS): scripts/cell_models.sh
 
 # SCAN SHIFT
 # A pattern through every chain of the stitched netlist, in shift mode at 100 MHz, with the kit's cell
-# models and no delays. Chain lengths and inversions come from the chain order files.
+# models and no delays. Chain lengths and inversions come from the chain order files. The tile's
+# chains are first traced in the routed layout, through its hold buffers, and held to the order of the
+# clock tree's leaves.
+TILE_ROUTED_DEF ?= $(CHECKS_TILE_DIR)/6_final.def
 own-scan-pe_tile: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_pe_tile
 	$(call own_check,own_scan_pe_tile,\
-	  tclsh scripts/scan_chain_list.tcl pe_tile $(CHECKS_TILE_DIR)/scan_chains.tsv "" $(CHECKS_DIR)/scan_pe_tile/chains.txt && \
+	  LEVEL=pe_tile STAGE=routed DEF=$(TILE_ROUTED_DEF) RESULTS_DIR=$(CHECKS_TILE_DIR) $(PNR_CMD) scripts/check_floorplan.tcl && \
+	  tclsh scripts/scan_chain_list.tcl pe_tile $(CHECKS_TILE_DIR)/scan_chains_tree.tsv "" $(CHECKS_DIR)/scan_pe_tile/chains.txt && \
 	  { test -r $(TILE_NETLIST) || { echo "no netlist $(TILE_NETLIST)"; exit 1; }; } && \
 	  $(SIM_CMD) $(CELL_MODELS) $(TILE_NETLIST) tb/pe_scan_shift_tb.sv $(SIM_TOP) pe_scan_shift_tb $(SIM_GATE_FLAGS) \
 	    +chains=$(CHECKS_DIR)/scan_pe_tile/chains.txt,SCAN SHIFT,$(TILE_NETLIST))
@@ -66,7 +70,7 @@ own-scan-pe_tile: $(CELL_MODELS)
 own-scan-pe_array: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_pe_array
 	$(call own_check,own_scan_pe_array,\
-	  tclsh scripts/scan_chain_list.tcl pe_array $(CHECKS_TILE_DIR)/scan_chains.tsv $(CHECKS_ARRAY_DIR)/scan_chains.tsv \
+	  tclsh scripts/scan_chain_list.tcl pe_array $(CHECKS_TILE_DIR)/scan_chains_tree.tsv $(CHECKS_ARRAY_DIR)/scan_chains.tsv \
 	    $(CHECKS_DIR)/scan_pe_array/chains.txt && \
 	  for file in $(TILE_NETLIST) $(ARRAY_NETLIST); do test -r $$file || { echo "no netlist $$file"; exit 1; }; done && \
 	  $(SIM_CMD) $(CELL_MODELS) $(TILE_NETLIST) $(ARRAY_NETLIST) tb/pe_scan_shift_tb.sv $(SIM_TOP) pe_scan_shift_tb -DPE_ARRAY \

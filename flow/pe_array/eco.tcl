@@ -31,8 +31,10 @@ if {$setup >= $top(eco_setup_margin) && $hold >= $top(eco_hold_margin)} {
     $setup $top(eco_setup_margin) $hold $top(eco_hold_margin)]
   # Extraction would drop the router's patches from the database in memory, so the routed one is
   # passed on as it is.
-  file copy -force $results/5_route.odb $results/5_eco.odb
-  file copy -force $results/5_route.def $results/5_eco.def
+  foreach suffix {odb def} {
+    file copy -force $results/5_route.$suffix $results/5_eco.$suffix
+    file mtime $results/5_eco.$suffix [clock seconds]
+  }
 } else {
   report_line $results/eco.txt [format "ECO: repair (setup %.2f ps against %d, hold %.2f ps against %d)" \
     $setup $top(eco_setup_margin) $hold $top(eco_hold_margin)]

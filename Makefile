@@ -70,6 +70,11 @@ clean:
 	rm -rf $(BUILD_DIR)/*
 
 # README PICTURES
+# The top's floorplan from its GDS: the L, the tiles, and the top's own cells in the strip, the ring
+# and the channel rows.
+doc/images/pe_array_floorplan.png: $(ARRAY_DIR)/6_final.gds flow/common/floorplan_picture.py
+	GDS=$< PNG=$@ WIDTH=600 $(KLAYOUT_PYTHON) flow/common/floorplan_picture.py
+
 # The routed top from its GDS, M6 to M9 only, where the tiles' supply pins, the top's grid and the
 # L show and the wires do not.
 doc/images/pe_array_routed.png: $(ARRAY_DIR)/6_final.gds flow/common/gds_picture.py

@@ -18,19 +18,73 @@ derivation of the main sizes and margins.
 Levels
 ------
 
-=======  ==========  ======  ============  ======================  ===========  ========================
-level    module      copies  planned size  first synthesis         signal       supply
-=======  ==========  ======  ============  ======================  ===========  ========================
-tile     pe_tile     12      30,000 cells  56,949 cells            M1 to M5     M1, M2, M5, M6 (pins M6)
-top      pe_array    1       12,000 own    3,234 own               M1 to M7     M8 and M9 over all
-=======  ==========  ======  ============  ======================  ===========  ========================
+=======  ==========  ======  ================  =============  ================  ===========  ========================
+level    module      copies  planned size      synthesis      final, no fill    signal       supply
+=======  ==========  ======  ================  =============  ================  ===========  ========================
+tile     pe_tile     12      65,000 cells      65,208 cells   75,740 cells      M1 to M5     M1, M2, M5, M6 (pins M6)
+top      pe_array    1       12,000 own        3,816 own      17,130 own        M1 to M7     M8 and M9 over all
+=======  ==========  ======  ================  =============  ================  ===========  ========================
 
-The sign-off size figures are twice the planned sizes (60,000 and 24,000), and synthesis may
-reach 1.5 times that figure. The first synthesis of each level (``runs/synthesis_01.rst``) is
-far from the plan. In the tile, the four function units take 21,800 cells and the four
-routers 12,400, so no operand-store depth brings it near 30,000. The nearest depth would be 8,
-below the workload's floor of 12, so ``OPERAND_DEPTH`` stays at 16. The top's own logic needs
-3,234 cells, and nothing was added to reach its estimate.
+The plan first put the tile at 30,000 cells. The first synthesis (``runs/synthesis_01.rst``)
+showed that the four function units alone take about 22,000 cells and the four routers, with
+the acknowledgement lane added later, about 20,000, so no operand-store depth brings the tile
+near that figure: the nearest depth would be 8, below the workload's floor of 12, and
+``OPERAND_DEPTH`` stays at 16. The tile is planned at 65,000 cells from then on, which is the
+figure above. The top's own logic needs 3,816 cells, and nothing was added to reach its
+estimate of 12,000. The final column counts taps but no fill or decaps, and the top's own
+figure leaves out the tiles. The whole array places about 926,000 such cells.
+
+The cells of each level by unit at synthesis, and the cells that layout adds, are below, as
+``scripts/cell_counts.py`` counts them in the synthesized netlist and the final DEF of the layout
+of commit c04f721 (the sign-off of record, ``runs/signoff_04.rst``). A synthesized cell that
+layout removed or renamed counts at synthesis only. Repair covers the setup, slew, load and
+fanout buffers and the inverter pairs of timing repair.
+
+====================================================  ========
+cells of pe_tile                                         count
+====================================================  ========
+function units                                          22,264
+routers                                                 20,164
+operand stores                                           5,252
+stream buffers                                             624
+instruction stores                                       2,216
+rest of the engines (issue, send, inject, contexts)      7,132
+schedulers and mode engine                               6,415
+chain node                                                 679
+tile ports and resets                                      462
+synthesis, total                                        65,208
+added in layout: hold cells                              3,102
+added in layout: clock tree and clock delays             2,421
+added in layout: port buffers                              325
+added in layout: scan lockup latches                         4
+added in layout: taps                                    2,282
+added in layout: fill and decaps                        90,524
+added in layout: timing and electrical repair            3,340
+synthesized cells in the final layout                   64,266
+final layout, total                                    166,264
+====================================================  ========
+
+====================================================  ========
+cells of pe_array                                        count
+====================================================  ========
+AHB-Lite slave and registers                               134
+crossing FIFOs and handshakes                              486
+configuration chain heads                                  712
+task tracker                                               189
+GB channel gates                                            10
+reset synchronisers                                         21
+strip logic that synthesis merged across modules         2,264
+synthesis, total                                         3,816
+added in layout: hold cells                              1,871
+added in layout: clock tree and clock delays               825
+added in layout: port buffers                              368
+added in layout: scan lockup latches                         2
+added in layout: taps                                    9,603
+added in layout: fill and decaps                        50,374
+added in layout: timing and electrical repair              670
+synthesized cells in the final layout                    3,803
+final layout, total                                     67,516
+====================================================  ========
 
 Clocks and modes
 ----------------
@@ -260,8 +314,12 @@ Scan and clock gating
 * Clock gates are instantiated through ``pe_clock_gate`` around ``ICGx1``, with SE on
   ``scan_en``. They gate operand-store entry groups, instruction stores, router buffers,
   FU stages and the top's registers.
-* A tile has four chains of about equal length, stitched by location after global
-  placement, each ending on a ``DLLx1`` lockup latch before ``scan_out``. At the top,
+* A tile has four chains of equal length (within one flop), each ending on a ``DLLx1``
+  lockup latch before ``scan_out``. They are stitched by location after global placement,
+  then stitched again once the clock tree stands: a chain visits the registers of one leaf
+  net, and the leaves of one clock gate, one after another, so that only the link from one
+  leaf to the next can need hold padding. The lockup latch takes the leaf clock of the last
+  flop of its chain. At the top,
   chain k of each column passes south to north through the column's tiles, giving 16
   chains. The strip adds one ``core_clk`` chain and one ``fab_clk`` chain. No chain
   crosses a clock domain, and none ends on a synchroniser's first stage.

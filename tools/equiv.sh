@@ -1,13 +1,13 @@
 #!/bin/sh
 set -e
-top=$1 synth=$2 stages=$3 placed=$4 work=$5
+top=$1 synth=$2 stages=$3 layout=$4 work=$5
 shift 5
 
 # The checker refuses paths through links and inputs in its own folder.
-mkdir -p "$work/rtl/in" "$work/placed/in"
+mkdir -p "$work/rtl/in" "$work/layout/in"
 work=$(realpath "$work")
 stages=$(realpath "$stages")
-rm -f "$work/rtl/in/"* "$work/placed/in/"*
+rm -f "$work/rtl/in/"* "$work/layout/in/"*
 lib_args=""
 for lib in $LIBS_SS; do lib_args="$lib_args --lib $lib"; done
 
@@ -17,16 +17,16 @@ for lib in $LIBS_SS; do lib_args="$lib_args --lib $lib"; done
 ${SYNTH_TOOL:-gatesyn} ref --top "$top" $lib_args --findings "$work/rtl/in/ref.findings" \
   -o "$work/rtl/in/ref.v" "$@" > "$work/rtl/ref.log" 2>&1
 cp "$synth" "$work/rtl/in/candidate.v"
-${SYNTH_TOOL:-gatesyn} ref --top "$top" $lib_args --remove-port scan_out --findings "$work/placed/in/ref.findings" \
-  -o "$work/placed/in/ref.v" "$synth" > "$work/placed/ref.log" 2>&1
-PLACED_ODB=$placed CANDIDATE="$work/placed/in/candidate.v" FLOW_DIR=${FLOW_DIR:-flow} \
-  ${PNR_TOOL:-laypnr} -exit -no_splash -threads "${THREADS:-4}" tools/equiv_candidate.tcl > "$work/placed/candidate.log" 2>&1
+${SYNTH_TOOL:-gatesyn} ref --top "$top" $lib_args --remove-port scan_out --findings "$work/layout/in/ref.findings" \
+  -o "$work/layout/in/ref.v" "$synth" > "$work/layout/ref.log" 2>&1
+PLACED_ODB=$layout CANDIDATE="$work/layout/in/candidate.v" FLOW_DIR=${FLOW_DIR:-flow} \
+  ${PNR_TOOL:-laypnr} -exit -no_splash -threads "${THREADS:-4}" tools/equiv_candidate.tcl > "$work/layout/candidate.log" 2>&1
 
 # JOBS
 # Two proofs, the RTL against the synthesized netlist under the guidance of the synthesis stages,
-# then that netlist against the placed one: the stages do not fit the placed netlist, and a single
-# proof from the RTL did not finish in 10 minutes. The scan enable is held low, so the scan muxes
-# are compared in functional mode.
+# then that netlist against the placed or routed one: the stages do not fit a netlist from the
+# layout, and a single proof from the RTL to the placed tile did not finish in 10 minutes. The scan
+# enable is held low, so the scan muxes are compared in functional mode.
 job() {
   {
     echo "input_paths: [in/ref.v, in/candidate.v]"
@@ -51,9 +51,9 @@ job() {
   }
 }
 job "$stages" > "$work/rtl/job.yaml"
-job "" > "$work/placed/job.yaml"
+job "" > "$work/layout/job.yaml"
 
-for step in rtl placed; do
+for step in rtl layout; do
   echo "equivalence: $step"
   (cd "$work/$step" && ${EQUIV_TOOL:-eqcheck} --config job.yaml)
 done

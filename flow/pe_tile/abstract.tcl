@@ -20,7 +20,13 @@ foreach line [split $text \n] {
 close $channel
 set ::clock_tree_built 1
 read_sdc $results/abstract.sdc
-read_spef $results/6_final_SS.spef
+# The final stage extracts at SS and FF only. TT takes the SS file, because the kit has one set of
+# extraction rules and both files hold the same values.
+set spef $results/6_final_[expr {$corner eq "TT" ? "SS" : $corner}].spef
+if {![file readable $spef]} {
+  error "abstract: no parasitics $spef for corner $corner"
+}
+read_spef $spef
 file mkdir $results/views
 write_timing_model -library_name pe_tile_$corner -cell_name pe_tile $results/views/pe_tile_$corner.lib
 

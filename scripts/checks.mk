@@ -182,3 +182,83 @@ tile-clock-chains:
 	wait; \
 	for corner in SS FF; do grep -q "^CORNER $$corner" $(CHAINS_DIR)/$$corner.log || { tail -20 $(CHAINS_DIR)/$$corner.log; status=1; }; done; \
 	[ $$status -eq 0 ] && python3 scripts/tile_clock_chains.py $(CHAINS_DIR)/SS.log $(CHAINS_DIR)/FF.log
+
+# HAND-OFF VIEWS READ BACK
+# The views in build/views, each read as chip integration reads it: pins of the LEF against the
+# GDS, the routed netlists against the RTL, and every net of each SPEF annotated. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEWS_CHECKS := views-pins-pe_tile views-pins-pe_array views-equiv-pe_tile views-equiv-pe_array \
+                views-spef-pe_tile views-spef-pe_array
+
+.PHONY: views-check views-timing $(VIEWS_CHECKS)
+
+views-check:
+	@mkdir -p $(CHECKS_DIR)/results
+	@status=0; for check in $(VIEWS_CHECKS); do \
+	  key=$$(echo $$check | tr '-' '_'); rm -f $(CHECKS_DIR)/results/$$key.txt; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(CHECKS_DIR)/$$check.make.log 2>&1 || status=1; \
+	done; \
+	echo "views checks:"; \
+	for check in $(VIEWS_CHECKS); do \
+	  key=$$(echo $$check | tr '-' '_'); \
+	  if [ -s $(CHECKS_DIR)/results/$$key.txt ]; then cat $(CHECKS_DIR)/results/$$key.txt; \
+	  else echo "FAIL  $$key  no result, see $(CHECKS_DIR)/$$check.make.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# PINS
+# Name, layer and rectangle of every pin shape in the LEF against the pin shapes and labels of the
+# GDS cell of the same name.
+views-pins-pe_tile:
+	$(call own_check,views_pins_pe_tile,\
+	  $(KLAYOUT_PYTHON) scripts/pin_views.py views_pins_pe_tile $(VIEWS_DIR)/pe_tile.lef $(VIEWS_DIR)/pe_tile.gds)
+
+views-pins-pe_array:
+	$(call own_check,views_pins_pe_array,\
+	  $(KLAYOUT_PYTHON) scripts/pin_views.py views_pins_pe_array $(VIEWS_DIR)/pe_array.lef $(VIEWS_DIR)/pe_array.gds)
+
+# ROUTED NETLISTS AGAINST THE RTL
+# The proofs of equiv-routed-pe_tile and equiv-pe_array.
+# A failed proof stops make ahead of the result line, so views-check reports no result for it.
+views-equiv-pe_tile: equiv-routed-pe_tile
+	$(call own_check,views_equiv_pe_tile,\
+	  echo "PASS  views_equiv_pe_tile  routed netlist equal to the RTL ($(TILE_DIR)/6_final.odb)")
+
+views-equiv-pe_array: equiv-pe_array
+	$(call own_check,views_equiv_pe_array,\
+	  echo "PASS  views_equiv_pe_array  routed netlist equal to the RTL with the tiles as boxes ($(ARRAY_DIR)/6_final.odb)")
+
+# PARASITICS
+# Read in OpenROAD as the chip's timer reads them: the router's timer also finds a net whose name
+# differs by its pins, which hides a renamed net.
+SPEF_READER = openroad -exit -no_splash -threads $(THREADS)
+
+views-spef-pe_tile:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(call own_check,views_spef_pe_tile,\
+	  status=0; for corner in SS FF; do \
+	    KEY=views_spef_pe_tile_$$corner TOP=pe_tile LIB_CORNER=$$corner NETLIST=$(VIEWS_DIR)/pe_tile.v \
+	      SPEF=$(VIEWS_DIR)/pe_tile_$$corner.spef REPORT=$(VIEWS_CHECK_DIR)/pe_tile_$$corner.annotation \
+	      $(SPEF_READER) scripts/spef_annotation.tcl || status=1; \
+	  done; exit $$status)
+
+views-spef-pe_array:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(call own_check,views_spef_pe_array,\
+	  status=0; for corner in SS FF; do \
+	    KEY=views_spef_pe_array_$$corner TOP=pe_array LIB_CORNER=$$corner NETLIST=$(VIEWS_DIR)/pe_array.v \
+	      SPEF=$(VIEWS_DIR)/pe_array_$$corner.spef REPORT=$(VIEWS_CHECK_DIR)/pe_array_$$corner.annotation \
+	      BLOCK_LEFS=$(VIEWS_DIR)/pe_tile.lef BLOCK_LIBS=$(VIEWS_DIR)/pe_tile_$$corner.lib \
+	      $(SPEF_READER) scripts/spef_annotation.tcl || status=1; \
+	  done; exit $$status)
+
+# TILE TIMING MODEL AGAINST FLAT TIMING
+# The top with the tile's Liberty against both netlists with every tile's parasitics, in
+# functional mode: setup at SS, hold at SS and FF. Each method also times the worst paths that the
+# other found, and the check fails where the model meets a path that flat timing misses.
+views-timing:
+	@mkdir -p $(VIEWS_CHECK_DIR)/timing
+	$(call own_check,views_timing,\
+	  PNR_CMD="$(PNR_CMD)" OUT_DIR=$(VIEWS_CHECK_DIR)/timing SDC=$(ARRAY_SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) \
+	    sh scripts/boundary_timing.sh)

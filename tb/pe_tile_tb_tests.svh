@@ -109,6 +109,38 @@
     send_program();
   endtask
 
+  // One block on every engine. Where a hand-computed value is given, the model's first result
+  // of each engine must agree with it before the tile is judged.
+  task automatic arith_directed(string what, logic [31:0] block[$], logic [15:0] store[4][$], int shift,
+                                int hand = -1);
+    int instances[4];
+    int shifts[4];
+    int node[4];
+    logic [31:0] cal[4][$];
+    int k;
+    for (int e = 0; e < 4; e++) begin
+      instances[e] = 1;
+      shifts[e] = shift;
+      node[e] = 0;
+      cal[e].delete();
+      foreach (block[i]) cal[e].push_back({block[i][31:8], result_tag(e, 0)});
+    end
+    arith_round(instances, shifts, cal, store, 1'b0, node);
+    if (hand >= 0)
+      for (int e = 0; e < 4; e++) begin
+        k = (e == 0) ? W0 : (e == 1) ? S1 : (e == 2) ? N0 : E1;
+        if (expected[k].size() == 0 || expected[k][0].data !== 16'(hand))
+          fail($sformatf("%s: model gives %h on EE%0d, by hand %h", what,
+                         (expected[k].size() > 0) ? expected[k][0].data : 16'hxxxx, e, 16'(hand)));
+      end
+    wait_quiet(500, what);
+  endtask
+
+  // A BF16 operand 1 + (n - 128) / 128 for n from 128 to 255
+  function automatic logic [15:0] bf16_unit(int n, bit negative = 1'b0);
+    return {negative, 15'h3F80 | 15'(n - 128)};
+  endfunction
+
   task automatic test_arith();
     int position;
     int cases;
@@ -170,6 +202,66 @@
       end
     end
     $display("arith: %0d hand-computed cases", cases);
+
+    // MAC8 sum of eight (-128)(-128) products, which reaches 2^17, and then -128, so the carry
+    // of the last add starts at bit 17 and runs to bit 31
+    cal[0].delete();
+    cal[0].push_back(instr(OP_MAC8, 1'b1, 8, 1'b1, 0, 1'b0, 1'b0, 7, 1'b1, 8'd0));
+    for (int e = 0; e < 4; e++) begin
+      values[e].delete();
+      for (int i = 0; i < 15; i++) values[e].push_back(16'h0080);
+      values[e].push_back(16'h0001);
+    end
+    arith_directed("MAC8 carry from bit 17", cal[0], values, 3, 16'h3FF0);
+
+    // MACBF products 2^127, 2^126, 2^124, 2^120, 2^112, 2^96, 2^64 and 1, whose FP32 exponents
+    // each have one bit clear. The last three fall below the rounding of their partial sums.
+    cal[0].delete();
+    cal[0].push_back(instr(OP_MACBF, 1'b1, 7, 1'b1, 0, 1'b0, 1'b0, 8, 1'b1, 8'd0));
+    for (int e = 0; e < 4; e++)
+      values[e] = '{16'h5F00, 16'h5F00, 16'h5E80, 16'h5D80, 16'h5B80, 16'h5780, 16'h4F80, 16'h3F80,
+                    16'h5F80, 16'h5F00, 16'h5E80, 16'h5D80, 16'h5B80, 16'h5780, 16'h4F80, 16'h3F80};
+    arith_directed("MACBF products near the top exponent", cal[0], values, 0, 16'h7F51);
+
+    // FP32 subtractions in the partial sum whose leading-zero anticipation marks each of bits
+    // 11 to 24 of the adder first, so that the normalising shift takes every length from 3 to 16.
+    // Products n n and (n - m)(n + m) differ by m^2, and n (n + 1) and (n - m)(n + 1 + m) by
+    // m (m + 1). Each dot product takes eight entries: the first product and the negative last
+    // one go to partial sum 0, and the two between are zero. Every engine takes every case,
+    // two a round.
+    begin
+      int cancel[14][3];
+      cancel = '{'{0, 182, 1}, '{0, 129, 1}, '{1, 129, 1}, '{0, 130, 2}, '{1, 131, 2}, '{0, 132, 3},
+                 '{0, 134, 5}, '{0, 136, 6}, '{1, 139, 8}, '{0, 144, 12}, '{1, 148, 17}, '{1, 153, 23},
+                 '{1, 163, 34}, '{1, 175, 46}};
+      cal[0].delete();
+      cal[0].push_back(instr(OP_MACBF, 1'b0, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1, 8'd0));
+      cal[0].push_back(instr(OP_MACBF, 1'b1, 3, 1'b1, 8, 1'b0, 1'b0, 12, 1'b1, 8'd0));
+      for (int round = 0; round < 7; round++) begin
+        for (int e = 0; e < 4; e++) begin
+          values[e].delete();
+          for (int half = 0; half < 2; half++) begin
+            int c;
+            int n;
+            int m;
+            int second;
+            c = (2 * round + 2 * e + half) % 14;
+            n = cancel[c][1];
+            m = cancel[c][2];
+            second = n + cancel[c][0];
+            values[e].push_back(bf16_unit(n));
+            values[e].push_back(16'h0000);
+            values[e].push_back(16'h0000);
+            values[e].push_back(bf16_unit(n - m));
+            values[e].push_back(bf16_unit(second));
+            values[e].push_back(16'h0000);
+            values[e].push_back(16'h0000);
+            values[e].push_back(bf16_unit(second + m, 1'b1));
+          end
+        end
+        arith_directed($sformatf("FP32 cancellation round %0d", round), cal[0], values, 0);
+      end
+    end
 
     // Random programs on any node, against stalling receivers. Reads stay in entries 0 to 11
     // and store writes go to 12 to 15, which only the store block reads, so no read comes
@@ -667,9 +759,25 @@
     // Four words into each of four 3-entry contexts of every engine, one context after
     // another, so each context wraps while the others stand at other fill positions. The
     // words come back to back, then three cycles apart, so a fill pointer must also hold
-    // its place between words.
+    // its place between words. Before the last pass every context already holds one or two
+    // words that no node owns, and writing the context again must return its fill pointer to
+    // the base.
     operand_lane = '{W0, S1, W1, N1};
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass == 2) begin
+        add_clear_kernels();
+        for (int e = 0; e < 4; e++) begin
+          words.delete();
+          for (int c = 0; c < 4; c++) words.push_back(context_word(4 + 3 * c, 3, 1'b0, 8'd0, 1'b0));
+          add_context(e, 0, words);
+        end
+        send_program();
+        for (int c = 0; c < 4; c++)
+          for (int e = 0; e < 4; e++)
+            for (int i = 0; i <= (c + e) % 2; i++)
+              send_word(operand_lane[e], engine_tag(2 + e % 2, 4 + e / 2, c), corner_value());
+        wait_quiet(1000, "words for contexts that no node owns");
+      end
       add_clear_kernels();
       for (int e = 0; e < 4; e++) begin
         words.delete();
@@ -690,7 +798,9 @@
             send_word(operand_lane[e], engine_tag(2 + e % 2, 4 + e / 2, c), corner_value());
           if (pass == 1) wait_cycles(3);
         end
-      wait_quiet(1000, (pass == 0) ? "contexts wrapping in turn" : "contexts wrapping in turn, words apart");
+      wait_quiet(1000, (pass == 0) ? "contexts wrapping in turn" :
+                       (pass == 1) ? "contexts wrapping in turn, words apart" :
+                                     "contexts written again over stored words");
     end
 
     // A node that runs alone keeps the same pace in every kernel entry of every engine, since
@@ -827,6 +937,80 @@
       rx_hold[(e < 2) ? E0 : E1] = 1'b0;
       wait_quiet(1000, "node done behind the words of its SEND");
     end
+
+    // A BF16 drain result that meets an ALU result at W waits in the held register, and the
+    // drain result of another node comes in behind it in the next cycle. The held result must
+    // keep its own node. Node 0 of each engine leaves sums for a held west lane on the lane, in
+    // the routers and in three places of the engine's result queue. Node 1's one-MAC dot
+    // product then goes to a GB channel and waits in the queue behind them, while node 2 runs
+    // a one-MAC dot product and eight sums into the store, one sum meeting node 1's drain
+    // result, and then idles. Node 1 may end only after its word is counted.
+    for (int e = 0; e < 4; e++) begin
+      int west;
+      int room;
+      west = (e / 2 == 0) ? W0 : W1;
+      room = (e % 2 == 0) ? 8 : 14;        // local port and lane, and for EE1 and EE3 a west buffer
+      add_clear_kernels();
+      words.delete();
+      words.push_back(instr(OP_ADD, 1'b1, room + 2, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, engine_tag(0, 4 + e / 2, 0)));
+      words.push_back(instr(OP_MACBF, 1'b1, 0, 1'b0, 2, 1'b0, 1'b0, 3, 1'b1, gb_tag(e / 2, e % 2)));
+      words.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 2, 1'b0, 1'b0, 3, 1'b0, 8'd14));
+      words.push_back(instr(OP_ADD, 1'b0, 7, 1'b0, 0, 1'b0, 1'b0, 1, 1'b0, 8'd12));
+      for (int i = 0; i < 3; i++) words.push_back(instr(OP_NOP, i == 2, 31, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+      add_istore(e, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      words.push_back(kernel_entry(1, 1, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      words.push_back(kernel_entry(1, 2, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(e, words);
+      values.delete();
+      values.push_back(16'($urandom));
+      values.push_back(16'($urandom));
+      values.push_back(random_bf16());
+      values.push_back(random_bf16());
+      add_opstore(e, 0, values);
+      rx_hold[west] = 1'b1;
+      add_start();
+      send_program();
+      done_needs_stored = tile.stored_words;
+      wait_cycles(60);
+      rx_hold[west] = 1'b0;
+      wait_quiet(1000, $sformatf("held drain result of EE%0d", e));
+    end
+    $display("schedule: held drain results kept their nodes on every engine");
+
+    // An instruction that pops the empty stream holds the issue, while the rest of its block
+    // waits in the fetch queue. The whole block must still issue, and the node may end only
+    // once the words of its last instruction are counted. Each engine runs a block of five and
+    // one of six instructions, the last with eight repeats, and the stream word comes 40 cycles
+    // after START.
+    for (int e = 0; e < 4; e++)
+      for (int length = 5; length <= 6; length++) begin
+        int n;
+        n = (length == 5) ? e : 3 - e;
+        add_clear_kernels();
+        words.delete();
+        words.push_back(instr(OP_SUB, 1'b0, 0, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1, gb_tag(e / 2, e % 2)));
+        for (int i = 1; i < length - 1; i++)
+          words.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, i, 1'b0, 1'b0, i + 1, 1'b1, gb_tag(e / 2, e % 2)));
+        words.push_back(instr(OP_ADD, 1'b1, 7, 1'b1, 0, 1'b0, 1'b0, 8, 1'b1, gb_tag(e / 2, e % 2)));
+        add_istore(e, 0, words);
+        words.delete();
+        for (int i = 0; i < 4; i++) words.push_back((i == n) ? kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0) : 32'd0);
+        add_kernel(e, words);
+        values.delete();
+        for (int i = 0; i < 16; i++) values.push_back(corner_value());
+        add_opstore(e, 0, values);
+        for (int s = 0; s < 4; s++) add_shift(s, 0, s == e);
+        add_start();
+        send_program();
+        wait_cycles(40);
+        send_word((e % 2 == 0) ? S0 : S1, broadcast_tag(), 16'($urandom));
+        while (!senders_empty()) @(negedge core_clk);
+        done_needs_stored = tile.stored_words;
+        wait_quiet(1000, $sformatf("block of %0d behind a stream pop on node %0d of EE%0d", length, n, e));
+      end
+    $display("schedule: blocks of five and six issued whole behind a stream pop");
     done_needs_stored = -1;
   endtask
 
@@ -1016,9 +1200,10 @@
     end
 
     // Acknowledgements from two lanes meet at one router output: northward at (3,4) from the
-    // south and the east, southward at (3,4) from the north and the east, and southward at
-    // (2,5) from the north and the east
+    // south and the east, northward at (3,5) from the west and the east, southward at (3,4)
+    // from the north and the east, and southward at (2,5) from the north and the east
     acks_behind_held(N1, S1, 3, 6, E0, 3, 7);
+    acks_behind_held(N1, W1, 3, 6, E1, 3, 7);
     acks_behind_held(S1, N1, 3, 1, E0, 3, 2);
     acks_behind_held(S0, N0, 2, 3, E1, 2, 2);
 
@@ -1307,7 +1492,8 @@
     send_program();
 
     // Broadcast words from channels 4 and 5 and from the west first, all off the tree, then
-    // the stream from the east
+    // the stream from the east. W1 is held for a while during the stream, so that the tree
+    // backs up from the west lane into (5,3).
     set_receivers(20);
     for (int i = 0; i < 64; i++) begin
       send_word(N0, broadcast_tag(2'(i)), 16'($urandom));
@@ -1317,6 +1503,10 @@
     end
     wait_cycles(200);
     for (int i = 0; i < 12 * 16; i++) send_word(E1, broadcast_tag(2'(i)), 16'($urandom));
+    wait_cycles(30);
+    rx_hold[W1] = 1'b1;
+    wait_cycles(60);
+    rx_hold[W1] = 1'b0;
 
     // Unicast and GB words through the tile
     for (int i = 0; i < 200; i++) begin
@@ -1331,6 +1521,57 @@
     end
     wait_quiet(8000, "tile (2,1)");
     set_receivers(0);
+
+    // Operands for EE1 (5,2) and EE3 (5,3), whose x is above 3, from the south and from the
+    // east in turn. A node on each engine adds one to its operand and sends the sum west. A hop
+    // takes one cycle, so the south operand of EE1 must take as long as the east one, and that
+    // of EE3, which crosses EE1 as well, one cycle more.
+    add_clear_kernels();
+    for (int e = 1; e < 4; e += 2) begin
+      words.delete();
+      words.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, engine_tag(3, 2 + e / 2, 0)));
+      add_istore(e, 0, words);
+      words.delete();
+      words.push_back(context_word(0, 1, 1'b0, 8'd0, 1'b0));
+      add_context(e, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(4, 0, 0, 1'b0, 0, 1'b0, 1, 4'b0001, 0));
+      add_kernel(e, words);
+      values.delete();
+      values.push_back(16'd0);
+      values.push_back(16'd1);
+      add_opstore(e, 0, values);
+    end
+    add_start();
+    send_program();
+    for (int e = 1; e < 4; e += 2) begin
+      int out_lane;
+      int east_lane;
+      int latency[4];
+      out_lane = (e == 1) ? W0 : W1;
+      east_lane = (e == 1) ? E0 : E1;
+      for (int i = 0; i < 4; i++) begin
+        int in_lane;
+        int sums_before;
+        int waited;
+        in_lane = (i % 2 == 0) ? S1 : east_lane;
+        sums_before = received_count[out_lane];
+        send_word(in_lane, engine_tag(5, 2 + e / 2, 0), 16'($urandom));
+        waited = 0;
+        while (received_count[out_lane] == sums_before) begin
+          @(negedge core_clk);
+          if (++waited > 200) fail($sformatf("no sum from EE%0d for an operand from %s", e, lane_name(in_lane)));
+        end
+        latency[i] = int'(last_receive_cycle[out_lane] - last_send_cycle[in_lane]);
+        wait_cycles(20);
+      end
+      $display("notch_h: operand to sum on EE%0d, %0d and %0d cycles from S1, %0d and %0d from %s", e,
+               latency[0], latency[2], latency[1], latency[3], lane_name(east_lane));
+      if (latency[0] != latency[2] || latency[1] != latency[3] || latency[0] != latency[1] + e / 2)
+        fail($sformatf("operands for EE%0d took %0d and %0d cycles from S1, %0d and %0d from %s", e, latency[0],
+                       latency[2], latency[1], latency[3], lane_name(east_lane)));
+    end
+    wait_quiet(300, "operands for x = 5");
 
     // Acknowledgements from channel 5 turn east at (5,2) and meet those from the west there
     acks_behind_held(E0, N1, 6, 2, W0, 7, 2);

@@ -94,7 +94,8 @@ the present RTL and fail on copies of it with the row's fix taken out
      - Top floorplan and structure check; scan shift simulation through all 18 chains
      - passed: the ring holds the port buffers, ties and scan returns; the structure
        check passes at the routed top, and ``make own-checks`` shifts a pattern through
-       all 18 chains of the routed netlists (``runs/signoff_01.rst``)
+       all 18 chains of the routed netlists in the sign-off of record
+       (``runs/signoff_04.rst``)
    * - DR-9
      - Tile budgets of 0.55 ns left facing tiles short of the period plus channel, and a
        tree balanced at tile clock pins made tile registers late by the insertion delay.
@@ -103,10 +104,11 @@ the present RTL and fail on copies of it with the row's fix taken out
        tile clock pin driven early by the tile's insertion delay.
      - Flat timing across the hierarchy at SS and FF in both modes
      - passed: flat timing of the routed netlists with every tile's parasitics
-       (``make own-checks``) meets setup and hold in both modes, setup +35.9 ps at SS and
-       hold +7.7 ps at SS and +1.5 ps at FF, the worst of each inside a tile; paths between
-       a tile and the top hold +24.2 ps at FF with the top's hold margin of 15 ps and the
-       tree buffered in the channels between tile rows (``runs/pe_array_clock_02.rst``)
+       (``make own-checks`` in the sign-off of record, ``runs/signoff_04.rst``) meets setup
+       and hold in both modes, setup +30.4 ps at SS and hold +21.7 ps at SS and +9.9 ps at
+       FF, the worst of each inside a tile; paths across tile edges hold +29.8 ps at FF.
+       ``make views-timing`` compares the tile's Liberty with flat timing at the tile pins
+       (``runs/views_01.rst``)
    * - DR-10
      - The FP32 add, leading-zero count, normalise and round in one stage was about 1.3 ns
        at SS against 0.985 ns of logic.
@@ -115,8 +117,8 @@ the present RTL and fail on copies of it with the row's fix taken out
        adder of its own.
      - Placed timing of the tile within 5% of the period; bench cases on rounding order,
        ties, subnormals and infinities
-     - passed: tile setup slack +46.5 ps at SS with extracted parasitics in the whole
-       sign-off run (``runs/signoff_01.rst``); ``+test=arith``
+     - passed: tile setup slack +32.8 ps at SS with extracted parasitics in the whole
+       sign-off run of record (``runs/signoff_04.rst``); ``+test=arith``
    * - DR-11
      - Draining the partial sums through the MAC adder cost one issue slot a result.
      - minor
@@ -159,8 +161,9 @@ the present RTL and fail on copies of it with the row's fix taken out
      - Locked figures unchanged at twice each level's estimate; the table says what they
        bound.
      - Sign-off size check
-     - passed: the size check of both whole runs; the tile synthesizes to 65,208 cells
-       against the bound of 90,000, the top's own logic to 3,828 against 36,000
+     - passed: the size check of both whole runs of record (``runs/signoff_04.rst``); the
+       tile synthesizes to 65,208 cells against the bound of 90,000, the top's own logic to
+       3,816 against 36,000
    * - DR-17
      - Broadcast trees entered from channels 0 to 6 turned north to west or east to south,
        which negative-first routing forbids. A channel-0 stream beside unicast words

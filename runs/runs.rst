@@ -35,6 +35,11 @@ signoff_02            pe_array  whole sign-off    +66.3 core_clk   0         +14
 pe_array_clock_02     pe_array  GDS               +135.7 core_clk  0         +14.7  0         --   343,521 die
 signoff_03            pe_array  whole sign-off    +154.1 core_clk  0         +13.8  0         0    343,521 die
 signoff_03 (seed 17)  pe_tile   whole sign-off    +46.5            0         +0.4   0         0    19,028 die
+flow_steps_01         both      GDS               unchanged        --        --     --        --   --
+pe_tile_hold_01       pe_tile   GDS               +45.1            0         +9.9   0         0    19,028 die
+views_01              both      hand-off views    --               --        --     --        --   --
+signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
+signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
 ====================  ========  ================  ===============  ========  =====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
@@ -65,3 +70,13 @@ On that layout the top passed its whole sign-off run (``signoff_03``). A whole r
 with another draw (seed 17) failed only its mutant check, at 70%; the tile bench got checks for
 those survivors, and the same draw of the array's mutants showed that bench to be weak as well
 (``mutants_02``).
+
+The router's own commands moved behind ``tools/`` with every stage's output unchanged
+(``flow_steps_01``). The tile's chains are now stitched again after the clock tree in the order
+of its leaves, which took its hold cells from 9,385 to 3,102, and a new ECO stage repairs the
+routed database of each level on extracted wires; the top's tile clock delay chains were picked
+again for the new tile (``pe_tile_hold_01``). The hand-off views were read back as chip
+integration reads them (``views_01``). One ``make signoff`` on a clean clone of commit c04f721
+then gave SIGNOFF PASS at both levels, with every own check and both equivalence proofs passing
+(``signoff_04``, the sign-off of record). Further mutant draws and their tests are in
+``mutants_03`` (array) and ``mutants_04`` (tile), further DRC windows in ``drc_windows_01``.

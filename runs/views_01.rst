@@ -207,3 +207,30 @@ Not checked
 - The SDC views. They were not read back.
 - Antenna data in the LEF abstracts, and the GDS of both levels beyond their pin shapes and labels.
 - The abstract scripts' change was not run against a kit with different SS and FF extraction.
+
+On the layout of the sign-off of record
+---------------------------------------
+
+Both targets ran again on the build of commit c04f721 (``runs/signoff_04.rst``), whose tile is
+stitched in the order of its clock tree, with the abstract scripts above (``make THREADS=3
+views-check`` and ``make THREADS=3 views-timing``). Every part passed: 514 tile pins and 574 top
+pins against the GDS with no difference, both routed netlists equivalent to the RTL, every driver
+of both SPEF files annotated at both corners (74,379 nets in the tile's file, 10,208 in the top's),
+and the tile model against flat timing with no path that the model meets and flat timing misses::
+
+   check      category         model     flat  worst path by both methods
+   setup SS   into a tile      100.3     65.4  scan_in[13] to u_tile_x3_y0/scan_in[1]
+   setup SS   out of a tile    172.1    204.5  u_tile_x3_y1/n_out_data[15] to gb_out_data[111]
+   setup SS   tile to tile      78.0     79.1  u_tile_x0_y1/scan_out[1] to u_tile_x0_y2/scan_in[1]
+   hold SS    into a tile       45.8     71.7  scan_in[0] to u_tile_x0_y0/scan_in[0]
+   hold SS    out of a tile    113.6     62.3  u_tile_x1_y2/e_in_credit[0] to gb_in_credit[0]
+   hold SS    tile to tile     210.6    211.0  u_tile_x1_y1/sts_out_valid to u_tile_x1_y0/sts_in_valid
+   hold FF    into a tile       33.4     29.8  scan_in[0] to u_tile_x0_y0/scan_in[0]
+   hold FF    out of a tile     38.2     41.3  u_tile_x1_y2/e_in_credit[0] to gb_in_credit[0]
+   hold FF    tile to tile     111.3    111.3  u_tile_x1_y0/n_out_data[14] to u_tile_x1_y1/s_in_data[14]
+
+The model reads 34.9 ps better than flat timing for setup into a tile (the first scan link from the
+west port) and 3.6 ps better for hold into a tile at FF. We did not take these two differences
+apart on this layout; on the first layout the budgets' reference explained up to 15.9 ps of such a
+difference, as above, so at least 19 ps of the setup difference is not explained here. Both paths
+meet by both methods.

@@ -262,3 +262,42 @@ views-timing:
 	$(call own_check,views_timing,\
 	  PNR_CMD="$(PNR_CMD)" OUT_DIR=$(VIEWS_CHECK_DIR)/timing SDC=$(ARRAY_SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) \
 	    sh scripts/boundary_timing.sh)
+
+# SEEDED FAULTS
+# Not part of CI. Each patch of SEEDED_LIST puts a fault of the design review back into a copy of
+# the RTL, and one of the bench runs named beside it must fail first with the given line. The
+# copy gets only those runs, so that the sign-off command's bench check stays short.
+SEEDED_LIST ?= tests/cases/seeded/faults.tsv
+SEEDED_DIR := $(BUILD_DIR)/seeded
+SEEDED_COPY := designs signoff rtl tb model tests doc constraints flow
+
+.PHONY: seeded-faults
+seeded-faults:
+	@mkdir -p $(SEEDED_DIR)
+	@list=$$(realpath $(SEEDED_LIST)) && patches=$$(dirname $$list) && \
+	grep -v '^#' $$list | { status=0; while IFS='	' read -r fault runs line; do \
+	  [ -n "$$fault" ] || continue; \
+	  copy=$(SEEDED_DIR)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r $(SEEDED_COPY) $$copy/; \
+	  if ! patch -s -d $$copy -p1 < $$patches/$$fault.patch; then \
+	    echo "FAIL  $$fault  the patch does not apply"; status=1; continue; \
+	  fi; \
+	  python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	    design["bench"]["plusargs"] = ["+test=" + run for run in sys.argv[2].split(",")]; \
+	    json.dump(design, open(path, "w"), indent=2)' $$copy/designs/pe_array.json $$runs; \
+	  ( cd $$copy && signoff run signoff/pe_array.toml --only design,bench -j $(THREADS) --out $$copy/run \
+	      > $$copy/signoff.log 2>&1 ); \
+	  verdict=$$(tail -1 $$copy/signoff.log); \
+	  found=""; \
+	  for run in $$(echo $$runs | tr ',' ' '); do \
+	    first=$$(grep -m1 'BENCH FAIL' $$copy/run/bench/run.test=$$run.log 2>/dev/null); \
+	    case "$$first" in *"$$line"*) found="$$run: $$first";; esac; \
+	  done; \
+	  if echo "$$verdict" | grep -q '^SIGNOFF FAIL' && [ -n "$$found" ]; then \
+	    echo "PASS  $$fault  $$found"; \
+	  else \
+	    echo "FAIL  $$fault  no run of $$runs failed first with '$$line' ($$verdict), see $$copy/signoff.log"; \
+	    status=1; \
+	  fi; \
+	done; exit $$status; }

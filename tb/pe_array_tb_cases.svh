@@ -172,6 +172,7 @@
     finish_task(ENGINES * CHANNELS, 0, 5000, "channels");
     check_quiet("channels");
     run_tree_backpressure(7);
+    run_lone_words();
   endtask
 
   // WITHHELD CREDITS
@@ -211,7 +212,10 @@
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       values.delete();
-      for (int i = 0; i < STORE_ENTRIES; i++) values.push_back(random16());
+      for (int i = 0; i < STORE_ENTRIES; i++) begin
+        withhold_store[e][i] = random16();
+        values.push_back(withhold_store[e][i]);
+      end
       gb_load(e, 0, values);
       for (int i = 0; i < WITHHOLD_WORDS / 2; i++) expect_column_result(e, values[i] + values[i + 4]);
       for (int i = 0; i < WITHHOLD_WORDS / 2; i++) expect_column_result(e, values[6 + i]);
@@ -221,7 +225,7 @@
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 0;
     arrivals_before = arrivals;
     start_task(ENGINES);
-    repeat (250) @(posedge core_clk);
+    repeat (120) @(posedge core_clk);
 
     // A word for one channel can wait behind words for a held one, so a channel may take fewer
     if (arrivals - arrivals_before > CHANNELS * GB_CREDITS)
@@ -241,12 +245,59 @@
     // release one channel at a time
     for (int c = 0; c < channel_count; c++) begin
       gb_drain_percent[c] = 100;
-      if (c < CHANNELS - 1) repeat (25) @(posedge core_clk);
+      if (c < CHANNELS - 1) repeat (15) @(posedge core_clk);
     end
     finish_task(WITHHOLD_WORDS * ENGINES, 0, 5000, "withhold");
     check_quiet("withhold");
+    run_acks_beside_send();
     run_round_robin();
     run_ack_queue();
+  endtask
+
+  // ACKNOWLEDGEMENTS BESIDE HELD SEND WORDS
+  // Node 0 of every engine sends its store from an ST block while the GB again holds every
+  // channel, so the SEND words wait at the inject port. Node 1 meanwhile frees context 3 at the
+  // end of each of its instances, and each free acknowledges an unused node in the column's
+  // bottom tile. An acknowledgement injected beside a waiting SEND word must leave that word
+  // where it is.
+  localparam int HELD_SENDS = 20;
+  localparam int FREE_INSTANCES = 8;
+  localparam int SEND_HOLD = 100;
+
+  logic [15:0] withhold_store [ENGINES][STORE_ENTRIES];
+
+  task automatic run_acks_beside_send();
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    logic [7:0] tag;
+
+    nodes[0] = kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0);
+    nodes[1] = kernel_entry(FREE_INSTANCES, 2, 0, 1'b0, 0, 1'b0, 0, 4'b1000, 0);
+    nodes[2] = 32'd0;
+    nodes[3] = 32'd0;
+
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) begin
+        tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
+        instructions.delete();
+        instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        instructions.push_back(instr(OP_SEND, 1'b1, HELD_SENDS - 1, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, tag));
+        instructions.push_back(instr(OP_NOP, 1'b1, 15, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+        load_column_istore(column, slot, instructions);
+        load_column_kernel(column, slot, nodes);
+        load_column_context(column, slot, 3,
+                            context_word(15, 1, 1'b0, engine_tag(2 * column + slot % 2, slot / 2, 3), 1'b1));
+      end
+    chain_send();
+    for (int e = 0; e < engine_count; e++)
+      for (int i = 0; i < HELD_SENDS; i++) expect_column_result(e, withhold_store[e][i % STORE_ENTRIES]);
+
+    for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 0;
+    start_task(2 * ENGINES);
+    repeat (SEND_HOLD) @(posedge core_clk);
+    for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
+    finish_task(HELD_SENDS * ENGINES, 0, 3000, "acknowledgements beside held SEND words");
+    check_quiet("acknowledgements beside held SEND words");
   endtask
 
   // RESET PROGRAM
@@ -465,7 +516,6 @@
       if (at_release) ahb_present_now(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
       else host.issue(1'b1, REG_EXPECTED_NODES, 32'h0BAD_0000 + 32'(iteration), probe);
       core_rst_n = 1'b1;
-      kernels_blank = 1'b1;
 
       // GB words offered at once must wait for credits
       from = iteration % CHANNELS;
@@ -678,6 +728,7 @@
     end
     start_task(2 * ENGINES);
     finish_task(12 * ENGINES, 0, 5000, "programs, phase one");
+    run_routed_to_engines(store);
 
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++) begin
@@ -716,14 +767,67 @@
     check_quiet("programs");
   endtask
 
+  // Routed results to engines: every tile runs as one cluster of four, whose node 0 adds pairs
+  // of entries 0 to 7 and routes the four sums of each member straight into context 2 of the
+  // partner tile's engine in the same place, since the member offset moves the leader's tag by
+  // the member index. Node 1 of the partner cluster waits for the sums at every member and sends
+  // them on from its ST block. The NOPs ahead of the sums cover the partner tile's start.
+  task automatic run_routed_to_engines(logic [15:0] store [ENGINES][16]);
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    logic [7:0] tag;
+    int other;
+    int column;
+
+    for (column = 0; column < COLUMNS; column++) begin
+      load_column_mode(column, 2);
+      tag = gb_tag(column_channel(column, 0), column_tag(column, 0));
+      instructions.delete();
+      instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+      instructions.push_back(instr(OP_SEND, 1'b1, 3, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1, tag));
+      load_column_istore(column, 0, instructions, 2);
+      for (int slot = 0; slot < 4; slot++) load_column_context(column, slot, 2, context_word(8, 4, 1'b0, 8'd0, 1'b0));
+    end
+    for (int tile = 0; tile < tile_count; tile++) begin
+      other = 4 * ((tile + 6) % 12);
+      instructions.delete();
+      instructions.push_back(instr(OP_NOP, 1'b0, 15, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+      instructions.push_back(instr(OP_ADD, 1'b1, 3, 1'b1, 0, 1'b0, 1'b0, 4, 1'b1,
+                                   engine_tag(engine_x(other), engine_y(other), 2)));
+      load_istore(4 * tile, 0, instructions);
+    end
+    for (int e = 0; e < engine_count; e++) begin
+      other = 4 * ((e / 4 + 6) % 12) + engine_slot(e);
+      column = tile_column(e / 4);
+      tag = gb_tag(column_channel(column, 0), column_tag(column, 0));
+      for (int i = 0; i < 4; i++)
+        results.expect_word(e, member_tag(tag, engine_slot(e)), store[other][i] + store[other][4 + i]);
+    end
+    nodes[0] = kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0);
+    nodes[1] = kernel_entry(1, 2, 0, 1'b0, 3, 1'b1, 4, 4'b0100, 0);
+    nodes[2] = 32'd0;
+    nodes[3] = 32'd0;
+    for (column = 0; column < COLUMNS; column++) load_column_kernel(column, 0, nodes);
+    chain_send();
+    start_task(2 * tile_count);
+    finish_task(4 * ENGINES, 0, 3000, "results routed to engines");
+  endtask
+
   // Phase three: every context takes more words than it holds, so each of its entries keeps the
   // last word that landed there. Node 2 takes three BF16 operands an instance into context 2,
   // which holds two, drains the dot product of the last two with the B words of context 1 into
   // entry 4, and its FLOW sends entries 4 to 12, the drained entry first. Only the context free
   // puts the second instance's operands back at the base, and only the drain wait keeps FLOW
-  // from reading entry 4 before the drain result is written. Between the instances no node is
-  // done, so the word counts must have arrived by the quiet-time rule alone.
+  // from reading entry 4 before the drain result is written. Between the instances node 2 is
+  // never done, so its word counts must have arrived by the quiet-time rule alone. Context 3
+  // takes its words in three waves, 20 and then 13 cycles apart, so its fill pointer must step
+  // only on a word, never on an idle cycle. Node 3 runs once at START: four single BF16 products
+  // whose drains reach W in four cycles in a row in the middle of a run of ALU results, so each
+  // finds the one before still held.
   localparam int STORE_SENT = 9;
+  localparam int HELD_DRAINS = 4;
+  localparam int HELD_ADDS = 10;
+  localparam int WAVE_GAPS [2] = '{20, 13};
 
   task automatic run_store_phase();
     logic [15:0] passes [ENGINES][12];        // context 1, entries 2 to 7, twice over
@@ -738,30 +842,36 @@
     logic [31:0] nodes [4];
     logic [31:0] status;
     logic [7:0] tag;
+    int column;
+    int slot;
 
-    for (int column = 0; column < COLUMNS; column++)
-      for (int slot = 0; slot < 4; slot++) begin
+    for (column = 0; column < COLUMNS; column++)
+      for (slot = 0; slot < 4; slot++) begin
         tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
         instructions.delete();
         instructions.push_back(instr(OP_MACBF, 1'b1, 1, 1'b1, 0, 1'b0, 1'b0, 2, 1'b0, 8'd4));
         instructions.push_back(instr(OP_SEND, 1'b1, STORE_SENT - 1, 1'b0, 4, 1'b0, 1'b0, 0, 1'b1, tag));
+        for (int i = 0; i < HELD_DRAINS; i++)
+          instructions.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 6 + i % 2, 1'b0, 1'b0, 6 + (i / 2 + i) % 2, 1'b1, tag));
+        instructions.push_back(instr(OP_ADD, 1'b1, HELD_ADDS - 1, 1'b0, 5, 1'b0, 1'b0, 6, 1'b1, tag));
         load_column_istore(column, slot, instructions);
-        load_column_context(column, slot, 0, context_word(8, 3, 1'b0, 8'd0, 1'b0));
-        load_column_context(column, slot, 1, context_word(2, 6, 1'b0, 8'd0, 1'b0));
-        load_column_context(column, slot, 2, context_word(0, 2, 1'b0, 8'd0, 1'b0));
-        load_column_context(column, slot, 3, context_word(11, 2, 1'b0, 8'd0, 1'b0));
+        column_header(CFG_CONTEXT, column, slot, 0, 4, 8'd0);
+        chain_add(column, context_word(8, 3, 1'b0, 8'd0, 1'b0));
+        chain_add(column, context_word(2, 6, 1'b0, 8'd0, 1'b0));
+        chain_add(column, context_word(0, 2, 1'b0, 8'd0, 1'b0));
+        chain_add(column, context_word(11, 2, 1'b0, 8'd0, 1'b0));
       end
     nodes[0] = 32'd0;
     nodes[1] = 32'd0;
     nodes[2] = kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 3, 4'b0100, 0);
-    nodes[3] = 32'd0;
-    for (int column = 0; column < COLUMNS; column++)
-      for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
+    nodes[3] = kernel_entry(1, 2, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0);
+    for (column = 0; column < COLUMNS; column++)
+      for (slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       words.delete();
       for (int i = 0; i < 12; i++) begin
-        passes[e][i] = (i == 6 || i == 7) ? random_bf16() : random16();
+        passes[e][i] = (i == 6 || i == 7 || i >= 10) ? random_bf16() : random16();
         words.push_back(passes[e][i]);
       end
       gb_load(e, 1, words);
@@ -771,18 +881,38 @@
         words.push_back(short_a[e][i]);
       end
       gb_load(e, 0, words);
-      words.delete();
-      for (int i = 0; i < 3; i++) begin
-        short_b[e][i] = random16();
-        words.push_back(short_b[e][i]);
-      end
-      gb_load(e, 3, words);
+      for (int i = 0; i < 3; i++) short_b[e][i] = random16();
       for (int round = 0; round < 2; round++)
         for (int i = 0; i < 3; i++) operands[e][round][i] = random_bf16();
     end
     wait_gb_loaded();
 
-    start_task(ENGINES);
+    // context 3 waves: each engine is in the same place of its channel's queue every time
+    for (int wave = 0; wave < 3; wave++) begin
+      for (int e = 0; e < engine_count; e++)
+        gb_offer(e % CHANNELS, short_b[e][wave], engine_tag(engine_x(e), engine_y(e), 3));
+      if (wave < 2) repeat (WAVE_GAPS[wave]) @(posedge core_clk);
+    end
+    wait_gb_loaded();
+
+    // node 3: entries 5 to 7 hold passes 9 to 11. The drains go to a source of their own, since
+    // they may leave behind ALU results issued after them.
+    for (int e = 0; e < engine_count; e++) begin
+      column = tile_column(e / 4);
+      slot = engine_slot(e);
+      tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
+      for (int i = 0; i < HELD_DRAINS; i++) begin
+        a_vector.delete();
+        b_vector.delete();
+        a_vector.push_back(passes[e][10 + i % 2]);
+        b_vector.push_back(passes[e][10 + (i / 2 + i) % 2]);
+        results.expect_word(2 * ENGINES + CHANNELS + e, tag, macbf_dot(a_vector, b_vector));
+      end
+      for (int i = 0; i < HELD_ADDS; i++)
+        results.expect_word(ENGINES + CHANNELS + e, tag, passes[e][9] + passes[e][10]);
+    end
+
+    start_task(2 * ENGINES);
     for (int round = 0; round < 2; round++) begin
       for (int e = 0; e < engine_count; e++) begin
         a_vector.delete();
@@ -806,18 +936,21 @@
       if (round == 0) begin
         wait_arrivals(3000, "programs, phase three");
         repeat (50) @(posedge core_clk);
-        host.expect_value(REG_STORED_WORDS, 32'(STORE_SENT * ENGINES), "STORED_WORDS between instances");
-        host.expect_value(REG_CHANNEL_WORDS, 32'(STORE_SENT * ENGINES), "CHANNEL_WORDS between instances");
-        host.expect_value(REG_NODES_DONE, 32'd0, "NODES_DONE between instances");
+        host.expect_value(REG_STORED_WORDS, 32'((STORE_SENT + HELD_ADDS + HELD_DRAINS) * ENGINES),
+                          "STORED_WORDS between instances");
+        host.expect_value(REG_CHANNEL_WORDS, 32'((STORE_SENT + HELD_ADDS + HELD_DRAINS) * ENGINES),
+                          "CHANNEL_WORDS between instances");
+        host.expect_value(REG_NODES_DONE, 32'(ENGINES), "NODES_DONE between instances");
         host.read(REG_STATUS, status);
         if (status[1:0] != 2'b01) fail($sformatf("programs, phase three: STATUS %h between instances", status));
       end
     end
-    finish_task(2 * STORE_SENT * ENGINES, 0, 5000, "programs, phase three");
+    finish_task((2 * STORE_SENT + HELD_ADDS + HELD_DRAINS) * ENGINES, 0, 5000, "programs, phase three");
   endtask
 
   // Phase four: every engine doubles each entry of its store through the FU write port, one
-  // repeat an entry, and its ST block sends the whole store back.
+  // repeat an entry, and its ST block sends the whole store back, starting with the entry
+  // that the last repeat wrote. The node is node 3, the last one a scheduler picks.
   task automatic run_store_writes();
     logic [15:0] values [$];
     logic [31:0] instructions [$];
@@ -825,13 +958,14 @@
     logic [7:0] tag;
 
     for (int node = 0; node < 4; node++)
-      nodes[node] = (node == 0) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;
+      nodes[node] = (node == 3) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++) begin
         tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
         instructions.delete();
         instructions.push_back(instr(OP_ADD, 1'b1, STORE_ENTRIES - 1, 1'b1, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
-        instructions.push_back(instr(OP_SEND, 1'b1, STORE_ENTRIES - 1, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, tag));
+        instructions.push_back(instr(OP_SEND, 1'b1, STORE_ENTRIES - 1, 1'b0, STORE_ENTRIES - 1, 1'b0, 1'b0, 0,
+                                     1'b1, tag));
         load_column_istore(column, slot, instructions);
         load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
         load_column_kernel(column, slot, nodes);
@@ -839,10 +973,9 @@
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       values.delete();
-      for (int i = 0; i < STORE_ENTRIES; i++) begin
-        values.push_back(random16());
-        expect_column_result(e, values[i] + values[i]);
-      end
+      for (int i = 0; i < STORE_ENTRIES; i++) values.push_back(random16());
+      for (int i = 0; i < STORE_ENTRIES; i++)
+        expect_column_result(e, 16'(2 * values[(i + STORE_ENTRIES - 1) % STORE_ENTRIES]));
       gb_load(e, 0, values);
     end
     wait_gb_loaded();
@@ -855,6 +988,7 @@
   // vector, fanned out to it, by a private vector of its own and stores the sum to its
   // tile's channel, the member index added to the tag.
   int refused_total = 0;
+  localparam int LATE_CYCLES = 30;          // private words of the late slot follow the others
 
   task automatic modes_phase(int column_mode [COLUMNS], int instances, bit refuse, string where);
     int mode;
@@ -863,6 +997,7 @@
     int shift [ENGINES];
     int leaders;
     int leader;
+    int late_slot;
     logic [15:0] shared [ENGINES][4];
     logic [15:0] own [ENGINES][4];
     logic [15:0] shared_vector [$];
@@ -910,6 +1045,7 @@
     // by every tile it addresses. Applied, each would change a result.
     if (refuse) begin
       repeat (40) @(posedge core_clk);
+      config_unsure = 1'b1;
       instructions.delete();
       instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 8, 1'b0, 1'b0, 0, 1'b1, gb_tag(1, 0)));
       load_istore(0, 1, instructions);
@@ -919,6 +1055,7 @@
       nodes[0] = kernel_entry(5, 0, 0, 1'b0, 1, 1'b1, 8, 4'b0011, 0);
       load_tile_kernel(tile_at(3, 1), 0, nodes);
       load_shift(4 * tile_at(0, 2) + 3, 9);
+      config_unsure = 1'b0;
       chain_send();
       repeat (60) @(posedge core_clk);
       refused_total += 6;                   // ISTORE, MODE in two tiles, CONTEXT, KERNEL, ENGCFG
@@ -927,7 +1064,10 @@
       if (status[2:0] != 3'b101) fail($sformatf("%s: STATUS %h after refused transfers", where, status));
     end
 
+    // One slot a round gets its private words late, so in every cluster the node must wait
+    // for a member whose own words are still missing.
     for (int round = 0; round < instances; round++) begin
+      late_slot = 3 - round % 4;
       for (int e = 0; e < engine_count; e++)
         for (int i = 0; i < 4; i++) begin
           shared[e][i] = random16();
@@ -937,7 +1077,8 @@
         leader = 4 * (e / 4) + leader_slot[e];
         if (leader == e)
           for (int i = 0; i < 4; i++) gb_offer(e % 8, shared[e][i], engine_tag(engine_x(e), engine_y(e), 0));
-        for (int i = 0; i < 4; i++) gb_offer(e % 8, own[e][i], engine_tag(engine_x(e), engine_y(e), 1));
+        if (engine_slot(e) != late_slot)
+          for (int i = 0; i < 4; i++) gb_offer(e % 8, own[e][i], engine_tag(engine_x(e), engine_y(e), 1));
         shared_vector.delete();
         own_vector.delete();
         for (int i = 0; i < 4; i++) begin
@@ -947,6 +1088,10 @@
         results.expect_word(e, gb_tag((e / 4) % 8, (base_tag[e] + (engine_slot(e) ^ leader_slot[e])) % 4),
                             mac8_dot(shared_vector, own_vector, 5'(shift[e])));
       end
+      repeat (LATE_CYCLES) @(posedge core_clk);
+      for (int e = 0; e < engine_count; e++)
+        if (engine_slot(e) == late_slot)
+          for (int i = 0; i < 4; i++) gb_offer(e % 8, own[e][i], engine_tag(engine_x(e), engine_y(e), 1));
       wait_arrivals(4000, where);
     end
 

@@ -48,10 +48,145 @@
     repeat (20) @(posedge core_clk);
   endtask
 
+  // WRITTEN STATE
+  // The bench keeps what it last wrote into every instruction store, kernel table, engine
+  // setting and mode word, and skips entries that already hold the value, because each chain
+  // word costs a fab_clk cycle on the bus. A core reset clears the kernels to 0 instances and
+  // leaves the rest undefined. Transfers that the tiles may refuse are sent whole and forgotten.
+  // The writers are methods of a class so that Verilator compiles each of them once.
+  int tile_count = 12;
+  int node_count = 4;
+  bit config_unsure = 1'b0;
+
+  class config_writer;
+    logic [31:0] istore_written [ENGINES][8];
+    bit          istore_known [ENGINES][8];
+    logic [31:0] kernel_written [12][4][4];
+    logic [7:0]  setting_written [ENGINES];
+    bit          setting_known [ENGINES];
+    int          mode_written [12];
+
+    function void forget();
+      for (int e = 0; e < engine_count; e++) begin
+        setting_known[e] = 1'b0;
+        for (int i = 0; i < node_count + node_count; i++) istore_known[e][i] = 1'b0;
+      end
+      for (int tile = 0; tile < tile_count; tile++) begin
+        mode_written[tile] = -1;
+        for (int slot = 0; slot < node_count; slot++)
+          for (int node = 0; node < node_count; node++) kernel_written[tile][slot][node] = 32'd0;
+      end
+    endfunction
+
+    // Kernel entries with 0 instances are all alike
+    function bit same_kernel(logic [31:0] a, logic [31:0] b);
+      return (a[31:24] == 8'd0 && b[31:24] == 8'd0) || a == b;
+    endfunction
+
+    // Tiles of one column, or the one tile
+    function void target_tiles(int column, int tile, output int tiles [$]);
+      tiles.delete();
+      if (tile >= 0) tiles.push_back(tile);
+      else for (int t = 0; t < tile_count; t++) if (tile_column(t) == column) tiles.push_back(t);
+    endfunction
+
+    function void header_to(int column, int tile, logic [3:0] kind, int slot, int index, int count,
+                            logic [7:0] immediate);
+      if (tile >= 0) chain_add(column, chain_header(kind, tile_row(tile), 1'b0, slot, index, count, immediate));
+      else chain_add(column, chain_header(kind, 0, 1'b1, slot, index, count, immediate));
+    endfunction
+
+    // Instructions from entry index on, at one slot of one tile or of every tile of a column
+    function void istore(int column, int tile, int slot, int index, logic [31:0] words [$]);
+      int tiles [$];
+      int first;
+      int last;
+      int engine;
+      int entry;
+      target_tiles(column, tile, tiles);
+      first = -1;
+      last = -1;
+      foreach (words[i])
+        foreach (tiles[t]) begin
+          engine = 4 * tiles[t] + slot;
+          entry = (index + i) % 8;
+          if (config_unsure || !istore_known[engine][entry] || istore_written[engine][entry] != words[i]) begin
+            if (first < 0) first = i;
+            last = i;
+          end
+        end
+      if (first < 0) return;
+      header_to(column, tile, CFG_ISTORE, slot, (index + first) % 8, last - first + 1, 8'd0);
+      for (int i = first; i <= last; i++) begin
+        chain_add(column, words[i]);
+        foreach (tiles[t]) begin
+          engine = 4 * tiles[t] + slot;
+          istore_written[engine][(index + i) % 8] = words[i];
+          istore_known[engine][(index + i) % 8] = !config_unsure;
+        end
+      end
+    endfunction
+
+    function void kernel(int column, int tile, int slot, logic [31:0] nodes [4]);
+      int tiles [$];
+      int first;
+      int last;
+      target_tiles(column, tile, tiles);
+      first = -1;
+      last = -1;
+      for (int node = 0; node < node_count; node++)
+        foreach (tiles[t])
+          if (config_unsure || !same_kernel(kernel_written[tiles[t]][slot][node], nodes[node])) begin
+            if (first < 0) first = node;
+            last = node;
+          end
+      if (first < 0) return;
+      header_to(column, tile, CFG_KERNEL, slot, first, last - first + 1, 8'd0);
+      for (int node = first; node <= last; node++) begin
+        chain_add(column, nodes[node]);
+        // an entry that may be refused is unknown, which no task's entry ever equals
+        foreach (tiles[t]) kernel_written[tiles[t]][slot][node] = config_unsure ? 32'hFFFF_FFFF : nodes[node];
+      end
+    endfunction
+
+    function void setting(int column, int tile, int slot, logic [7:0] value);
+      int tiles [$];
+      bit changed;
+      int engine;
+      target_tiles(column, tile, tiles);
+      changed = 1'b0;
+      foreach (tiles[t]) begin
+        engine = 4 * tiles[t] + slot;
+        if (config_unsure || !setting_known[engine] || setting_written[engine] != value) changed = 1'b1;
+      end
+      if (!changed) return;
+      header_to(column, tile, CFG_ENGCFG, slot, 0, 0, value);
+      foreach (tiles[t]) begin
+        engine = 4 * tiles[t] + slot;
+        setting_written[engine] = value;
+        setting_known[engine] = !config_unsure;
+      end
+    endfunction
+
+    function void mode(int column, int tile, int value);
+      int tiles [$];
+      bit changed;
+      target_tiles(column, tile, tiles);
+      changed = 1'b0;
+      foreach (tiles[t]) if (config_unsure || mode_written[tiles[t]] != value) changed = 1'b1;
+      if (!changed) return;
+      header_to(column, tile, CFG_MODE, 0, 0, 0, 8'(value));
+      foreach (tiles[t]) mode_written[tiles[t]] = config_unsure ? -1 : value;
+    endfunction
+  endclass
+
+  config_writer written = new;
+
+  always @(negedge core_rst_n) written.forget();
+
   // PROGRAM PIECES
   function automatic void load_istore(int engine, int index, logic [31:0] words [$]);
-    engine_header(CFG_ISTORE, engine, index, words.size(), 8'd0);
-    foreach (words[i]) engine_data(engine, words[i]);
+    written.istore(tile_column(engine / 4), engine / 4, engine_slot(engine), index, words);
   endfunction
 
   function automatic void load_contexts(int engine, logic [31:0] words [$]);
@@ -70,29 +205,21 @@
   endfunction
 
   function automatic void load_shift(int engine, int shift, bit stream = 1'b0);
-    engine_header(CFG_ENGCFG, engine, 0, 0, engine_setting(shift, stream));
+    written.setting(tile_column(engine / 4), engine / 4, engine_slot(engine), engine_setting(shift, stream));
   endfunction
-
-  // A core reset sets every kernel entry to 0 instances. A task leaves the entries as loaded.
-  bit kernels_blank = 1'b0;
 
   // Kernel entries for all four nodes of one scheduler slot in every tile of a column
   function automatic void load_column_kernel(int column, int slot, logic [31:0] nodes [4]);
-    kernels_blank = 1'b0;
-    column_header(CFG_KERNEL, column, slot, 0, 4, 8'd0);
-    for (int node = 0; node < 4; node++) chain_add(column, nodes[node]);
+    written.kernel(column, -1, slot, nodes);
   endfunction
 
   function automatic void load_tile_kernel(int tile, int slot, logic [31:0] nodes [4]);
-    kernels_blank = 1'b0;
-    chain_add(tile_column(tile), chain_header(CFG_KERNEL, tile_row(tile), 1'b0, slot, 0, 4, 8'd0));
-    for (int node = 0; node < 4; node++) chain_add(tile_column(tile), nodes[node]);
+    written.kernel(tile_column(tile), tile, slot, nodes);
   endfunction
 
-  // The same entry for the engine at one slot in every tile of a column
-  function automatic void load_column_istore(int column, int slot, logic [31:0] words [$]);
-    column_header(CFG_ISTORE, column, slot, 0, words.size(), 8'd0);
-    foreach (words[i]) chain_add(column, words[i]);
+  // The same entries for the engine at one slot in every tile of a column
+  function automatic void load_column_istore(int column, int slot, logic [31:0] words [$], int index = 0);
+    written.istore(column, -1, slot, index, words);
   endfunction
 
   function automatic void load_column_context(int column, int slot, int index, logic [31:0] word);
@@ -101,33 +228,27 @@
   endfunction
 
   function automatic void load_column_shift(int column, int slot, int shift, bit stream = 1'b0);
-    column_header(CFG_ENGCFG, column, slot, 0, 0, engine_setting(shift, stream));
+    written.setting(column, -1, slot, engine_setting(shift, stream));
   endfunction
 
   function automatic void load_column_mode(int column, int mode);
-    column_header(CFG_MODE, column, 0, 0, 0, 8'(mode));
+    written.mode(column, -1, mode);
+  endfunction
+
+  function automatic void load_tile_mode(int tile, int mode);
+    written.mode(tile_column(tile), tile, mode);
   endfunction
 
   // Mode 0 everywhere and the same kernel in every scheduler: nodes 0 to used - 1 each run
-  // CAL block 0 for a number of instances and wait for no operands. Right after a reset only
-  // the used entries are written.
+  // CAL block 0 for a number of instances and wait for no operands.
   function automatic void load_uniform_kernels(int used, int instances);
     logic [31:0] nodes [4];
-    bit blank;
-    blank = kernels_blank;
     for (int node = 0; node < 4; node++)
       nodes[node] = (node < used) ? kernel_entry(instances, 0, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0) : 32'd0;
     for (int column = 0; column < COLUMNS; column++) begin
       load_column_mode(column, 0);
-      for (int slot = 0; slot < 4; slot++)
-        if (!blank) begin
-          load_column_kernel(column, slot, nodes);
-        end else if (used > 0) begin
-          column_header(CFG_KERNEL, column, slot, 0, used, 8'd0);
-          for (int node = 0; node < used; node++) chain_add(column, nodes[node]);
-        end
+      for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
     end
-    kernels_blank = 1'b0;
   endfunction
 
   // LOADS THROUGH THE GB
@@ -153,7 +274,7 @@
         if (gb_queue[c].size() > 0 || gb_in_credits[c] != gb_in_credit_level[c]) busy = 1'b1;
     end
     if (busy) fail("operand words through the GB never all went in");
-    repeat (40) @(posedge core_clk);
+    repeat (24) @(posedge core_clk);
   endtask
 
   // TASK CONTROL
@@ -165,7 +286,6 @@
   task automatic start_task(int nodes);
     logic [31:0] status;
     task_nodes = nodes;
-    kernels_blank = 1'b0;
     host.write(REG_EXPECTED_NODES, 32'(nodes));
     host.write(REG_IRQ_EN, 32'h1);
     irq_expected = 1'b1;
@@ -216,12 +336,11 @@
     int errors;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    repeat (12) @(posedge fab_clk);
+    repeat (6) @(posedge fab_clk);
     #0.3 fab_rst_n = 1'b1;
     @(posedge core_clk);
     #0.2 core_rst_n = 1'b1;
     host.await_handshake("power-up", errors);
-    kernels_blank = 1'b1;
     host.expect_value(REG_STATUS, 32'h0, "STATUS after reset");
     host.expect_value(REG_EXPECTED_NODES, 32'h0, "EXPECTED_NODES after reset");
     host.expect_value(REG_CFG_ERRORS, 32'h0, "CFG_ERRORS after reset");

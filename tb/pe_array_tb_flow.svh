@@ -54,6 +54,150 @@
     check_quiet("tree backpressure");
   endtask
 
+  // LONE WORDS
+  // A lone word moves one router a cycle and spends one more cycle in the port register of every
+  // tile it enters. The engines of column 0 in rows 0 and 4 to 7 each run two instances of one
+  // node: a word from the GB is doubled by a routed ADD, and the FLOW block sends the word
+  // back, the second time only after an acknowledgement. That acknowledgement comes from the
+  // engine's east neighbour, whose node turns a word from the GB into it with a routed MAX. The
+  // time from the GB to the GB, less the cycles of every path through the mesh, is then the time
+  // inside the engines, which must be the same in every row, once for a data word and once for
+  // an acknowledgement.
+  // Rows 4 to 7 each use their own row and channel, so they run together. Row 0 follows alone:
+  // its paths run along the whole bottom arm and down column 0.
+  function automatic int mesh_cycles(int x, int y, logic [7:0] tag, logic [15:0] data);
+    int cycles;
+    int port;
+    int next_x;
+    int next_y;
+    cycles = 0;
+    forever begin
+      cycles++;
+      port = next_hop(x, y, tag, data);
+      if (port < 0 || port > PORT_W) return cycles;
+      next_x = x;
+      next_y = y;
+      port_step(port, next_x, next_y);
+      if (!engine_exists(next_x, next_y)) return cycles;
+      if (next_x / 2 != x / 2 || next_y / 2 != y / 2) cycles++;
+      x = next_x;
+      y = next_y;
+    end
+  endfunction
+
+  // A word offered on a channel: the entry tile's port register, then the routers
+  function automatic int inbound_cycles(int channel, logic [7:0] tag, logic [15:0] data);
+    int x;
+    int y;
+    int port;
+    gb_exit(channel, x, y, port);
+    return 1 + mesh_cycles(x, y, tag, data);
+  endfunction
+
+  function automatic int lone_channel(int y);
+    return (y >= 4) ? y - 4 : 4;
+  endfunction
+
+  // Cycles from a word's offer on a channel to the arrival of a word with this tag
+  function automatic int lone_time(int y, logic [7:0] tag, int number);
+    return int'(tag_arrival_cycle[tag][(number - 1) % 4] - gb_sent_cycle[lone_channel(y)]);
+  endfunction
+
+  task automatic wait_tag_arrivals(int rows [$], int count [8], int number, string where);
+    int cycles;
+    cycles = 0;
+    foreach (rows[r])
+      while (tag_arrivals[result_tag(engine_at(0, rows[r]))] < count[rows[r]] + number && cycles < 300) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+    if (cycles >= 300) fail($sformatf("lone words: %s from column 0 missing after %0d cycles", where, cycles));
+  endtask
+
+  task automatic run_lone_words();
+    int rows [$];
+    int count [8];
+    int data_inside [8];
+    int ack_inside [8];
+    int engine;
+    logic [7:0] tag;
+    logic [15:0] words [8][2];
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+
+    load_uniform_kernels(0, 0);
+    for (int node = 1; node < 4; node++) nodes[node] = 32'd0;
+    for (int y = 0; y < 8; y++)
+      for (int x = 0; x < 2; x++) begin
+        engine = engine_at(x, y);
+        if (y > 0 && y < 4) nodes[0] = 32'd0;
+        else if (x == 0) nodes[0] = kernel_entry(2, 0, 1, 1'b1, 0, 1'b0, 1, 4'b0001, 1);
+        else nodes[0] = kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 1, 4'b0001, 0);
+        load_tile_kernel(engine / 4, engine_slot(engine), nodes);
+      end
+    for (int slot = 0; slot < 4; slot++) load_column_context(0, slot, 0, context_word(0, 1, 1'b0, 8'd0, 1'b0));
+    instructions.push_back(instr(OP_MAX, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, ACK_TAG));
+    for (int slot = 1; slot < 4; slot += 2) load_column_istore(0, slot, instructions);
+    for (int y = 0; y < 8; y++) begin
+      if (y > 0 && y < 4) continue;
+      engine = engine_at(0, y);
+      tag = result_tag(engine);
+      instructions.delete();
+      instructions.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, tag));
+      instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, tag));
+      load_istore(engine, 0, instructions);
+      for (int k = 0; k < 2; k++) begin
+        words[y][k] = random16();
+        results.expect_word(engine, tag, 16'(2 * words[y][k]));
+        results.expect_word(ENGINES + CHANNELS + engine, tag, words[y][k]);
+      end
+      count[y] = tag_arrivals[tag];
+    end
+    chain_send();
+    start_task(10);
+
+    for (int step = 0; step < 2; step++) begin
+      rows.delete();
+      if (step == 0) for (int y = 4; y < 8; y++) rows.push_back(y);
+      else rows.push_back(0);
+
+      // the data word, then the second instance's word as soon as the first result is back
+      foreach (rows[r]) gb_offer(lone_channel(rows[r]), words[rows[r]][0], engine_tag(0, rows[r], 0));
+      wait_tag_arrivals(rows, count, 1, "a first result");
+      foreach (rows[r]) begin
+        tag = result_tag(engine_at(0, rows[r]));
+        data_inside[rows[r]] = lone_time(rows[r], tag, count[rows[r]] + 1)
+                             - inbound_cycles(lone_channel(rows[r]), engine_tag(0, rows[r], 0), 16'd0)
+                             - mesh_cycles(0, rows[r], tag, 16'd0);
+        gb_offer(lone_channel(rows[r]), words[rows[r]][1], engine_tag(0, rows[r], 0));
+      end
+
+      // the FLOW block of the second instance now waits, and the neighbour acknowledges it
+      wait_tag_arrivals(rows, count, 3, "a second result");
+      repeat (10) @(posedge core_clk);
+      foreach (rows[r]) gb_offer(lone_channel(rows[r]), ack_data(0, rows[r], 0), engine_tag(1, rows[r], 0));
+      wait_tag_arrivals(rows, count, 4, "a FLOW word after its acknowledgement");
+      foreach (rows[r]) begin
+        tag = result_tag(engine_at(0, rows[r]));
+        ack_inside[rows[r]] = lone_time(rows[r], tag, count[rows[r]] + 4)
+                            - inbound_cycles(lone_channel(rows[r]), engine_tag(1, rows[r], 0), 16'd0)
+                            - data_inside[rows[r]] - mesh_cycles(1, rows[r], ACK_TAG, ack_data(0, rows[r], 0))
+                            - mesh_cycles(0, rows[r], tag, 16'd0);
+      end
+    end
+    finish_task(4 * 5, 0, 1000, "lone words in column 0");
+
+    for (int y = 0; y < 8; y++) begin
+      if (y > 0 && y < 4) continue;
+      $display("lone words: engine (0,%0d) spends %0d cycles on a data word and %0d on an acknowledgement", y,
+               data_inside[y], ack_inside[y]);
+      if (data_inside[y] != data_inside[4] || ack_inside[y] != ack_inside[4])
+        fail($sformatf("lone words: engine (0,%0d) spends %0d and %0d cycles inside, engine (0,4) %0d and %0d", y,
+                       data_inside[y], ack_inside[y], data_inside[4], ack_inside[4]));
+    end
+    check_quiet("lone words");
+  endtask
+
   // ROUND ROBIN
   // Engines (2, 5) and (1, 4) both send to channel 0, which leaves east from (3, 4). Their words
   // meet only at the east output of (2, 4), from its north and west inputs, and (3, 4) passes
@@ -140,7 +284,7 @@
   // Slots that lead no cluster get the same kernel entries, which must stay idle. One tile may
   // run in another mode than its column, which leaves the programs of slot 0 as they are.
   localparam int ACK_INSTANCES = 3;
-  localparam int ACK_GAP = 120;               // cycles between acknowledgements, twice an ack-to-FLOW-word delay
+  localparam int ACK_GAP = 64;                // cycles between acknowledgements, more than an ack-to-FLOW-word delay
   localparam int ACK_GATES = ACK_INSTANCES - 1;
   localparam int ACK_GB_COUNT [2] = '{4, 1};  // the GB's acknowledgements per member for nodes 2 and 3
 
@@ -268,7 +412,7 @@
         load_column_istore(column, slot, instructions);
       end
     end
-    chain_add(tile_column(other_tile), chain_header(CFG_MODE, tile_row(other_tile), 1'b0, 0, 0, 0, 8'(other_mode)));
+    load_tile_mode(other_tile, other_mode);
     chain_send();
 
     // Identity words and each member's own acknowledgement target go in through the GB

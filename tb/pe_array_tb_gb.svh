@@ -4,7 +4,7 @@
   // stream, so equal values from two sources can never be matched to the wrong stream for
   // good. Results of the workload map go instead to the row of the engine that their tag
   // names, in arrival order, as the GB places them.
-  localparam int SOURCES = 2 * ENGINES + CHANNELS;   // engines, looped-back channels, node 3 of each engine
+  localparam int SOURCES = 3 * ENGINES + CHANNELS;   // engines, looped-back channels, node 3 of each engine, drains
   localparam int GROUPS = 256;
   localparam int GROUP_STREAMS = 16;
   localparam int GROUP_STATES = 64;
@@ -199,6 +199,9 @@
   int       gb_stale_words = 0;
   int       gb_stale_credits = 0;
   int       watch_channel = -1;         // arrivals on this channel are logged by tag
+  longint   gb_sent_cycle [CHANNELS];   // cycle in which the last word went out on gb_in
+  int       tag_arrivals [256];         // words that reached the GB, by tag
+  longint   tag_arrival_cycle [256][4]; // cycles of the last four, by arrival number
   logic [7:0]  watch_tags [$];
   logic [3:0]  gb_release_shift = '0;
   logic [31:0] gb_random_state = 32'h7F4A_7C15;
@@ -289,6 +292,8 @@
           gb_out_buffer[c]++;
           results.check_arrival(c, gb_out_data[16*c +: 16], gb_out_tag[8*c +: 8]);
           if (c == watch_channel) watch_tags.push_back(gb_out_tag[8*c +: 8]);
+          tag_arrival_cycle[gb_out_tag[8*c +: 8]][tag_arrivals[gb_out_tag[8*c +: 8]] % 4] = core_cycle;
+          tag_arrivals[gb_out_tag[8*c +: 8]]++;
           flow_word_seen(gb_out_data[16*c +: 16]);
         end
 
@@ -298,6 +303,7 @@
           gb_in_data[16*c +: 16] <= word.data;
           gb_in_tag[8*c +: 8] <= word.tag;
           gb_in_credits[c]--;
+          gb_sent_cycle[c] = core_cycle;
         end
 
         if (gb_live_cycles > 16 && gb_initial_left[c] > 0) begin
@@ -318,7 +324,7 @@
   // Credits are conserved: once traffic has stopped, the GB holds all the gb_in credits an
   // input grants on every channel, also after core resets, and has its own handed back.
   task automatic check_quiet(string where);
-    repeat (40) @(posedge core_clk);
+    repeat (24) @(posedge core_clk);
     for (int c = 0; c < channel_count; c++) begin
       if (gb_queue[c].size() != 0)
         fail($sformatf("%s: channel %0d still holds %0d words for the array", where, c, gb_queue[c].size()));

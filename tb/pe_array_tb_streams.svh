@@ -4,7 +4,7 @@
   logic [15:0] stream_weights [ENGINES][STORE_ENTRIES];
   logic [15:0] stream_words [$];
 
-  task automatic load_stream_dots(int macs, int dots);
+  task automatic load_stream_dots(int macs, int dots, bit stream = 1'b1);
     logic [15:0] vector [$];
     logic [31:0] instructions [$];
     for (int e = 0; e < engine_count; e++) begin
@@ -15,9 +15,9 @@
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++) begin
         load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
-        load_column_shift(column, slot, slot, 1'b1);
+        load_column_shift(column, slot, slot, stream);
       end
-    load_uniform_kernels(1, dots);
+    load_uniform_kernels((dots > 0) ? 1 : 0, dots);
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       vector.delete();
@@ -266,18 +266,23 @@
   // and (1, 4) to (3, 6). They cross (3, 5) from the south, (2, 5) from the east, (2, 4) from
   // the north and (3, 4) from the west, which a broadcast word that turned from north to west
   // at (3, 5) would close into a cycle. A stream on channel 0 must be discarded at its entry
-  // router while this traffic runs, and every engine takes its dot products from channel 7
-  // afterwards. Then the traffic runs again beside a channel-7 stream. After each task every
-  // destination sends back the entries that the last words of its producer filled. The
-  // producers keep their stream enables clear, since a node that waits for the stream in
-  // the issue stage holds back every other node of its engine.
+  // router while this traffic runs. No node takes the stream then, though every engine but the
+  // producers has its stream enable set, so a broadcast word that is not discarded fills stream
+  // buffers and holds the tree, and shows as a hang rather than as a wrong operand. The traffic
+  // then runs again beside a channel-7 stream that every other engine takes dot products from.
+  // After each traffic task every destination sends back the entries that the last words of
+  // its producer filled, and each producer stores one marker word after each of its FLOW
+  // blocks, which shows its progress. The producers keep their stream enables clear, since a
+  // node that waits for the stream in the issue stage holds back every other node of its engine.
   localparam int TURN_MACS = 8;
   localparam int TURN_DOTS = 4;
   localparam int TURN_SENDS = 2;             // SEND instructions of 32 words in each FLOW block
   localparam int TURN_INSTANCES = 2;
+  localparam int HANG_CYCLES = 400;          // no result word and no marker for this long is a hang
 
   int turn_sources [3];
   int turn_targets [3];
+  int turn_markers [3];
 
   function automatic bit turn_source(int e);
     return e == turn_sources[0] || e == turn_sources[1] || e == turn_sources[2];
@@ -294,8 +299,9 @@
       instructions.delete();
       instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
       for (int i = 0; i < TURN_SENDS; i++)
-        instructions.push_back(instr(OP_SEND, i == TURN_SENDS - 1, 31, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1,
+        instructions.push_back(instr(OP_SEND, 1'b0, 31, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1,
                                      engine_tag(engine_x(target), engine_y(target), 3)));
+      instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, result_tag(source)));
       load_istore(source, 1, instructions);
       nodes[0] = kernel_entry(TURN_INSTANCES, 1, 2, 1'b1, 0, 1'b0, 0, 4'b0000, 0);
       nodes[1] = 32'd0;
@@ -305,8 +311,50 @@
       load_shift(source, 0, 1'b0);
       engine_header(CFG_CONTEXT, target, 3, 1, 8'd0);
       engine_data(target, context_word(TURN_MACS, STORE_ENTRIES - TURN_MACS, 1'b0, 8'd0, 1'b0));
+      for (int i = 0; i < TURN_INSTANCES; i++) expect_result(source, stream_weights[source][0]);
+      turn_markers[k] = tag_arrivals[result_tag(source)];
     end
     chain_send();
+  endtask
+
+  // Waits for the producers' nodes and for a channel, if one is given, to hand over its words
+  // and get its credits back. Progress is a word at the GB or a word taken from a GB queue.
+  task automatic wait_turn_traffic(int nodes, int channel, string where);
+    logic [31:0] done;
+    longint seen_arrivals;
+    int queued;
+    int seen_queued;
+    int quiet;
+    string stuck;
+    done = 0;
+    quiet = 0;
+    seen_arrivals = arrivals;
+    seen_queued = -1;
+    while (done < nodes || (channel >= 0 && (gb_queue[channel].size() > 0 ||
+                                             gb_in_credits[channel] != gb_in_credit_level[channel]))) begin
+      repeat (20) @(posedge core_clk);
+      host.read(REG_NODES_DONE, done);
+      queued = 0;
+      for (int c = 0; c < channel_count; c++) queued += gb_queue[c].size();
+      if (arrivals != seen_arrivals || queued != seen_queued) quiet = 0;
+      else quiet += 20;
+      seen_arrivals = arrivals;
+      seen_queued = queued;
+      if (quiet >= HANG_CYCLES) begin
+        stuck = "";
+        for (int k = 0; k < 3; k++)
+          stuck = {stuck, $sformatf(" producer (%0d,%0d) stored %0d of %0d markers;", engine_x(turn_sources[k]),
+                                    engine_y(turn_sources[k]), tag_arrivals[result_tag(turn_sources[k])] - turn_markers[k],
+                                    TURN_INSTANCES)};
+        for (int c = 0; c < channel_count; c++)
+          if (gb_queue[c].size() > 0 || gb_in_credits[c] != gb_in_credit_level[c])
+            stuck = {stuck, $sformatf(" channel %0d holds %0d words and %0d of %0d credits;", c, gb_queue[c].size(),
+                                      gb_in_credits[c], gb_in_credit_level[c])};
+        fail($sformatf("%s hangs: no result word and no producer progress for %0d cycles, %0d of %0d nodes done;%s",
+                       where, quiet, done, nodes, stuck));
+        finish_bench();
+      end
+    end
   endtask
 
   // The producers send entries 0 to 15 over and over, a multiple of 16 words in all, so the
@@ -333,24 +381,7 @@
     finish_task(3 * (STORE_ENTRIES - TURN_MACS), 0, 2000, where);
   endtask
 
-  task automatic wait_nodes_done(int nodes, int timeout_cycles, string where);
-    logic [31:0] done;
-    int cycles;
-    cycles = 0;
-    done = 0;
-    while (done < nodes && cycles < timeout_cycles) begin
-      host.read(REG_NODES_DONE, done);
-      repeat (20) @(posedge core_clk);
-      cycles += 20;
-    end
-    if (done < nodes) begin
-      results.report_missing();
-      fail($sformatf("%s: %0d of %0d producer nodes done after %0d cycles", where, done, nodes, timeout_cycles));
-    end
-  endtask
-
   task automatic run_turns();
-    logic [15:0] discarded [$];
     logic [15:0] words [$];
     logic [31:0] instructions [$];
 
@@ -363,49 +394,46 @@
     turn_targets[1] = engine_at(3, 4);
     turn_targets[2] = engine_at(3, 6);
 
-    load_stream_dots(TURN_MACS, TURN_DOTS);
-    for (int phase = 0; phase < 2; phase++) begin
-      // The second time round the readback programs go, and the producers get new words
-      if (phase > 0) begin
-        load_uniform_kernels(1, TURN_DOTS);
-        for (int k = 0; k < 3; k++) begin
-          instructions.delete();
-          instructions.push_back(instr(OP_MAC8, 1'b1, TURN_MACS - 1, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1,
-                                       result_tag(turn_targets[k])));
-          load_istore(turn_targets[k], 0, instructions);
-          words.delete();
-          for (int i = 0; i < STORE_ENTRIES; i++) begin
-            stream_weights[turn_sources[k]][i] = random16();
-            words.push_back(stream_weights[turn_sources[k]][i]);
-          end
-          gb_load(turn_sources[k], 0, words);
-        end
-      end
-      load_turn_traffic();
-      if (phase > 0) wait_gb_loaded();
-      new_stream(TURN_MACS * TURN_DOTS);
-      for (int e = 0; e < engine_count; e++)
-        if (!turn_source(e))
-          for (int dot = 0; dot < TURN_DOTS; dot++) expect_result(e, stream_dot(e, TURN_MACS, dot, engine_slot(e)));
+    // traffic alone, beside a channel-0 broadcast that no node takes
+    load_stream_dots(TURN_MACS, 0);
+    load_turn_traffic();
+    start_task(3);
+    for (int j = 0; j < TURN_MACS * TURN_DOTS; j++) gb_offer(0, random16(), broadcast_tag(2'(j)));
+    wait_turn_traffic(3, 0, "unicast traffic beside a broadcast on channel 0");
+    finish_task(3 * TURN_INSTANCES, 0, 1000, "unicast traffic beside a broadcast on channel 0");
+    check_quiet("turns");
+    read_turn_targets("destinations after the channel-0 broadcast");
+    check_quiet("turns, destinations");
 
-      start_task(ENGINES);
-      if (phase == 0) begin
-        discarded.delete();
-        for (int j = 0; j < TURN_MACS * TURN_DOTS; j++) begin
-          discarded.push_back(random16());
-          gb_offer(0, discarded[j], broadcast_tag(2'(j)));
-        end
-        wait_nodes_done(3, 3000, "unicast traffic beside a broadcast on channel 0");
-        wait_channel_taken(0, 200, "broadcast on channel 0");
-        repeat (30) @(posedge core_clk);
+    // the traffic again, beside a channel-7 stream that every other engine takes dot products
+    // from, with new words at the producers
+    load_uniform_kernels(1, TURN_DOTS);
+    for (int column = 0; column < COLUMNS; column++)
+      for (int slot = 0; slot < 4; slot++) load_column_shift(column, slot, slot, 1'b1);
+    for (int k = 0; k < 3; k++) begin
+      instructions.delete();
+      instructions.push_back(instr(OP_MAC8, 1'b1, TURN_MACS - 1, 1'b1, 0, 1'b1, 1'b0, 0, 1'b1,
+                                   result_tag(turn_targets[k])));
+      load_istore(turn_targets[k], 0, instructions);
+      words.delete();
+      for (int i = 0; i < STORE_ENTRIES; i++) begin
+        stream_weights[turn_sources[k]][i] = random16();
+        words.push_back(stream_weights[turn_sources[k]][i]);
       end
-      offer_stream(7);
-      finish_task((ENGINES - 3) * TURN_DOTS, 0, 4000,
-                  (phase == 0) ? string'("stream after the channel-0 broadcast") : "stream beside the unicast traffic");
-      check_quiet("turns");
-      read_turn_targets((phase == 0) ? string'("destinations after the channel-0 broadcast") :
-                        "destinations after the channel-7 stream");
-      check_quiet("turns, destinations");
+      gb_load(turn_sources[k], 0, words);
     end
+    load_turn_traffic();
+    wait_gb_loaded();
+    new_stream(TURN_MACS * TURN_DOTS);
+    for (int e = 0; e < engine_count; e++)
+      if (!turn_source(e))
+        for (int dot = 0; dot < TURN_DOTS; dot++) expect_result(e, stream_dot(e, TURN_MACS, dot, engine_slot(e)));
+    start_task(ENGINES);
+    offer_stream(7);
+    wait_turn_traffic(ENGINES, -1, "unicast traffic beside the channel-7 stream");
+    finish_task((ENGINES - 3) * TURN_DOTS + 3 * TURN_INSTANCES, 0, 3000, "stream beside the unicast traffic");
+    check_quiet("turns");
+    read_turn_targets("destinations after the channel-7 stream");
+    check_quiet("turns, destinations");
     placing = 1'b0;
   endtask

@@ -1,0 +1,212 @@
+Survivors of the array's second mutant draw
+===========================================
+
+The array's mutant check with seed 17, on the benches of commit 591d73d, caught 22 of 30
+general mutants (73.3%) and 14 of 20 control mutants (70.0%), below the general bar of 85%
+(``runs/mutants_02.rst``). Its fourteen survivors showed rules that the array bench did not
+check. We wrote a check for each from the specification or the interface note, inside the
+existing nine runs, and argued the six that change nothing such a run can see.
+The RTL is unchanged.
+
+Each survivor was played against that run's own mutated netlist, which selects one mutant by
+the plusarg ``+signoff_mutant``, with the bench rebuilt from the new sources and started from
+all ones as the sign-off command starts it. With no mutant selected every run prints
+``BENCH PASS``.
+
+Checks added
+------------
+
+======  =========================================  ================================================  ===========
+mutant  fault                                      check                                             now fails
+======  =========================================  ================================================  ===========
+6       node 3 of slot 1 in tile (1, 3) loses the  ``programs`` phase four: node 3 doubles every     ``programs``
+        cycle between its fetch and its issue in   store entry, and its ST block sends the entry
+        the DRAIN test                             that the last repeat wrote first
+8       EE3 at (3, 3) takes a SEND word in the     ``withhold``: every engine sends 20 words from    ``withhold``
+        cycle in which it injects an               ST while the GB holds every channel, and another
+        acknowledgement                            node frees a context with an acknowledgement at
+                                                   the end of each of eight short instances
+10      bit 1 of the target column stuck at 1 in   ``programs``: every tile runs as one cluster of   ``programs``
+        the member offset of routed results at     four and routes sums into the partner tile's
+        (3, 4)                                     engines, each member offset by its index
+13      context 3 of (4, 3) steps on idle cycles   ``programs`` phase three: context 3 takes its     ``programs``
+        and not on words                           three words 20 and 13 cycles apart
+98      context 3 of (0, 5) steps on every cycle   the same case                                     ``programs``
+        (control)
+94      acknowledgements at the east input of      ``channels``: lone words and acknowledgements     ``channels``
+        (0, 0) never pass in their arrival cycle   must take the same time inside the engines of
+        (control)                                  column 0 in rows 0 and 4 to 7, each
+                                                   acknowledgement coming from the engine's east
+                                                   neighbour
+102     words at the west input of (3, 5) never    the same case, whose row-5 results pass (3, 5)    ``channels``
+        pass in their arrival cycle (control)
+107     member 3's arrival count of node 0 in      ``modes``: one slot a round gets its private      ``modes``
+        tile (1, 0) runs down on idle cycles       words 30 cycles after the others, slot 3 in the
+        (control)                                  first round
+======  =========================================  ================================================  ===========
+
+First failing lines::
+
+   6    channel 5 tag b4: unexpected word c5aa; expected source 17 next 4e48 (16 left) ...
+   8    channel 7 tag bc: unexpected word 02ed; expected source 19 next efbb (18 left) ...
+   10   results routed to engines: no irq after 3000 cycles, 16 result words missing
+   13   channel 2 tag 99: unexpected word c017; expected source 34 next bf16 (9 left) ...
+   98   channel 2 tag 98: unexpected word ac3d; expected source 2 next c022 (9 left) ...
+   94   lone words: engine (0,0) spends 14 and 8 cycles inside, engine (0,4) 14 and 7
+   102  lone words: engine (0,5) spends 15 and 7 cycles inside, engine (0,4) 14 and 7
+   107  channel 4 tag b3: unexpected word eae0; expected source 19 next 0e63 (1 left)
+
+The lone-word case of ``channels`` follows from the routing rules: a lone word leaves a router
+in its arrival cycle and spends one more cycle in the port register of every tile it enters.
+Each engine of column 0 in rows 0 and 4 to 7 takes a word from the GB and routes it back
+doubled, and then waits in FLOW for an acknowledgement that its east neighbour makes out of a
+second word from the GB. From the measured times the bench takes off every path through the
+mesh, counted router by router with the reference model's routing, and what remains must be
+the same in every row: 14 cycles for a data word and 7 for an acknowledgement on the RTL.
+
+Arguments
+---------
+
+Six survivors change no output that a test keeping to the specification can see. These are
+arguments, not proofs by a tool.
+
+- 4 (all) turns the target column of an east-channel word (code 4, channels 0 to 3) from 3
+  into 7 at the west input of (4, 1). That input is fed only by the east output of (3, 1). A
+  unicast word leaves (3, 1) eastward only when its target column is east of 3, and the
+  broadcast tree never turns east. An east-channel word has target column 3 at every router,
+  and the member offset moves only the low tag bits of a channel word, so the changed branch is
+  never taken.
+- 14 (all) shows the empty data lane of the south input of (3, 0) as holding a word. That
+  input faces the south outer edge, which is tied off, so nothing is ever written into the
+  lane and the word shown is the entries' power-up contents. From all ones the netlist holds
+  a word with tag 0 and an empty broadcast bit, which is sent to engine (0, 0) and to the
+  router's own eject in the first cycles out of reset, context 0. The operand stores and
+  contexts have no reset value and every program writes its contexts after a reset, which
+  resets their fill pointers, so the word is never read. From zeros the word has an empty
+  route and is dropped at once. From random contents one ``channels`` run of the old bench did
+  fail (a word with a random tag on channel 6), which no test can aim at.
+- 18 (all) holds bit 1 of the quiet counter of the channel-word counter in tile (0, 1) at 0,
+  so a partial chunk of channel words would never be reported. The counter counts words that
+  leave the tile through a GB port, and tile (0, 1) has none: only tiles (1, 2), (1, 3),
+  (2, 1) and (3, 1) face the notch, and the tile gets its coordinates from the chain head
+  before it can count. Its count stays 0 and the quiet counter gates nothing.
+- 23 (all) holds bit 14 of the FLOW and ST read port of EE3's instruction store in tile
+  (3, 1) at 0. That port feeds only the scheduler's staged instruction and the send unit,
+  which read the op, last, repeat, A address and tag fields. Bit 14 is the keep bit of a
+  MAC, which a FLOW or ST block never runs.
+- 99 (control) keeps an acknowledgement with an empty route at the head of the west input's
+  acknowledgement lane of (2, 5) instead of dropping it. An acknowledgement always has a
+  route: the negative-first step towards its target and, at the target, the ack port. The
+  lane takes only acknowledgement words, by the same tag decode, so the dropped case never
+  arises.
+- 106 (control) drops the held register's state from the prediction of the slot one cycle
+  ahead of the issue (``held_ahead[3]`` in the branch where that slot holds a result) in
+  EE3 of tile (2, 0). We enumerated every state that the W-slot arbitration and the issue
+  ready prediction of ``pe_fu.sv`` can reach with an ALU result, a BF16 drain or nothing
+  issued each cycle (157,854 states, outside the repository): the mutant never changes
+  ``issue_ready`` and the RTL never loses a result. The term is redundant, because a held
+  register that is full one slot earlier has already refused the issue that would put a
+  result into that slot. ``programs`` phase three now runs four single BF16 products whose
+  drains reach W in four cycles in a row inside a run of ADD results, which the mutant
+  passes as well.
+
+Results
+-------
+
+With the new bench the fourteen survivors give:
+
+==============  ===================  ===================
+draw (seed 17)  general              control
+==============  ===================  ===================
+before          73.3% (22 of 30)     70.0% (14 of 20)
+after           86.7% (26 of 30)     90.0% (18 of 20)
+==============  ===================  ===================
+
+The "after" row counts the survivors that now fail a run, played one at a time against the
+seed-17 netlist. We did not repeat the whole mutant check with seed 17 on the new bench, so a
+mutant that the old bench caught is assumed to be caught still.
+
+Bench time
+----------
+
+The bench must stay under 40 s over its runs. The new checks cost about 3,800 core_clk cycles
+(counted on a version of the bench with them and none of the cuts below), and the runs were
+shortened by a little more than that:
+
+- The bench remembers what it last wrote into every instruction store, kernel table, engine
+  setting and mode word, and skips entries that already hold the value. Each chain word costs
+  a fab_clk cycle on the AHB-Lite port. With the change to ``turns`` below this took the nine
+  runs from 5,579 to 4,287 chain words (counted before the last cuts).
+- The waits after traffic before the credit check, and after the last operand word before
+  START, are 24 cycles instead of 40, still more than the longest path through the L.
+- The GB's acknowledgements in ``modes`` are 64 cycles apart instead of 120, more than an
+  acknowledgement's way to the farthest member and its FLOW word's way back (about 50 cycles
+  from the lone-word figures).
+- ``turns`` no longer runs a separate dot-product task between its two traffic tasks. A word
+  of the channel-0 broadcast left in a stream buffer shows in the dot products of the second
+  traffic task, and one held on the tree shows as a hang (``runs/review_cases_02.rst``).
+- ``withhold`` holds the channels for 120 cycles instead of 250 and releases them 15 cycles
+  apart instead of 25. Both resets start with 6 fab_clk cycles instead of 12, above the
+  specification's 4.
+
+==========  ======================  ======================
+run         core_clk cycles before  core_clk cycles after
+==========  ======================  ======================
+workload    2,581                   2,521
+channels    2,625                   2,968
+withhold    3,183                   3,490
+fab_reset   1,994                   1,814
+core_reset  2,675                   2,492
+modes       3,537                   2,900
+programs    5,061                   5,604
+turns       3,236                   2,553
+streams     3,287                   2,762
+total       28,179                  27,104
+==========  ======================  ======================
+
+The cycles are the sign-off harness's count from ``signoff run signoff/pe_array.toml --only
+design,bench`` on commit acc8f1d and on the new bench. The time figure ``rtl_simulation_s`` was
+38.6 s before and 49.1 s after, but the second run shared the machine with other jobs (load
+average 17 on 15 cores), so we ran both builds of the bench again side by side under a load of
+19, two runs at a time (the "after" build there is the one before the last change to ``turns``,
+22 cycles longer):
+
+=====  ==========  ==========
+round  before (s)  after (s)
+=====  ==========  ==========
+1      50.4        47.6
+2      49.0        50.6
+=====  ==========  ==========
+
+The net cut of 3.8% of the cycles is within the noise of these figures, so the bench is about
+as long as before, with the new checks. On this loaded machine the 40 s bar was not met by
+either build, and the sign-off command noted it (``the runs took 49 s in all``). Further cuts are
+still needed. The largest remaining cost is the configuration chain, at 1.7 core_clk cycles a
+word.
+
+A third draw (seed 29)
+----------------------
+
+``signoff run signoff/pe_array.toml --only mutants --seed 29`` on the new bench (``-j 2``,
+2,743 s) drew other mutants again and missed the general bar::
+
+   all      fail  73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Its survivors lie in the FU's issue-result term for a MAC8 drain at EE2 of tile (2, 0) (3), a
+tile port register's reset value in tile (0, 2) (6), the sticky bit of the first drain add at
+EE0 of tile (3, 1) (8), the local input's north route at EE1 of tile (1, 0) (15), the kernel
+slot decode of tile (3, 1) (17), the member offset of routed results at EE3 of tile (3, 0)
+(21), an operand-store group enable at EE2 of tile (1, 2) (23), the scan bypass of a GB
+channel's reset synchroniser (27), and, among the control mutants, a pop term of EE0's local
+input in tile (1, 3) (92), a member's acknowledgement count in tile (1, 3) (93), the quiet
+counter of tile (1, 2)'s channel-word counter (104) and a context fill pointer's reset in
+tile (1, 0) (108). They have no tests yet.
+
+What was not run
+----------------
+
+- The whole mutant check of the array (``--only mutants``) with seed 17 on the new bench.
+- Tests for the twelve survivors of the seed-29 draw.
+- Gate-level runs and coverage of the new bench.
+- The lone-word check in rows 1 to 3 of column 0, which would have to run one row at a time.

@@ -172,9 +172,11 @@ the present RTL and fail on copies of it with the row's fix taken out
      - Broadcast enters only through channel 7. Its tree turns only south to west, west to
        south and west to north, and broadcast words on other channels are dropped with
        their credit returned.
-     - ``pe_array_tb`` ``+test=turns``; tree cases of ``make model-check``;
-       ``scripts/link_loads.py`` (no result path on a tree link)
-     - passed; fails on a copy with the earlier router's two trees
+     - ``pe_array_tb`` ``+test=turns`` with a progress watchdog; tree cases of
+       ``make model-check``; ``scripts/link_loads.py`` (no result path on a tree link);
+       ``make seeded-faults``
+     - passed; on a copy with the earlier router's two trees ``turns`` reports a hang, with
+       channel 0 held full (``runs/review_cases_02.rst``)
    * - DR-18
      - A GB channel offered 4 tags for up to 11 senders in the workload, so results whose
        order changed with credit stalls landed at wrong matrix positions.
@@ -210,5 +212,5 @@ the present RTL and fail on copies of it with the row's fix taken out
      - One tree only (DR-17).
      - ``pe_array_tb`` ``+test=streams`` (channel-0 words beside a channel-7 stream);
        ``make model-check`` tree case (each engine reached exactly once)
-     - passed; a copy whose tree also takes other channels' broadcast words fails, but no
-       copy was made with one code on two crossing trees
+     - passed; a copy with one broadcast code on two crossing trees fails ``streams`` with a
+       duplicated word (``make seeded-faults``, ``runs/review_cases_02.rst``)

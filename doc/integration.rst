@@ -7,18 +7,16 @@ around a corner of the chip's global buffer (GB), which it reaches through eight
 the two notch edges. The chip carries eight such arrays. The block has one supply, two
 asynchronous clocks, an AHB-Lite slave for the host and 18 scan chains.
 
-Every figure below names the run that produced it. Top figures come from the whole sign-off
-run ``signoff_array_05`` (SIGNOFF PASS) on the top built from commit 454e3df. Tile figures come
-from ``signoff_tile_04`` on the tile built from commit ad67de3. That run failed its mutant check
-alone, and its layout figures are those of ``signoff_tile_03`` (SIGNOFF PASS) on the same tile
-layout. Figures marked as flow reports or own checks were read on the same two layouts. The
-layout will be rebuilt, and each figure is then replaced by the one from the new run.
+Unless a figure names another source, it comes from the sign-off of record
+(``runs/signoff_04.rst``), one ``make signoff`` on commit c04f721 that gave SIGNOFF PASS at both
+levels. Its two whole sign-off runs are called the tile's run and the top's run below. Flow
+reports were read in the build of the same run, and own checks are named by their key in its
+``make own-checks``.
 
 Outline and notch
 -----------------
 
-Coordinates are in um from the array's south-west corner, in the layout of 454e3df
-(``signoff_array_05``).
+Coordinates are in um from the array's south-west corner, in the layout of c04f721.
 
 =========================  ===============================================================
 item                       value
@@ -26,7 +24,7 @@ item                       value
 bounding rectangle         (0, 0) to (582.822, 589.410), 343,521 um2
 notch                      (294.432, 302.112) to (582.822, 589.410), 288.390 x 287.298 um
 area of the L              260,667 um2
-tile                       138.186 x 137.700 um (``signoff_tile_04``)
+tile                       138.186 x 137.700 um
 tile columns, west edges   x = 6.048, 150.240, 294.432, 438.624
 tile rows, south edges     y = 14.688, 158.400, 302.112, 445.824
 channels between tiles     6.006 um between columns, 6.012 um between rows
@@ -46,7 +44,8 @@ Pins
 ----
 
 The 572 signal pins sit on three edges. Every pin is 0.084 um deep and 0.024 um wide, ends at
-its edge and lies inside the L. Positions are pin centres in the layout of 454e3df.
+its edge and lies inside the L. Positions are pin centres in the layout of c04f721, and
+``views_pins_pe_array`` found every pin of its LEF equal to the GDS.
 
 ==============================  ==================================  =====  =========================  ==============
 edge                            ports                               layer  extent (um)                pitch
@@ -116,51 +115,57 @@ Insertion after the clock pin:
 =============================================  ==============  ============  ==============  ===============================
 point                                          SS              TT            FF              from
 =============================================  ==============  ============  ==============  ===============================
-``core_clk``, top's registers, mean            679.1 ps        510.0 ps      413.2 ps        ``signoff_array_05``
-``fab_clk``, top's registers, mean             114.7 ps        82.6 ps       65.0 ps         ``signoff_array_05``
-``core_clk``, the twelve tile clock pins       385.1 to        not reported  238.2 to        flow report, layout of 454e3df
-                                               402.5 ps                      251.5 ps
-tile port registers after the tile's           310.8 ps        225.6 ps      178.0 ps        ``signoff_tile_04``
+``core_clk``, top's registers, mean            694.2 ps        535.2 ps      443.6 ps        top's run
+``fab_clk``, top's registers, mean             113.9 ps        82.4 ps       65.0 ps         top's run
+``core_clk``, the twelve tile clock pins       422.6 to        not reported  260.1 to        flow report of the top's final
+                                               441.6 ps                      274.1 ps        stage
+tile port registers after the tile's           310.6 ps        225.5 ps      177.8 ps        tile's run
 clock pin, mean
-``core_clk``, GB port registers in the tiles   about 696 to    not reported  about 416 to    sum of the two rows above,
-                                               713 ps                        430 ps          not measured as one path
+``core_clk``, GB port registers in the tiles   about 733 to    not reported  about 438 to    sum of the two rows above,
+                                               752 ps                        452 ps          not measured as one path
 =============================================  ==============  ============  ==============  ===============================
 
 The GB channels have no register in the top. Their data goes through the top's port buffers to
 the port registers of the four tiles beside the notch, which is why their insertion is the sum
-above. At the top, the port registers lie within 27.0 ps of the mean on ``core_clk`` (bar
-58.8 ps) and within 2.4 ps on ``fab_clk`` (bar 100 ps) at SS (``signoff_array_05``). The tile's
-477 port registers lie within 23.8 ps of the tile's mean at SS (``signoff_tile_04``). The tile
-clock pins are 18.2 ps apart at SS and 14.8 ps at FF (target 20 ps), and see at most 46.3 ps of
-slew at SS and 23.4 ps at FF (target 60 ps), from ``make own-checks`` on the layout of 454e3df
-(record ``pe_array_clock_02``).
+above. At the top, the port registers lie within 10.5 ps of the mean on ``core_clk`` at SS and
+16.0 ps at FF (bar 58.8 ps), and within 10.0 ps on ``fab_clk`` (bar 100 ps). The tile's 478 port
+registers lie within 24.9 ps of the tile's mean at SS and 30.1 ps at FF. The tile clock pins are
+19.7 ps apart at SS and 15.1 ps at FF (target 20 ps, ``own_clock_spread_pe_array``), and see at
+most 47.9 ps of slew at SS and 24.2 ps at FF (target 60 ps, ``own_clock_slew_pe_array``).
 
 Port timing
 -----------
 
 Every budget is an outside delay against the clock at the register that stands at the mean
-arrival of the table above. In the hand-off constraints of the layout of 454e3df that register
-is named with ``-reference_pin``: ``gen_head[0].u_chain_head.gen_entry[0].value[0]`` for ``core_clk`` and
-``u_request_fifo.gen_entry[0].value[0]`` for ``fab_clk``. The chip must clock the GB's and the
+arrival of the table above. In the hand-off constraints of the layout of c04f721 that register
+is named with ``-reference_pin``: ``u_task_tracker.u_cfg_errors.count[18]`` for ``core_clk`` and
+``u_request_fifo.gen_entry[2].value[0]`` for ``fab_clk``. The chip must clock the GB's and the
 host's registers at that same arrival, or take the difference out of its share.
 
+Note that the project's constraints pick this register each time they are read. The hand-off
+file is written from the routed database without its extracted wires. The top's run reads them
+and picked ``gen_head[2].u_chain_head.cfg_data[19]`` and ``u_request_fifo.gen_entry[0].value[20]``
+instead, and the slacks below are taken against those two. In that run the registers of the
+hand-off file arrive at 687.4 ps and 116.7 ps at SS, which is 6.8 ps earlier and 2.8 ps later
+than the registers it used.
+
 Functional mode (``scan_en`` and ``scan_mode`` at 0), with the worst slack at each port group
-in ``signoff_array_05``:
+in the top's run:
 
 =========================================  ========  ==================  ====  ===================================
 ports                                      clock     max in and out      min   worst slack
 =========================================  ========  ==================  ====  ===================================
-``gb_in_data``, ``gb_in_tag``,             core_clk  470 ps              0 ps  setup +154.1 ps at SS
+``gb_in_data``, ``gb_in_tag``,             core_clk  470 ps              0 ps  setup +141.8 ps at SS
 ``gb_in_valid``, ``gb_out_credit`` (in)                                        (``gb_in_valid[4]`` into x2_y1)
-``gb_out_data``, ``gb_out_tag``,           core_clk  470 ps              0 ps  setup +279.9 ps at SS
-``gb_out_valid``, ``gb_in_credit`` (out)                                       (``gb_in_credit[5]``)
-AHB-Lite inputs                            fab_clk   1,100 ps            0 ps  hold +34.3 ps at SS
-                                                                               (``ahb_hwdata[9]``)
-``ahb_hreadyout``, ``ahb_hresp``,          fab_clk   1,100 ps            0 ps  hold +99.9 ps at SS, +48.8 ps at
+``gb_out_data``, ``gb_out_tag``,           core_clk  470 ps              0 ps  setup +194.3 ps at SS
+``gb_out_valid``, ``gb_in_credit`` (out)                                       (``gb_in_credit[7]``)
+AHB-Lite inputs                            fab_clk   1,100 ps            0 ps  hold +32.8 ps at SS, +15.0 ps at
+                                                                               FF (``ahb_hwdata[15]``)
+``ahb_hreadyout``, ``ahb_hresp``,          fab_clk   1,100 ps            0 ps  hold +91.1 ps at SS, +41.8 ps at
 ``ahb_hrdata``, ``irq`` (out)                                                  FF (``irq``)
 ``scan_in[16:0]``, ``scan_out[16:0]``      core_clk  470 ps              0 ps  no setup check on ``scan_out``
 ``scan_in[17]``, ``scan_out[17]``          fab_clk   1,100 ps            0 ps  no setup check on ``scan_out``
-``core_rst_n``, ``fab_rst_n``              none      at most 1,000 ps    none  recovery +435.3 ps at SS
+``core_rst_n``, ``fab_rst_n``              none      at most 1,000 ps    none  recovery +330.0 ps at SS
                                                      to a synchroniser
 =========================================  ========  ==================  ====  ===================================
 
@@ -172,7 +177,7 @@ cycle at every synchroniser.
 In shift mode both clocks have a 10 ns period, ``scan_en`` and ``scan_mode`` are 1 and both
 resets are held at 1. Every ``scan_in`` and ``scan_out`` has 4,000 ps in and out on its chain's
 clock, and the GB and AHB-Lite ports keep their functional budgets. The worst shift path at SS
-is ``scan_out[12]`` with +297.6 ps (``signoff_array_05``).
+is ``scan_out[12]`` with +229.7 ps.
 
 What the chip must meet at every port, in both modes:
 
@@ -234,8 +239,8 @@ core reset, ``gb_out``      The GB drops every word and credit that arrives in i
 
 The array bench's ``core_reset`` and ``fab_reset`` runs (resets of 1, 2 or 3 and 20 cycles, during
 a read and during a write burst, with an access in the first cycle after the release and GB
-words offered at once) passed in ``signoff_array_05`` on the RTL and on the synthesized and
-final netlists.
+words offered at once) passed in the top's run on the RTL and on the synthesized and final
+netlists.
 
 GB link at the notch
 --------------------
@@ -295,9 +300,13 @@ Scan
 
 Every flip-flop except the reset synchronisers' is a scan flop, and the array has 18 chains.
 Chain 4c + k runs from ``scan_in[4c+k]`` through chain k of each tile in column c, south to
-north, to ``scan_out[4c+k]``. The strip has one chain on each clock. Flop counts come from the
-chain order files of the two layouts (tile chains of 3,925, 3,926, 3,926 and 3,926 flops, a
-total equal to the 15,703 registers of ``signoff_tile_04``).
+north, to ``scan_out[4c+k]``. The strip has one chain on each clock.
+
+Each tile chain covers one of four bands by x. It is stitched after the clock tree is built, in
+the order of the tree, so that the registers behind one clock gate or on one leaf follow each
+other, and it ends near the tile's north edge. Flop counts come from the chain order files of the
+record's build (tile chains of 3,925, 3,926, 3,926 and 3,926 flops, a total equal to the tile's
+15,703 registers).
 
 ==========  =========  ======================================  ===============================  =======
 scan ports  clock      path                                    flops                            inverts
@@ -312,8 +321,9 @@ scan ports  clock      path                                    flops            
 
 * Each flop passes QN to the next SI, because ASAP7's ``SDFHx1`` has no Q output, so a chain
   with an odd number of flops inverts.
-* Every tile chain and both strip chains end on a ``DLLx1`` lockup latch on the chain's
-  clock, which opens on the falling edge. A lockup latch adds no shift cycle.
+* Every tile chain and both strip chains end on a ``DLLx1`` lockup latch, which opens on the
+  falling edge. In the tile the latch takes the leaf clock of the chain's last flop. A lockup
+  latch adds no shift cycle.
 * Both clocks shift at 100 MHz from their pins. The longest chain needs 15,704 shift
   cycles.
 * ``scan_mode`` is 1 in shift. It bypasses the reset synchronisers, so both resets must be
@@ -323,10 +333,15 @@ scan ports  clock      path                                    flops            
   are not timed. ``scan_en`` must settle before the first clock edge after each change.
 * Capture uses the functional clocks and is timed in the functional mode, with ``scan_en`` and
   ``scan_mode`` at 0.
+* The link from one tile's lockup latch to the next tile's ``scan_in`` is a half-cycle path, and
+  at +88.2 ps it is the top's worst setup path at SS. It is timed in the functional mode, because
+  the tile's timing model carries it as an arc from the clock pin, where the case analysis of
+  ``scan_en`` does not reach.
 
-``own_scan_pe_tile`` and ``own_scan_pe_array`` shifted a pattern through every chain of the
-routed netlists of both layouts, with cell models that have no delays (``make own-checks`` on
-the two layouts, as the README lists them).
+``own_scan_pe_tile`` and ``own_scan_pe_array`` shifted a pattern of 96 bits through every chain
+of the routed netlists, with cell models that have no delays. ``own_scan_pe_tile`` also traces
+each tile chain in the routed layout, through its hold and repair buffers, and holds it to the
+leaf order of the tree.
 
 Power
 -----
@@ -361,10 +376,10 @@ to 2,446.7 ns of the run:
 ==================  ==========================================  ======================
 figure              value                                       from
 ==================  ==========================================  ======================
-array power         186.7 mW, about 267 mA, about 2.5 mA for    ``signoff_array_05``
+array power         186.3 mW, about 266 mA, about 2.5 mA for    top's run
                     each VDD pad
-tile power          15.46 mW, about 22 mA                       ``signoff_tile_04``
-top's cells         1.16 mW                                     ``signoff_array_05``
+tile power          15.43 mW, about 22 mA                       tile's run
+top's cells         1.17 mW                                     top's run
 ==================  ==========================================  ======================
 
 The static IR-drop limit of 3% of the supply per rail is shared out between the levels,
@@ -373,14 +388,14 @@ because their drops add:
 ===============================  =====  ====================  ====================  =====================
 level                            share  VDD                   VSS                   from
 ===============================  =====  ====================  ====================  =====================
-top's grid, from the bumps       2.0%   0.61% (4.28 mV)       0.70% (4.89 mV)       ``signoff_array_05``
-tile, from its M6 pins           1.0%   0.31% (2.19 mV)       0.52% (3.65 mV)       ``signoff_tile_04``
-sum                              3.0%   0.93%                 1.22%
+top's grid, from the bumps       2.0%   0.61% (4.27 mV)       0.61% (4.27 mV)       top's run
+tile, from its M6 pins           1.0%   0.30% (2.11 mV)       0.52% (3.61 mV)       tile's run
+sum                              3.0%   0.91%                 1.13%
 ===============================  =====  ====================  ====================  =====================
 
-The top's worst VDD drop is in ``u_tile_x3_y1`` and its worst VSS drop at a clock buffer in the
-strip at (141.7, 8.6). Both analyses are static with ideal supplies at the feed points, so the
-drop above the bumps is the chip's and is not in these figures.
+The top's worst VDD drop is in ``u_tile_x3_y1`` and its worst VSS drop in ``u_tile_x0_y0`` at
+(75.1, 83.2). Both analyses are static with ideal supplies at the feed points, so the drop above
+the bumps is the chip's and is not in these figures.
 
 Hand-off views
 --------------
@@ -410,28 +425,39 @@ The timing models are written with the SS parasitics. One set of RC rules serves
 and the FF extraction, so the two SPEF files of a level hold the same wires. The README says
 which views are built and whether they are signed off.
 
+The views of the layout of c04f721 were read back with ``make views-check`` and
+``make views-timing`` (``runs/views_01.rst``). The 514 tile pins and 574 top pins of the LEF
+files match the GDS, both routed netlists are equivalent to the RTL, and every driver in both
+SPEF files is annotated at both corners (74,379 nets in the tile's file, 10,208 in the top's).
+No path met timing with the tile's model and missed it in flat timing.
+
 What was not checked
 --------------------
 
-* DRC ran on the windows that the sign-off command draws. At the tile, fifteen draws (seeds 0
-  to 13 and 17) on the layout of ad67de3 cover 181 of the 196 windows (record ``signoff_03``).
-  At the top, ``signoff_array_05`` checked 697 of 3,481 windows on the layout of 454e3df. The
-  earlier draws at the top were made on a layout before the channel rows and do not count.
+* DRC ran only on the windows that the sign-off command draws (``runs/drc_windows_01.rst``). On
+  the layout of c04f721 four draws (seeds 0 to 3) cover 111 of the tile's 196 windows, and the
+  top has the 697 of its 3,481 windows that the sign-off of record drew. No drawn window has a
+  judged marker. The other 85 tile windows and 2,784 top windows are unchecked.
 * The flat DRC of the whole merged die was never run.
-* Markers of the rules that stock blocks also break were not judged: 348,813 markers in 17
-  rules at the top (``signoff_array_05``) and 17,387 in 10 rules in the tile's draw of
-  ``signoff_tile_04``.
+* Markers of the rules that stock blocks also break were not judged: 347,957 markers in 18
+  rules at the top and 17,785 in 11 rules in the tile's draw of the sign-off of record.
 * The kit has no LVS deck. Metal and vias were traced to the cells' pins with no device
   extracted, and at the top only to the tile pins.
 * The kit has no antenna rules, so antennas were not checked.
 * The switching activity comes from a simulation without cell delays, so glitch power is left
-  out. The array counts each tile at the 15.46 mW of the lone tile's run. Dynamic IR drop was
+  out. The array counts each tile at the 15.43 mW of the lone tile's run. Dynamic IR drop was
   not analysed.
 * Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0 only, and the scan outputs
   were not compared. The shift simulations have no delays.
 * The crossing check is structural. Gray coding, pulse widths and the stability of the
   crossing data rest on the bench.
 * No run has timed a design with the top's timing models.
+* The tile's timing model was compared with flat timing in the functional mode on ``core_clk``
+  only. On the layout of c04f721 it reads 34.9 ps more setup slack than flat timing on the
+  first scan link into a tile, and 3.6 ps more hold slack into a tile at FF. These differences
+  were not taken apart.
+* The SDC views and the TT Liberty files were not read back.
 * The tile clock pins' arrival at TT was not reported.
-* Hold margins are thin inside the tile: +0.35 ps at FF in ``signoff_tile_04`` and +1.5 ps in
-  flat timing of the whole array at FF (record ``pe_array_clock_02``).
+* Hold inside the tile stays below 10 ps at FF: +9.25 ps in the tile's run and +9.9 ps in
+  flat timing of the whole array (``own_flat_func_FF``).
+* ``signoff run --release`` has not been run at either level.

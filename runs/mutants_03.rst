@@ -201,12 +201,168 @@ slot decode of tile (3, 1) (17), the member offset of routed results at EE3 of t
 channel's reset synchroniser (27), and, among the control mutants, a pop term of EE0's local
 input in tile (1, 3) (92), a member's acknowledgement count in tile (1, 3) (93), the quiet
 counter of tile (1, 2)'s channel-word counter (104) and a context fill pointer's reset in
-tile (1, 0) (108). They have no tests yet.
+tile (1, 0) (108).
+
+Two of the draw's descriptions point at other logic than the mutated netlist changes. There
+mutant 15 inverts the eject bit of the route that a word from the local
+input of (3, 0) takes when it has reached its target, so a word that the engine sends to
+itself loses its route and is dropped. Mutant 27 holds ``scan_mode`` at 1 in the bypass of the
+fab reset synchroniser, so the fab side leaves reset as ``fab_rst_n`` rises and not two
+``fab_clk`` edges later.
+
+Checks for the seed-29 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========  ==========================================  ==================================================  =============
+mutant    fault                                       check                                               now fails
+========  ==========================================  ==================================================  =============
+8         the first drain add of EE0 at (6, 2) sets   ``programs`` phase three: in the first instance     ``programs``
+          a guard bit on an aligned operand           every engine's two BF16 products share an exponent
+                                                      and cancel to 259 / 2048, halfway between two BF16
+                                                      values, which must round to the even one (0x3E02)
+15        a word that (3, 0) sends to itself is       ``streams``, one tree: (3, 0) sends a word to its   ``streams``
+          dropped                                     own context 1, and a second node that waits for it
+                                                      stores it to the GB
+17        a kernel write to slot 2 of tile (3, 1)     ``modes``: a slot that leads no cluster gets two    ``modes``
+          also lands in slot 0                        more instances than the leaders, which must stay
+                                                      idle
+27        the fab side leaves reset two edges early   the handshake wait after each reset keeps two       ``fab_reset``
+                                                      reads queued, so an address phase follows every
+                                                      ERROR at once, and the master fails an OKAY whose
+                                                      address phase came before the handshake could end
+93        the acknowledgement count of node 2 in      ``modes``, acknowledgements: column 1 runs in mode  ``modes``
+          slot 3 of tile (1, 3) flips its low bit on  3, node 2 waits for five GB acknowledgements a
+          every idle cycle (control)                  member, and the last one comes 20 cycles after the
+                                                      other four
+104       tile (1, 2) sends a partial chunk of        ``workload``: in the steady state CHANNEL_WORDS     ``workload``
+          channel words without waiting for 15 quiet  may only rise in full chunks of 63, read twice 512
+          cycles (control)                            cycles apart
+========  ==========================================  ==================================================  =============
+
+First failing lines::
+
+   8    channel 4 tag b1: unexpected word 3e01; expected source 40 next 3e02 (9 left) ...
+   15   one tree: no irq after 3000 cycles, 1 result words missing
+   17   modes 0, 1, 2, 2: no irq after 4000 cycles, 0 result words missing
+   27   transfer 181 to 00000000 answered OKAY, its address phase came before the handshake could end
+   93   acknowledgements, modes 2, 3, 1, 0 with tile (1, 0) in mode 2: no irq after 6000 cycles, 2 result
+        words missing
+   104  CHANNEL_WORDS rose from 474 to 2061 in steady traffic, not in full chunks
+
+Mode 3 had not been run before. The bench treats it as mode 0, as the interface note says, and
+the RTL agrees. ``streams`` also sends a broadcast-coded word from the local port of (2, 6)
+into its own stream buffer ahead of the second stream, which checks the rule for local
+broadcast words but does not reach mutant 92 (see below).
+
+Arguments for the seed-29 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are arguments, not proofs by a tool. Played against a build of the new bench made
+before its last cuts, mutants 6, 23, 92 and 108 each passed all nine runs, and so did 3 and
+21 below.
+
+- 6 (all) resets one port valid bit of tile (0, 2) to 1. The port register is reset by the
+  tile's reset register, the same register that starts the routers' 8-cycle window, and it
+  samples the real ``valid`` at the first edge after that reset ends. The phantom word is
+  therefore seen by a router only while the router is in reset or in the first cycle after
+  it, and a router drops every word in its first 8 cycles out of reset. Its data are never
+  used and no credit is involved.
+- 23 (all) holds the clock enable of one operand-store group of EE2 at (2, 5) at 1. Every
+  entry register of the group keeps its value unless its own load or FU write hits it, so the
+  enable only saves clock power, and no value changes.
+- 92 (control) stops the local input of (2, 6) from popping a word that a unicast grant
+  sends to the stream output. Only broadcast-coded words are routed to the stream output, and
+  the router marks every word with a broadcast tag when it is buffered, local words included.
+  Such words are served by the broadcast grant, and a unicast request needs the mark to be
+  clear, so the unicast grant of the stream output is always 0.
+- 108 (control) keeps the fill pointers of EE3 at (3, 1) through a tile reset. Contexts have
+  no reset value, so a program must write every context that it uses after a reset, and that
+  write returns the fill pointer to 0. A fill pointer left by the reset is therefore never
+  used by a program that keeps the rules.
+
+Not answered
+~~~~~~~~~~~~
+
+- 3 (all) leaves a MAC8 drain at EE2 of (4, 1) out of the prediction of the FU's holding
+  register. It needs a BF16 drain result that meets a MAC8 drain at W, with an ALU result
+  right behind. A legal CAL block can do this (a MACBF, six ALU repeats and then a one-repeat
+  MAC8), so this is not an argument. No test was written for it.
+- 21 (all) adds one to the target column of engine-coded results of EE3 at (7, 1) in modes 0
+  and 3. A self-addressed word from (7, 1), like the one of (3, 0) above, passed with this
+  mutant selected, and we did not find why before this record was written. The word was
+  taken out of the bench again.
+
+Results for the seed-29 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===================  ===================
+draw (seed 29)  general              control
+==============  ===================  ===================
+before          73.3% (22 of 30)     80.0% (16 of 20)
+after           86.7% (26 of 30)     90.0% (18 of 20)
+==============  ===================  ===================
+
+The "after" row counts the survivors that now fail a run, played one at a time against the
+seed-29 netlist with the new bench (``+signoff_mutant=N``, started from all ones as the
+sign-off command starts it). With no mutant selected the nine runs print ``BENCH PASS``. We did
+not repeat the whole mutant check with seed 29, so a mutant that the old bench caught is
+assumed to be caught still.
+
+Bench time for the seed-29 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks add few cycles of their own. The workload's reads of CHANNEL_WORDS fall inside the
+measuring window, and the rounding tie and mode 3 reuse existing instances. The costs are the
+two late acknowledgements in ``modes`` (20 cycles each), the self-addressed word and the
+local broadcast word in ``streams`` (one more transfer and a few chain words), and the read
+still queued when the handshake ends, about 15 cycles after every reset. We took them back
+with these cuts:
+
+- The register checks after power-up and after each core reset are read back to back instead
+  of one after the other.
+- The read left queued by the handshake wait is not waited for.
+- ``bench_reset`` holds both resets for 5 ``fab_clk`` cycles instead of 6, still above the
+  specification's 4.
+- ``withhold`` holds the channels for 100 cycles instead of 120 and releases them 12 cycles
+  apart instead of 15. The SEND words beside the acknowledgements are held for 80 cycles
+  instead of 100.
+- The late slot of ``modes`` gets its private words 20 cycles after the others instead of 30,
+  still more than the 8 arrivals that a count running down on idle cycles would need.
+- ``fab_reset`` reads EXPECTED_NODES again 10 ``fab_clk`` cycles after the handshake instead
+  of 25. Every write answered before the reset is executed before the core side enters ACK,
+  so no write can land after the handshake.
+
+The cycles are the core_clk edges from time 0 to the end of each run, printed by the bench.
+The "before" column comes from the bench of commit 8b13ecd with only that print added, built
+on the RTL, and the "after" column from the RTL runs of ``signoff run signoff/pe_array.toml
+--only design,bench -j 3`` on the new bench.
+
+==========  ======================  ======================
+run         core_clk cycles before  core_clk cycles after
+==========  ======================  ======================
+workload    2,522                   2,525
+channels    2,969                   2,969
+withhold    3,491                   3,459
+fab_reset   1,937                   1,929
+core_reset  2,493                   2,469
+modes       2,901                   2,947
+programs    5,605                   5,607
+turns       2,554                   2,559
+streams     2,763                   2,823
+total       27,235                  27,287
+==========  ======================  ======================
+
+The cuts fell 52 cycles (0.2%) short of the new checks, so the nine runs are slightly longer
+than before. The sign-off run gave ``rtl_simulation_s`` of 36.6 s (load average about 8 on 15
+cores), under the 40 s bar. The last record of this bench measured 49.1 s under a load of 17,
+and an earlier sign-off run of the new bench, before the last cuts (27,355 cycles), took
+42.3 s, so these times move with the load more than with the cycles.
 
 What was not run
 ----------------
 
 - The whole mutant check of the array (``--only mutants``) with seed 17 on the new bench.
-- Tests for the twelve survivors of the seed-29 draw.
+- Tests for survivors 3 and 21 of the seed-29 draw.
+- The whole mutant check of the array with seed 29 on the new bench.
 - Gate-level runs and coverage of the new bench.
 - The lone-word check in rows 1 to 3 of column 0, which would have to run one row at a time.

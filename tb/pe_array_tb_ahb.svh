@@ -217,22 +217,50 @@
       if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
     endtask
 
-    // Reads ID until the slave answers OKAY, which it does once the reset handshake is over
-    task await_handshake(string where, output int errors);
+    // Registers that must all read 0, read back to back
+    task expect_zeros(logic [31:0] addresses [$], string names [$], string where);
+      int ids [$];
       int id;
       ahb_resp_t resp;
       logic [31:0] data;
+      foreach (addresses[k]) begin
+        issue(1'b0, addresses[k], 32'd0, id);
+        ids.push_back(id);
+      end
+      foreach (ids[k]) begin
+        wait_for(ids[k], resp, data);
+        if (resp != RESP_OKAY) fail($sformatf("read of %s %s answered %s", names[k], where, resp.name()));
+        else if (data !== 32'h0) fail($sformatf("%s %s reads %h, expected 0", names[k], where, data));
+      end
+    endtask
+
+    // Reads ID until the slave answers OKAY, which it does once the reset handshake is over.
+    // Two reads are kept queued so that an address phase follows every ERROR answer at once.
+    // The first OKAY then comes in the first cycle that the handshake allows, and an early
+    // end of the handshake meets the address-phase check in the master. The read still queued
+    // at the end is left to finish behind the caller's next transfer.
+    task await_handshake(string where, output int errors);
+      int ids [$];
+      int id;
+      ahb_resp_t resp;
+      logic [31:0] data;
+      bit done;
       errors = 0;
-      for (int attempt = 0; attempt < 100; attempt++) begin
-        issue(1'b0, REG_ID, 32'd0, id);
-        wait_for(id, resp, data);
+      done = 1'b0;
+      for (int attempt = 0; attempt < 100 && !done; attempt++) begin
+        while (ids.size() < 2) begin
+          issue(1'b0, REG_ID, 32'd0, id);
+          ids.push_back(id);
+        end
+        wait_for(ids.pop_front(), resp, data);
         if (resp == RESP_OKAY) begin
           if (data !== ID_VALUE) fail($sformatf("%s: ID reads %h", where, data));
-          return;
+          done = 1'b1;
+        end else begin
+          errors++;
         end
-        errors++;
       end
-      fail($sformatf("%s: slave still answers ERROR after 100 transfers", where));
+      if (!done) fail($sformatf("%s: slave still answers ERROR after 100 transfers", where));
     endtask
 
   endclass

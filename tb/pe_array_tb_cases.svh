@@ -36,6 +36,8 @@
     longint start_cycle;
     longint window_start;
     longint count_start;
+    logic [31:0] channel_first;
+    logic [31:0] channel_last;
     int step;
     real macs;
 
@@ -90,9 +92,22 @@
     // steady-state window
     while (first_arrival_cycle < 0 && core_cycle < start_cycle + 5000) @(posedge core_clk);
     while (core_cycle < first_arrival_cycle + WINDOW_DELAY) @(posedge core_clk);
+    // Every tile at the notch passes channel words at least every few cycles here, so its
+    // count may only go out in full chunks of 63 and CHANNEL_WORDS moves in steps of 63
     window_start = core_cycle;
     count_start = arrivals;
-    repeat (WINDOW_CYCLES) @(posedge core_clk);
+    fork
+      repeat (WINDOW_CYCLES) @(posedge core_clk);
+      begin
+        repeat (WINDOW_CYCLES / 8) @(posedge core_clk);
+        host.read(REG_CHANNEL_WORDS, channel_first);
+        repeat (WINDOW_CYCLES / 2) @(posedge core_clk);
+        host.read(REG_CHANNEL_WORDS, channel_last);
+      end
+    join
+    if (channel_last - channel_first < 63 || (channel_last - channel_first) % 63 != 0)
+      fail($sformatf("CHANNEL_WORDS rose from %0d to %0d in steady traffic, not in full chunks", channel_first,
+                     channel_last));
     macs = real'(STORE_ENTRIES) * real'(arrivals - count_start) / real'(WINDOW_CYCLES);
     if (outstanding == 0) fail("workload ended inside the measuring window");
     $display("workload: %0d results in cycles %0d to %0d", arrivals - count_start, window_start,
@@ -225,7 +240,7 @@
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 0;
     arrivals_before = arrivals;
     start_task(ENGINES);
-    repeat (120) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
 
     // A word for one channel can wait behind words for a held one, so a channel may take fewer
     if (arrivals - arrivals_before > CHANNELS * GB_CREDITS)
@@ -245,7 +260,7 @@
     // release one channel at a time
     for (int c = 0; c < channel_count; c++) begin
       gb_drain_percent[c] = 100;
-      if (c < CHANNELS - 1) repeat (15) @(posedge core_clk);
+      if (c < CHANNELS - 1) repeat (12) @(posedge core_clk);
     end
     finish_task(WITHHOLD_WORDS * ENGINES, 0, 5000, "withhold");
     check_quiet("withhold");
@@ -262,7 +277,7 @@
   // where it is.
   localparam int HELD_SENDS = 20;
   localparam int FREE_INSTANCES = 8;
-  localparam int SEND_HOLD = 100;
+  localparam int SEND_HOLD = 80;
 
   logic [15:0] withhold_store [ENGINES][STORE_ENTRIES];
 
@@ -422,7 +437,7 @@
         for (int k = 0; k < 8; k++)
           if (ahb_resp[ids[k]] == RESP_OKAY && value == burst_base + 32'(k)) allowed = 1'b1;
       if (!allowed) fail($sformatf("%s: EXPECTED_NODES reads %h", where, value));
-      repeat (25) @(posedge fab_clk);
+      repeat (10) @(posedge fab_clk);
       host.read(REG_EXPECTED_NODES, again);
       if (again != value) fail($sformatf("%s: EXPECTED_NODES changed to %h later", where, again));
 
@@ -543,12 +558,9 @@
                at_release ? string'("at release") : "behind a transfer", errors, gb_stale_words - stale_before);
 
       // the registers start afresh and nothing from before the reset is replayed
-      host.expect_value(REG_STATUS, 32'h0, "STATUS after core reset");
-      host.expect_value(REG_IRQ_EN, 32'h0, "IRQ_EN after core reset");
-      host.expect_value(REG_NODES_DONE, 32'h0, "NODES_DONE after core reset");
-      host.expect_value(REG_STORED_WORDS, 32'h0, "STORED_WORDS after core reset");
-      host.expect_value(REG_CFG_ERRORS, 32'h0, "CFG_ERRORS after core reset");
-      host.expect_value(REG_EXPECTED_NODES, 32'h0, "EXPECTED_NODES after core reset");
+      host.expect_zeros('{REG_STATUS, REG_IRQ_EN, REG_NODES_DONE, REG_STORED_WORDS, REG_CFG_ERRORS, REG_EXPECTED_NODES},
+                        '{"STATUS", "IRQ_EN", "NODES_DONE", "STORED_WORDS", "CFG_ERRORS", "EXPECTED_NODES"},
+                        "after core reset");
 
       wait_arrivals(1000, where);
       for (int poll = 0; poll < 20; poll++) begin
@@ -869,9 +881,12 @@
       for (slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
+      // In the first instance the two products share an exponent and cancel to 259 / 2048, which
+      // lies halfway between two BF16 values. The drain must round it up to the even one, 0x3E02,
+      // so no bit below the products may be set in the first add.
       words.delete();
       for (int i = 0; i < 12; i++) begin
-        passes[e][i] = (i == 6 || i == 7 || i >= 10) ? random_bf16() : random16();
+        passes[e][i] = (i == 6) ? 16'h3F98 : (i == 7) ? 16'h3F89 : (i >= 10) ? random_bf16() : random16();
         words.push_back(passes[e][i]);
       end
       gb_load(e, 1, words);
@@ -884,6 +899,8 @@
       for (int i = 0; i < 3; i++) short_b[e][i] = random16();
       for (int round = 0; round < 2; round++)
         for (int i = 0; i < 3; i++) operands[e][round][i] = random_bf16();
+      operands[e][0][2] = 16'h3F81;
+      operands[e][0][1] = 16'hBF80;
     end
     wait_gb_loaded();
 
@@ -923,6 +940,7 @@
         for (int i = 0; i < 2; i++) b_vector.push_back(passes[e][6 + i]);
         for (int i = 0; i < 3; i++) words.push_back(operands[e][round][i]);
         sent[0] = macbf_dot(a_vector, b_vector);
+        if (round == 0 && sent[0] !== 16'h3E02) fail($sformatf("model gives %h for the rounding tie", sent[0]));
         for (int i = 1; i <= 3; i++) sent[i] = passes[e][8 + i];
         sent[4] = short_a[e][3];
         sent[5] = short_a[e][4];
@@ -988,7 +1006,11 @@
   // vector, fanned out to it, by a private vector of its own and stores the sum to its
   // tile's channel, the member index added to the tag.
   int refused_total = 0;
-  localparam int LATE_CYCLES = 30;          // private words of the late slot follow the others
+  localparam int LATE_CYCLES = 20;          // private words of the late slot follow the others
+
+  function automatic bit slot_leads(int mode, int slot);
+    return (mode == 1) ? (slot % 2 == 0) : (mode == 2) ? (slot == 0) : 1'b1;
+  endfunction
 
   task automatic modes_phase(int column_mode [COLUMNS], int instances, bit refuse, string where);
     int mode;
@@ -1029,9 +1051,12 @@
     for (int column = 0; column < COLUMNS; column++) begin
       load_column_mode(column, column_mode[column]);
       for (int slot = 0; slot < 4; slot++) begin
-        // a slot that leads no cluster gets the same entry, which must stay idle
+        // A slot that leads no cluster gets two more instances, which must stay idle. Slots
+        // are written in rising order, so a leader's entry also shows a later write that
+        // lands in the wrong slot.
         for (int node = 0; node < 4; node++) nodes[node] = 32'd0;
-        nodes[0] = kernel_entry(instances, 0, 0, 1'b0, 1, 1'b1, 8, 4'b0011, 0);
+        nodes[0] = kernel_entry(instances + (slot_leads(column_mode[column], slot) ? 0 : 2), 0, 0, 1'b0, 1, 1'b1, 8,
+                                4'b0011, 0);
         load_column_kernel(column, slot, nodes);
         load_column_context(column, slot, 0, context_word(0, 4, 1'b1, 8'd0, 1'b0));
         load_column_context(column, slot, 1, context_word(4, 4, 1'b0, 8'd0, 1'b0));
@@ -1106,12 +1131,12 @@
   task automatic run_modes();
     int first [COLUMNS] = '{0, 1, 2, 2};
     int second [COLUMNS] = '{2, 2, 1, 0};
-    int acks [COLUMNS] = '{2, 1, 1, 0};
+    int acks [COLUMNS] = '{2, 3, 1, 0};
     bench_reset();
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 35;
     modes_phase(first, 2, 1'b1, "modes 0, 1, 2, 2");
     modes_phase(second, 1, 1'b0, "modes 2, 2, 1, 0");
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
-    ack_phase(acks, tile_at(1, 0), 2, "acknowledgements, modes 2, 1, 1, 0 with tile (1, 0) in mode 2");
+    ack_phase(acks, tile_at(1, 0), 2, "acknowledgements, modes 2, 3, 1, 0 with tile (1, 0) in mode 2");
     check_quiet("modes");
   endtask

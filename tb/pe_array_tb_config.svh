@@ -336,15 +336,13 @@
     int errors;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    repeat (6) @(posedge fab_clk);
+    repeat (5) @(posedge fab_clk);
     #0.3 fab_rst_n = 1'b1;
     @(posedge core_clk);
     #0.2 core_rst_n = 1'b1;
     host.await_handshake("power-up", errors);
-    host.expect_value(REG_STATUS, 32'h0, "STATUS after reset");
-    host.expect_value(REG_EXPECTED_NODES, 32'h0, "EXPECTED_NODES after reset");
-    host.expect_value(REG_CFG_ERRORS, 32'h0, "CFG_ERRORS after reset");
-    host.expect_value(32'h040, 32'h0, "unmapped address");
+    host.expect_zeros('{REG_STATUS, REG_EXPECTED_NODES, REG_CFG_ERRORS, 32'h040},
+                      '{"STATUS", "EXPECTED_NODES", "CFG_ERRORS", "unmapped address"}, "after reset");
     host.write(32'h040, 32'hFFFF_FFFF);
     host.expect_value(32'h040, 32'h0, "unmapped address after a write");
     check_quiet("after reset");

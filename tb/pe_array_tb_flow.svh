@@ -277,16 +277,21 @@
   // ACKNOWLEDGEMENTS
   // In every cluster node 2 and node 3 run three instances, and their FLOW blocks each send
   // one identity word per member to the GB. Before every FLOW but the first, node 2 waits for
-  // four acknowledgements per member from the GB and node 3 for two: one from the GB and one
+  // five acknowledgements per member from the GB and node 3 for two: one from the GB and one
   // that each member's own CAL block sends to itself as a routed result. The GB acknowledges
   // the members one at a time, in rising member order before the second FLOW and in falling
   // order before the third, so a FLOW that starts before its last member is acknowledged shows.
+  // A member's last acknowledgement from the GB comes a while after the others, so a FLOW that
+  // starts one acknowledgement early shows as well.
   // Slots that lead no cluster get the same kernel entries, which must stay idle. One tile may
   // run in another mode than its column, which leaves the programs of slot 0 as they are.
   localparam int ACK_INSTANCES = 3;
   localparam int ACK_GAP = 64;                // cycles between acknowledgements, more than an ack-to-FLOW-word delay
   localparam int ACK_GATES = ACK_INSTANCES - 1;
-  localparam int ACK_GB_COUNT [2] = '{4, 1};  // the GB's acknowledgements per member for nodes 2 and 3
+  // Node 2's count is odd and above 4, so every bit of a member's count must step right on
+  // the way down, or the count never reaches 0.
+  localparam int ACK_GB_COUNT [2] = '{5, 1};  // the GB's acknowledgements per member for nodes 2 and 3
+  localparam int ACK_LAST_DELAY = 20;
 
   typedef struct {
     longint due;
@@ -294,6 +299,8 @@
     int     node;
     int     gate;
     int     order;
+    int     count;
+    bit     last;
   } ack_plan_t;
 
   bit        ack_phase_on = 1'b0;
@@ -337,6 +344,16 @@
         plan.node = node;
         plan.gate = round;
         plan.order = order;
+        plan.count = ACK_GB_COUNT[node];
+        plan.last = 1'b1;
+        if (plan.count > 1) begin
+          plan.count--;
+          plan.last = 1'b0;
+          ack_plans.push_back(plan);
+          plan.due += ACK_LAST_DELAY;
+          plan.count = 1;
+          plan.last = 1'b1;
+        end
         ack_plans.push_back(plan);
       end
     end
@@ -356,9 +373,8 @@
         end else begin
           member = (plan.gate == 0) ? plan.order : flow_size[plan.leader] - 1 - plan.order;
           engine = 4 * (plan.leader / 4) + (engine_slot(plan.leader) ^ member);
-          repeat (ACK_GB_COUNT[plan.node])
-            gb_ack((plan.leader / 4) % CHANNELS, engine_x(engine), engine_y(engine), plan.node + 2);
-          if (plan.order == flow_size[plan.leader] - 1) gate_done[plan.leader][plan.node][plan.gate] = 1'b1;
+          repeat (plan.count) gb_ack((plan.leader / 4) % CHANNELS, engine_x(engine), engine_y(engine), plan.node + 2);
+          if (plan.last && plan.order == flow_size[plan.leader] - 1) gate_done[plan.leader][plan.node][plan.gate] = 1'b1;
         end
       end
       ack_plans = later;

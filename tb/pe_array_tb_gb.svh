@@ -26,6 +26,8 @@
   longint       last_arrival_cycle = 0;
   longint       core_cycle = 0;
 
+  final $display("core_clk cycles %0d", core_cycle);
+
   class result_checker;
 
     function void clear();

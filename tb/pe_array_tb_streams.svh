@@ -181,12 +181,30 @@
   // their credits returned. Only channel 7 feeds the tree, and each of its words reaches
   // every engine whose stream enable is set exactly once: each popped word leaves as its own
   // result. A second stream then finds nothing left over in any stream buffer, also at the
-  // engines that had the enable clear.
+  // engines that had the enable clear. Meanwhile engine (3,0) sends a word to its own context
+  // 1, and a second node that waits for that word stores it to the GB.
   localparam int TREE_ADDS = 16;
 
   function automatic bit tree_enabled(int e);
-    return !(e == engine_at(0, 0) || e == engine_at(5, 2) || e == engine_at(2, 6) || e == engine_at(7, 3));
+    return !(e == engine_at(0, 0) || e == engine_at(5, 2) || e == engine_at(2, 6) || e == engine_at(7, 3) ||
+             e == engine_at(3, 0));
   endfunction
+
+  task automatic load_self_word(int e);
+    logic [31:0] instructions [$];
+    logic [31:0] nodes [4];
+    instructions.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, engine_tag(engine_x(e), engine_y(e), 1)));
+    instructions.push_back(instr(OP_SEND, 1'b1, 0, 1'b0, 4, 1'b0, 1'b0, 0, 1'b1, result_tag(e)));
+    instructions.push_back(instr(OP_NOP, 1'b1, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+    load_istore(e, 0, instructions);
+    nodes[0] = kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0);
+    nodes[1] = kernel_entry(1, 2, 0, 1'b0, 1, 1'b1, 1, 4'b0010, 0);
+    nodes[2] = 32'd0;
+    nodes[3] = 32'd0;
+    load_tile_kernel(e / 4, engine_slot(e), nodes);
+    engine_header(CFG_CONTEXT, e, 1, 1, 8'd0);
+    engine_data(e, context_word(4, 1, 1'b0, 8'd0, 1'b0));
+  endtask
 
   task automatic load_stream_adds(int words);
     logic [31:0] instructions [$];
@@ -213,12 +231,19 @@
     logic [15:0] discarded [$];
     logic [15:0] base [$];
     logic [15:0] word [$];
+    logic [31:0] instructions [$];
+    int local_stream;
+    int self_word;
 
+    local_stream = engine_at(2, 6);
+    self_word = engine_at(3, 0);
     placing = 1'b1;
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++)
         load_column_context(column, slot, 0, context_word(0, 1, 1'b0, 8'd0, 1'b0));
     load_stream_adds(TREE_ADDS);
+    load_self_word(self_word);
+    chain_send();
     for (int e = 0; e < engine_count; e++) begin
       base.push_back(random16());
       word.delete();
@@ -234,7 +259,8 @@
         enabled++;
         foreach (stream_words[j]) expect_result(e, base[e] + stream_words[j]);
       end
-    start_task(enabled);
+    expect_result(self_word, 16'(2 * base[self_word]));
+    start_task(enabled + 2);
     for (int channel = 0; channel < 8; channel += 4) begin
       for (int j = 0; j < TREE_ADDS; j++) begin
         discarded.push_back(random16());
@@ -243,19 +269,29 @@
       wait_channel_taken(channel, 400, $sformatf("broadcast on channel %0d", channel));
     end
     offer_stream(7);
-    finish_task(enabled * TREE_ADDS, 0, 3000, "one tree");
+    finish_task(enabled * TREE_ADDS + 1, 0, 3000, "one tree");
     check_quiet("one tree");
 
-    // every engine, the four that had the enable clear included, with the same programs
+    // Every engine, the five that had the enable clear included, with the same programs. Engine
+    // (2,6) first sends twice its base with the broadcast tag, which goes only into its own
+    // stream buffer, and pops it ahead of the stream. The word is there about ten cycles
+    // before the first word down the tree.
     load_uniform_kernels(1, 1);
     for (int e = 0; e < engine_count; e++)
       if (!tree_enabled(e)) load_shift(e, 0, 1'b1);
+    instructions.push_back(instr(OP_ADD, 1'b1, TREE_ADDS - 1, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1, result_tag(self_word)));
+    load_istore(self_word, 0, instructions);
+    instructions.delete();
+    instructions.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, broadcast_tag()));
+    instructions.push_back(instr(OP_ADD, 1'b1, TREE_ADDS, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1, result_tag(local_stream)));
+    load_istore(local_stream, 0, instructions);
     chain_send();
     new_stream(TREE_ADDS);
+    expect_result(local_stream, 16'(3 * base[local_stream]));
     for (int e = 0; e < engine_count; e++) foreach (stream_words[j]) expect_result(e, base[e] + stream_words[j]);
     start_task(ENGINES);
     offer_stream(7);
-    finish_task(ENGINES * TREE_ADDS, 0, 3000, "stream after the discarded words");
+    finish_task(ENGINES * TREE_ADDS + 1, 0, 3000, "stream after the discarded words");
     check_quiet("one tree, second stream");
     placing = 1'b0;
   endtask

@@ -24,19 +24,29 @@ seed   result                            windows drawn in all
 1      PASS, 0 judged markers            73
 2      PASS, 0 judged markers            96
 3      PASS, 0 judged markers            111
+7      PASS, 0 judged markers            133
+11     PASS, 0 judged markers            144
+4      PASS, 0 judged markers            156
+12     PASS, 0 judged markers            163
+5      PASS, 0 judged markers            169
+8      PASS, 0 judged markers            174
+10     PASS, 0 judged markers            176
 =====  ================================  ==================================
 
-The tile has 111 of its 196 windows drawn, every one without a judged marker. The 85 windows
+The tile has 176 of its 196 windows drawn, every one without a judged marker. The 20 windows
 never drawn (column and row of the 14 x 14 grid from the south-west corner) are unchecked::
 
-   0,0 0,1 0,6 0,7 0,8 0,9 0,13 1,0 1,1 1,2 1,5 1,7 1,13 2,0 2,2 2,3 2,6 2,7 2,8 2,9 2,11 2,12 2,13 3,6 3,7 3,9 3,13 4,3 4,9 4,13 5,4 6,0 6,2 6,3 6,5 6,7 6,9 6,11 6,13 7,0 7,1 7,2 7,4 7,5 7,7 7,8 7,13 8,0 8,1 8,3 8,4 8,6 8,7 8,10 8,12 9,0 9,7 9,8 9,11 10,1 10,2 10,4 10,6 10,7 10,10 10,11 10,13 11,0 11,6 11,7 11,8 11,10 11,13 12,1 12,6 12,8 12,12 12,13 13,3 13,5 13,6 13,8 13,11 13,12 13,13
+   0,1 1,5 2,11 3,6 3,13 6,5 6,13 7,1 7,2 7,13 8,3 8,6 8,7 10,4 10,11 11,0 11,6 11,13 13,6 13,13
 
-Further draws (seeds 4, 5, 7, 8, 11 and 12 first) were running when this record was written.
+The draws ran at two or three cores each, three at a time, and took 22 to 55 minutes each. On
+the earlier tile, seeds 6, 9, 13 and 17 drew some of these 20 windows; they were not run again
+here, because the draws were stopped ahead of the last CI run of this state.
 
 Top
 ---
 
 The top has the 697 windows of the sign-off of record drawn, without a judged marker. A draw with
-seed 1 was running when this record was written. The other 2,784 windows are unchecked.
+seed 1 at six cores had judged 213 of its 697 windows after 70 minutes and was stopped, since it
+could not end in the time left; it is not counted. The other 2,784 windows are unchecked.
 
 No window is waived. A window that no run drew is unchecked.

@@ -31,16 +31,17 @@ seed   result                            windows drawn in all
 5      PASS, 0 judged markers            169
 8      PASS, 0 judged markers            174
 10     PASS, 0 judged markers            176
+6      PASS, 0 judged markers            179
+17     PASS, 0 judged markers            181
 =====  ================================  ==================================
 
-The tile has 176 of its 196 windows drawn, every one without a judged marker. The 20 windows
+The tile has 181 of its 196 windows drawn, every one without a judged marker. The 15 windows
 never drawn (column and row of the 14 x 14 grid from the south-west corner) are unchecked::
 
-   0,1 1,5 2,11 3,6 3,13 6,5 6,13 7,1 7,2 7,13 8,3 8,6 8,7 10,4 10,11 11,0 11,6 11,13 13,6 13,13
+   0,1 2,11 3,13 6,13 7,1 7,2 7,13 8,3 8,6 10,4 10,11 11,0 11,13 13,6 13,13
 
-The draws ran at two or three cores each, three at a time, and took 22 to 55 minutes each. On
-the earlier tile, seeds 6, 9, 13 and 17 drew some of these 20 windows; they were not run again
-here, because the draws were stopped ahead of the last CI run of this state.
+The draws ran at two or three cores each, up to three at a time, and took 21 to 55 minutes each.
+On the earlier tile, seeds 9 and 13 drew three of these 15 windows; they were not run again here.
 
 Top
 ---

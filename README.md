@@ -53,9 +53,9 @@ the default one, and the further DRC windows, are `--only` runs named in the las
 | control outputs after reset, four states | none unknown | none unknown at either level | `own_reset_x` |
 | routed netlists against the RTL | equivalent | tile and top (tiles as boxes) equivalent | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
 | mutants caught, tile | 85% and 70% | 100% and 95.0% (default draw); seed 17: 96.7% and 100%; seed 29: 100% and 100% | tile run; `runs/mutants_02.rst`, `runs/mutants_04.rst` |
-| mutants caught, array | 85% and 70% | 96.7% and 95.0% (default draw); seed 17 and a new draw: seed 17: 22 of 30 and 14 of 20 before its tests, eight of its survivors now fail a run and six are argued (the draw was not run again); seed 29: 73.3% and 80.0%, below the bar, no tests yet | top run; `runs/mutants_03.rst` |
+| mutants caught, array | 85% and 70% | 96.7% and 95.0% (default draw; 96.7% and 90.0% with the bench of the present commit, CI run of a44217a); seed 17: 22 of 30 and 14 of 20 before its tests, eight of its survivors now fail a run and six are argued (the draw was not run again); seed 29: 73.3% and 80.0% before its tests, six survivors now fail a run, four are argued, two open | top run; `runs/mutants_03.rst` |
 | coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | both runs |
-| DRC | no judged marker | 0 on every window drawn: tile 111 of 196, top 697 of 3,481 | both runs, `runs/drc_windows_01.rst` |
+| DRC | no judged marker | 0 on every window drawn: tile 181 of 196, top 697 of 3,481 | both runs, `runs/drc_windows_01.rst` |
 | hold cells in the tile | fewer than 2,000 (aim) | 3,102 | `runs/pe_tile_hold_01.rst` |
 | power, workload at TT | reported | tile 15.43 mW; array 186.3 mW | both runs |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from one `make signoff` on c04f721 | `runs/signoff_04.rst` |
@@ -81,20 +81,26 @@ Closed:
   both routed netlists against the RTL, every SPEF net annotated, the tile's Liberty against flat
   timing (`runs/views_01.rst`). `doc/integration.rst` gives the chip team the outline, pins, port
   timing, clocks, resets, GB link, AHB-Lite, scan, power and the views.
-- Bench strength: tests for the survivors of the tile's seed-17 and seed-29 draws (`runs/mutants_02.rst`,
-  `runs/mutants_04.rst`) and of the array's seed-17 draw (`runs/mutants_03.rst`); `turns`
+- Bench strength: tests for the survivors of the tile's seed-17 and seed-29 draws
+  (`runs/mutants_02.rst`, `runs/mutants_04.rst`) and of the array's seed-17 and seed-29 draws
+  (`runs/mutants_03.rst`); `turns`
   reports the DR-17 copy as a hang, a DR-21 copy puts one code on two crossing trees, and
   `make seeded-faults` keeps both copies (`runs/review_cases_02.rst`).
 - The specification gives both levels' cells by unit at synthesis and those that layout adds, and
   plans the tile at 65,000 cells in place of the first estimate of 30,000.
 
-Open (the first five stand in `signoff/pending` with their figures; no check of the sign-off command fails):
+Open (the first six stand in `signoff/pending` with their figures; no check of the sign-off command fails):
 
-- DRC covers only the windows that the runs drew on the layout of c04f721: at the tile 111 of
-  196 windows (seeds 0 to 3), at the top 697 of 3,481 (seed 0), all without a judged marker.
+- DRC covers only the windows that the runs drew on the layout of c04f721: at the tile 181 of
+  196 windows (thirteen seeds), at the top 697 of 3,481 (seed 0), all without a judged marker.
   The rest of each die is unchecked (`runs/drc_windows_01.rst`).
+- The array bench of the present commit lets control mutant 91 of the default draw survive, which
+  the sign-off of record caught. Commit 75933f5 added the seed-29 checks and shortened waits to
+  pay for them; which of its changes lost 91 was not looked for, and 91 has no test yet. The
+  default draw stays at 96.7% and 90.0%, above the bars (CI run of a44217a).
 - The array's third mutant draw (seed 29) caught 73.3% of the general mutants, below the 85% bar,
-  and 80.0% of the control ones; its twelve survivors have no tests yet (`runs/mutants_03.rst`).
+  and 80.0% of the control ones. Six of its survivors now fail a run and four are argued; 3 and
+  21 have no test, and the draw was not run again (`runs/mutants_03.rst`).
   The seed-17 draw was not run again after its tests; counting its survivors alone it now catches
   86.7% and 90.0%.
 - The tile has 3,102 hold cells against an aim of fewer than 2,000: 1,185 pay the 60 ps input
@@ -103,8 +109,9 @@ Open (the first five stand in `signoff/pending` with their figures; no check of 
 - The tile's clock skew is 68.6 ps (59.7 before): the branches behind the larger clock gates of
   the function units come 8 to 17 ps late and the schedulers' small gates 11 to 20 ps early. It
   was analysed, not reduced.
-- The array bench took 44 s in the sign-off of record, over the plan's 40 s; the new checks
-  kept its cycle count about level, and on this loaded machine its time was not measured apart.
+- The array bench took 44 s in the sign-off of record, over the plan's 40 s, on a loaded machine;
+  the new checks kept its cycle count level (27,235 to 27,287 core clock cycles) and one later
+  run took 36.6 s, but no run of the final bench on an idle machine was recorded.
 - Release bars: `signoff run --release` has not been run to its end on the layouts of record at
   either level (a tile run was stopped to free the machine), and release 1.0 is not made.
 - The plan's clock trunk to the inner corner of the L is not built. With the clock port on the
@@ -132,7 +139,7 @@ Open (the first five stand in `signoff/pending` with their figures; no check of 
 | `make seeded-faults` | the review cases' seeded faults, each caught by its bench run |
 | `make model`, `make model-check` | the link-protocol models (needs `rumur`); the reference model's arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit 2d06ff3, with an empty home folder, passed in 2,370 s on a loaded machine; later commits change documents and the list of open items only). It runs `signoff lock`, the
+The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit a44217a, with an empty home folder, passed in 1,200 s; later commits change documents and the list of open items only). It runs `signoff lock`, the
 model's self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks on both levels, and the flow of both levels through global placement with the floorplan
 and scan checks (the tile through routing first, since the top is placed against the tile's

@@ -84,7 +84,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/sta
         cts-pe_tile groute-pe_tile route-pe_tile eco-pe_tile final-pe_tile gds-pe_tile \
         synth-pe_array floorplan-pe_array place-pe_array check-pe_array early-pe_array flow-ci \
         cts-pe_array groute-pe_array route-pe_array eco-pe_array final-pe_array gds-pe_array abstract-pe_array equiv-pe_array \
-        views-pe_tile views-pe_array views signoff \
+        views-pe_tile views-pe_array views signoff release \
         picture-pe_tile picture-pe_array
 FORCE:
 
@@ -374,7 +374,8 @@ views: views-pe_tile views-pe_array
 # Every level from its sources to GDS, ECOs included, a whole sign-off run of each with its figures
 # recorded in runs/signoff.csv, then the project's own checks, which OWN_CHECKS names and which read
 # the routed files named here, and the equivalence proofs of both routed netlists. Every part runs
-# even when an earlier one fails, and the target fails if any did.
+# even when an earlier one fails, and the target fails if any did, or if a run's verdict is not
+# SIGNOFF PASS (an OPEN verdict exits 0).
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 12
 OWN_CHECK_FILES = TILE_ROUTED_DB=$(TILE_DIR)/6_final.odb TILE_ROUTED_NETLIST=$(TILE_DIR)/6_final.v \
@@ -388,12 +389,35 @@ signoff: views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; \
 	  tail -40 $(SIGNOFF_DIR)/$$level.log; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q "^SIGNOFF PASS" || { echo "failed: $$level is not SIGNOFF PASS"; status=1; }; \
 	done; \
 	if [ -z "$(OWN_CHECKS)" ]; then echo "failed: OWN_CHECKS names no check"; status=1; \
 	else $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS)" $(OWN_CHECK_FILES) || status=1; fi; \
 	$(MAKE) --no-print-directory equiv-routed-pe_tile || status=1; \
 	$(MAKE) --no-print-directory equiv-pe_array || status=1; \
 	exit $$status
+
+# RELEASE BARS
+# signoff run --release of both levels, side by side, on the routed layouts and views in the build
+# folder, each in a folder of its own. Run it after make signoff on the same layouts: the top's
+# levels check reads the tile's whole run that make signoff leaves in $(SIGNOFF_DIR)/pe_tile. Both
+# runs are tried, and the target fails unless both end in SIGNOFF PASS.
+RELEASE_DIR := $(BUILD_DIR)/release
+RELEASE_JOBS ?= 6
+
+release: views
+	@test -f $(SIGNOFF_DIR)/pe_tile/report.json || \
+	  { echo "failed: no tile run in $(SIGNOFF_DIR)/pe_tile; run make signoff first"; exit 1; }
+	@mkdir -p $(RELEASE_DIR)
+	@for level in $(LEVELS); do \
+	  ( signoff run signoff/$$level.toml --release -j $(RELEASE_JOBS) --out $(RELEASE_DIR)/$$level \
+	      > $(RELEASE_DIR)/$$level.log 2>&1; echo $$? > $(RELEASE_DIR)/$$level.status ) & \
+	done; wait; \
+	status=0; for level in $(LEVELS); do \
+	  tail -40 $(RELEASE_DIR)/$$level.log; \
+	  [ "$$(cat $(RELEASE_DIR)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	  tail -1 $(RELEASE_DIR)/$$level.log | grep -q "^SIGNOFF PASS" || { echo "failed: $$level is not SIGNOFF PASS"; status=1; }; \
+	done; exit $$status
 
 # PE_ARRAY: FLOORPLAN AND SCAN CHECK
 check-pe_array: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_DIR)/3_place.odb

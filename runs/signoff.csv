@@ -1,8 +1,8 @@
 name,figure,value
 pe_array,bench_cycles,1435
 pe_array,bench_macs_per_cycle,48
-pe_array,bench_window_end_ns,2446.7
-pe_array,bench_window_start_ns,1242
+pe_array,bench_window_end_ns,2398.5
+pe_array,bench_window_start_ns,1193.7
 pe_array,cell_area_um2,1019.01
 pe_array,core_area_um2,343521
 pe_array,die_area_um2,343521

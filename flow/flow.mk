@@ -401,16 +401,19 @@ signoff: views
 # signoff run --release of both levels, side by side, on the routed layouts and views in the build
 # folder, each in a folder of its own. Run it after make signoff on the same layouts: the top's
 # levels check reads the tile's whole run that make signoff leaves in $(SIGNOFF_DIR)/pe_tile. Both
-# runs are tried, and the target fails unless both end in SIGNOFF PASS.
+# runs are tried, and the target fails unless both end in SIGNOFF PASS. RELEASE_TILE_JOBS gives the
+# tile's run fewer jobs, since the top's is the longer.
 RELEASE_DIR := $(BUILD_DIR)/release
 RELEASE_JOBS ?= 6
+RELEASE_TILE_JOBS ?= $(RELEASE_JOBS)
 
 release: views
 	@test -f $(SIGNOFF_DIR)/pe_tile/report.json || \
 	  { echo "failed: no tile run in $(SIGNOFF_DIR)/pe_tile; run make signoff first"; exit 1; }
 	@mkdir -p $(RELEASE_DIR)
 	@for level in $(LEVELS); do \
-	  ( signoff run signoff/$$level.toml --release -j $(RELEASE_JOBS) --out $(RELEASE_DIR)/$$level \
+	  jobs=$(RELEASE_JOBS); [ $$level = pe_tile ] && jobs=$(RELEASE_TILE_JOBS); \
+	  ( signoff run signoff/$$level.toml --release -j $$jobs --out $(RELEASE_DIR)/$$level \
 	      > $(RELEASE_DIR)/$$level.log 2>&1; echo $$? > $(RELEASE_DIR)/$$level.status ) & \
 	done; wait; \
 	status=0; for level in $(LEVELS); do \

@@ -366,3 +366,115 @@ What was not run
 - The whole mutant check of the array with seed 29 on the new bench.
 - Gate-level runs and coverage of the new bench.
 - The lone-word check in rows 1 to 3 of column 0, which would have to run one row at a time.
+
+Control mutant 91 and the open seed-29 survivors
+------------------------------------------------
+
+The CI run of commit a44217a caught every mutant of the default draw but general mutant 12
+and control mutants 90 and 91 (96.7% and 90.0%). The sign-off of record (c04f721) had caught
+91. It holds the FLOW-start load of EE3's acknowledgement count for node 3 in scheduler 2 of
+tile (1, 2), so that EE3 never holds back a FLOW of that node. Only a tile in mode 1 reads EE3
+there. Commit 75933f5 moved column 1 of the acknowledgement case in ``modes`` from mode 1 to
+mode 3, to reach mutant 93 of the seed-29 draw, and from then on no pair in column 1 had a
+FLOW that waits for acknowledgements. We take that change to be what lost 91, because 91
+fails again once tile (1, 2) runs in mode 1 there. The bench of c04f721 was not run against
+it. Mutants 3 and 21 of the seed-29 draw had no test (see Not answered). We wrote a check for
+each, inside the nine runs, and the RTL is unchanged.
+
+=======  ==========================================  ================================================  ============
+mutant   fault                                       check                                             now fails
+=======  ==========================================  ================================================  ============
+91       EE3's acknowledgement count of node 3 in    ``modes``, acknowledgements: tile (1, 2) runs in  ``modes``
+         slot 2 of tile (1, 2) is not loaded when    mode 1 inside the mode-3 column, so the FLOW
+         FLOW starts (control, default draw)         blocks of slot 2 there also wait for EE3, which
+                                                     the GB acknowledges 64 cycles after EE2
+3        a MAC8 drain issued at EE2 of (4, 1) is     ``programs`` phase four: node 2 runs two single   ``programs``
+         left out of the prediction of the FU's      BF16 products to the GB, a six-repeat MAC8 whose
+         holding register (seed 29)                  drain meets the first product's drain at W, and
+                                                     an ADD right behind it, which meets the second
+                                                     one while the first is held
+21       routed results of EE3 at (7, 1) for an      ``streams``, one tree: (7, 1) sends a routed      ``streams``
+         engine go one column east in modes 0 and    result to its own context 1, as (3, 0) does, and
+         3, from 7 round to 0 (seed 29)              a second node stores it to the GB
+=======  ==========================================  ================================================  ============
+
+First failing lines::
+
+   91   node 3 of engine 27 ran FLOW 1 before every member of its cluster was acknowledged
+   3    channel 2 tag 99: unexpected word 4395; expected source 34 next 1d50 (16 left) source 38
+        next efae (16 left) source 138 next 3e90 (2 left)
+   21   tag b1 places 70d7 at engine (0,1) column 0, which holds 1d00
+
+For 3 the MAC8 and the ADD write entries 14 and 15 of the store, which node 3 doubles and
+sends with the rest, so they add no words on the channels. With the mutant the ADD issues in
+the cycle after the MAC8 drain, the second product overwrites the first in the holding
+register, and the GB gets the second product where the first is due. For 21 the word of
+(7, 1) goes to (0, 1) instead, and the first failing line is a wrong stream sum of (0, 1).
+
+Each survivor was first played against its own draw's mutated netlist (``+signoff_mutant=N``,
+from all ones as the sign-off command starts it), with the bench built from the new sources.
+With no mutant selected (``+signoff_mutant=150``) the nine runs print ``BENCH PASS`` on the
+seed-29 netlist. Then the whole mutant check ran on the new bench for both draws,
+``signoff run signoff/pe_array.toml --only mutants -j 2`` (2,253 s) and the same with
+``--seed 29`` (2,279 s), which drew the same mutants as before::
+
+   default  all      pass  96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   default  control  pass  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   seed 29  all      pass  93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   seed 29  control  pass  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+==============  ===================  ===================
+draw            general              control
+==============  ===================  ===================
+default before  96.7% (29 of 30)     90.0% (18 of 20)
+default after   96.7% (29 of 30)     95.0% (19 of 20)
+seed 29 before  86.7% (26 of 30)     90.0% (18 of 20)
+seed 29 after   93.3% (28 of 30)     90.0% (18 of 20)
+==============  ===================  ===================
+
+The seed-29 "before" row is the count of the section above, on survivors played one at a time.
+The survivors now are 12 and 90 of the default draw and 6, 23, 92 and 108 of the seed-29 draw,
+the last four argued above. Every mutant that either draw caught before is caught again.
+
+Bench time for these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks cost about 100 core_clk cycles: 32 more chain words and a node of nine issue
+cycles ahead of node 3 in phase four, and a few chain words for (7, 1) in ``streams``. The
+mode-1 tile costs one chain word, because the clusters of four in column 0 set the length of
+that case. We took the cycles back in ``chain_send``. Its wait of 20 cycles after the last
+CFG_PUSH keeps operand words from the GB behind the CONTEXT words still in a column FIFO.
+Where the caller starts a task before any operand goes in through the GB, START follows the
+words through the same FIFOs, so those 17 calls now skip the wait.
+
+The cycles are the core_clk edges of each run as the bench prints them. The "before" column
+comes from the RTL runs of the CI run of a44217a, whose bench equals that of 75933f5, and the
+"after" column from ``signoff run signoff/pe_array.toml --only design,bench -j 2`` on the new
+bench:
+
+==========  ======================  ======================
+run         core_clk cycles before  core_clk cycles after
+==========  ======================  ======================
+workload    2,525                   2,525
+channels    2,969                   2,947
+withhold    3,459                   3,420
+fab_reset   1,929                   1,895
+core_reset  2,469                   2,469
+modes       2,947                   2,908
+programs    5,607                   5,641
+turns       2,559                   2,474
+streams     2,823                   2,763
+total       27,287                  27,042
+==========  ======================  ======================
+
+The nine runs are 245 cycles (0.9%) shorter than before. ``rtl_simulation_s`` was 42.5 s in
+the CI run and 43.9 s in ours, under a load average of about 16 on 15 cores, and the sign-off
+command noted ``the runs took 44 s in all``. The 40 s bar is still missed on this loaded
+machine, as the pending row for the bench time says.
+
+What was not run for these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The seed-17 draw on the new bench.
+- Tests for mutants 12 and 90 of the default draw, which stay argued in ``runs/mutants_01.rst``.
+- Gate-level runs and coverage of the new bench.

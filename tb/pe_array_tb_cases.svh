@@ -303,7 +303,7 @@
         load_column_context(column, slot, 3,
                             context_word(15, 1, 1'b0, engine_tag(2 * column + slot % 2, slot / 2, 3), 1'b1));
       end
-    chain_send();
+    chain_send(1'b0);
     for (int e = 0; e < engine_count; e++)
       for (int i = 0; i < HELD_SENDS; i++) expect_column_result(e, withhold_store[e][i % STORE_ENTRIES]);
 
@@ -771,7 +771,7 @@
       load_column_mode(column, (column == 3) ? 3 : 0);
       for (int slot = 0; slot < 4; slot++) load_column_kernel(column, slot, nodes);
     end
-    chain_send();
+    chain_send(1'b0);
     start_task(ENGINES);
     finish_task(8 * ENGINES, 0, 5000, "programs, phase two");
     run_store_phase();
@@ -820,7 +820,7 @@
     nodes[2] = 32'd0;
     nodes[3] = 32'd0;
     for (column = 0; column < COLUMNS; column++) load_column_kernel(column, 0, nodes);
-    chain_send();
+    chain_send(1'b0);
     start_task(2 * tile_count);
     finish_task(4 * ENGINES, 0, 3000, "results routed to engines");
   endtask
@@ -969,36 +969,67 @@
   // Phase four: every engine doubles each entry of its store through the FU write port, one
   // repeat an entry, and its ST block sends the whole store back, starting with the entry
   // that the last repeat wrote. The node is node 3, the last one a scheduler picks.
+  // Node 2 goes first: two single BF16 products to the GB, then a MAC8 whose drain meets the
+  // first product's drain at W, and an ADD right behind it, which meets the second product's
+  // drain while the first still waits in the holding register. The FU must hold that ADD
+  // back, or a product is lost. The MAC8 and the ADD write entries 14 and 15, which node 3
+  // doubles and sends with the rest. The products reuse the instructions that phase three
+  // left in entries 2 and 3, which saves chain words.
   task automatic run_store_writes();
     logic [15:0] values [$];
+    logic [15:0] a_vector [$];
+    logic [15:0] b_vector [$];
     logic [31:0] instructions [$];
     logic [31:0] nodes [4];
     logic [7:0] tag;
 
-    for (int node = 0; node < 4; node++)
-      nodes[node] = (node == 3) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;
+    nodes[0] = 32'd0;
+    nodes[1] = 32'd0;
+    nodes[2] = kernel_entry(1, 2, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0);
+    nodes[3] = kernel_entry(1, 6, 0, 1'b0, 7, 1'b1, 0, 4'b0000, 0);
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++) begin
         tag = gb_tag(column_channel(column, slot), column_tag(column, slot));
         instructions.delete();
+        instructions.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 6, 1'b0, 1'b0, 6, 1'b1, tag));
+        instructions.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 7, 1'b0, 1'b0, 7, 1'b1, tag));
+        instructions.push_back(instr(OP_MAC8, 1'b0, 5, 1'b1, 0, 1'b0, 1'b0, 8, 1'b0, 8'd14));
+        instructions.push_back(instr(OP_ADD, 1'b1, 0, 1'b0, 10, 1'b0, 1'b0, 11, 1'b0, 8'd15));
         instructions.push_back(instr(OP_ADD, 1'b1, STORE_ENTRIES - 1, 1'b1, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
         instructions.push_back(instr(OP_SEND, 1'b1, STORE_ENTRIES - 1, 1'b0, STORE_ENTRIES - 1, 1'b0, 1'b0, 0,
                                      1'b1, tag));
-        load_column_istore(column, slot, instructions);
+        load_column_istore(column, slot, instructions, 2);
         load_column_context(column, slot, 0, context_word(0, STORE_ENTRIES, 1'b0, 8'd0, 1'b0));
         load_column_kernel(column, slot, nodes);
       end
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       values.delete();
-      for (int i = 0; i < STORE_ENTRIES; i++) values.push_back(random16());
+      for (int i = 0; i < STORE_ENTRIES; i++) values.push_back((i == 6 || i == 7) ? random_bf16() : random16());
+      gb_load(e, 0, values);
+
+      // node 2
+      tag = gb_tag(column_channel(tile_column(e / 4), engine_slot(e)), column_tag(tile_column(e / 4), engine_slot(e)));
+      for (int k = 0; k < 2; k++) begin
+        a_vector.delete();
+        a_vector.push_back(values[6 + k]);
+        results.expect_word(2 * ENGINES + CHANNELS + e, tag, macbf_dot(a_vector, a_vector));
+      end
+      a_vector.delete();
+      b_vector.delete();
+      for (int i = 0; i < 6; i++) begin
+        a_vector.push_back(values[i]);
+        b_vector.push_back(values[8 + i]);
+      end
+      values[14] = mac8_dot(a_vector, b_vector, 5'(engine_slot(e)));
+      values[15] = values[10] + values[11];
+
       for (int i = 0; i < STORE_ENTRIES; i++)
         expect_column_result(e, 16'(2 * values[(i + STORE_ENTRIES - 1) % STORE_ENTRIES]));
-      gb_load(e, 0, values);
     end
     wait_gb_loaded();
-    start_task(ENGINES);
-    finish_task(STORE_ENTRIES * ENGINES, 0, 5000, "programs, phase four");
+    start_task(2 * ENGINES);
+    finish_task((STORE_ENTRIES + 2) * ENGINES, 0, 5000, "programs, phase four");
   endtask
 
   // MODES
@@ -1063,7 +1094,7 @@
         load_column_shift(column, slot, column + 1);
       end
     end
-    chain_send();
+    chain_send(1'b0);
     start_task(leaders);
 
     // Every tile now has nodes waiting for operands, so each of these transfers is refused
@@ -1132,11 +1163,17 @@
     int first [COLUMNS] = '{0, 1, 2, 2};
     int second [COLUMNS] = '{2, 2, 1, 0};
     int acks [COLUMNS] = '{2, 3, 1, 0};
+    int ack_tiles [12];
     bench_reset();
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 35;
     modes_phase(first, 2, 1'b1, "modes 0, 1, 2, 2");
     modes_phase(second, 1, 1'b0, "modes 2, 2, 1, 0");
     for (int c = 0; c < channel_count; c++) gb_drain_percent[c] = 100;
-    ack_phase(acks, tile_at(1, 0), 2, "acknowledgements, modes 2, 3, 1, 0 with tile (1, 0) in mode 2");
+    // Tile (1, 2) runs in mode 1 inside the mode-3 column, so there the FLOW blocks of slot 2
+    // also wait for EE3
+    for (int tile = 0; tile < tile_count; tile++) ack_tiles[tile] = acks[tile_column(tile)];
+    ack_tiles[tile_at(1, 0)] = 2;
+    ack_tiles[tile_at(1, 2)] = 1;
+    ack_phase(acks, ack_tiles, "acknowledgements, modes 2, 3, 1, 0 with tiles (1, 0) and (1, 2) in modes 2 and 1");
     check_quiet("modes");
   endtask

@@ -24,7 +24,7 @@
     chain_add(column, chain_header(kind, 0, 1'b1, slot, index, count, immediate));
   endfunction
 
-  task automatic chain_send();
+  task automatic chain_send(bit settle = 1'b1);
     int ids [$];
     int id;
     bit more;
@@ -44,8 +44,10 @@
       host.wait_for(ids[i], resp, rdata);
       if (resp != RESP_OKAY) fail($sformatf("CFG_PUSH answered %s", resp.name()));
     end
-    // Operand words through the GB must not overtake the CONTEXT words still in a column FIFO
-    repeat (20) @(posedge core_clk);
+    // Operand words through the GB must not overtake the CONTEXT words still in a column FIFO.
+    // A caller that starts a task next skips the wait, because START follows the words through
+    // the same FIFOs and no operand goes in before it.
+    if (settle) repeat (20) @(posedge core_clk);
   endtask
 
   // WRITTEN STATE

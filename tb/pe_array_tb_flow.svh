@@ -153,7 +153,7 @@
       end
       count[y] = tag_arrivals[tag];
     end
-    chain_send();
+    chain_send(1'b0);
     start_task(10);
 
     for (int step = 0; step < 2; step++) begin
@@ -283,8 +283,9 @@
   // order before the third, so a FLOW that starts before its last member is acknowledged shows.
   // A member's last acknowledgement from the GB comes a while after the others, so a FLOW that
   // starts one acknowledgement early shows as well.
-  // Slots that lead no cluster get the same kernel entries, which must stay idle. One tile may
-  // run in another mode than its column, which leaves the programs of slot 0 as they are.
+  // Slots that lead no cluster get the same kernel entries, which must stay idle. A tile may run
+  // in another mode than its column when its leader slots also lead there, so the column's
+  // programs serve it unchanged.
   localparam int ACK_INSTANCES = 3;
   localparam int ACK_GAP = 64;                // cycles between acknowledgements, more than an ack-to-FLOW-word delay
   localparam int ACK_GATES = ACK_INSTANCES - 1;
@@ -381,7 +382,7 @@
     end
   end
 
-  task automatic ack_phase(int column_mode [COLUMNS], int other_tile, int other_mode, string where);
+  task automatic ack_phase(int column_mode [COLUMNS], int tile_mode [12], string where);
     int mode;
     int leader_slot;
     int leaders;
@@ -428,13 +429,14 @@
         load_column_istore(column, slot, instructions);
       end
     end
-    load_tile_mode(other_tile, other_mode);
+    for (int tile = 0; tile < tile_count; tile++)
+      if (tile_mode[tile] != column_mode[tile_column(tile)]) load_tile_mode(tile, tile_mode[tile]);
     chain_send();
 
     // Identity words and each member's own acknowledgement target go in through the GB
     for (int e = 0; e < engine_count; e++) begin
       column = tile_column(e / 4);
-      mode = (e / 4 == other_tile) ? other_mode : column_mode[column];
+      mode = tile_mode[e / 4];
       leader_slot = (mode == 1) ? (engine_slot(e) & 2) : (mode == 2) ? 0 : engine_slot(e);
       flow_leader[e] = 4 * (e / 4) + leader_slot;
       flow_size[flow_leader[e]]++;
@@ -494,7 +496,7 @@
     words.push_back(ack_data(1, 7, 2));
     words.push_back(16'd0);
     load_opstore(engine, 0, words);
-    chain_send();
+    chain_send(1'b0);
 
     results.expect_word(engine, result_tag(engine), identity);
     results.expect_word(engine, result_tag(engine), identity);
@@ -536,7 +538,7 @@
         nodes[node] = (node == 0) ? kernel_entry(1, 0, 0, 1'b0, 1, 1'b1, 0, 4'b0000, 0) : 32'd0;
       load_tile_kernel(tile, slot, nodes);
     end
-    chain_send();
+    chain_send(1'b0);
 
     nominal_ns = core_period_ns;
     core_period_ns = SLOW_CORE_NS;
@@ -551,7 +553,7 @@
       end
       load_opstore(engine, 0, words);
     end
-    chain_send();
+    chain_send(1'b0);
     for (int k = 0; k < 8; k++) host.issue(1'b1, REG_EXPECTED_NODES, 32'h0003_0000 + 32'(k), ids[k]);
     for (int k = 0; k < 8; k++) begin
       host.wait_for(ids[k], resp, rdata);

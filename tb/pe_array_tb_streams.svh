@@ -85,7 +85,7 @@
       nodes[node] = (node == 0) ? kernel_entry(2, 1, 0, 1'b0, 0, 1'b0, 0, 4'b0000, 0) : 32'd0;
     load_tile_kernel(idle / 4, engine_slot(idle), nodes);
     load_shift(idle, 0, 1'b0);
-    chain_send();
+    chain_send(1'b0);
 
     new_stream(STORE_ENTRIES * IDLE_DOTS);
     for (int e = 0; e < engine_count; e++)
@@ -150,7 +150,7 @@
     nodes[0] = kernel_entry(ACK_DOTS, 0, 0, 1'b0, 0, 1'b0, 1, 4'b0010, 0);
     load_tile_kernel(consumer / 4, engine_slot(consumer), nodes);
     load_shift(consumer, 0, 1'b0);
-    chain_send();
+    chain_send(1'b0);
 
     new_stream(STORE_ENTRIES * ACK_DOTS);
     for (int e = 0; e < engine_count; e++) begin
@@ -181,13 +181,15 @@
   // their credits returned. Only channel 7 feeds the tree, and each of its words reaches
   // every engine whose stream enable is set exactly once: each popped word leaves as its own
   // result. A second stream then finds nothing left over in any stream buffer, also at the
-  // engines that had the enable clear. Meanwhile engine (3,0) sends a word to its own context
-  // 1, and a second node that waits for that word stores it to the GB.
+  // engines that had the enable clear. Meanwhile engines (3,0) and (7,1) each send a routed
+  // result to their own context 1, and a second node that waits for that word stores it to the
+  // GB. In mode 0 the member offset must leave the destination as it is, also at the east edge
+  // of a tile and of the array.
   localparam int TREE_ADDS = 16;
 
   function automatic bit tree_enabled(int e);
     return !(e == engine_at(0, 0) || e == engine_at(5, 2) || e == engine_at(2, 6) || e == engine_at(7, 3) ||
-             e == engine_at(3, 0));
+             e == engine_at(3, 0) || e == engine_at(7, 1));
   endfunction
 
   task automatic load_self_word(int e);
@@ -223,7 +225,7 @@
         load_tile_kernel(e / 4, engine_slot(e), nodes);
         load_shift(e, 0, 1'b0);
       end
-    chain_send();
+    chain_send(1'b0);
   endtask
 
   task automatic run_one_tree();
@@ -233,16 +235,17 @@
     logic [15:0] word [$];
     logic [31:0] instructions [$];
     int local_stream;
-    int self_word;
+    int self_words [2];
 
     local_stream = engine_at(2, 6);
-    self_word = engine_at(3, 0);
+    self_words[0] = engine_at(3, 0);
+    self_words[1] = engine_at(7, 1);
     placing = 1'b1;
     for (int column = 0; column < COLUMNS; column++)
       for (int slot = 0; slot < 4; slot++)
         load_column_context(column, slot, 0, context_word(0, 1, 1'b0, 8'd0, 1'b0));
     load_stream_adds(TREE_ADDS);
-    load_self_word(self_word);
+    foreach (self_words[k]) load_self_word(self_words[k]);
     chain_send();
     for (int e = 0; e < engine_count; e++) begin
       base.push_back(random16());
@@ -259,8 +262,8 @@
         enabled++;
         foreach (stream_words[j]) expect_result(e, base[e] + stream_words[j]);
       end
-    expect_result(self_word, 16'(2 * base[self_word]));
-    start_task(enabled + 2);
+    foreach (self_words[k]) expect_result(self_words[k], 16'(2 * base[self_words[k]]));
+    start_task(enabled + 4);
     for (int channel = 0; channel < 8; channel += 4) begin
       for (int j = 0; j < TREE_ADDS; j++) begin
         discarded.push_back(random16());
@@ -269,23 +272,27 @@
       wait_channel_taken(channel, 400, $sformatf("broadcast on channel %0d", channel));
     end
     offer_stream(7);
-    finish_task(enabled * TREE_ADDS + 1, 0, 3000, "one tree");
+    finish_task(enabled * TREE_ADDS + 2, 0, 3000, "one tree");
     check_quiet("one tree");
 
-    // Every engine, the five that had the enable clear included, with the same programs. Engine
+    // Every engine, the six that had the enable clear included, with the same programs. Engine
     // (2,6) first sends twice its base with the broadcast tag, which goes only into its own
     // stream buffer, and pops it ahead of the stream. The word is there about ten cycles
     // before the first word down the tree.
     load_uniform_kernels(1, 1);
     for (int e = 0; e < engine_count; e++)
       if (!tree_enabled(e)) load_shift(e, 0, 1'b1);
-    instructions.push_back(instr(OP_ADD, 1'b1, TREE_ADDS - 1, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1, result_tag(self_word)));
-    load_istore(self_word, 0, instructions);
+    foreach (self_words[k]) begin
+      instructions.delete();
+      instructions.push_back(instr(OP_ADD, 1'b1, TREE_ADDS - 1, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1,
+                                   result_tag(self_words[k])));
+      load_istore(self_words[k], 0, instructions);
+    end
     instructions.delete();
     instructions.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 0, 1'b0, 1'b0, 0, 1'b1, broadcast_tag()));
     instructions.push_back(instr(OP_ADD, 1'b1, TREE_ADDS, 1'b0, 0, 1'b1, 1'b0, 0, 1'b1, result_tag(local_stream)));
     load_istore(local_stream, 0, instructions);
-    chain_send();
+    chain_send(1'b0);
     new_stream(TREE_ADDS);
     expect_result(local_stream, 16'(3 * base[local_stream]));
     for (int e = 0; e < engine_count; e++) foreach (stream_words[j]) expect_result(e, base[e] + stream_words[j]);
@@ -350,7 +357,7 @@
       for (int i = 0; i < TURN_INSTANCES; i++) expect_result(source, stream_weights[source][0]);
       turn_markers[k] = tag_arrivals[result_tag(source)];
     end
-    chain_send();
+    chain_send(1'b0);
   endtask
 
   // Waits for the producers' nodes and for a channel, if one is given, to hand over its words
@@ -412,7 +419,7 @@
       load_tile_kernel(target / 4, engine_slot(target), nodes);
       for (int i = TURN_MACS; i < STORE_ENTRIES; i++) expect_result(target, stream_weights[turn_sources[k]][i]);
     end
-    chain_send();
+    chain_send(1'b0);
     start_task(3);
     finish_task(3 * (STORE_ENTRIES - TURN_MACS), 0, 2000, where);
   endtask

@@ -11,7 +11,8 @@ Unless a figure names another source, it comes from the sign-off of record
 (``runs/signoff_04.rst``), one ``make signoff`` on commit c04f721 that gave SIGNOFF PASS at both
 levels. Its two whole sign-off runs are called the tile's run and the top's run below. Flow
 reports were read in the build of the same run, and own checks are named by their key in its
-``make own-checks``.
+``make own-checks``. Release 1.0 (commit 0b85ce2, ``doc/release_1.0.rst``) has the same layouts
+and views, so these figures are the release's.
 
 Outline and notch
 -----------------
@@ -124,6 +125,11 @@ clock pin, mean
 ``core_clk``, GB port registers in the tiles   about 733 to    not reported  about 438 to    sum of the two rows above,
                                                752 ps                        452 ps          not measured as one path
 =============================================  ==============  ============  ==============  ===============================
+
+The flow's report gives each arrival midway between the early and the late one, with the 5%
+derates of the constraints. The late arrivals at the tile clock pins, which the own check reports,
+are 449.6 to 469.3 ps at SS, and the early ones 395.7 to 413.9 ps (one timing session on the layout
+of c04f721, with the same files as ``own_clock_pe_array``).
 
 The GB channels have no register in the top. Their data goes through the top's port buffers to
 the port registers of the four tiles beside the notch, which is why their insertion is the sum
@@ -421,8 +427,10 @@ view                           contents
 ``pe_tile.{func,shift}.sdc``   tile constraints by mode
 =============================  ==============================================================
 
-The timing models are written with the SS parasitics. One set of RC rules serves both the SS
-and the FF extraction, so the two SPEF files of a level hold the same wires. The README says
+Each timing model is written in a session of its own with one corner loaded, from an SDC
+without a driving cell on the clock port, and reads that corner's parasitics. The TT model reads
+the SS file, since one set of RC rules serves both the SS and the FF extraction and the two SPEF
+files of a level hold the same wires. The README says
 which views are built and whether they are signed off.
 
 The views of the layout of c04f721 were read back with ``make views-check`` and
@@ -435,9 +443,9 @@ What was not checked
 --------------------
 
 * DRC ran only on the windows that the sign-off command draws (``runs/drc_windows_01.rst``). On
-  the layout of c04f721 four draws (seeds 0 to 3) cover 111 of the tile's 196 windows, and the
-  top has the 697 of its 3,481 windows that the sign-off of record drew. No drawn window has a
-  judged marker. The other 85 tile windows and 2,784 top windows are unchecked.
+  the layout of c04f721 thirteen draws cover 181 of the tile's 196 windows, and the top has the
+  697 of its 3,481 windows that the sign-off of record drew. No drawn window has a judged marker.
+  The other 15 tile windows and 2,784 top windows are unchecked.
 * The flat DRC of the whole merged die was never run.
 * Markers of the rules that stock blocks also break were not judged: 347,957 markers in 18
   rules at the top and 17,785 in 11 rules in the tile's draw of the sign-off of record.
@@ -460,4 +468,6 @@ What was not checked
 * The tile clock pins' arrival at TT was not reported.
 * Hold inside the tile stays below 10 ps at FF: +9.25 ps in the tile's run and +9.9 ps in
   flat timing of the whole array (``own_flat_func_FF``).
-* ``signoff run --release`` has not been run at either level.
+* ``signoff run --release`` passed at both levels on the layouts of release 1.0
+  (``runs/release_01.rst``). Like the whole runs, it judges DRC only on the windows that its seed
+  draws.

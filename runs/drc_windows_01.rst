@@ -10,7 +10,7 @@ a run of its own in a clean clone of commit c04f721::
    signoff run signoff/pe_array.toml --only drc --seed N -j 6 --out <folder of its own>
 
 ``scripts/drc_windows.py`` places each run's clipped window layouts on the die's grid and prints
-the union. A seed draws the same windows on any layout of the same outline: seed 3 drew 39 of
+the union. A seed drew mostly the same windows on two layouts of the same outline: seed 3 drew 39 of
 the 40 windows that it drew on the tile of commit 454e3df. So the further tile seeds were taken in
 the order in which their earlier windows added most to the windows still missing.
 
@@ -33,15 +33,23 @@ seed   result                            windows drawn in all
 10     PASS, 0 judged markers            176
 6      PASS, 0 judged markers            179
 17     PASS, 0 judged markers            181
+9      PASS, 0 judged markers            182
+13     PASS, 0 judged markers            182
 =====  ================================  ==================================
 
-The tile has 181 of its 196 windows drawn, every one without a judged marker. The 15 windows
+The tile has 182 of its 196 windows drawn, every one without a judged marker. The 14 windows
 never drawn (column and row of the 14 x 14 grid from the south-west corner) are unchecked::
 
-   0,1 2,11 3,13 6,13 7,1 7,2 7,13 8,3 8,6 10,4 10,11 11,0 11,13 13,6 13,13
+   2,11 3,13 6,13 7,1 7,2 7,13 8,3 8,6 10,4 10,11 11,0 11,13 13,6 13,13
 
 The draws ran at two or three cores each, up to three at a time, and took 21 to 55 minutes each.
-On the earlier tile, seeds 9 and 13 drew three of these 15 windows; they were not run again here.
+On the earlier tile, seeds 9 and 13 drew three of the 15 windows then missing. Run on the layout
+of record in a clone of commit 0b85ce2 (two cores each, 34 minutes), they drew only one of them
+(0,1). A seed's draw therefore carries over from one layout to the next less closely than seed 3
+suggested. ::
+
+   $PYTHON_EXE scripts/drc_windows.py 14 14 138.186 137.7 <the fifteen run folders>
+   drawn: 182 of 196 windows
 
 Top
 ---

@@ -443,9 +443,9 @@ What was not checked
 --------------------
 
 * DRC ran only on the windows that the sign-off command draws (``runs/drc_windows_01.rst``). On
-  the layout of c04f721 fifteen draws cover 182 of the tile's 196 windows, and the top has the
+  the layout of c04f721 eighteen draws cover 186 of the tile's 196 windows, and the top has the
   697 of its 3,481 windows that the sign-off of record drew. No drawn window has a judged marker.
-  The other 14 tile windows and 2,784 top windows are unchecked.
+  The other 10 tile windows and 2,784 top windows are unchecked.
 * The flat DRC of the whole merged die was never run.
 * Markers of the rules that stock blocks also break were not judged: 347,957 markers in 18
   rules at the top and 17,785 in 11 rules in the tile's draw of the sign-off of record.

@@ -35,21 +35,25 @@ seed   result                            windows drawn in all
 17     PASS, 0 judged markers            181
 9      PASS, 0 judged markers            182
 13     PASS, 0 judged markers            182
+14     PASS, 0 judged markers            184
+15     PASS, 0 judged markers            185
+16     PASS, 0 judged markers            186
 =====  ================================  ==================================
 
-The tile has 182 of its 196 windows drawn, every one without a judged marker. The 14 windows
+The tile has 186 of its 196 windows drawn, every one without a judged marker. The 10 windows
 never drawn (column and row of the 14 x 14 grid from the south-west corner) are unchecked::
 
-   2,11 3,13 6,13 7,1 7,2 7,13 8,3 8,6 10,4 10,11 11,0 11,13 13,6 13,13
+   2,11 3,13 6,13 7,1 7,13 10,4 10,11 11,13 13,6 13,13
 
 The draws ran at two or three cores each, up to three at a time, and took 21 to 55 minutes each.
 On the earlier tile, seeds 9 and 13 drew three of the 15 windows then missing. Run on the layout
 of record in a clone of commit 0b85ce2 (two cores each, 34 minutes), they drew only one of them
 (0,1). A seed's draw therefore carries over from one layout to the next less closely than seed 3
-suggested. ::
+suggested. Seeds 14, 15 and 16, never run before, followed in the same way (33 to 34 minutes
+each) and added four windows::
 
-   $PYTHON_EXE scripts/drc_windows.py 14 14 138.186 137.7 <the fifteen run folders>
-   drawn: 182 of 196 windows
+   $PYTHON_EXE scripts/drc_windows.py 14 14 138.186 137.7 <the eighteen run folders>
+   drawn: 186 of 196 windows
 
 Top
 ---

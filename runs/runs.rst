@@ -40,6 +40,10 @@ pe_tile_hold_01       pe_tile   GDS               +45.1            0         +9.
 views_01              both      hand-off views    --               --        --     --        --   --
 signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
 signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
+signoff_05            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
+signoff_05            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
+release_01            pe_tile   release bars      +32.8            0         +9.3   0         0    19,028 die
+release_01            pe_array  release bars      +88.2 core_clk   0         +13.5  0         0    343,521 die
 ====================  ========  ================  ===============  ========  =====  ========  ===  ================
 
 The top's synthesis estimate misses on the AHB-Lite outputs, which placement meets. The top's
@@ -80,3 +84,7 @@ integration reads them (``views_01``). One ``make signoff`` on a clean clone of 
 then gave SIGNOFF PASS at both levels, with every own check and both equivalence proofs passing
 (``signoff_04``, the sign-off of record). Further mutant draws and their tests are in
 ``mutants_03`` (array) and ``mutants_04`` (tile), further DRC windows in ``drc_windows_01``.
+
+Release 1.0 is commit 0b85ce2. A clean checkout of it built the same layouts as c04f721, and its
+``make signoff`` gave SIGNOFF PASS at both levels (``signoff_05``). ``make release`` on those
+layouts gave SIGNOFF PASS at both levels (``release_01``).

@@ -14,19 +14,20 @@ The top's floorplan, drawn from its GDS: the L (582.82 x 589.41 um), the twelve 
 6 um channels between them, the top's own cells (orange) in the strip along the south edge, the
 ring and the channel rows, and the notch left to the GB in the north-east.
 
-**Signed off.** One `make signoff` on a clean checkout of commit c04f721, with an empty build
-folder, gave SIGNOFF PASS at both levels, and every own check and both equivalence proofs
-passed (`runs/signoff_04.rst`). Later commits add bench checks, own checks and documents, and
-touch the flow in three places that leave every layout as it was: the time stamp of the ECO
-stage's copied database, the parasitics file that each timing view reads (the files are equal)
-and the folder name of the tile's equivalence script. Their bench checks run in CI on every
-landing.
+**Release 1.0 is commit 0b85ce2** (`doc/release_1.0.rst`). One `make signoff` on a clean
+checkout of it, with an empty build folder, gave SIGNOFF PASS at both levels, and every own check
+and both equivalence proofs passed (`runs/signoff_05.rst`). `make release` on the same layouts,
+`signoff run --release` at both levels, gave SIGNOFF PASS at both (`runs/release_01.rst`). Its
+layouts are those of the earlier sign-off of record on commit c04f721 (`runs/signoff_04.rst`),
+byte for byte apart from the GDS time stamps. Later commits change benches, checks and documents.
 
 ## Targets and results
 
-Every figure comes from the sign-off of record on the layouts of commit c04f721: the whole runs
-of both levels, `make own-checks` and the equivalence proofs of that run. Mutant draws other than
-the default one, and the further DRC windows, are `--only` runs named in the last column.
+Every figure comes from release 1.0: the sign-off of record on a clean checkout of commit
+0b85ce2 (the whole runs of both levels, `make own-checks` and the equivalence proofs) and the
+release runs on the same layouts. Its layout figures equal those of the earlier record on
+c04f721. Mutant draws other than the default one, later benches and the further DRC windows are
+`--only` or CI runs named in the row.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -53,20 +54,23 @@ the default one, and the further DRC windows, are `--only` runs named in the las
 | control outputs after reset, four states | none unknown | none unknown at either level | `own_reset_x` |
 | routed netlists against the RTL | equivalent | tile and top (tiles as boxes) equivalent | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
 | mutants caught, tile | 85% and 70% | 100% and 95.0% (default draw); seed 17: 96.7% and 100%; seed 29: 100% and 100% | tile run; `runs/mutants_02.rst`, `runs/mutants_04.rst` |
-| mutants caught, array | 85% and 70% | 96.7% and 95.0% (default draw; 96.7% and 90.0% with the bench of the present commit, CI run of a44217a); seed 17: 22 of 30 and 14 of 20 before its tests, eight of its survivors now fail a run and six are argued (the draw was not run again); seed 29: 73.3% and 80.0% before its tests, six survivors now fail a run, four are argued, two open | top run; `runs/mutants_03.rst` |
-| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.78% | both runs |
-| DRC | no judged marker | 0 on every window drawn: tile 181 of 196, top 697 of 3,481 | both runs, `runs/drc_windows_01.rst` |
+| mutants caught, array | 85% and 70% | 96.7% and 90.0% (default draw, release 1.0; survivors 12, 90 and 91); 96.7% and 95.0% with the bench of commit 6a9688b, which tests 91; seed 29: 93.3% and 90.0% with that bench, survivors argued; seed 17: eight of its survivors fail a run and six are argued (the draw was not run again) | top run; `runs/mutants_03.rst` |
+| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.96% (98.19% and 97.32% with the bench of 6a9688b, CI run) | both runs |
+| DRC | no judged marker | 0 on every window drawn: tile 186 of 196, top 697 of 3,481 | both runs, `runs/drc_windows_01.rst` |
 | hold cells in the tile | fewer than 2,000 (aim) | 3,102 | `runs/pe_tile_hold_01.rst` |
 | power, workload at TT | reported | tile 15.43 mW; array 186.3 mW | both runs |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from one `make signoff` on c04f721 | `runs/signoff_04.rst` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from one `make signoff` on 0b85ce2, and `signoff run --release` SIGNOFF PASS at both | `runs/signoff_05.rst`, `runs/release_01.rst` |
 
 ## Status
 
 Closed:
 
-- The sign-off of record: one `make signoff` on a clean clone of commit c04f721 built both levels
-  to GDS with their ECO stages and gave SIGNOFF PASS at both levels, with every own check and
-  both equivalence proofs passing (`runs/signoff_04.rst`). The outline goals on die area are met.
+- Release 1.0 (commit 0b85ce2, `doc/release_1.0.rst`): one `make signoff` on a clean checkout
+  built both levels to GDS with their ECO stages and gave SIGNOFF PASS at both levels, with every
+  own check and both equivalence proofs passing (`runs/signoff_05.rst`); `make release` gave
+  SIGNOFF PASS at both levels on the same layouts (`runs/release_01.rst`); CI passed on a clean
+  clone. The layouts equal those of the sign-off of record on c04f721 (`runs/signoff_04.rst`).
+  The outline goals on die area are met.
 - Tile hold and scan: the chains are stitched again after the clock tree in the order of its
   leaves; hold cells fell from 9,385 to 3,102, and hold at FF rose from +0.35 to +9.25 ps in the
   tile's own run and from +1.5 to +9.9 ps in flat timing; setup holds at SS and no slice register
@@ -83,47 +87,41 @@ Closed:
   timing, clocks, resets, GB link, AHB-Lite, scan, power and the views.
 - Bench strength: tests for the survivors of the tile's seed-17 and seed-29 draws
   (`runs/mutants_02.rst`, `runs/mutants_04.rst`) and of the array's seed-17 and seed-29 draws
-  (`runs/mutants_03.rst`); `turns`
+  (`runs/mutants_03.rst`), and for control mutant 91 of the array's default draw, which the
+  release's bench let survive; the array's seed-29 draw now catches 93.3% and 90.0%; `turns`
   reports the DR-17 copy as a hang, a DR-21 copy puts one code on two crossing trees, and
   `make seeded-faults` keeps both copies (`runs/review_cases_02.rst`).
+- The two reports of the tile clock pin arrivals at the top differ by the timing derates: the
+  flow's report gives the midpoint of the early and late arrivals (422.6 to 441.6 ps at SS), the
+  own check the late arrival (449.6 to 469.3 ps), as `doc/integration.rst` now says.
 - The specification gives both levels' cells by unit at synthesis and those that layout adds, and
   plans the tile at 65,000 cells in place of the first estimate of 30,000.
 
-Open (the first six stand in `signoff/pending` with their figures; no check of the sign-off command fails):
+Open (the first four stand in `signoff/pending` with their figures; no check of the sign-off command fails):
 
-- DRC covers only the windows that the runs drew on the layout of c04f721: at the tile 181 of
-  196 windows (thirteen seeds), at the top 697 of 3,481 (seed 0), all without a judged marker.
+- DRC covers only the windows that the runs drew on the layout of c04f721: at the tile 186 of
+  196 windows (eighteen seeds), at the top 697 of 3,481 (seed 0), all without a judged marker.
   The rest of each die is unchecked (`runs/drc_windows_01.rst`).
-- The array bench of the present commit lets control mutant 91 of the default draw survive, which
-  the sign-off of record caught. Commit 75933f5 added the seed-29 checks and shortened waits to
-  pay for them; which of its changes lost 91 was not looked for, and 91 has no test yet. The
-  default draw stays at 96.7% and 90.0%, above the bars (CI run of a44217a).
-- The array's third mutant draw (seed 29) caught 73.3% of the general mutants, below the 85% bar,
-  and 80.0% of the control ones. Six of its survivors now fail a run and four are argued; 3 and
-  21 have no test, and the draw was not run again (`runs/mutants_03.rst`).
-  The seed-17 draw was not run again after its tests; counting its survivors alone it now catches
-  86.7% and 90.0%.
 - The tile has 3,102 hold cells against an aim of fewer than 2,000: 1,185 pay the 60 ps input
   hold budget of the tile ports, 858 sit on scan links between leaves and 875 on other paths
   between gated branches (`runs/pe_tile_hold_01.rst`).
 - The tile's clock skew is 68.6 ps (59.7 before): the branches behind the larger clock gates of
   the function units come 8 to 17 ps late and the schedulers' small gates 11 to 20 ps early. It
   was analysed, not reduced.
-- The array bench took 44 s in the sign-off of record, over the plan's 40 s, on a loaded machine;
-  the new checks kept its cycle count level (27,235 to 27,287 core clock cycles) and one later
-  run took 36.6 s, but no run of the final bench on an idle machine was recorded.
-- Release bars: `signoff run --release` has not been run to its end on the layouts of record at
-  either level (a tile run was stopped to free the machine), and release 1.0 is not made.
+- The array bench took 44.2 s in the release run of the top, over the plan's 40 s, on a loaded
+  machine. The bench of commit 6a9688b is 245 core clock cycles shorter (27,042) and took 43.9 s
+  and 39.2 s in two runs under loads of about 16 and 10 to 20 on 15 cores (the second a CI run on
+  a clean clone); no run on an idle machine was recorded.
+- The array's seed-17 draw was not run again after its tests; counting its survivors alone it
+  now catches 86.7% and 90.0%.
 - The plan's clock trunk to the inner corner of the L is not built. With the clock port on the
   west edge it would lengthen every branch of the tree; this was worked out from the floorplan.
 - Surviving mutants argued rather than tested: array 12 and 90 of the default draw
-  (`runs/mutants_01.rst`), six of the array's seed-17 draw (`runs/mutants_03.rst`), tile 102
+  (`runs/mutants_01.rst`), six of the array's seed-17 draw and 6, 23, 92 and 108 of its seed-29
+  draw (`runs/mutants_03.rst`), tile 102
   (`runs/mutants_01.rst`) and tile 7 of seed 17 (`runs/mutants_02.rst`).
 - The top's worst setup path is now the half-cycle scan link between tiles (+88.2 ps, 154.1 before),
   since a tile chain ends further from its `scan_out` pin.
-- Two reports of the tile clock pin arrivals at the top disagree by about 27 ps at SS (the own
-  check 449.6 to 469.3 ps, the flow's final report 422.6 to 441.6 ps); both give a spread within
-  20 ps. The cause was not looked for.
 
 ## Building
 
@@ -131,6 +129,7 @@ Open (the first six stand in `signoff/pending` with their figures; no check of t
 |---|---|
 | `make ci` | the test command: the checks that run on every landing |
 | `make signoff` | both levels from the sources to GDS with their ECO stages, a recorded whole sign-off run of each, the own checks and the equivalence proofs |
+| `make release` | after `make signoff`: `signoff run --release` of both levels side by side, each in its own folder under `build/release` |
 | `make views` | hand-off views of both levels in `build/views` (GDS, LEF, Liberty by corner, netlists, SPEF by corner, constraints by mode) |
 | `make views-check`, `make views-timing` | the views read back: LEF pins against GDS, routed netlists against the RTL, SPEF annotation; the tile's Liberty against flat timing |
 | `make gds-pe_tile`, `make gds-pe_array` | one level through clock tree, routing, ECO, fill and GDS |
@@ -139,7 +138,7 @@ Open (the first six stand in `signoff/pending` with their figures; no check of t
 | `make seeded-faults` | the review cases' seeded faults, each caught by its bench run |
 | `make model`, `make model-check` | the link-protocol models (needs `rumur`); the reference model's arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit a44217a, with an empty home folder, passed in 1,200 s; later commits change documents and the list of open items only). It runs `signoff lock`, the
+The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit 6a9688b, with an empty home folder and four layout threads, passed in 1,701 s on a loaded machine; later commits change documents and the list of open items only). It runs `signoff lock`, the
 model's self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks on both levels, and the flow of both levels through global placement with the floorplan
 and scan checks (the tile through routing first, since the top is placed against the tile's

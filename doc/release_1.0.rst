@@ -48,8 +48,8 @@ two hours on 12 jobs, most of it in DRC.
 Open items
 ----------
 
-The release is not signed off on what no check judged. These items stand in the README and in
-``signoff/pending``:
+The release is not signed off on what no check judged. These items stand in the README, and the
+first three in ``signoff/pending`` with their figures:
 
 - DRC judged only the windows that the runs drew: 186 of the tile's 196 windows in eighteen
   draws, and 697 of the top's 3,481. None has a judged marker (``runs/drc_windows_01.rst``).

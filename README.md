@@ -138,7 +138,7 @@ Open (the first four stand in `signoff/pending` with their figures; no check of 
 | `make seeded-faults` | the review cases' seeded faults, each caught by its bench run |
 | `make model`, `make model-check` | the link-protocol models (needs `rumur`); the reference model's arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit 6a9688b, with an empty home folder and four layout threads, passed in 1,701 s on a loaded machine; later commits change documents and the list of open items only). It runs `signoff lock`, the
+The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit d4ba29a, with an empty home folder, passed in 1,267 s; later commits change documents only). It runs `signoff lock`, the
 model's self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks on both levels, and the flow of both levels through global placement with the floorplan
 and scan checks (the tile through routing first, since the top is placed against the tile's

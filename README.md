@@ -110,8 +110,9 @@ Open (the first four stand in `signoff/pending` with their figures; no check of 
   was analysed, not reduced.
 - The array bench took 44.2 s in the release run of the top, over the plan's 40 s, on a loaded
   machine. The bench of commit 6a9688b is 245 core clock cycles shorter (27,042) and took 43.9 s
-  and 39.2 s in two runs under loads of about 16 and 10 to 20 on 15 cores (the second a CI run on
-  a clean clone); no run on an idle machine was recorded.
+  and 39.2 s in two runs under loads of about 16 and 10 to 20 on 15 cores, and 40.5 s in the CI
+  run of d4ba29a, which shared the machine with the layout flow only; no run on an idle machine
+  was recorded.
 - The array's seed-17 draw was not run again after its tests; counting its survivors alone it
   now catches 86.7% and 90.0%.
 - The plan's clock trunk to the inner corner of the L is not built. With the clock port on the

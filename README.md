@@ -97,7 +97,7 @@ Closed:
 - The specification gives both levels' cells by unit at synthesis and those that layout adds, and
   plans the tile at 65,000 cells in place of the first estimate of 30,000.
 
-Open (the first four stand in `signoff/pending` with their figures; no check of the sign-off command fails):
+Open (the first four stand in `tb/pending` with their figures; no check of the sign-off command fails):
 
 - DRC covers only the windows that the runs drew on the layout of c04f721: at the tile 186 of
   196 windows (eighteen seeds), at the top 697 of 3,481 (seed 0), all without a judged marker.

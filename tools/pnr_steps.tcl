@@ -36,3 +36,9 @@ proc close_routing {} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Clock gates that the tree builder treats as leaves: it sizes them, and moves, copies or buffers
+# those whose edges would be too slow.
+proc clock_gates_as_leaves {names} {
+  set_cts_config -leaf_gates $names
+}

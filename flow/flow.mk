@@ -152,7 +152,7 @@ TILE_STAGE = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
 TILE_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_tile/settings.tcl $(PNR_HOOK) $(PNR_STEPS)
 
 $(TILE_DIR)/cts.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS) flow/pe_tile/cts.tcl \
-                       flow/common/scan_stitch.tcl FORCE
+                       flow/common/scan_stitch.tcl flow/common/clock_balance.tcl FORCE
 	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.stamp

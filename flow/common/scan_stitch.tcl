@@ -106,6 +106,9 @@ proc write_chains {file chains} {
 # by x into the chains' bands as before and visited along serpentine strips from south to north,
 # so that each chain still runs from its scan input on the south edge to its scan output on the
 # north edge. Inside a unit the leaves, and inside a leaf the registers, are visited nearest first.
+# Given the leaves' clock arrivals, a unit's leaves are visited latest first instead, so that every
+# link between two of its leaves launches on a later clock than it captures on and needs no hold
+# padding.
 # Each chain keeps its head net from the scan input, and its lockup latch moves to the last register
 # and takes that register's leaf clock.
 
@@ -208,7 +211,18 @@ proc source_point {net} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc restitch_by_tree {order_file strip} {
+# Orders two leaf nets by clock arrival; a net without one counts as the earliest.
+proc arrival_compare {arrivals first second} {
+  set times {}
+  foreach net [list $first $second] {
+    set name [string map {\\ {}} [$net getName]]
+    lappend times [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : -1e9}]
+  }
+  lassign $times a b
+  return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
+}
+
+proc restitch_by_tree {order_file strip {arrivals {}}} {
   # present chains from the placement stage
   set chains [dict create]
   set channel [open $order_file]
@@ -300,6 +314,9 @@ proc restitch_by_tree {order_file strip} {
         lappend items [list $lx $ly $net]
       }
       lassign [nearest_order $items $x $y] net_order x y
+      if {[dict size $arrivals]} {
+        set net_order [lsort -decreasing -command [list arrival_compare $arrivals] $net_order]
+      }
       foreach net $net_order {
         set items [lmap flop [dict get $leaves $net] {concat [centre_of $flop] [list $flop]}]
         lassign [nearest_order $items $x $y] flop_order x y

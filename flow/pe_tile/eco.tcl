@@ -26,6 +26,8 @@ corner_slacks $results/eco.txt
 set setup [worst_slack SS max]
 set hold [tcl::mathfunc::min [worst_slack SS min] [worst_slack FF min]]
 
+clock_spread $results/eco.txt core_clk
+
 if {$setup >= $tile(eco_setup_margin) && $hold >= $tile(eco_hold_margin)} {
   report_line $results/eco.txt [format "ECO: nothing to repair (setup %.2f ps against %d, hold %.2f ps against %d)" \
     $setup $tile(eco_setup_margin) $hold $tile(eco_hold_margin)]
@@ -70,5 +72,6 @@ if {$setup >= $tile(eco_setup_margin) && $hold >= $tile(eco_hold_margin)} {
   time_extracted $results/eco_after.spef
   report_line $results/eco.txt "after the ECO, on extracted wires:"
   corner_slacks $results/eco.txt
+  clock_spread $results/eco.txt core_clk
 }
 slice_drift $results/eco.txt $results/slices.tsv $tile(slice_tolerance)

@@ -83,6 +83,14 @@ set tile(clock_cluster_span) 15       ;# um, widest leaf cluster
 set tile(repair_corners) {SS FF}      ;# setup at the slow corner, hold at the fast one
 set tile(clock_gates) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
+# CLOCK BALANCE
+set tile(clock_retap_threshold) 10   ;# ps late at some corner before a gate takes its clock higher up
+set tile(clock_retap_floor) 10       ;# ps late at every corner as well
+set tile(clock_delay_cell) BUFx2_ASAP7_75t_L
+set tile(clock_balance_threshold) 8   ;# ps early at the slow corner before a leaf gets a delay buffer
+set tile(clock_balance_floor) -6      ;# ps, scaled to the slow corner: no delay for a leaf this late anywhere
+set tile(clock_balance_rounds) 4
+
 # REPAIR
 set tile(setup_margin) 10             ;# ps kept for routed wires
 set tile(hold_margin) 5               ;# ps

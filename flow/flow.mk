@@ -15,9 +15,19 @@ kit_libs = $(foreach vt,$(VTS),\
              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 # RVT only for the instantiated clock gate and the port drivers that the constraints name.
 rvt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-LIBS_SS := $(call kit_libs,SS) $(call rvt_libs,SS)
-LIBS_TT := $(call kit_libs,TT) $(call rvt_libs,TT)
-LIBS_FF := $(call kit_libs,FF) $(call rvt_libs,FF)
+LAYOUT_LIBS_SS := $(call kit_libs,SS) $(call rvt_libs,SS)
+LAYOUT_LIBS_TT := $(call kit_libs,TT) $(call rvt_libs,TT)
+LAYOUT_LIBS_FF := $(call kit_libs,FF) $(call rvt_libs,FF)
+# The tile's threshold swap after routing also places RVT logic cells, so it and every later step
+# (reports, views, checks, proofs) read their libraries too. Synthesis and the layout stages up to
+# the ECO read the set above, since the placer's results move with the libraries that it reads,
+# even those that it may not use.
+rvt_logic_libs = $(LIB_DIR)/asap7sc7p5t_AO_RVT_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_RVT_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_$(1)_nldm_211120.lib.gz
+LIBS_SS := $(LAYOUT_LIBS_SS) $(call rvt_logic_libs,SS)
+LIBS_TT := $(LAYOUT_LIBS_TT) $(call rvt_logic_libs,TT)
+LIBS_FF := $(LAYOUT_LIBS_FF) $(call rvt_logic_libs,FF)
+LAYOUT_ENV = LIBS_SS="$(LAYOUT_LIBS_SS)" LIBS_TT="$(LAYOUT_LIBS_TT)" LIBS_FF="$(LAYOUT_LIBS_FF)"
 
 # Cell layouts for the GDS merge, one file for each threshold flavour that the layout may use.
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -80,7 +90,7 @@ TILE_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/sta
 # A stage that fails leaves no result behind, so the next make redoes it.
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile equiv-routed-pe_tile \
+.PHONY: FORCE synth-pe_tile floorplan-pe_tile place-pe_tile power-pe_tile abstract-pe_tile equiv-pe_tile check-pe_tile early-pe_tile equiv-routed-pe_tile \
         cts-pe_tile groute-pe_tile route-pe_tile eco-pe_tile final-pe_tile gds-pe_tile \
         synth-pe_array floorplan-pe_array place-pe_array check-pe_array early-pe_array flow-ci \
         cts-pe_array groute-pe_array route-pe_array eco-pe_array final-pe_array gds-pe_array abstract-pe_array equiv-pe_array \
@@ -90,22 +100,22 @@ FORCE:
 
 # PE_TILE: SYNTHESIS
 $(TILE_DIR)/synth.stamp: $(RTL_FILES) $(TILE_SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/flow.mk FORCE
-	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(TILE_KEEP) $(LIBS_SS))
+	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(TILE_KEEP) $(LAYOUT_LIBS_SS))
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
 	$(call run_logged,SYNTH_TOP=pe_tile SYNTH_OUT=$(TILE_DIR) SYNTH_RTL="$(RTL_FILES)" \
 	  SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_KEEP="$(TILE_KEEP)" SYNTH_KEEP_MODE=-ports \
-	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  SYNTH_LIBS="$(LAYOUT_LIBS_SS)" SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTH_CMD),$(TILE_DIR)/logs/1_synth.log)
 
 synth-pe_tile: $(TILE_DIR)/synth.v
 
 # PE_TILE: FLOORPLAN, PINS, GRID, SCAN SWAP, REGIONS, SLICES
 $(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/synth.v $(TILE_SDC_FUNC) $(TILE_FLOOR_SCRIPTS) $(PNR_HOOK) FORCE
-	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+	$(call stamp,$(PNR_DONT_USE) $(LAYOUT_LIBS_SS))
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/floorplan.stamp
-	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC) \
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC) \
 	  $(PNR_CMD) flow/pe_tile/floorplan.tcl,$(TILE_DIR)/logs/2_floorplan.log)
 
 floorplan-pe_tile: $(TILE_DIR)/2_floorplan.odb
@@ -113,10 +123,10 @@ floorplan-pe_tile: $(TILE_DIR)/2_floorplan.odb
 # PE_TILE: GLOBAL PLACEMENT, SCAN STITCH
 $(TILE_DIR)/place.stamp: $(TILE_DIR)/2_floorplan.odb $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) \
                          $(TILE_PLACE_SCRIPTS) $(PNR_HOOK) $(PNR_STEPS) FORCE
-	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+	$(call stamp,$(PNR_DONT_USE) $(LAYOUT_LIBS_SS))
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/place.stamp
-	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC) \
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC) \
 	  SDC_SHIFT=$(TILE_SDC_SHIFT) $(PNR_CMD) flow/pe_tile/place.tcl,$(TILE_DIR)/logs/3_place.log)
 	$(call sdc_match_check,$(TILE_DIR)/logs/3_place.log)
 
@@ -148,12 +158,13 @@ early-pe_tile: $(TILE_DIR)/3_place.odb
 
 # PE_TILE: CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE, FINAL CHECKS, GDS
 # Each stage starts from the database of the one before and writes its own, with its DEF.
-TILE_STAGE = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
+TILE_STAGE = $(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
+TILE_LATE_STAGE = FLOW_DIR=flow RESULTS_DIR=$(TILE_DIR) SDC_FUNC=$(TILE_SDC_FUNC)
 TILE_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_tile/settings.tcl $(PNR_HOOK) $(PNR_STEPS)
 
 $(TILE_DIR)/cts.stamp: $(TILE_DIR)/3_place.odb $(TILE_SDC_FUNC) $(TILE_STAGE_SCRIPTS) flow/pe_tile/cts.tcl \
                        flow/common/scan_stitch.tcl flow/common/clock_balance.tcl FORCE
-	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
+	$(call stamp,$(PNR_DONT_USE) $(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.stamp
 	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/cts.tcl,$(TILE_DIR)/logs/4_cts.log)
@@ -179,11 +190,19 @@ $(TILE_DIR)/eco.stamp: $(TILE_DIR)/5_route.odb $(TILE_STAGE_SCRIPTS) flow/pe_til
 $(TILE_DIR)/5_eco.odb: $(TILE_DIR)/eco.stamp
 	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/eco.tcl,$(TILE_DIR)/logs/5_eco.log)
 
-$(TILE_DIR)/final.stamp: $(TILE_DIR)/5_eco.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/final.tcl FORCE
-	$(call stamp,$(PNR_DONT_USE))
+# Threshold swap on the routed database, by extracted slack; no wire changes.
+$(TILE_DIR)/power.stamp: $(TILE_DIR)/5_eco.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/power.tcl flow/common/eco.tcl \
+                         flow/common/vt_swap.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
+
+$(TILE_DIR)/5_power.odb: $(TILE_DIR)/power.stamp
+	$(call run_logged,$(TILE_LATE_STAGE) $(PNR_CMD) flow/pe_tile/power.tcl,$(TILE_DIR)/logs/5_power.log)
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/5_power.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/final.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/final.stamp
-	$(call run_logged,$(TILE_STAGE) $(PNR_CMD) flow/pe_tile/final.tcl,$(TILE_DIR)/logs/6_final.log)
+	$(call run_logged,$(TILE_LATE_STAGE) $(PNR_CMD) flow/pe_tile/final.tcl,$(TILE_DIR)/logs/6_final.log)
 
 $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final_SS.spef $(TILE_DIR)/6_final_FF.spef: $(TILE_DIR)/6_final.odb ;
 
@@ -194,6 +213,7 @@ cts-pe_tile: $(TILE_DIR)/4_cts.odb
 groute-pe_tile: $(TILE_DIR)/5_groute.odb
 route-pe_tile: $(TILE_DIR)/5_route.odb
 eco-pe_tile: $(TILE_DIR)/5_eco.odb
+power-pe_tile: $(TILE_DIR)/5_power.odb
 final-pe_tile: $(TILE_DIR)/6_final.odb
 gds-pe_tile: $(TILE_DIR)/6_final.gds
 
@@ -216,12 +236,12 @@ abstract-pe_tile: $(TILE_DIR)/views/pe_tile.lef
 # PE_ARRAY: SYNTHESIS
 # The tiles stay instances of the hardened block.
 $(ARRAY_DIR)/synth.stamp: $(RTL_FILES) $(ARRAY_SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk flow/flow.mk FORCE
-	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(ARRAY_KEEP) $(LIBS_SS))
+	$(call stamp,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE) $(ARRAY_KEEP) $(LAYOUT_LIBS_SS))
 
 $(ARRAY_DIR)/synth.v: $(ARRAY_DIR)/synth.stamp
 	$(call run_logged,SYNTH_TOP=pe_array SYNTH_OUT=$(ARRAY_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX=pe_tile \
 	  SYNTH_SDC=$(ARRAY_SDC_FUNC) SYNTH_KEEP="$(ARRAY_KEEP)" SYNTH_KEEP_MODE=-ports \
-	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	  SYNTH_LIBS="$(LAYOUT_LIBS_SS)" SYNTH_THREADS=$(THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(SYNTH_CMD),$(ARRAY_DIR)/logs/1_synth.log)
 
 synth-pe_array: $(ARRAY_DIR)/synth.v
@@ -236,10 +256,10 @@ ARRAY_PLACE_SCRIPTS := $(FLOW_COMMON) flow/common/scan_stitch.tcl flow/common/st
 # PE_ARRAY: FLOORPLAN, TILES, PINS, GRID, SCAN SWAP
 $(ARRAY_DIR)/floorplan.stamp: $(ARRAY_DIR)/synth.v $(ARRAY_BLOCK_VIEWS) $(ARRAY_SDC_FUNC) \
                               $(ARRAY_FLOOR_SCRIPTS) $(PNR_HOOK) FORCE
-	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+	$(call stamp,$(PNR_DONT_USE) $(LAYOUT_LIBS_SS))
 
 $(ARRAY_DIR)/2_floorplan.odb: $(ARRAY_DIR)/floorplan.stamp
-	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
 	  $(PNR_CMD) flow/pe_array/floorplan.tcl,$(ARRAY_DIR)/logs/2_floorplan.log)
 
 floorplan-pe_array: $(ARRAY_DIR)/2_floorplan.odb
@@ -247,10 +267,10 @@ floorplan-pe_array: $(ARRAY_DIR)/2_floorplan.odb
 # PE_ARRAY: GLOBAL PLACEMENT, SCAN STITCH
 $(ARRAY_DIR)/place.stamp: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_BLOCK_VIEWS) $(ARRAY_SDC_FUNC) $(ARRAY_SDC_SHIFT) \
                           $(ARRAY_PLACE_SCRIPTS) $(PNR_HOOK) $(PNR_STEPS) FORCE
-	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS))
+	$(call stamp,$(PNR_DONT_USE) $(LAYOUT_LIBS_SS))
 
 $(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/place.stamp
-	$(call run_logged,FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
 	  $(PNR_CMD) flow/pe_array/place.tcl,$(ARRAY_DIR)/logs/3_place.log)
 	$(call sdc_match_check,$(ARRAY_DIR)/logs/3_place.log)
 
@@ -258,14 +278,14 @@ place-pe_array: $(ARRAY_DIR)/3_place.odb
 
 # PE_ARRAY: CLOCK TREE, GLOBAL ROUTE, DETAILED ROUTE, FINAL CHECKS, GDS
 # Repair sees the tile's slow and fast views together.
-ARRAY_STAGE = FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
+ARRAY_STAGE = $(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) $(ARRAY_BLOCKS) \
   BLOCK_LIBS_FF=$(TILE_DIR)/views/pe_tile_FF.lib
 ARRAY_STAGE_SCRIPTS := $(FLOW_COMMON) flow/pe_array/settings.tcl $(PNR_HOOK) $(PNR_STEPS)
 ARRAY_ALL_VIEWS := $(ARRAY_BLOCK_VIEWS) $(TILE_DIR)/views/pe_tile_FF.lib
 
 $(ARRAY_DIR)/cts.stamp: $(ARRAY_DIR)/3_place.odb $(ARRAY_ALL_VIEWS) $(ARRAY_SDC_FUNC) $(ARRAY_STAGE_SCRIPTS) \
                         flow/pe_array/cts.tcl flow/pe_array/geometry.tcl FORCE
-	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
+	$(call stamp,$(PNR_DONT_USE) $(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
 
 $(ARRAY_DIR)/4_cts.odb: $(ARRAY_DIR)/cts.stamp
 	$(call run_logged,$(ARRAY_STAGE) $(PNR_CMD) flow/pe_array/cts.tcl,$(ARRAY_DIR)/logs/4_cts.log)
@@ -313,11 +333,11 @@ final-pe_array: $(ARRAY_DIR)/6_final.odb
 gds-pe_array: $(ARRAY_DIR)/6_final.gds
 
 # PE_ARRAY: ABSTRACT AND TIMING VIEWS
-ARRAY_ABSTRACT = FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef \
+ARRAY_ABSTRACT = $(LAYOUT_ENV) FLOW_DIR=flow RESULTS_DIR=$(ARRAY_DIR) SDC_FUNC=$(ARRAY_SDC_FUNC) BLOCK_LEFS=$(TILE_DIR)/views/pe_tile.lef \
   BLOCK_LIBS_SS=$(TILE_DIR)/views/pe_tile_SS.lib BLOCK_LIBS_TT=$(TILE_DIR)/views/pe_tile_TT.lib \
   BLOCK_LIBS_FF=$(TILE_DIR)/views/pe_tile_FF.lib
 $(ARRAY_DIR)/abstract.stamp: $(ARRAY_DIR)/6_final.odb $(ARRAY_SDC_FUNC) flow/pe_array/abstract.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+	$(call stamp,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_TT) $(LAYOUT_LIBS_FF))
 
 $(ARRAY_DIR)/views/pe_array.lef: $(ARRAY_DIR)/abstract.stamp
 	$(call run_logged,$(ARRAY_ABSTRACT) LIB_CORNER=SS $(PNR_CMD) flow/pe_array/abstract.tcl,$(ARRAY_DIR)/logs/7_abstract_SS.log)

@@ -37,6 +37,7 @@ if {$setup >= $tile(eco_setup_margin) && $hold >= $tile(eco_hold_margin)} {
     file copy -force $results/5_route.$suffix $results/5_eco.$suffix
     file mtime $results/5_eco.$suffix [clock seconds]
   }
+  file copy -force $results/eco_before.spef $results/5_eco.spef
 } else {
   report_line $results/eco.txt [format "ECO: repair (setup %.2f ps against %d, hold %.2f ps against %d)" \
     $setup $tile(eco_setup_margin) $hold $tile(eco_hold_margin)]
@@ -73,5 +74,6 @@ if {$setup >= $tile(eco_setup_margin) && $hold >= $tile(eco_hold_margin)} {
   report_line $results/eco.txt "after the ECO, on extracted wires:"
   corner_slacks $results/eco.txt
   clock_spread $results/eco.txt core_clk
+  file copy -force $results/eco_after.spef $results/5_eco.spef
 }
 slice_drift $results/eco.txt $results/slices.tsv $tile(slice_tolerance)

@@ -7,7 +7,7 @@ set ::env(LIB_CORNERS) $tile(repair_corners)
 source $flow/common/kit.tcl
 source $flow/common/reports.tcl
 
-read_db $results/5_eco.odb
+read_db $results/5_power.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $flow/common/parasitics.tcl

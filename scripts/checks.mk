@@ -301,3 +301,49 @@ seeded-faults:
 	    status=1; \
 	  fi; \
 	done; exit $$status; }
+
+# TILE POWER BY GROUP
+# Not a check: the tile's workload power at TT by group (clock network, registers, logic by unit,
+# hold and repair cells, leakage by threshold flavour), from the power folder of a sign-off run of
+# the tile (POWER_RUN) and the routed DEF. A second evaluation of the same inputs, with every
+# register pin but the clock still, gives the registers' clock-pin energy. The table's total is
+# the sum of the sign-off run's own per-instance figures.
+POWER_RUN ?= $(BUILD_DIR)/signoff/pe_tile
+POWER_DIR := $(CHECKS_DIR)/power
+.PHONY: power-table
+power-table:
+	@mkdir -p $(POWER_DIR)
+	cd $(POWER_DIR) && SIGNOFF_POWER_DIR=$(abspath $(POWER_RUN))/power DB=$(abspath $(POWER_RUN))/layout/final.odb \
+	  LIBS="$(LIBS_TT)" OUTPUT=$(abspath $(POWER_DIR))/clock_only.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit $(abspath scripts/power_groups.tcl) > clock_only.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/clock_only.log; exit 1; }
+	python3 scripts/power_table.py $(POWER_RUN)/power/instances.tsv $(POWER_DIR)/clock_only.tsv \
+	  $(TILE_DIR)/6_final.def --report $(POWER_RUN)/report.json > $(POWER_DIR)/table.txt \
+	  || { cat $(POWER_DIR)/table.txt; exit 1; }
+	@cat $(POWER_DIR)/table.txt
+
+# TILE INPUT HOLD BUDGET
+# Not a check: the worst offset of each kind of driver of a tile input on the routed top, at SS and
+# at FF, against which the tile's minimum input delay is chosen (doc/spec.rst, Tile ports and
+# budgets).
+BUDGET_DIR := $(CHECKS_DIR)/budget
+.PHONY: tile-input-budget
+tile-input-budget:
+	@mkdir -p $(BUDGET_DIR)
+	@status=0; for corner in SS FF; do \
+	  DB=$(ARRAY_ROUTED_DB) SDC_FUNC=$(ARRAY_SDC_FUNC) SPEF=$(CHECKS_ARRAY_DIR)/6_final_$$corner.spef LIB_CORNER=$$corner \
+	    TILE_REPORT=$(CHECKS_TILE_DIR)/final.txt $(OWN_TILE_VIEWS) $(PNR_CMD) scripts/tile_input_budget.tcl \
+	    > $(BUDGET_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(CORNER|DRIVER|FAIL)" $(BUDGET_DIR)/$$corner.log || status=1; \
+	done; exit $$status
+
+# TILE HOLD CELLS BY CAUSE
+# Not a check: the routed tile's hold cells counted by the cause of the path that each pads
+# (scripts/hold_cells.tcl), at FF.
+.PHONY: tile-hold-cells
+tile-hold-cells:
+	@mkdir -p $(CHECKS_DIR)
+	@DB=$(TILE_ROUTED_DB) SPEF=$(TILE_ROUTED_SPEF_FF) SDC_FUNC=$(TILE_SDC_FUNC) LIB_CORNER=FF \
+	  $(PNR_CMD) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/hold_cells.log; exit 1; }
+	@grep "^HOLD_CELLS" $(CHECKS_DIR)/hold_cells.log

@@ -27,28 +27,41 @@ report_line $results/power.txt "before the threshold swap, on extracted wires:"
 corner_slacks $results/power.txt
 clock_spread $results/power.txt core_clk
 
-# SCAN OUTPUTS KEPT
+# SCAN LINKS KEPT
 # The top times the half-cycle link from each chain's lockup latch through the tile's scan output
-# to the next tile's scan input, which the tile's own timing leaves unconstrained: the latch and
-# every cell after it to the port keep their flavour and size.
-set keep {}
-foreach inst [[block] getInsts] {
-  if {![string match scan_lockup* [$inst getName]]} continue
-  lappend keep [$inst getName]
-  set net [[$inst findITerm Q] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+# to the next tile's scan input and first register, which the tile's own timing leaves with a
+# shift budget of 4 ns. The latch and every cell after it to the scan output, and every cell from
+# the scan input to the chain's first register, that register included, keep their flavour. A first
+# run that kept only the output side took 53 ps from the top's worst setup path, at a scan input.
+proc cells_after {net stop} {
+  set names {}
+  while {$net ne "NULL"} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      lappend keep [[$iterm getInst] getName]
-      foreach out [[$iterm getInst] getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]
+      if {[{*}$stop $inst]} continue
+      foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} { set next [$out getNet] }
       }
     }
     set net $next
   }
+  return $names
 }
-report_line $results/power.txt "cells kept on the scan-output paths: [llength $keep]"
+proc is_register {inst} { return [string match SDF* [[$inst getMaster] getName]] }
+proc never {inst} { return 0 }
+set keep {}
+foreach inst [[block] getInsts] {
+  if {![string match scan_lockup* [$inst getName]]} continue
+  lappend keep [$inst getName] {*}[cells_after [[$inst findITerm Q] getNet] never]
+}
+foreach bterm [[block] getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  lappend keep {*}[cells_after [$bterm getNet] is_register]
+}
+report_line $results/power.txt "cells kept on the scan links: [llength $keep]"
 
 # THRESHOLD SWAP
 # Clock cells keep their flavour, so that the tree's arrivals stay as built and balanced.

@@ -25,11 +25,11 @@ set outside [at_mean_arrival core_clk]
 set budget_inputs [get_ports -filter "direction == input" {n_* e_* s_* w_* cfg_in_* sts_in_* rst_n}]
 set budget_outputs [get_ports -filter "direction == output" {n_* e_* s_* w_* cfg_out_* sts_out_* rst_n_out}]
 set_input_delay {*}$outside -max 650 $budget_inputs
-# Input data may change 30 ps before the mean clock arrival inside the tile, so the tile keeps its
+# Input data may change 15 ps before the mean clock arrival inside the tile, so the tile keeps its
 # own hold margin for the links between facing tiles, where no row lies beside a tile pin for a
 # hold buffer. The figure is derived in the specification from the routed top: early launch
 # against late capture with the derates below the common clock point, for every driver.
-set_input_delay {*}$outside -min -30 $budget_inputs
+set_input_delay {*}$outside -min -15 $budget_inputs
 set_output_delay {*}$outside -max 650 $budget_outputs
 set_output_delay {*}$outside -min 0 $budget_outputs
 

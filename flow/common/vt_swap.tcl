@@ -97,9 +97,17 @@ proc vt_swap {from to thresholds setup_margin hold_margin keep report} {
         if {$s < $setup_floor || $h < $hold_floor} { lappend undo $name } else { lappend kept $name }
       }
       if {![llength $undo]} {
-        # The short path runs through none of the round's cells: take the whole round back.
-        set undo $kept
+        # The short path runs through none of the round's cells, as when lighter register clock
+        # pins move a leaf's arrival: take back the cells nearest the floors, then the whole round.
         set kept {}
+        foreach name $round {
+          lassign [cell_slacks [[block] findInst $name]] s h
+          if {$s < $setup_floor + 5 || $h < $hold_floor + 2} { lappend undo $name } else { lappend kept $name }
+        }
+        if {![llength $undo] || $undo eq $round} {
+          set undo $round
+          set kept {}
+        }
       }
       foreach name $undo { swap_cell $name $from }
       incr back [llength $undo]

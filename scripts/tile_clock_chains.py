@@ -7,10 +7,13 @@ corners' arrivals. The pick makes the larger of the two spreads between the twel
 then uses the fewest cells. It prints the table for flow/pe_array/cts.tcl and the spreads expected,
 which the next routed build measures again. It fails on a missing or unreadable line.
 """
-import itertools
 import sys
 
+import numpy
+
 TARGET_PS = 20.0
+GRID_PS = 0.25
+MAX_WINDOW_PS = 60.0
 
 
 def read(path, corner):
@@ -54,38 +57,55 @@ def main():
         ff = [option[2] for option in pick]
         return max(ss) - min(ss), max(ff) - min(ff)
 
-    # For a window of width w_ss below each slow arrival, the smallest fast window that holds an
-    # option of every tile whose slow arrival lies in the first (a sweep over the sorted fast
-    # arrivals). The pair of windows whose larger width is smallest wins; within it, fewest cells.
-    slows = sorted({option[1] for values in options.values() for option in values})
+    # Arrivals go on a grid of GRID_PS. For a window width w, a tile's map marks every lower corner
+    # (i, j) whose square [i, i + w] x [j, j + w] of slow and fast arrivals holds one of its options
+    # (a two-dimensional prefix sum of its options); a pick exists where all twelve maps agree. The
+    # smallest such w is found by bisection; among its corners, the one whose options need the
+    # fewest cells wins, then the fewest cells of another threshold flavour.
+    ss_low = min(option[1] for values in options.values() for option in values)
+    ff_low = min(option[2] for values in options.values() for option in values)
+    cell = {tile: [(int(round((o[1] - ss_low) / GRID_PS)), int(round((o[2] - ff_low) / GRID_PS))) for o in options[tile]]
+            for tile in tiles}
+    size_i = max(i for values in cell.values() for i, _ in values) + 1
+    size_j = max(j for values in cell.values() for _, j in values) + 1
+
+    def corners(w):
+        held = numpy.ones((size_i, size_j), dtype=bool)
+        for tile in tiles:
+            grid = numpy.zeros((size_i + w + 1, size_j + w + 1), dtype=numpy.int32)
+            for i, j in cell[tile]:
+                grid[i + 1, j + 1] += 1
+            total = grid.cumsum(0).cumsum(1)
+            count = (total[w + 1:w + 1 + size_i, w + 1:w + 1 + size_j] - total[:size_i, w + 1:w + 1 + size_j]
+                     - total[w + 1:w + 1 + size_i, :size_j] + total[:size_i, :size_j])
+            held &= count > 0
+        return numpy.argwhere(held)
+
+    low, high = 0, int(MAX_WINDOW_PS / GRID_PS)
+    if not len(corners(high)):
+        sys.exit(f"no choice puts the pins within {MAX_WINDOW_PS:.0f} ps at both corners")
+    while low < high:
+        middle = (low + high) // 2
+        if len(corners(middle)):
+            high = middle
+        else:
+            low = middle + 1
+    w = high
+
+    def cost(option):
+        return (len(option[0]), sum(not name.endswith("_L") for name in option[0]), option[0])
+
     best = None
-    for step in range(0, 121):
-        w_ss = step * 0.5
-        if best and w_ss >= best[0]:
-            break
-        for top_ss in slows:
-            entries = sorted((option[2], index) for index, tile in enumerate(tiles) for option in options[tile]
-                             if top_ss - w_ss <= option[1] <= top_ss)
-            if len({index for _, index in entries}) < len(tiles):
-                continue
-            counts, held, low = [0] * len(tiles), 0, 0
-            for high in range(len(entries)):
-                index = entries[high][1]
-                counts[index] += 1
-                held += counts[index] == 1
-                while held == len(tiles):
-                    width = entries[high][0] - entries[low][0]
-                    if best is None or max(w_ss, width) < best[0]:
-                        best = (max(w_ss, width), top_ss, w_ss, entries[low][0], entries[high][0])
-                    counts[entries[low][1]] -= 1
-                    held -= counts[entries[low][1]] == 0
-                    low += 1
-    if best is None:
-        sys.exit("no choice found")
-    _, top_ss, w_ss, low_ff, high_ff = best
-    pick = [min((option for option in options[tile]
-                 if top_ss - w_ss <= option[1] <= top_ss and low_ff <= option[2] <= high_ff),
-                key=lambda option: (len(option[0]), option[0])) for tile in tiles]
+    for i, j in corners(w):
+        pick = []
+        for tile in tiles:
+            inside = [option for option, (oi, oj) in zip(options[tile], cell[tile])
+                      if i <= oi <= i + w and j <= oj <= j + w]
+            pick.append(min(inside, key=cost))
+        key = (max(spreads(pick)), sum(cost(option)[0] for option in pick), sum(cost(option)[1] for option in pick))
+        if best is None or key < best[0]:
+            best = (key, pick)
+    pick = best[1]
     best = (max(spreads(pick)), sum(len(option[0]) for option in pick), pick)
     width, cells, pick = best
     ss_spread, ff_spread = spreads(pick)

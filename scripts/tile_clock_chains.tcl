@@ -68,8 +68,13 @@ if {[llength $present] > 0} {
 }
 
 # CANDIDATES
-# Every chain of one, two or three buffers from the sizes below, first listed nearest the leaf.
-set sizes {BUFx2 BUFx4f BUFx8 BUFx12f}
+# Every chain of one, two or three buffers from the cells below, first listed nearest the leaf. The
+# three threshold flavours scale apart between the corners, as wires and cells do, so a mix of them
+# moves a pin's slow and fast arrivals by different ratios.
+set sizes {}
+foreach flavour {L R SL} {
+  foreach size {BUFx2 BUFx4f BUFx8 BUFx12f} { lappend sizes ${size}_ASAP7_75t_$flavour }
+}
 set chains {}
 foreach a $sizes { lappend chains [list $a] }
 foreach a $sizes { foreach b $sizes { lappend chains [list $a $b] } }
@@ -84,7 +89,7 @@ foreach tile $tiles {
     set added {}
     foreach cell $chain {
       incr count
-      insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins [list $load] \
+      insert_buffer -buffer_cell $cell -load_pins [list $load] \
         -buffer_name trial_$count -net_name trial_net_$count
       foreach iterm [[[[block] findITerm $load] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {

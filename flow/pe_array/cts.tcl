@@ -39,30 +39,36 @@ detailed_placement
 # than the strip's registers. The tree's buffers stand in the strip, the ring and the channels
 # between tile rows. A trunk to the inner corner of the L is left out: with the port on the west
 # edge it would lengthen every path of the tree.
+# No two cells of the tree stand more than clock_buffer_distance apart. Left unbounded, the tree
+# builder fed some tile clock pins over wires of 150 to 190 um across a tile, where no row stands
+# for a buffer, and others over 30 to 70 um; wire delay scales between the corners apart from cell
+# delay, so those pins came 40 to 60 ps later at FF, relative to SS, than the rest, which no delay
+# chain ahead of a leaf can undo. Bounded, every branch is mostly cells.
 unset_dont_use $top(clock_gates)
-build_clock_tree $top(clock_max_skew) $top(clock_max_slew)
+build_clock_tree $top(clock_max_skew) $top(clock_max_slew) -distance_between_buffers $top(clock_buffer_distance)
 set_dont_use $top(clock_gates)
 
 # TILE CLOCK PINS
-# The tree leaves the twelve tile clock pins about 60 ps apart at SS, and the pattern differs
+# The tree leaves the twelve tile clock pins about 45 ps apart at SS, and the pattern differs
 # between the corners, since cell and wire delay scale apart. Each tile's pin has a leaf buffer of
-# its own, and the cells below go ahead of it, first listed nearest the leaf. The table is the
-# output of 'make tile-clock-chains' (scripts/tile_clock_chains.tcl and .py), which tries each
-# chain in place on the routed top with its extracted parasitics at SS and at FF; it must be made
-# again whenever the tree or the grid changes.
+# its own, and the cells below go ahead of it, first listed nearest the leaf. The three threshold
+# flavours scale apart between the corners as well, which gives each chain a second degree of
+# freedom. The table is the output of 'make tile-clock-chains' (scripts/tile_clock_chains.tcl and
+# .py), which tries each chain in place on the routed top with its extracted parasitics at SS and
+# at FF; it must be made again whenever the tree, the grid or the tile's clock changes.
 set tile_delays {
-  u_tile_x0_y0 {BUFx12f BUFx8}
-  u_tile_x0_y1 {BUFx8 BUFx8 BUFx8}
-  u_tile_x0_y2 {BUFx8 BUFx8}
-  u_tile_x0_y3 {BUFx12f BUFx2}
-  u_tile_x1_y0 {BUFx12f BUFx12f BUFx2}
-  u_tile_x1_y1 {BUFx4f BUFx2}
-  u_tile_x1_y2 {BUFx8 BUFx8}
-  u_tile_x1_y3 {BUFx12f BUFx2}
-  u_tile_x2_y0 {BUFx8 BUFx8 BUFx8}
-  u_tile_x2_y1 {BUFx8 BUFx8 BUFx12f}
-  u_tile_x3_y0 {BUFx2 BUFx8}
-  u_tile_x3_y1 {BUFx8 BUFx2 BUFx8}
+  u_tile_x0_y0 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL}
+  u_tile_x0_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  u_tile_x0_y2 {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_L}
+  u_tile_x0_y3 {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  u_tile_x1_y0 {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  u_tile_x1_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+  u_tile_x1_y2 {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_SL}
+  u_tile_x1_y3 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  u_tile_x2_y0 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+  u_tile_x2_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+  u_tile_x3_y0 {BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  u_tile_x3_y1 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
 foreach {tile cells} $tile_delays {
   set pin_net [[[block] findITerm $tile/core_clk] getNet]
@@ -76,7 +82,7 @@ foreach {tile cells} $tile_delays {
   set load "[$leaf getName]/A"
   set added {}
   foreach cell $cells {
-    insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins [list $load] \
+    insert_buffer -buffer_cell $cell -load_pins [list $load] \
       -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay
     foreach iterm [[[[block] findITerm $load] getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set load "[[$iterm getInst] getName]/A" }

@@ -192,7 +192,7 @@ $(TILE_DIR)/5_eco.odb: $(TILE_DIR)/eco.stamp
 
 # Threshold swap on the routed database, by extracted slack; no wire changes.
 $(TILE_DIR)/power.stamp: $(TILE_DIR)/5_eco.odb $(TILE_STAGE_SCRIPTS) flow/pe_tile/power.tcl flow/common/eco.tcl \
-                         flow/common/vt_swap.tcl FORCE
+                         flow/common/vt_swap.tcl flow/pe_tile/vt_keep.txt FORCE
 	$(call stamp,$(PNR_DONT_USE) $(LIBS_SS) $(LIBS_FF))
 
 $(TILE_DIR)/5_power.odb: $(TILE_DIR)/power.stamp

@@ -347,3 +347,17 @@ tile-hold-cells:
 	  $(PNR_CMD) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/hold_cells.log; exit 1; }
 	@grep "^HOLD_CELLS" $(CHECKS_DIR)/hold_cells.log
+
+# CELLS KEPT AT LVT FOR FLAT TIMING
+# Not a check: adds to flow/pe_tile/vt_keep.txt the RVT cells on setup paths inside a tile that
+# flat timing at SS reads below FLAT_KEEP_MARGIN ps (scripts/flat_vt_keep.tcl). The tile is then
+# built again from its threshold swap.
+FLAT_KEEP_MARGIN ?= 10
+.PHONY: flat-vt-keep
+flat-vt-keep:
+	@mkdir -p $(CHECKS_DIR)
+	@MARGIN=$(FLAT_KEEP_MARGIN) OUTPUT=flow/pe_tile/vt_keep.txt TILE_NETLIST=$(TILE_ROUTED_NETLIST) \
+	  ARRAY_NETLIST=$(ARRAY_ROUTED_NETLIST) TILE_SPEF=$(TILE_ROUTED_SPEF_SS) ARRAY_SPEF=$(ARRAY_ROUTED_SPEF_SS) \
+	  $(PNR_CMD) scripts/flat_vt_keep.tcl > $(CHECKS_DIR)/flat_vt_keep.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/flat_vt_keep.log; exit 1; }
+	@grep "^FLAT_KEEP" $(CHECKS_DIR)/flat_vt_keep.log

@@ -63,6 +63,22 @@ foreach bterm [[block] getBTerms] {
 }
 report_line $results/power.txt "cells kept on the scan links: [llength $keep]"
 
+# CELLS KEPT FOR FLAT TIMING
+# Paths inside a tile that flat timing of the top reads slower than the tile's own timing, where
+# inputs of one gate switch together at the times that the top gives them (flow/pe_tile/vt_keep.txt,
+# made by 'make flat-vt-keep').
+set listed 0
+set channel [open $flow/pe_tile/vt_keep.txt]
+foreach line [split [read $channel] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match #* $line]} continue
+  if {[[block] findInst $line] eq "NULL"} { error "vt_keep.txt names $line, which is not in the tile" }
+  lappend keep $line
+  incr listed
+}
+close $channel
+report_line $results/power.txt "cells kept for flat timing: $listed"
+
 # THRESHOLD SWAP
 # Clock cells keep their flavour, so that the tree's arrivals stay as built and balanced.
 unset_dont_use {*_ASAP7_75t_R}

@@ -8,7 +8,9 @@ only faults shown with a failing case were kept. The plan was fixed for every ro
 The last columns name the test or run that covers each row and where it stands.
 Rows DR-17 to DR-21 came later, from a second reading of the plan. Their directed runs pass on
 the present RTL and fail on copies of it with the row's fix taken out
-(``runs/review_cases_01.rst``).
+(``runs/review_cases_01.rst``). Rows DR-22 to DR-26 are faults found in the plan of release 1.1,
+which reduces the tile's clock skew, hold cells and power; they are covered by runs on the
+layouts of that work.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,61 @@ the present RTL and fail on copies of it with the row's fix taken out
        ``make model-check`` tree case (each engine reached exactly once)
      - passed; a copy with one broadcast code on two crossing trees fails ``streams`` with a
        duplicated word (``make seeded-faults``, ``runs/review_cases_02.rst``)
+   * - DR-22
+     - The top's delay chains ahead of the tile clock leaves are a fixed table picked for one
+       tile and one top tree. A new tile tree moves the tile's insertion delay, the top's tree
+       builder then builds another tree, and the old table leaves the tile clock pins far
+       apart: 74.9 ps at SS on the first top built on the new tile.
+     - serious
+     - The top's tree is bounded to 100 um between cells, so that every branch to a tile is
+       mostly cells, and the chains, now of all three threshold flavours, are picked again on
+       the routed top built on the final tile until the pins lie within 20 ps at SS and FF.
+     - ``own_clock_spread_pe_array`` at SS and FF on the top built on the final tile
+       (``runs/pe_array_clock_03.rst``)
+     - passed on the layouts of fd6a0a4: 12.1 ps at SS, 7.7 ps at FF
+   * - DR-23
+     - The tile's skew was bounded at SS only, while its hold cells are placed at FF (spread
+       67.1 ps at SS and 62.0 ps at FF); and a power step on the clock network after the hold
+       budget was derived would leave the specification's arithmetic describing another
+       layout.
+     - serious
+     - Skew at most 40 ps at SS and at FF. The power step changes no clock cell, and the
+       skew, the hold cells and the budget are measured on the final layouts.
+     - The tile's flow report on extracted wires and the sign-off command's clock figures on
+       the final tile (``runs/pe_tile_clock_01.rst``)
+     - passed on fd6a0a4: 39.4 ps in the tile's sign-off run; 38.6 ps at SS and 38.4 ps at FF
+       on extracted wires
+   * - DR-24
+     - A hold budget built from the tile clock pins' spread and the register arrivals alone
+       leaves out the 5% derates below the common clock point and the other drivers of tile
+       inputs: the strip's chain heads and reset, and the GB ports.
+     - serious
+     - The budget is derived from early launch against late capture with the derates and the
+       common path's credit, for every kind of driver, on the routed top
+       (``make tile-input-budget``); flat hold across tile edges of at least +5 ps at SS and FF
+       is the proof.
+     - The specification's budget arithmetic (Tile ports and budgets); ``own_flat_func_SS``
+       and ``own_flat_func_FF`` across tile edges (``runs/pe_array_clock_03.rst``)
+     - passed on fd6a0a4: +63.0 ps at SS and +16.4 ps at FF across tile edges; budget -15 ps
+       against neighbour links at +9.2 ps (FF)
+   * - DR-25
+     - The top's worst setup path is the half-cycle scan link from a tile's lockup latch to the
+       next tile's scan input, which the tile's own runs time only against the 4 ns shift
+       budget; a downsizing, threshold swap or restitch that lengthens it breaks the top.
+     - serious
+     - The threshold swap keeps the flavour of the lockup latches, of every cell from them to
+       the scan outputs and of every cell from the scan inputs to each chain's first register.
+       A first swap that kept only the output side took the top's worst setup from +109.5 to
+       +35.8 ps, at a scan input.
+     - The top's setup at SS on the final layouts, in its flow report and its sign-off run
+       (``runs/pe_array_clock_03.rst``)
+     - passed on fd6a0a4: +120.8 ps at SS in the top's ``--only`` sign-off run, +109.9 ps in
+       the flow
+   * - DR-26
+     - Changing clock-gate enables for power is RTL; with synchronous resets a gate closed
+       during reset leaves its registers unreset, and the locked bench could gain no test for
+       it.
+     - serious
+     - No clock-gate enable changes: the work on release 1.1 changes no RTL.
+     - ``git diff 0b85ce2 -- rtl`` is empty
+     - holds

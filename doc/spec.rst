@@ -204,10 +204,39 @@ receiver's input logic ``T - 0.65``, with T = 1.176 ns. Both together take
 and its buffer. At a GB channel the top's budget is 0.47 ns outside the array, so the top's
 port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
 
-For hold, input data may change 60 ps before the mean clock arrival inside the tile
-(a minimum input delay of -60 ps). The tile pays that margin beside its own port registers,
-because the wires between facing tiles carry no top cells, and it covers the spread of the
-tile clock pins at the top and the tile's late registers.
+For hold, input data may change 15 ps before the mean clock arrival inside the tile (a
+minimum input delay of -15 ps). The tile pays that margin beside its own port registers,
+because the wires between facing tiles carry no top cells. The figure comes from the routed
+top built on the final tile of release 1.1 (``make tile-input-budget``,
+``runs/pe_array_clock_03.rst``). For every tile input under the budget it takes the time at
+which the input's data may change, counted from the tile's mean register arrival as the
+minimum input delay counts it::
+
+   offset = early data arrival at the pin
+            - (late arrival at the tile's clock pin - credit for the common clock path)
+            - the tile's mean register insertion (294.4 ps at SS, 178.4 ps at FF)
+
+Both arrivals carry the 5% derates of every clock and data cell below the common point of the
+two clock paths; the credit takes back the part above it (13.4 ps at SS between facing tiles
+of row 0, 27.7 ps between a chain head in the strip and tile x2_y0). The worst input of each
+kind of driver:
+
+=====================================  ==============  ==============  =========================
+driver                                 offset at SS    offset at FF    hold repaired by
+=====================================  ==============  ==============  =========================
+a neighbour tile's output registers    +19.9 ps        +9.2 ps         the tile (no top cells)
+the strip's registers (chain heads)    -38.8 ps        -36.5 ps        the top, in the strip
+the GB ports                           -133.8 ps       -67.7 ps        the top, beside the ports
+=====================================  ==============  ==============  =========================
+
+Only the neighbour links have no row at the top for a hold buffer, so the budget must lie
+below their worst offset, +9.2 ps at FF. The budget of -15 ps leaves 24.2 ps for the tile
+clock pins at the top, which may move within their 20 ps limit whenever the top's tree or its
+delay chains are built again (their spread on this top is 13.9 ps at SS and 6.7 ps at FF in
+the flow's report), and for the routed wires of the top's ECO. The strip's registers and the
+GB ports come earlier than the budget, and the top pads those paths on its own side, where
+rows stand. The proof is flat timing across the tile edges, which must hold at least +5 ps at
+SS and at FF (``own_flat_func_SS``, ``own_flat_func_FF``).
 
 Top
 ---

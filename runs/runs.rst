@@ -38,6 +38,9 @@ signoff_03 (seed 17)  pe_tile   whole sign-off    +46.5            0         +0.
 flow_steps_01         both      GDS               unchanged        --        --     --        --   --
 pe_tile_hold_01       pe_tile   GDS               +45.1            0         +9.9   0         0    19,028 die
 views_01              both      hand-off views    --               --        --     --        --   --
+pe_tile_power_01      pe_tile   GDS               +10.2            0         +9.4   0         --   19,028 die
+pe_tile_clock_01      pe_tile   GDS               +10.2            0         +9.4   0         --   19,028 die
+pe_array_clock_03     pe_array  GDS               +109.9 core_clk  0         +14.5  0         --   343,521 die
 signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
 signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
 signoff_05            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
@@ -88,3 +91,11 @@ then gave SIGNOFF PASS at both levels, with every own check and both equivalence
 Release 1.0 is commit 0b85ce2. A clean checkout of it built the same layouts as c04f721, and its
 ``make signoff`` gave SIGNOFF PASS at both levels (``signoff_05``). ``make release`` on those
 layouts gave SIGNOFF PASS at both levels (``release_01``).
+
+After release 1.0 the tile's work turned to what its clock tree and hold repair cost. The tile's
+power at TT broke down by group on the layout of release 1.0, and a threshold swap after routing
+took it from 15.43 to 14.72 mW (``pe_tile_power_01``). The tile's tree was balanced at its causes
+and its chains stitched latest leaf first: register clock skew from 68.6 to 39.4 ps, hold cells
+from 3,102 to 1,791 (``pe_tile_clock_01``). The top's tree was bounded to 100 um between cells and
+its tile clock chains, now of three flavours, picked again; the tile input hold budget of -15 ps
+comes from that top (``pe_array_clock_03``). The hold figures in the table above are at FF.

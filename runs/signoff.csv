@@ -18,15 +18,15 @@ pe_array,timed_endpoints,11347
 pe_array,wire_length_um,91884.7
 pe_tile,bench_cycles,1729
 pe_tile,bench_macs_per_cycle,4
-pe_tile,cell_area_um2,11509.6
+pe_tile,cell_area_um2,11417.1
 pe_tile,core_area_um2,18731.4
 pe_tile,die_area_um2,19028.2
 pe_tile,excepted_endpoints,4
 pe_tile,exceptions,3
-pe_tile,hold_slack_ns,0.00925
+pe_tile,hold_slack_ns,0.009105
 pe_tile,period_ns,1.17647
-pe_tile,power_mw,15.4275
-pe_tile,setup_slack_ns,0.032759
+pe_tile,power_mw,14.7172
+pe_tile,setup_slack_ns,0.020766
 pe_tile,synth_cells,65208
 pe_tile,timed_endpoints,64102
-pe_tile,wire_length_um,491023
+pe_tile,wire_length_um,511636

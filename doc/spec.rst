@@ -36,9 +36,10 @@ figure leaves out the tiles. The whole array places about 926,000 such cells.
 
 The cells of each level by unit at synthesis, and the cells that layout adds, are below, as
 ``scripts/cell_counts.py`` counts them in the synthesized netlist and the final DEF of the layout
-of commit c04f721 (the sign-off of record, ``runs/signoff_04.rst``). A synthesized cell that
-layout removed or renamed counts at synthesis only. Repair covers the setup, slew, load and
-fanout buffers and the inverter pairs of timing repair.
+of commit fd6a0a4 (``runs/signoff_06.rst``; release 1.0's layout, that of commit c04f721, had
+3,102 hold cells and 2,421 clock cells in the tile, and 1,871 and 825 at the top). A
+synthesized cell that layout removed or renamed counts at synthesis only. Repair covers the
+setup, slew, load and fanout buffers and the inverter pairs of timing repair.
 
 ====================================================  ========
 cells of pe_tile                                         count
@@ -53,15 +54,15 @@ schedulers and mode engine                               6,415
 chain node                                                 679
 tile ports and resets                                      462
 synthesis, total                                        65,208
-added in layout: hold cells                              3,102
-added in layout: clock tree and clock delays             2,421
-added in layout: port buffers                              325
+added in layout: hold cells                              1,791
+added in layout: clock tree and clock delays             2,372
+added in layout: port buffers                              473
 added in layout: scan lockup latches                         4
 added in layout: taps                                    2,282
-added in layout: fill and decaps                        90,524
-added in layout: timing and electrical repair            3,340
-synthesized cells in the final layout                   64,266
-final layout, total                                    166,264
+added in layout: fill and decaps                        89,648
+added in layout: timing and electrical repair            3,414
+synthesized cells in the final layout                   64,160
+final layout, total                                    164,144
 ====================================================  ========
 
 ====================================================  ========
@@ -75,15 +76,15 @@ GB channel gates                                            10
 reset synchronisers                                         21
 strip logic that synthesis merged across modules         2,264
 synthesis, total                                         3,816
-added in layout: hold cells                              1,871
-added in layout: clock tree and clock delays               825
-added in layout: port buffers                              368
+added in layout: hold cells                              1,723
+added in layout: clock tree and clock delays               890
+added in layout: port buffers                              289
 added in layout: scan lockup latches                         2
 added in layout: taps                                    9,603
-added in layout: fill and decaps                        50,374
-added in layout: timing and electrical repair              670
-synthesized cells in the final layout                    3,803
-final layout, total                                     67,516
+added in layout: fill and decaps                        51,868
+added in layout: timing and electrical repair              778
+synthesized cells in the final layout                    3,770
+final layout, total                                     68,923
 ====================================================  ========
 
 Clocks and modes

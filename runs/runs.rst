@@ -41,6 +41,9 @@ views_01              both      hand-off views    --               --        -- 
 pe_tile_power_01      pe_tile   GDS               +10.2            0         +9.4   0         --   19,028 die
 pe_tile_clock_01      pe_tile   GDS               +10.2            0         +9.4   0         --   19,028 die
 pe_array_clock_03     pe_array  GDS               +109.9 core_clk  0         +14.5  0         --   343,521 die
+signoff_06            pe_tile   whole sign-off    +20.8            0         +9.1   0         0    19,028 die
+signoff_06            pe_array  --only runs       +120.8 core_clk  0         +13.9  0         --   343,521 die
+drc_windows_02        both      DRC draws         --               --        --     --        0    --
 signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
 signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
 signoff_05            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
@@ -98,4 +101,7 @@ took it from 15.43 to 14.72 mW (``pe_tile_power_01``). The tile's tree was balan
 and its chains stitched latest leaf first: register clock skew from 68.6 to 39.4 ps, hold cells
 from 3,102 to 1,791 (``pe_tile_clock_01``). The top's tree was bounded to 100 um between cells and
 its tile clock chains, now of three flavours, picked again; the tile input hold budget of -15 ps
-comes from that top (``pe_array_clock_03``). The hold figures in the table above are at FF.
+comes from that top (``pe_array_clock_03``). The tile's whole sign-off run on these layouts passes,
+and the top's runs of every check but DRC pass but for a goals check that no single run could
+judge (``signoff_06``); DRC drew 184 of the tile's windows and two draws at the top
+(``drc_windows_02``). The new rows give hold at FF.

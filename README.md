@@ -21,7 +21,14 @@ and both equivalence proofs passed (`runs/signoff_05.rst`). `make release` on th
 layouts are those of the earlier sign-off of record on commit c04f721 (`runs/signoff_04.rst`),
 byte for byte apart from the GDS time stamps. Later commits change benches, checks and documents.
 
-## Targets and results
+**Main after release 1.0 holds the work toward release 1.1, which is not released.** It brings
+the tile's clock skew and hold cells down at their causes and recovers power by a threshold swap
+after routing; its layouts are those of commit fd6a0a4 (later commits change documents and the list of open
+items only), and
+its figures are in "Work toward release 1.1" below. Release 1.1 itself, one `make signoff` on a
+clean checkout with `make release` and CI on that commit, is open.
+
+## Targets and results of release 1.0
 
 Every figure comes from release 1.0: the sign-off of record on a clean checkout of commit
 0b85ce2 (the whole runs of both levels, `make own-checks` and the equivalence proofs) and the
@@ -61,9 +68,67 @@ c04f721. Mutant draws other than the default one, later benches and the further 
 | power, workload at TT | reported | tile 15.43 mW; array 186.3 mW | both runs |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from one `make signoff` on 0b85ce2, and `signoff run --release` SIGNOFF PASS at both | `runs/signoff_05.rst`, `runs/release_01.rst` |
 
+## Work toward release 1.1
+
+Figures of the layouts of commit fd6a0a4, built in one build folder with 6 threads (a clean clone
+of the same commit built the same tile DEF byte for byte with 4). The tile's are from one whole
+sign-off run of the tile, `signoff run signoff/pe_tile.toml -j 4 --record` (SIGNOFF PASS), the
+top's from `--only` runs of the top that leave out DRC, each named, and from `make own-checks`.
+No `make signoff` on a clean checkout and no release run were made on these layouts.
+
+| target | specification | release 1.0 | main (fd6a0a4) | from |
+|---|---|---|---|---|
+| tile register clock skew | at most 40 ps at SS and FF | 68.6 ps | 39.4 ps (sign-off, worst corner); 38.6 ps SS, 38.4 ps FF on extracted wires | tile run; flow report; `runs/pe_tile_clock_01.rst` |
+| hold cells in the tile | fewer than 2,000, aim 1,500 | 3,102 | 1,791 (488 port budget, 509 scan links, 38 latches and outputs, 756 other) | `make tile-hold-cells` |
+| tile input hold budget | from measured figures | -60 ps | -15 ps; neighbour links +19.9 ps SS, +9.2 ps FF | `make tile-input-budget`, `doc/spec.rst` |
+| tile clock pins at the top | within 20 ps at SS and FF | 19.7 / 15.1 ps | 12.1 / 7.7 ps | `own_clock_spread_*` |
+| tile setup at SS | no negative slack | +32.8 ps | +20.8 ps (TT +204.5, FF +267.9); the swap spent 12.4 ps of the flow's +22.6 ps | tile run; `runs/pe_tile_power_01.rst` |
+| tile hold at SS and FF | no negative slack | +22.2 / +9.25 ps | +27.8 / +9.1 ps (TT +17.5) | tile run |
+| top setup and hold | no negative slack | setup +88.2 ps SS; hold +32.8 SS, +13.5 FF | setup +120.8 ps SS, +230.9 TT, +297.3 FF; hold +31.2 SS, +22.8 TT, +13.9 FF | top `--only` run (slack) |
+| flat timing | no negative slack; hold across tile edges at least +5 ps | setup +30.4 ps SS; hold +9.9 ps FF inside tiles, +29.8 ps FF across edges | setup +10.2 ps SS; hold +9.3 ps FF inside tiles, +16.4 ps FF and +63.0 ps SS across edges | `own_flat_*` |
+| tile power, workload at TT | aim at most 14.66 mW | 15.43 mW | 14.72 mW (-4.6%) | tile run; `runs/pe_tile_power_01.rst` |
+| array power, workload at TT | reported | 186.3 mW | 177.8 mW (twelve tiles of 14.72 mW and the top) | top `--only` run (power) |
+| tile static IR drop | at most 1.0% | 0.52%; own check at 0.2: 0.60% VDD, 0.95% VSS | 0.49%; own check at 0.2: 0.73% VDD, 1.06% VSS (fails) | tile run, `own_ir_pe_tile` |
+| top static IR drop | at most 2.0% | 0.61%; own check 1.14% VDD, 1.59% VSS | 0.58%; own check 0.83% VDD, 1.48% VSS | top `--only` run (ir), `own_ir_pe_array` |
+| SLVT share | at most 28% | tile 3.58%, top 0.70%, array 3.55% | tile 3.59%, top 1.83%, array 3.58% | `own_slvt_*` |
+| die area goals | tile at most 19,220 um2, top at most 347,000 um2 | 19,028.2 and 343,521 um2 | the same (the top's goals check was not judged in one run: `runs/signoff_06.rst`) | tile run; top `--only` run (placement) |
+| tile utilization | 58% at the floorplan | 57.99% | 57.99%; 61.31% routed | `own_utilization_*` |
+| slice registers within 2 um | through routing | 0.000 um | 0.000 um | `own_slices_pe_tile` |
+| channels | at most 10 um | 6.006 to 6.012 um | the same | `own_channels_pe_array` |
+| scan shift, four-state reset | every chain; none unknown | pass | pass (4 tile chains, 18 array chains) | `own_scan_*`, `own_reset_x` |
+| routed netlists against the RTL | equivalent | both | both | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
+| throughput | 48 MAC a cycle | 48.00 | 48.00; tile 4.00 | benches of the runs |
+| DRC on the new layouts | no judged marker, every window drawn | tile 186 of 196, top 697 of 3,481 (layout of c04f721) | 0 judged markers; tile 184 of 196 in sixteen draws, top two draws of 697 windows (at least 946 distinct) | `runs/drc_windows_02.rst` |
+| placed standard cells | -- | tile 73,458, top 7,527 | tile 72,214, top 7,440 | own checks, top run |
+
 ## Status
 
-Closed:
+Closed on main after release 1.0 (the layouts of fd6a0a4; not released):
+
+- The bench of commit 6a9688b is locked for this work, and the open items moved from
+  `signoff/pending` to `tb/pending` unchanged, beside it.
+- Where the tile's power goes: a table by group on the layout of release 1.0 (15.428 mW, the
+  sign-off figure; the clock network takes two thirds), and again on the new tile
+  (`make power-table`, `runs/pe_tile_power_01.rst`).
+- Tile clock skew from 68.6 to 39.4 ps (worst corner; 38.6 / 38.4 ps at SS / FF on extracted
+  wires): gates at their registers' centroids and counted as leaves of the tree, late gates moved
+  up a stage, early leaves padded, chains stitched latest leaf first (`runs/pe_tile_clock_01.rst`).
+- Hold cells from 3,102 to 1,791, with the tile input hold budget derived again from the routed
+  top (-15 ps; the arithmetic is in `doc/spec.rst`, Tile ports and budgets); flat hold across tile
+  edges +63.0 ps at SS and +16.4 ps at FF.
+- The top's tree is bounded to 100 um between cells and its tile clock chains, now of three
+  threshold flavours, were picked again on the final tile: the tile clock pins lie within 12.1 ps
+  at SS and 7.7 ps at FF (`runs/pe_array_clock_03.rst`).
+- A threshold swap on the routed tile (59,470 cells to RVT) took the tile's workload power from
+  15.43 to 14.72 mW and spent 12.4 ps of setup in the flow's timing (sign-off +20.8 ps); it keeps
+  the clock cells, the scan links between tiles (DR-25) and two cells that flat timing lists.
+- DRC on the new layouts: the tile in sixteen draws (184 of 196 windows; the 12 never drawn are
+  listed) and the top in two draws of 697 windows, none with a judged marker
+  (`runs/drc_windows_02.rst`).
+- The review's rows DR-22 to DR-26 stand in `doc/design_review.rst`. No RTL changed.
+- CI passed on clean clones of fd6a0a4 (1,242 s) and f8dcbfb (1,822 s) with an empty home folder.
+
+Closed in release 1.0:
 
 - Release 1.0 (commit 0b85ce2, `doc/release_1.0.rst`): one `make signoff` on a clean checkout
   built both levels to GDS with their ECO stages and gave SIGNOFF PASS at both levels, with every
@@ -97,18 +162,25 @@ Closed:
 - The specification gives both levels' cells by unit at synthesis and those that layout adds, and
   plans the tile at 65,000 cells in place of the first estimate of 30,000.
 
-Open (the first four stand in `tb/pending` with their figures; no check of the sign-off command fails):
+Open (those marked * stand in `tb/pending` with their figures; no check of the sign-off command fails):
 
-- DRC covers only the windows that the runs drew on the layout of c04f721: at the tile 186 of
-  196 windows (eighteen seeds), at the top 697 of 3,481 (seed 0), all without a judged marker.
-  The rest of each die is unchecked (`runs/drc_windows_01.rst`).
-- The tile has 3,102 hold cells against an aim of fewer than 2,000: 1,185 pay the 60 ps input
-  hold budget of the tile ports, 858 sit on scan links between leaves and 875 on other paths
-  between gated branches (`runs/pe_tile_hold_01.rst`).
-- The tile's clock skew is 68.6 ps (59.7 before): the branches behind the larger clock gates of
-  the function units come 8 to 17 ps late and the schedulers' small gates 11 to 20 ps early. It
-  was analysed, not reduced.
-- The array bench took 44.2 s in the release run of the top, over the plan's 40 s, on a loaded
+- Release 1.1: one `make signoff` on a clean checkout of one commit, `make release` and CI on it,
+  and the release note, are not done.
+- \* The tile's workload power is 14.72 mW against the aim of 14.66 mW (5% below release 1.0's
+  15.43). The swap is bounded by setup at SS and by flat timing; all cells at RVT would give
+  14.56 mW, and two thirds of the power is the clock network, set by the registers and the
+  clock-gate enables of the RTL (`runs/pe_tile_power_01.rst`).
+- \* The project's own static drop check at activity 0.2 fails on the tile: 1.06% on VSS against
+  1.0%, at a cluster of clock cells below gates placed at their registers' centroids. Stepping the
+  gates apart passed it (0.90%) but took the hold cells to 2,303 or setup below zero; the sign-off
+  command's drop at the workload is 0.49% (`runs/pe_tile_clock_01.rst`).
+- The tile has 1,791 hold cells against the aim of 1,500: 509 on scan links between units and 756
+  on paths between gated branches.
+- \* DRC on the new layouts covers only the windows drawn: at the tile 184 of 196 in sixteen draws,
+  at the top two draws of 697 windows each (at least 946 distinct of 3,481), all without a judged
+  marker. The rest of each die is unchecked (`runs/drc_windows_02.rst`). Release 1.0's coverage of its own layouts is in
+  `runs/drc_windows_01.rst`.
+- \* The array bench took 44.2 s in the release run of the top, over the plan's 40 s, on a loaded
   machine. The bench of commit 6a9688b is 245 core clock cycles shorter (27,042) and took 43.9 s
   and 39.2 s in two runs under loads of about 16 and 10 to 20 on 15 cores, and 40.5 s in the CI
   run of d4ba29a, which shared the machine with the layout flow only; no run on an idle machine
@@ -121,8 +193,8 @@ Open (the first four stand in `tb/pending` with their figures; no check of the s
   (`runs/mutants_01.rst`), six of the array's seed-17 draw and 6, 23, 92 and 108 of its seed-29
   draw (`runs/mutants_03.rst`), tile 102
   (`runs/mutants_01.rst`) and tile 7 of seed 17 (`runs/mutants_02.rst`).
-- The top's worst setup path is now the half-cycle scan link between tiles (+88.2 ps, 154.1 before),
-  since a tile chain ends further from its `scan_out` pin.
+- The top's worst setup path is the half-cycle scan link between tiles (+120.8 ps at SS on main,
+  +88.2 ps in release 1.0).
 
 ## Building
 
@@ -135,20 +207,25 @@ Open (the first four stand in `tb/pending` with their figures; no check of the s
 | `make views-check`, `make views-timing` | the views read back: LEF pins against GDS, routed netlists against the RTL, SPEF annotation; the tile's Liberty against flat timing |
 | `make gds-pe_tile`, `make gds-pe_array` | one level through clock tree, routing, ECO, fill and GDS |
 | `make own-checks` | scan shift, four-state reset, utilization, slices, SLVT, channels, clock, IR drop, flat timing |
-| `make tile-clock-chains` | picks the delay chains ahead of the tile clock leaves on the routed top |
+| `make tile-clock-chains` | picks the delay chains ahead of the tile clock leaves on the routed top (needs NumPy) |
+| `make power-table POWER_RUN=<folder>` | the tile's workload power at TT by group, from a sign-off run of the tile |
+| `make tile-hold-cells`, `make tile-input-budget` | the routed tile's hold cells by cause; the tile inputs' hold offsets on the routed top |
+| `make flat-vt-keep` | adds to `flow/pe_tile/vt_keep.txt` the cells that the tile's threshold swap keeps for flat timing |
 | `make seeded-faults` | the review cases' seeded faults, each caught by its bench run |
 | `make model`, `make model-check` | the link-protocol models (needs `rumur`); the reference model's arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls (a run on a clean clone of commit d4ba29a, with an empty home folder, passed in 1,267 s; later commits change documents only). It runs `signoff lock`, the
+The test command is `make ci`, which `.ci/run` calls (runs on clean clones with an empty home folder passed: on commit fd6a0a4 in 1,242 s and on
+commit f8dcbfb, the last that changes more than documents, in 1,822 s, both sharing the machine
+with sign-off runs). It runs `signoff lock`, the
 model's self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks on both levels, and the flow of both levels through global placement with the floorplan
-and scan checks (the tile through routing first, since the top is placed against the tile's
+and scan checks (the tile through routing, its threshold swap and its views first, since the top is placed against the tile's
 routed views), the placed tile's equivalence proof and early sign-off of both levels.
 
 Tools needed: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF
 PASS is signed off); synthesis, layout, simulation and equivalence tools, whose names,
 versions and steps are in `tools/README.rst`; OpenROAD and KLayout (with its Python module)
-for the GDS merge and pictures; Verilator; Python 3.
+for the GDS merge and pictures; Verilator; Python 3, with NumPy for `make tile-clock-chains`.
 
 ## Documents
 

@@ -102,6 +102,5 @@ and its chains stitched latest leaf first: register clock skew from 68.6 to 39.4
 from 3,102 to 1,791 (``pe_tile_clock_01``). The top's tree was bounded to 100 um between cells and
 its tile clock chains, now of three flavours, picked again; the tile input hold budget of -15 ps
 comes from that top (``pe_array_clock_03``). The tile's whole sign-off run on these layouts passes,
-and the top's runs of every check but DRC pass but for a goals check that no single run could
-judge (``signoff_06``); DRC drew 184 of the tile's windows and two draws at the top
+and the top's runs of every check but DRC pass (``signoff_06``); DRC drew 184 of the tile's windows and two draws at the top
 (``drc_windows_02``). The new rows give hold at FF.

@@ -61,8 +61,12 @@ With ``build/signoff/pe_tile`` pointing at the tile's whole run above::
    SIGNOFF FAIL pe_array (not signed off): 4 passed; failed: goals
 
 Its ``goals`` failed only because this run measured no die area, which comes from the placement
-check; the first run measured 343,521.1 um2 (at most 347,000) and the second 48 MAC a cycle (at
-least 48), so each goal is met by a run of its own, but no single run judged both.
+check. A third run judged both goals together::
+
+   signoff run signoff/pe_array.toml --only placement,bench,goals -j 6
+   PASS  goals        2 of 2 items passed
+   figures: bench_macs_per_cycle=48 ... die_area_um2=3.4352e+05
+   SIGNOFF PARTIAL pe_array (not signed off): 3 passed
 
 ==========================================  ===================  ===================
 figure                                      release 1.0          fd6a0a4

@@ -91,7 +91,7 @@ No `make signoff` on a clean checkout and no release run were made on these layo
 | tile static IR drop | at most 1.0% | 0.52%; own check at 0.2: 0.60% VDD, 0.95% VSS | 0.49%; own check at 0.2: 0.73% VDD, 1.06% VSS (fails) | tile run, `own_ir_pe_tile` |
 | top static IR drop | at most 2.0% | 0.61%; own check 1.14% VDD, 1.59% VSS | 0.58%; own check 0.83% VDD, 1.48% VSS | top `--only` run (ir), `own_ir_pe_array` |
 | SLVT share | at most 28% | tile 3.58%, top 0.70%, array 3.55% | tile 3.59%, top 1.83%, array 3.58% | `own_slvt_*` |
-| die area goals | tile at most 19,220 um2, top at most 347,000 um2 | 19,028.2 and 343,521 um2 | the same (the top's goals check was not judged in one run: `runs/signoff_06.rst`) | tile run; top `--only` run (placement) |
+| die area goals | tile at most 19,220 um2, top at most 347,000 um2 | 19,028.2 and 343,521 um2 | the same | tile run; top `--only` run (placement, bench, goals) |
 | tile utilization | 58% at the floorplan | 57.99% | 57.99%; 61.31% routed | `own_utilization_*` |
 | slice registers within 2 um | through routing | 0.000 um | 0.000 um | `own_slices_pe_tile` |
 | channels | at most 10 um | 6.006 to 6.012 um | the same | `own_channels_pe_array` |

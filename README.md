@@ -23,9 +23,8 @@ byte for byte apart from the GDS time stamps. Later commits change benches, chec
 
 **Main after release 1.0 holds the work toward release 1.1, which is not released.** It brings
 the tile's clock skew and hold cells down at their causes and recovers power by a threshold swap
-after routing; its layouts are those of commit fd6a0a4 (later commits change documents and the list of open
-items only), and
-its figures are in "Work toward release 1.1" below. Release 1.1 itself, one `make signoff` on a
+after routing; its layouts are those of commit fd6a0a4 (later commits change documents and the
+list of open items only), and its figures are in "Work toward release 1.1" below. Release 1.1 itself, one `make signoff` on a
 clean checkout with `make release` and CI on that commit, is open.
 
 ## Targets and results of release 1.0

@@ -2,8 +2,7 @@
 module pe_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_up,          // core reset released, asserted asynchronously
-  input  logic        link_up,
+  input  logic        link_up,          // both resets released and the crossing's handshake complete
 
   input  logic        hsel,
   input  logic [31:0] haddr,
@@ -44,21 +43,7 @@ module pe_ahb_slave (
   logic        transfer;
   logic        live_phase;
 
-  // CORE STATE
-  // A short core reset can be over, and core_up high again, before this side has taken part in the
-  // handshake. The loss is held until the link drops, so no write is taken into pointers that are
-  // about to be cleared.
-  logic core_lost_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_lost_q <= 1'b0;
-    end else begin
-      core_lost_q <= !core_up || (core_lost_q && link_up);
-    end
-  end
-
-  assign ready      = core_up & !core_lost_q & link_up;
+  assign ready      = link_up;
   assign transfer   = hsel & htrans[1] & hready;
   assign live_phase = state_q == WRITE || state_q == READ_PUSH || state_q == READ_WAIT || state_q == READ_DONE;
 
@@ -116,12 +101,13 @@ module pe_ahb_slave (
     endcase
   end
 
-  // The synchronised reset is released two edges after the port. A transfer sampled in that
+  // The synchronised reset is released three edges after the port. A transfer sampled in that
   // window is answered with ERROR rather than dropped behind an OKAY, and its second error
-  // cycle is kept even while the reset lasts.
+  // cycle is kept even while the reset lasts. A data phase open when the reset takes effect has
+  // shown its first error cycle, since the link dropped with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (state_q == ERROR_FIRST) begin
+      if (state_q == ERROR_FIRST || live_phase) begin
         state_q <= ERROR_SECOND;
       end else if (transfer) begin
         state_q <= ERROR_FIRST;
@@ -140,9 +126,7 @@ module pe_ahb_slave (
   end
 
   // CROSSING
-  // The reset is asserted asynchronously but the state clears at the next edge, so the push is
-  // also cut by the reset itself. A write caught in its data phase by a fab reset is dropped.
-  assign request_push = (state_q == WRITE || state_q == READ_PUSH) && ready && !request_full && rst_n;
+  assign request_push = (state_q == WRITE || state_q == READ_PUSH) && ready && !request_full;
   assign request_data = {state_q == WRITE, address_q, hwdata};
   assign response_pop = state_q == READ_WAIT && ready && !response_empty;
 
@@ -153,9 +137,8 @@ module pe_ahb_slave (
   end
 
   // RESPONSE
-  // A core reset that asserts during a data phase turns it into the first error cycle at once,
-  // read data already held included. No transfer then completes with OKAY at an edge after the
-  // core reset was asserted.
+  // A reset seen during a data phase turns it into the first error cycle from that edge, read data
+  // already held included.
   always_comb begin
     if (live_phase && !ready) begin
       hreadyout = 1'b0;

@@ -51,7 +51,7 @@ module pe_array (
   // RESETS
   logic core_reset_n;
   logic fab_reset_n;
-  logic core_up_fab;                      // core reset seen on fab_clk, asserted at once
+  logic core_up_fab;                      // core reset seen on fab_clk
 
   pe_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -78,7 +78,7 @@ module pe_array (
   logic        fab_request;
   logic        fab_pointer_clear;
   logic        fab_link_up;
-  logic        core_request;
+  logic        core_answer;
   logic        core_pointer_clear;
   logic        core_link_up;
   logic        core_drained;
@@ -97,22 +97,28 @@ module pe_array (
   logic [31:0] response_pop_data;
   logic        response_empty;
 
-  pe_cdc_handshake u_fab_handshake (
+  pe_cdc_handshake #(
+    .REQUESTER (1'b1)
+  ) u_fab_handshake (
     .clk           (fab_clk),
-    .rst_n         (fab_reset_n),
-    .peer_request  (core_request),
+    .own_reset     (!fab_reset_n),
+    .peer_reset    (!core_up_fab),
     .drained       (1'b1),
-    .request       (fab_request),
+    .peer_line     (core_answer),
+    .line          (fab_request),
     .pointer_clear (fab_pointer_clear),
     .link_up       (fab_link_up)
   );
 
-  pe_cdc_handshake u_core_handshake (
+  pe_cdc_handshake #(
+    .REQUESTER (1'b0)
+  ) u_core_handshake (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .peer_request  (fab_request),
+    .own_reset     (!core_reset_n),
+    .peer_reset    (1'b0),
     .drained       (core_drained),
-    .request       (core_request),
+    .peer_line     (fab_request),
+    .line          (core_answer),
     .pointer_clear (core_pointer_clear),
     .link_up       (core_link_up)
   );
@@ -120,7 +126,6 @@ module pe_array (
   pe_ahb_slave u_ahb_slave (
     .clk            (fab_clk),
     .rst_n          (fab_reset_n),
-    .core_up        (core_up_fab),
     .link_up        (fab_link_up),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
@@ -334,14 +339,19 @@ module pe_array (
   // GB CHANNEL GATES
   // A lane facing the notch is a GB channel. Its valid and credit are held low while the strip
   // is in core reset, because the tiles behind it leave and enter reset up to four cycles later.
-  // Each notch edge has a synchroniser of its own beside its channels. These two have no scan
-  // bypass, because the bypass mux keeps a timed path from core_rst_n across the strip to the
-  // tile pins. The gate resets no register, and scan needs no control of it.
+  // A gate closes as core_rst_n falls, so that no word presented in that cycle enters, and opens
+  // on a core_clk edge. Its fall can meet a tile input or the GB's credit input mid-cycle, which
+  // is safe because the same core reset clears the tiles behind it and the GB's channel state a
+  // few cycles later, before either is used again. Each notch edge has a synchroniser of its own
+  // beside its channels. These two have no scan bypass, because the bypass gate keeps a timed
+  // path from core_rst_n across the strip to the tile pins. The gate resets no register, and scan
+  // needs no control of it.
   logic [1:0] channel_gate;               // west edge (channels 0 to 3), south edge (4 to 7)
 
   for (genvar side = 0; side < 2; side++) begin : gen_notch
     pe_reset_sync #(
-      .SCAN_BYPASS (1'b0)
+      .SCAN_BYPASS  (1'b0),
+      .ASYNC_ASSERT (1'b1)
     ) u_channel_reset_sync (
       .clk       (core_clk),
       .arst_n    (core_rst_n),

@@ -1,67 +1,118 @@
-// One side of the four-phase reset handshake that clears both pointer sets of the host crossing.
-module pe_cdc_handshake (
+// One side of the four-phase handshake that clears both pointer sets of the host crossing after a reset.
+module pe_cdc_handshake #(
+  parameter bit REQUESTER = 1'b1       // fab side raises the request, core side answers it
+) (
   input  logic clk,
-  input  logic rst_n,
-  input  logic peer_request,    // peer's request line, asynchronous
-  input  logic drained,         // this side may acknowledge now
-  output logic request,
+  input  logic own_reset,              // this side's reset, synchronous
+  input  logic peer_reset,             // the other side's reset seen on clk, synchronous (requester)
+  input  logic drained,                // the request FIFO is empty (answerer)
+  input  logic peer_line,              // the other side's line, asynchronous
+  output logic line,
   output logic pointer_clear,
   output logic link_up
 );
 
-  logic       peer_request_sync;
+  logic       peer_sync;
   logic [1:0] peer_age_q;
-  logic       request_q;
-  logic       cleared_q;
-  logic       responder_q;
 
   // The peer line is defined from the peer's first reset cycle on, so this synchroniser needs no reset.
   pe_sync u_peer_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (peer_request),
-    .q     (peer_request_sync)
+    .d     (peer_line),
+    .q     (peer_sync)
   );
 
-  // The peer freezes its pointers before it raises the request, but both cross through separate
-  // synchronisers and the empty flag behind them is registered. The acknowledgement therefore waits
-  // two more cycles, by which time the frozen pointer has been seen and drained is final.
   always_ff @(posedge clk) begin
-    peer_age_q <= {peer_age_q[0], peer_request_sync};
+    peer_age_q <= {peer_age_q[0], peer_sync};
   end
 
-  // STATE
-  // run:  request 0, cleared 0
-  // req:  request 1, cleared 0   (own reset, pointers frozen)
-  // held: request 1, cleared 1   (own reset, peer seen)
-  // ack:  request 1, cleared 1, responder 1
-  // wait: request 0, cleared 1   (released, waiting for the peer)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      // Held stays held for the rest of a reset. Otherwise the peer could release first and leave
-      // this side in req, waiting for an acknowledgement that has come and gone.
-      request_q   <= 1'b1;
-      cleared_q   <= cleared_q | peer_request_sync;
-      responder_q <= 1'b0;
-    end else if (!request_q && !cleared_q) begin
-      if (peer_request_sync && peer_age_q[1] && drained) begin
-        request_q   <= 1'b1;
-        cleared_q   <= 1'b1;
-        responder_q <= 1'b1;
-      end
-    end else if (request_q && !cleared_q) begin
-      cleared_q <= peer_request_sync;
-    end else if (request_q && !responder_q) begin
-      request_q <= 1'b0;
-    end else if (!peer_request_sync) begin
-      request_q   <= 1'b0;
-      cleared_q   <= 1'b0;
-      responder_q <= 1'b0;
+  // Every level of either line is held until the other side has answered it, so neither side can
+  // miss a level, whatever the two clocks and however the resets fall.
+  if (REQUESTER) begin : gen_requester
+
+    // STATE
+    // run:  request 0, cleared 0
+    // req:  request 1, cleared 0   (pointers frozen, waiting for the answer)
+    // held: request 1, cleared 1   (answer seen, waiting for both resets to end)
+    // wait: request 0, cleared 1   (waiting for the answer to fall)
+    logic request_q;
+    logic cleared_q;
+    logic again_q;                     // a core reset came after this round's request
+    logic peer_reset_q;
+    logic peer_reset_start;
+
+    always_ff @(posedge clk) begin
+      peer_reset_q <= peer_reset;
     end
-  end
 
-  assign request       = request_q;
-  assign pointer_clear = cleared_q;
-  assign link_up       = !request_q && !cleared_q;
+    assign peer_reset_start = peer_reset && !peer_reset_q;
+
+    // The core side stays lost after its reset until it has seen a request during or after that
+    // reset. A core reset that starts during a round therefore asks for one round more.
+    always_ff @(posedge clk) begin
+      if (own_reset) begin
+        request_q <= 1'b1;
+        cleared_q <= 1'b0;
+        again_q   <= again_q | peer_reset;
+      end else if (!request_q && !cleared_q) begin
+        request_q <= peer_reset;
+      end else if (!cleared_q) begin
+        cleared_q <= peer_sync;
+        again_q   <= again_q | peer_reset_start;
+      end else if (request_q) begin
+        request_q <= peer_reset;
+        again_q   <= again_q | peer_reset_start;
+      end else if (!peer_sync) begin
+        request_q <= again_q | peer_reset;
+        cleared_q <= 1'b0;
+        again_q   <= 1'b0;
+      end else begin
+        again_q <= again_q | peer_reset_start;
+      end
+    end
+
+    assign line          = request_q;
+    assign pointer_clear = cleared_q;
+    assign link_up       = !request_q && !cleared_q && !own_reset && !peer_reset;
+
+  end else begin : gen_answerer
+
+    // STATE
+    // run: answer 0
+    // ack: answer 1, pointers cleared
+    // A reset forces ack and marks the side lost. A lost side keeps its pointers clear and its link
+    // down until it has seen a request in or after that reset, and it answers without draining.
+    logic answer_q;
+    logic lost_q;
+    logic own_reset_q;
+    logic peer_seen;
+
+    // The requester freezes its pointers before it raises the request, but both cross through
+    // separate synchronisers and the empty flag behind them is registered. The answer therefore
+    // waits until the request has been seen for three cycles, when the frozen pointer has crossed
+    // and drained is final.
+    assign peer_seen = peer_sync && peer_age_q[0] && peer_age_q[1];
+
+    always_ff @(posedge clk) begin
+      own_reset_q <= own_reset;
+      lost_q      <= (lost_q || (own_reset && !own_reset_q)) && !peer_seen;
+    end
+
+    always_ff @(posedge clk) begin
+      if (own_reset) begin
+        answer_q <= 1'b1;
+      end else if (!answer_q) begin
+        answer_q <= peer_seen && (drained || lost_q);
+      end else begin
+        answer_q <= peer_sync;
+      end
+    end
+
+    assign line          = answer_q;
+    assign pointer_clear = answer_q || lost_q;
+    assign link_up       = !answer_q && !lost_q && !own_reset;
+
+  end
 
 endmodule

@@ -16,59 +16,103 @@
 
   // RESET HANDSHAKE MODEL
   // Both sides of the four-phase handshake, run from the reset ports and the clocks as the
-  // specification gives them (Resets of one domain): release of a reset after two edges,
-  // request lines through two stages, and ACK once the other side's request has been seen
-  // for 3 cycles. The model takes the request FIFO as drained at once, so its fab side
-  // returns to RUN no later than the array's can, and an OKAY to an address phase that the
-  // model places before that is an error.
-  typedef enum logic [2:0] {HS_RUN, HS_REQ, HS_HELD, HS_ACK, HS_WAIT} handshake_t;
+  // specification gives them (Resets of one domain): each reset caught at the pin and taken two
+  // edges later, released three edges after the pin, each line through two stages, and the core
+  // side's answer once the request has been seen for 3 cycles. The model takes the request FIFO
+  // as drained at once, so its fab side returns to RUN no later than the array's can, and an
+  // OKAY to an address phase that the model places before that is an error.
+  typedef enum logic [1:0] {HS_RUN, HS_REQ, HS_HELD, HS_WAIT} handshake_t;
 
-  handshake_t model_core_side = HS_REQ;
-  handshake_t model_fab_side = HS_REQ;
-  logic [1:0] model_core_reset = 2'b00;
-  logic [1:0] model_fab_reset = 2'b00;
-  logic [1:0] model_core_sees = 2'b00;
-  logic [1:0] model_fab_sees = 2'b00;
-  int         model_core_seen = 0;
-  int         model_fab_seen = 0;
-
-  function automatic bit requesting(handshake_t side);
-    return side == HS_REQ || side == HS_HELD || side == HS_ACK;
-  endfunction
-
-  // A side whose pointers are cleared stays cleared when its own reset asserts again
-  function automatic handshake_t handshake_next(handshake_t side, bit in_reset, bit peer, int seen);
-    if (in_reset) return (side != HS_RUN && side != HS_REQ || peer) ? HS_HELD : HS_REQ;
-    case (side)
-      HS_RUN: return (seen >= 3) ? HS_ACK : HS_RUN;
-      HS_REQ: return peer ? HS_HELD : HS_REQ;
-      HS_HELD: return HS_WAIT;
-      default: return peer ? side : HS_RUN;
-    endcase
-  endfunction
+  logic       model_core_catch = 1'b0;
+  logic       model_fab_catch = 1'b0;
+  logic       model_core_fab_catch = 1'b0;
+  logic [1:0] model_core_stage = 2'b00;
+  logic [1:0] model_fab_stage = 2'b00;
+  logic [1:0] model_core_fab_stage = 2'b00;
 
   always @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) model_core_reset <= 2'b00;
-    else model_core_reset <= {model_core_reset[0], 1'b1};
+    if (!core_rst_n) model_core_catch <= 1'b0;
+    else model_core_catch <= 1'b1;
 
   always @(posedge fab_clk or negedge fab_rst_n)
-    if (!fab_rst_n) model_fab_reset <= 2'b00;
-    else model_fab_reset <= {model_fab_reset[0], 1'b1};
+    if (!fab_rst_n) model_fab_catch <= 1'b0;
+    else model_fab_catch <= 1'b1;
 
-  always @(posedge core_clk) begin
-    int seen;
-    seen = model_core_sees[1] ? model_core_seen + 1 : 0;
-    model_core_seen <= seen;
-    model_core_sees <= {model_core_sees[0], requesting(model_fab_side)};
-    model_core_side <= handshake_next(model_core_side, !model_core_reset[1], model_core_sees[1], seen);
-  end
+  always @(posedge fab_clk or negedge core_rst_n)
+    if (!core_rst_n) model_core_fab_catch <= 1'b0;
+    else model_core_fab_catch <= 1'b1;
+
+  always @(posedge core_clk) model_core_stage <= {model_core_stage[0], model_core_catch};
 
   always @(posedge fab_clk) begin
-    int seen;
-    seen = model_fab_sees[1] ? model_fab_seen + 1 : 0;
-    model_fab_seen <= seen;
-    model_fab_sees <= {model_fab_sees[0], requesting(model_core_side)};
-    model_fab_side <= handshake_next(model_fab_side, !model_fab_reset[1], model_fab_sees[1], seen);
+    model_fab_stage <= {model_fab_stage[0], model_fab_catch};
+    model_core_fab_stage <= {model_core_fab_stage[0], model_core_fab_catch};
+  end
+
+  // Fab side: requests on either reset and waits for the answer to rise and fall
+  handshake_t model_fab_side = HS_REQ;
+  logic       model_fab_again = 1'b1;
+  logic       model_fab_peer_reset_last = 1'b1;
+  logic [1:0] model_fab_sees = 2'b11;
+
+  // Core side: answers at once while in reset, and after a reset only a request seen since
+  logic       model_core_answer = 1'b1;
+  logic       model_core_lost = 1'b1;
+  logic       model_core_reset_last = 1'b1;
+  logic [3:0] model_core_sees = 4'b0000;
+
+  function automatic bit model_fab_link_up();
+    return model_fab_side == HS_RUN && model_fab_stage[1] && model_core_fab_stage[1];
+  endfunction
+
+  always @(posedge fab_clk) begin
+    bit own_reset;
+    bit peer_reset;
+    bit peer_start;
+    bit answer;
+    own_reset = !model_fab_stage[1];
+    peer_reset = !model_core_fab_stage[1];
+    peer_start = peer_reset && !model_fab_peer_reset_last;
+    answer = model_fab_sees[1];
+    model_fab_sees <= {model_fab_sees[0], model_core_answer};
+    model_fab_peer_reset_last <= peer_reset;
+    if (own_reset) begin
+      model_fab_side <= HS_REQ;
+      model_fab_again <= model_fab_again | peer_reset;
+    end else begin
+      case (model_fab_side)
+        HS_RUN: if (peer_reset) model_fab_side <= HS_REQ;
+        HS_REQ: begin
+          if (answer) model_fab_side <= HS_HELD;
+          model_fab_again <= model_fab_again | peer_start;
+        end
+        HS_HELD: begin
+          if (!peer_reset) model_fab_side <= HS_WAIT;
+          model_fab_again <= model_fab_again | peer_start;
+        end
+        default: begin
+          if (!answer) begin
+            model_fab_side <= (model_fab_again || peer_reset) ? HS_REQ : HS_RUN;
+            model_fab_again <= 1'b0;
+          end else begin
+            model_fab_again <= model_fab_again | peer_start;
+          end
+        end
+      endcase
+    end
+  end
+
+  always @(posedge core_clk) begin
+    bit own_reset;
+    bit seen;
+    own_reset = !model_core_stage[1];
+    seen = &model_core_sees[3:1];
+    model_core_sees <= {model_core_sees[2:0], model_fab_side == HS_REQ || model_fab_side == HS_HELD};
+    model_core_reset_last <= own_reset;
+    model_core_lost <= (model_core_lost || (own_reset && !model_core_reset_last)) && !seen;
+    if (own_reset) model_core_answer <= 1'b1;
+    else if (!model_core_answer) model_core_answer <= seen;
+    else model_core_answer <= model_core_sees[1];
   end
 
   // AHB MASTER
@@ -97,6 +141,7 @@
   logic [31:0] ahb_rdata [AHB_IDS];
   realtime     ahb_accepted_at [AHB_IDS];
   bit          ahb_link_was_up [AHB_IDS];       // the model's fab side was in RUN at the address phase
+  bit          ahb_open_at_reset [AHB_IDS];     // in its data phase when fab_rst_n fell
   int          ahb_next_id = 0;
   logic        master_hsel = 1'b0;
   logic [1:0]  master_htrans = 2'b00;
@@ -118,7 +163,10 @@
   always @(posedge fab_clk) begin
     ahb_op_t dropped;
     if (!fab_rst_n) begin
-      if (ahb_data_busy) ahb_resp[ahb_data_op.id] = RESP_DROPPED;
+      if (ahb_data_busy) begin
+        ahb_resp[ahb_data_op.id] = RESP_DROPPED;
+        ahb_open_at_reset[ahb_data_op.id] = 1'b1;
+      end
       if (ahb_address_busy && !(ahb_probe_armed && ahb_address_op.id == ahb_probe_op.id))
         ahb_resp[ahb_address_op.id] = RESP_DROPPED;
       while (ahb_queue.size() > 0) begin
@@ -143,7 +191,7 @@
         ahb_data_op = ahb_address_op;
         if (ahb_address_busy) begin
           ahb_accepted_at[ahb_address_op.id] = $realtime;
-          ahb_link_was_up[ahb_address_op.id] = model_fab_side == HS_RUN;
+          ahb_link_was_up[ahb_address_op.id] = model_fab_link_up();
           ahb_hwdata <= ahb_address_op.wdata;
         end
         ahb_address_busy = ahb_queue.size() > 0;
@@ -164,6 +212,7 @@
       op.wdata = wdata;
       op.id = 16'(ahb_next_id);
       ahb_resp[ahb_next_id] = RESP_PENDING;
+      ahb_open_at_reset[ahb_next_id] = 1'b0;
       ahb_next_id = (ahb_next_id + 1) % AHB_IDS;
       return op;
     endfunction

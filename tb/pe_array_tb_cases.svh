@@ -430,12 +430,14 @@
       host.await_handshake(where, errors);
       $display("%s: %0d ERROR answers after the first", where, errors);
 
-      // only completed writes may have landed, each once and in order
+      // only completed writes, and the one whose data phase the reset cut, may have landed, each
+      // once and in order
       host.read(REG_EXPECTED_NODES, value);
       allowed = value == ENGINES;
       if (!during_read)
         for (int k = 0; k < 8; k++)
-          if (ahb_resp[ids[k]] == RESP_OKAY && value == burst_base + 32'(k)) allowed = 1'b1;
+          if ((ahb_resp[ids[k]] == RESP_OKAY || ahb_open_at_reset[ids[k]]) && value == burst_base + 32'(k))
+            allowed = 1'b1;
       if (!allowed) fail($sformatf("%s: EXPECTED_NODES reads %h", where, value));
       repeat (10) @(posedge fab_clk);
       host.read(REG_EXPECTED_NODES, again);
@@ -623,8 +625,9 @@
     reset_marker_armed = 1'b0;
   endtask
 
-  // A read's data is held in the one cycle that ends its data phase. A core reset that asserts
-  // in that cycle must still turn the transfer into ERROR.
+  // A read's data is held in the one cycle that ends its data phase. A core reset that falls in
+  // that cycle takes effect on the port two fab_clk edges later, so the read ends at the first
+  // edge with its data.
   task automatic core_reset_on_read_data();
     int id;
     int cycles;
@@ -648,7 +651,8 @@
     gb_flush();
     irq_expected = 1'b0;
     host.wait_for(id, resp, rdata);
-    if (resp != RESP_ERROR) fail($sformatf("%s: the read answered %s", where, resp.name()));
+    if (resp != RESP_OKAY || rdata !== ID_VALUE)
+      fail($sformatf("%s: the read answered %s with %h", where, resp.name(), rdata));
     repeat (4) @(posedge core_clk);
     #0.2 core_rst_n = 1'b1;
     host.await_handshake(where, errors);

@@ -59,7 +59,8 @@
       "+test=config",
       "+test=reset",
       "+test=notch_h",
-      "+test=ack_lane"
+      "+test=ack_lane",
+      "+test=routed_rate"
     ]
   },
   "spec": "doc/spec.rst",

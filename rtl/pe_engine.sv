@@ -95,9 +95,8 @@ module pe_engine #(
   logic [15:0] read_a_data;
   logic [15:0] read_b_data;
   logic        b_from_stream;
-  logic        result_room;
-  logic        result_reserve;
   logic        fu_ready;
+  logic        fu_hold;
   logic        issue_valid;
   logic [3:0]  issue_op;
   logic        issue_drain;
@@ -277,9 +276,8 @@ module pe_engine #(
     .read_a_addr    (read_a_addr),
     .read_b_addr    (read_b_addr),
     .b_from_stream  (b_from_stream),
-    .result_room    (result_room),
-    .result_reserve (result_reserve),
     .fu_ready       (fu_ready),
+    .fu_hold        (fu_hold),
     .issue_valid    (issue_valid),
     .issue_op       (issue_op),
     .issue_drain    (issue_drain),
@@ -313,6 +311,7 @@ module pe_engine #(
     .issue_dst   (issue_dst),
     .issue_node  (issue_node),
     .out_shift   (out_shift_q),
+    .hold        (fu_hold),
     .issue_ready (fu_ready),
     .wb_valid    (wb_valid),
     .wb_data     (wb_data),
@@ -371,12 +370,11 @@ module pe_engine #(
     .clk            (clk),
     .rst_n          (rst_n),
     .member_index   (member_index),
-    .result_room    (result_room),
-    .result_reserve (result_reserve),
     .result_valid   (wb_valid && wb_route),
     .result_data    (wb_data),
     .result_tag     (wb_dst),
     .result_node    (wb_node),
+    .result_hold    (fu_hold),
     .node_busy      (result_busy),
     .ack_valid      (ctx_ack_valid),
     .ack_data       (ctx_ack_data),

@@ -12,6 +12,7 @@ module pe_fu (
   input  logic [7:0]  issue_dst,
   input  logic [1:0]  issue_node,
   input  logic [4:0]  out_shift,
+  input  logic        hold,             // every register keeps its value
   output logic        issue_ready,
   output logic        wb_valid,
   output logic [15:0] wb_data,
@@ -31,6 +32,14 @@ module pe_fu (
   localparam logic [3:0] OP_MACBF = 4'd8;
 
   localparam logic [31:0] FP32_NAN = 32'h7FC00000;
+
+  // HOLD
+  // While a routed result waits at W for a queue entry, no register moves.
+  // The issue stage stops too, so every distance between stages, and with it
+  // the held register's forecast, stays as it was.
+  logic advance;
+
+  assign advance = !hold;
 
   // X1 REGISTERS
   logic        x1_clk;
@@ -54,7 +63,7 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x1_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       x1_valid <= issue_valid && (issue_op != 4'd0) && (issue_op <= OP_MACBF);
     end
   end
@@ -186,7 +195,7 @@ module pe_fu (
     if (!rst_n) begin
       bf_count <= 2'd0;
       bf_slot <= 2'd0;
-    end else if (x1_valid && x1_macbf) begin
+    end else if (advance && x1_valid && x1_macbf) begin
       if (x1_drain) begin
         bf_count <= 2'd0;
         bf_slot <= 2'd0;
@@ -214,7 +223,7 @@ module pe_fu (
 
   pe_clock_gate u_x2_gate (
     .clk     (clk),
-    .en      (x1_valid),
+    .en      (advance && x1_valid),
     .scan_en (scan_en),
     .gclk    (x2_clk)
   );
@@ -222,7 +231,7 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x2_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       x2_valid <= x1_valid;
     end
   end
@@ -271,7 +280,7 @@ module pe_fu (
 
   pe_clock_gate u_acc_gate (
     .clk     (clk),
-    .en      ((x2_valid && x2_mac8) || !rst_n),
+    .en      ((advance && x2_valid && x2_mac8) || !rst_n),
     .scan_en (scan_en),
     .gclk    (acc_clk)
   );
@@ -304,8 +313,8 @@ module pe_fu (
   pe_fp32_add u_accumulate (
     .clk         (clk),
     .scan_en     (scan_en),
-    .align_valid (x2_valid && x2_macbf),
-    .add_valid   (x3_valid && x3_macbf),
+    .align_valid (advance && x2_valid && x2_macbf),
+    .add_valid   (advance && x3_valid && x3_macbf),
     .a           (accumulate_in),
     .b           (x2_data),
     .sum         (accumulate_out)
@@ -326,14 +335,14 @@ module pe_fu (
 
   pe_clock_gate u_x3_gate (
     .clk     (clk),
-    .en      (x2_onward),
+    .en      (advance && x2_onward),
     .scan_en (scan_en),
     .gclk    (x3_clk)
   );
 
   pe_clock_gate u_x3_int_gate (
     .clk     (clk),
-    .en      (x2_result),
+    .en      (advance && x2_result),
     .scan_en (scan_en),
     .gclk    (x3_int_clk)
   );
@@ -341,7 +350,7 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x3_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       x3_valid <= x2_onward;
     end
   end
@@ -397,14 +406,14 @@ module pe_fu (
 
   pe_clock_gate u_x4_gate (
     .clk     (clk),
-    .en      (x3_valid),
+    .en      (advance && x3_valid),
     .scan_en (scan_en),
     .gclk    (x4_clk)
   );
 
   pe_clock_gate u_x4_int_gate (
     .clk     (clk),
-    .en      (x3_result),
+    .en      (advance && x3_result),
     .scan_en (scan_en),
     .gclk    (x4_int_clk)
   );
@@ -412,7 +421,7 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x4_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       x4_valid <= x3_valid;
     end
   end
@@ -446,21 +455,21 @@ module pe_fu (
 
   pe_clock_gate u_partial_0_gate (
     .clk     (clk),
-    .en      (x4_valid && x4_macbf && (x4_slot == 2'd0)),
+    .en      (advance && x4_valid && x4_macbf && (x4_slot == 2'd0)),
     .scan_en (scan_en),
     .gclk    (partial_0_clk)
   );
 
   pe_clock_gate u_partial_1_gate (
     .clk     (clk),
-    .en      (x4_valid && x4_macbf && (x4_slot == 2'd1)),
+    .en      (advance && x4_valid && x4_macbf && (x4_slot == 2'd1)),
     .scan_en (scan_en),
     .gclk    (partial_1_clk)
   );
 
   pe_clock_gate u_partial_2_gate (
     .clk     (clk),
-    .en      (x4_valid && x4_macbf && (x4_slot == 2'd2)),
+    .en      (advance && x4_valid && x4_macbf && (x4_slot == 2'd2)),
     .scan_en (scan_en),
     .gclk    (partial_2_clk)
   );
@@ -493,14 +502,14 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= '0;
-    end else begin
+    end else if (advance) begin
       drain_valid <= {drain_valid[6:1], x4_bf_drain};
     end
   end
 
   pe_clock_gate u_drain_gate (
     .clk     (clk),
-    .en      (x4_bf_drain || (drain_valid[6:1] != 6'd0)),
+    .en      (advance && (x4_bf_drain || (drain_valid[6:1] != 6'd0))),
     .scan_en (scan_en),
     .gclk    (drain_clk)
   );
@@ -514,14 +523,14 @@ module pe_fu (
 
   pe_clock_gate u_second_gate (
     .clk     (clk),
-    .en      (drain_valid[3]),
+    .en      (advance && drain_valid[3]),
     .scan_en (scan_en),
     .gclk    (second_clk)
   );
 
   pe_clock_gate u_word_gate (
     .clk     (clk),
-    .en      (drain_valid[6]),
+    .en      (advance && drain_valid[6]),
     .scan_en (scan_en),
     .gclk    (word_clk)
   );
@@ -542,8 +551,8 @@ module pe_fu (
   pe_fp32_add u_drain_first (
     .clk         (clk),
     .scan_en     (scan_en),
-    .align_valid (drain_valid[1]),
-    .add_valid   (drain_valid[2]),
+    .align_valid (advance && drain_valid[1]),
+    .add_valid   (advance && drain_valid[2]),
     .a           (partial_0),
     .b           (first_in),
     .sum         (first_sum)
@@ -557,8 +566,8 @@ module pe_fu (
   pe_fp32_add u_drain_second (
     .clk         (clk),
     .scan_en     (scan_en),
-    .align_valid (drain_valid[4]),
-    .add_valid   (drain_valid[5]),
+    .align_valid (advance && drain_valid[4]),
+    .add_valid   (advance && drain_valid[5]),
     .a           (second_a),
     .b           (second_b),
     .sum         (drain_sum)
@@ -602,7 +611,7 @@ module pe_fu (
     if (!rst_n) begin
       held_valid <= 1'b0;
       wb_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       held_valid <= x4_result ? (held_valid || drain_valid[7]) : (held_valid && drain_valid[7]);
       wb_valid <= wb_load;
     end
@@ -610,7 +619,7 @@ module pe_fu (
 
   pe_clock_gate u_held_gate (
     .clk     (clk),
-    .en      (held_load),
+    .en      (advance && held_load),
     .scan_en (scan_en),
     .gclk    (held_clk)
   );
@@ -624,7 +633,7 @@ module pe_fu (
 
   pe_clock_gate u_wb_gate (
     .clk     (clk),
-    .en      (wb_load),
+    .en      (advance && wb_load),
     .scan_en (scan_en),
     .gclk    (wb_clk)
   );
@@ -671,7 +680,7 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_ready <= 1'b1;
-    end else begin
+    end else if (advance) begin
       issue_ready <= !held_ahead[5];
     end
   end
@@ -711,7 +720,7 @@ module pe_fu (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_busy <= '0;
-    end else begin
+    end else if (advance) begin
       node_busy <= busy_next;
     end
   end
@@ -732,6 +741,7 @@ module pe_fu (
 
   a_issue_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) issue_valid |-> issue_ready);
   a_held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(x4_result && held_valid && drain_valid[7]));
+  a_hold_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) hold |-> !issue_valid);
 `endif
 
 endmodule

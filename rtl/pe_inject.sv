@@ -5,12 +5,11 @@ module pe_inject #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  member_index,
-  output logic        result_room,
-  input  logic        result_reserve,
   input  logic        result_valid,
   input  logic [15:0] result_data,
   input  logic [7:0]  result_tag,       // member offset already applied
   input  logic [1:0]  result_node,
+  output logic        result_hold,      // the FU holds its pipeline this cycle
   output logic [3:0]  node_busy,
   input  logic        ack_valid,
   input  logic [15:0] ack_data,
@@ -35,7 +34,7 @@ module pe_inject #(
   logic [RESULT_DEPTH-1:0] queue_valid_q;
   logic [PTR_BITS-1:0]     write_ptr_q;
   logic [PTR_BITS-1:0]     read_ptr_q;
-  logic [PTR_BITS:0]       reserved_q;  // issued routed results not yet injected
+  logic                    result_take;
   logic                    queue_head;
   logic                    result_grant;
   logic                    fire;
@@ -43,18 +42,12 @@ module pe_inject #(
   logic [15:0]             offset_data;
   logic [7:0]              unused_tag;
 
-  // RESERVATION
-  // A routed result cannot wait in the FU, so issue takes a queue entry for
-  // it first and the entry is returned when the word is injected.
-  assign result_room = (reserved_q != (PTR_BITS + 1)'(RESULT_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reserved_q <= '0;
-    end else begin
-      reserved_q <= reserved_q + (PTR_BITS + 1)'(result_reserve) - (PTR_BITS + 1)'(result_grant);
-    end
-  end
+  // HOLD
+  // A routed result at W that finds the queue full holds the FU and the
+  // issue stage until an entry frees, so issue waits only while the router
+  // takes none of the engine's results.
+  assign result_hold = result_valid && queue_valid_q[write_ptr_q];
+  assign result_take = result_valid && !queue_valid_q[write_ptr_q];
 
   // RESULT QUEUE
   pe_member_offset u_offset (
@@ -71,7 +64,7 @@ module pe_inject #(
       read_ptr_q <= '0;
       queue_valid_q <= '0;
     end else begin
-      if (result_valid) begin
+      if (result_take) begin
         write_ptr_q <= write_ptr_q + PTR_BITS'(1);
         queue_valid_q[write_ptr_q] <= 1'b1;
       end
@@ -83,7 +76,7 @@ module pe_inject #(
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
+    if (result_take) begin
       queue_data_q[write_ptr_q] <= offset_data;
       queue_tag_q[write_ptr_q] <= result_tag;
       queue_node_q[write_ptr_q] <= result_node;

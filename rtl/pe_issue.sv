@@ -15,9 +15,8 @@ module pe_issue #(
   output logic [4:0]  read_a_addr,
   output logic [4:0]  read_b_addr,
   output logic        b_from_stream,
-  input  logic        result_room,      // a routed result can still be queued
-  output logic        result_reserve,
   input  logic        fu_ready,
+  input  logic        fu_hold,          // FU stopped for a routed result at W
   output logic        issue_valid,
   output logic [3:0]  issue_op,
   output logic        issue_drain,
@@ -48,7 +47,6 @@ module pe_issue #(
 
   logic        last;
   logic        drain;
-  logic        needs_room;
   logic        fire;
   logic        step;
   logic        current_free;
@@ -68,11 +66,12 @@ module pe_issue #(
   endfunction
 
   // ISSUE CONDITION
+  // NOP cycles stop with the FU too, or a hold inside a NOP would eat the
+  // spacing that a program keeps between a W-stage write and its reader.
   assign last = (count_q == 5'd0);
   assign drain = mac_q && last && !keep_q;
-  assign needs_room = route_q && (alu_q || drain);
-  assign fire = current_valid_q && (alu_q || mac_q) && (!stream_q || stream_valid) && fu_ready && (!needs_room || result_room);
-  assign step = fire || (current_valid_q && !alu_q && !mac_q);
+  assign fire = current_valid_q && (alu_q || mac_q) && (!stream_q || stream_valid) && fu_ready && !fu_hold;
+  assign step = fire || (current_valid_q && !alu_q && !mac_q && !fu_hold);
   assign current_free = !current_valid_q || (step && last);
 
   // The held slot decouples cal_ready from the stall terms, so the
@@ -143,7 +142,6 @@ module pe_issue #(
 
   // OUTPUTS
   assign stream_pop = fire && stream_q;
-  assign result_reserve = fire && needs_room;
   assign read_a_addr = a_q;
   assign read_b_addr = b_q;
   assign b_from_stream = stream_q;

@@ -637,6 +637,7 @@ module pe_tile_tb;
       "reset": test_reset();
       "notch_h": test_notch_h();
       "ack_lane": test_ack_lane();
+      "routed_rate": test_routed_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1671,3 +1671,174 @@
              acks_on_last_credit[S1], acks_sent[0]);
     if (acks_on_last_credit[S1] == 0) fail("no acknowledgement met a full S1 buffer");
   endtask
+
+  // ROUTED RESULT RATE
+  // One node on EE0 sends seven results to the west neighbour, whose lane returns a credit every
+  // cycle. The results of each stream must leave the tile in consecutive cycles.
+  task automatic routed_stream(string what, logic [31:0] block[$], logic [15:0] values[$], output bit paced);
+    logic [31:0] words[$];
+    longint first;
+    int count;
+    string offsets;
+
+    add_clear_kernels();
+    add_istore(0, 0, block);
+    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    add_kernel(0, words);
+    add_opstore(0, 0, values);
+    arrival_log.delete();
+    log_arrivals = 1'b1;
+    add_start();
+    send_program();
+    wait_quiet(1000, what);
+    log_arrivals = 1'b0;
+
+    first = -1;
+    count = 0;
+    offsets = "";
+    paced = 1'b1;
+    foreach (arrival_log[i]) begin
+      if (arrival_log[i].lane != W0) continue;
+      if (first < 0) first = arrival_log[i].cycle;
+      offsets = {offsets, $sformatf(" %0d", arrival_log[i].cycle - first)};
+      if (arrival_log[i].cycle - first != count) paced = 1'b0;
+      count++;
+    end
+    if (count != 7) paced = 1'b0;
+    $display("routed_rate: %s results at cycles%s from the first", what, offsets);
+  endtask
+
+  task automatic test_routed_rate();
+    logic [31:0] words[$];
+    logic [15:0] values[$];
+    logic [7:0] tag;
+    bit paced[3];
+
+    watchdog_cycle = 20000;
+    tag = result_tag(0, 1);
+    bring_up(1, 2);
+    add_mode(0);
+    add_shift(0, 4);
+
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b0, 5, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, tag));
+    words.push_back(instr(OP_SUB, 1'b1, 0, 1'b0, 2, 1'b0, 1'b0, 3, 1'b1, tag));
+    values.delete();
+    for (int i = 0; i < 16; i++) values.push_back(corner_value());
+    routed_stream("ADD", words, values, paced[0]);
+
+    words.delete();
+    for (int i = 0; i < 7; i++) words.push_back(instr(OP_MAC8, i == 6, 0, 1'b0, i, 1'b0, 1'b0, i + 8, 1'b1, tag));
+    routed_stream("MAC8", words, values, paced[1]);
+
+    words.delete();
+    for (int i = 0; i < 7; i++) words.push_back(instr(OP_MACBF, i == 6, 0, 1'b0, i, 1'b0, 1'b0, i + 8, 1'b1, tag));
+    values.delete();
+    for (int i = 0; i < 16; i++) values.push_back(random_bf16());
+    routed_stream("MACBF", words, values, paced[2]);
+
+    if (!paced[0] || !paced[1] || !paced[2])
+      fail($sformatf("routed results left below one a cycle (ADD %0d, MAC8 %0d, MACBF %0d)", paced[0], paced[1],
+                     paced[2]));
+
+    // The lane then takes a word only now and then, and in some rounds nothing for the first 50
+    // cycles, so that the engine stops and starts with results in every place. Node 0 runs one
+    // of three blocks, each behind a run of 4 to 15 sums that grows every third round:
+    // - two BF16 drains in a row, eight more sums, a sum into entry 9, a NOP of five cycles and a
+    //   read of entry 9, so that a stop falls at each point of the NOP in turn;
+    // - BF16 dot products timed so that one drain result reaches W while the next two drains
+    //   are in the drain adder's first stages and a new dot product writes its first partial
+    //   sum;
+    // - random ALU operations and INT8 and BF16 dot products, each to a tag of its own.
+    // Node 1's only result goes to channel 0 behind node 0's first instance, and node 0's second
+    // instance comes after it, so neither node may end before that word is counted.
+    for (int round = 0; round < 42; round++) begin
+      int run;
+      run = 4 + (round / 3) % 12;
+      words.delete();
+      words.push_back(instr(OP_ADD, 1'b0, run - 1, 1'b0, 8, 1'b0, 1'b0, 10, 1'b1, tag));
+      case (round % 3)
+        0: begin
+          words.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 0, 1'b0, 1'b0, 4, 1'b1, tag));
+          words.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 1, 1'b0, 1'b0, 5, 1'b1, tag));
+          words.push_back(instr(OP_ADD, 1'b0, 7, 1'b1, 8, 1'b0, 1'b0, 13, 1'b1, tag));
+          words.push_back(instr(OP_ADD, 1'b0, 0, 1'b0, 10, 1'b0, 1'b0, 11, 1'b0, 8'd9));
+          words.push_back(instr(OP_NOP, 1'b0, 4, 1'b0, 0, 1'b0, 1'b0, 0, 1'b0, 8'd0));
+          words.push_back(instr(OP_SUB, 1'b1, 0, 1'b0, 9, 1'b0, 1'b0, 12, 1'b1, tag));
+        end
+        1: begin
+          words.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 0, 1'b0, 1'b0, 4, 1'b1, result_tag(0, 0)));
+          words.push_back(instr(OP_MACBF, 1'b0, 5, 1'b1, 1, 1'b0, 1'b0, 4, 1'b1, result_tag(0, 1)));
+          words.push_back(instr(OP_MACBF, 1'b0, 0, 1'b0, 2, 1'b0, 1'b0, 5, 1'b1, result_tag(0, 2)));
+          words.push_back(instr(OP_MACBF, 1'b0, 2, 1'b1, 3, 1'b0, 1'b0, 6, 1'b1, result_tag(0, 3)));
+          words.push_back(instr(OP_ADD, 1'b0, 3, 1'b1, 8, 1'b0, 1'b0, 12, 1'b1, result_tag(0, 0)));
+          words.push_back(instr(OP_MACBF, 1'b1, 1, 1'b1, 4, 1'b0, 1'b0, 0, 1'b1, result_tag(0, 1)));
+        end
+        default:
+          for (int i = 1; i < 7; i++) begin
+            logic [3:0] op;
+            int rep;
+            case ($urandom_range(0, 2))
+              0: begin
+                op = 4'($urandom_range(OP_ADD, OP_MAX));
+                rep = $urandom_range(0, 7);
+              end
+              1: begin
+                op = OP_MAC8;
+                rep = $urandom_range(0, 3);
+              end
+              default: begin
+                op = OP_MACBF;
+                rep = $urandom_range(0, 5);
+              end
+            endcase
+            words.push_back(instr(op, i == 6, rep, 1'($urandom), $urandom_range(0, 15), 1'b0, 1'b0,
+                                  $urandom_range(0, 15), 1'b1, result_tag(0, $urandom_range(0, 3))));
+          end
+      endcase
+      words.push_back(instr(OP_SUB, 1'b1, 0, 1'b0, 14, 1'b0, 1'b0, 15, 1'b1, gb_tag(0, 1)));
+      add_clear_kernels();
+      add_istore(0, 0, words);
+      words.delete();
+      words.push_back(kernel_entry(2, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      words.push_back(kernel_entry(1, 7, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+      add_kernel(0, words);
+      values.delete();
+      for (int i = 0; i < 8; i++) values.push_back(random_bf16());
+      for (int i = 8; i < 16; i++) values.push_back(corner_value());
+      add_opstore(0, 0, values);
+      rx_stall_percent[W0] = 50 + 10 * (round % 4);
+      rx_hold[W0] = (round % 4 >= 2);
+      add_start();
+      send_program();
+      done_needs_stored = tile.stored_words;
+      wait_cycles(50);
+      rx_hold[W0] = 1'b0;
+      wait_quiet(2000, $sformatf("round %0d of a slow lane", round));
+    end
+    rx_stall_percent[W0] = 0;
+    done_needs_stored = -1;
+    $display("routed_rate: 42 rounds of results kept their order and nodes behind a slow lane");
+
+    // Twelve sums of node 0 fill the held lane's six credits, the local port's two places and
+    // the engine's four-entry queue, and none waits at W. Node 1's sums into the store must
+    // still issue, so node 1 ends while the lane is held.
+    add_clear_kernels();
+    words.delete();
+    words.push_back(instr(OP_ADD, 1'b1, 11, 1'b0, 0, 1'b0, 1'b0, 1, 1'b1, tag));
+    words.push_back(instr(OP_ADD, 1'b1, 3, 1'b1, 2, 1'b0, 1'b0, 6, 1'b0, 8'd12));
+    add_istore(0, 0, words);
+    words.delete();
+    words.push_back(kernel_entry(1, 0, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    words.push_back(kernel_entry(1, 1, 0, 1'b0, 0, 1'b0, 0, 4'd0, 0));
+    add_kernel(0, words);
+    rx_hold[W0] = 1'b1;
+    add_start();
+    send_program();
+    wait_cycles(100);
+    if (sts_seen[STS_NODE_DONE] != tile.nodes_done - 1)
+      fail($sformatf("node 1 had not ended after 100 cycles of a held lane (%0d of %0d node-done events)",
+                     sts_seen[STS_NODE_DONE], tile.nodes_done));
+    rx_hold[W0] = 1'b0;
+    wait_quiet(1000, "a store block behind a full queue");
+  endtask

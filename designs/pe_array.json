@@ -81,7 +81,10 @@
       "+test=modes",
       "+test=programs",
       "+test=turns",
-      "+test=streams"
+      "+test=streams",
+      "+test=reset_repeat",
+      "+test=reset_order",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -79,6 +79,7 @@ module pe_array (
   logic        fab_pointer_clear;
   logic        fab_link_up;
   logic        core_answer;
+  logic        core_lost;
   logic        core_pointer_clear;
   logic        core_link_up;
   logic        core_drained;
@@ -105,7 +106,9 @@ module pe_array (
     .peer_reset    (!core_up_fab),
     .drained       (1'b1),
     .peer_line     (core_answer),
+    .peer_lost     (core_lost),
     .line          (fab_request),
+    .lost          (),
     .pointer_clear (fab_pointer_clear),
     .link_up       (fab_link_up)
   );
@@ -118,7 +121,9 @@ module pe_array (
     .peer_reset    (1'b0),
     .drained       (core_drained),
     .peer_line     (fab_request),
+    .peer_lost     (1'b0),
     .line          (core_answer),
+    .lost          (core_lost),
     .pointer_clear (core_pointer_clear),
     .link_up       (core_link_up)
   );

@@ -6,8 +6,10 @@ module pe_cdc_handshake #(
   input  logic own_reset,              // this side's reset, synchronous
   input  logic peer_reset,             // the other side's reset seen on clk, synchronous (requester)
   input  logic drained,                // the request FIFO is empty (answerer)
-  input  logic peer_line,              // the other side's line, asynchronous
+  input  logic peer_line,              // the other side's request or answer, asynchronous
+  input  logic peer_lost,              // the answerer's lost line, asynchronous (requester)
   output logic line,
+  output logic lost,                   // answerer: reset and not yet handshaken
   output logic pointer_clear,
   output logic link_up
 );
@@ -15,7 +17,8 @@ module pe_cdc_handshake #(
   logic       peer_sync;
   logic [1:0] peer_age_q;
 
-  // The peer line is defined from the peer's first reset cycle on, so this synchroniser needs no reset.
+  // The peer lines are defined from the peer's first reset cycle on, so these synchronisers need
+  // no reset.
   pe_sync u_peer_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -27,62 +30,59 @@ module pe_cdc_handshake #(
     peer_age_q <= {peer_age_q[0], peer_sync};
   end
 
-  // Every level of either line is held until the other side has answered it, so neither side can
+  // Every level of every line is held until the other side has answered it, so neither side can
   // miss a level, whatever the two clocks and however the resets fall.
   if (REQUESTER) begin : gen_requester
 
     // STATE
     // run:  request 0, cleared 0
     // req:  request 1, cleared 0   (pointers frozen, waiting for the answer)
-    // held: request 1, cleared 1   (answer seen, waiting for both resets to end)
+    // held: request 1, cleared 1   (answer seen, waiting for the resets to end and the core side
+    //                               to see the request)
     // wait: request 0, cleared 1   (waiting for the answer to fall)
     logic request_q;
     logic cleared_q;
-    logic again_q;                     // a core reset came after this round's request
-    logic peer_reset_q;
-    logic peer_reset_start;
+    logic lost_sync;
+    logic round;
 
-    always_ff @(posedge clk) begin
-      peer_reset_q <= peer_reset;
-    end
+    pe_sync u_lost_sync (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (peer_lost),
+      .q     (lost_sync)
+    );
 
-    assign peer_reset_start = peer_reset && !peer_reset_q;
+    assign round = peer_reset || lost_sync;
 
-    // The core side stays lost after its reset until it has seen a request during or after that
-    // reset. A core reset that starts during a round therefore asks for one round more.
     always_ff @(posedge clk) begin
       if (own_reset) begin
         request_q <= 1'b1;
         cleared_q <= 1'b0;
-        again_q   <= again_q | peer_reset;
       end else if (!request_q && !cleared_q) begin
-        request_q <= peer_reset;
+        request_q <= round;
       end else if (!cleared_q) begin
         cleared_q <= peer_sync;
-        again_q   <= again_q | peer_reset_start;
       end else if (request_q) begin
-        request_q <= peer_reset;
-        again_q   <= again_q | peer_reset_start;
+        request_q <= round;
       end else if (!peer_sync) begin
-        request_q <= again_q | peer_reset;
+        request_q <= round;
         cleared_q <= 1'b0;
-        again_q   <= 1'b0;
-      end else begin
-        again_q <= again_q | peer_reset_start;
       end
     end
 
     assign line          = request_q;
+    assign lost          = 1'b0;
     assign pointer_clear = cleared_q;
-    assign link_up       = !request_q && !cleared_q && !own_reset && !peer_reset;
+    assign link_up       = !request_q && !cleared_q && !own_reset && !round;
 
   end else begin : gen_answerer
 
     // STATE
     // run: answer 0
     // ack: answer 1, pointers cleared
-    // A reset forces ack and marks the side lost. A lost side keeps its pointers clear and its link
-    // down until it has seen a request in or after that reset, and it answers without draining.
+    // A reset forces ack and raises lost. A lost side keeps its pointers clear and its link down
+    // until it has seen the request for three cycles, in or after that reset, and it answers
+    // without draining. The requester holds its request while it sees lost, so lost always ends.
     logic answer_q;
     logic lost_q;
     logic own_reset_q;
@@ -110,6 +110,7 @@ module pe_cdc_handshake #(
     end
 
     assign line          = answer_q;
+    assign lost          = lost_q;
     assign pointer_clear = answer_q || lost_q;
     assign link_up       = !answer_q && !lost_q && !own_reset;
 

@@ -26,6 +26,10 @@ module pe_array_tb;
   logic core_rst_n = 1'b1;
   logic fab_rst_n = 1'b1;
   realtime core_period_ns = 1.17647;
+  realtime fab_period_ns = 2.0;
+  realtime fab_phase_ns = -1.0;               // when set, the next fab_clk rise comes this long after a core_clk rise
+  realtime fab_rise_at = 0.0;                 // time of the last fab_clk rise
+  event    fab_aligned;
 
   // AHB-LITE
   logic        ahb_hsel;
@@ -98,9 +102,24 @@ module pe_array_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // A phase request stretches one low phase of fab_clk until the next core_clk rise plus the
+  // phase, so that the reset trials start from the same pair of edges every time.
   initial begin
     #0.37;
-    forever #1.0 fab_clk = ~fab_clk;
+    forever begin
+      #(fab_period_ns / 2.0);
+      if (!fab_clk && fab_phase_ns >= 0.0) begin
+        @(posedge core_clk);
+        #(fab_phase_ns);
+        fab_phase_ns = -1.0;
+        fab_rise_at = $realtime;
+        fab_clk = 1'b1;
+        -> fab_aligned;
+      end else begin
+        if (!fab_clk) fab_rise_at = $realtime;
+        fab_clk = ~fab_clk;
+      end
+    end
   end
 
   // RESULT REPORTING
@@ -158,6 +177,7 @@ module pe_array_tb;
   `include "pe_array_tb_cases.svh"
   `include "pe_array_tb_flow.svh"
   `include "pe_array_tb_streams.svh"
+  `include "pe_array_tb_resets.svh"
 
   // TEST SELECTION
   initial begin
@@ -192,6 +212,9 @@ module pe_array_tb;
         bench_reset();
         run_one_tree();
       end
+      "reset_repeat": run_reset_repeat();
+      "reset_order": run_reset_order();
+      "reset_edges": run_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -49,55 +49,40 @@
     model_core_fab_stage <= {model_core_fab_stage[0], model_core_fab_catch};
   end
 
-  // Fab side: requests on either reset and waits for the answer to rise and fall
+  // Fab side: requests on either reset or the core side's lost line, and waits for the answer
+  // to rise and fall
   handshake_t model_fab_side = HS_REQ;
-  logic       model_fab_again = 1'b1;
-  logic       model_fab_peer_reset_last = 1'b1;
   logic [1:0] model_fab_sees = 2'b11;
+  logic [1:0] model_fab_lost_sees = 2'b11;
 
-  // Core side: answers at once while in reset, and after a reset only a request seen since
+  // Core side: answers at once while in reset, and after a reset stays lost until it has seen
+  // the request for 3 cycles
   logic       model_core_answer = 1'b1;
   logic       model_core_lost = 1'b1;
   logic       model_core_reset_last = 1'b1;
   logic [3:0] model_core_sees = 4'b0000;
 
   function automatic bit model_fab_link_up();
-    return model_fab_side == HS_RUN && model_fab_stage[1] && model_core_fab_stage[1];
+    return model_fab_side == HS_RUN && model_fab_stage[1] && model_core_fab_stage[1] && !model_fab_lost_sees[1];
   endfunction
 
   always @(posedge fab_clk) begin
     bit own_reset;
-    bit peer_reset;
-    bit peer_start;
+    bit round;
     bit answer;
     own_reset = !model_fab_stage[1];
-    peer_reset = !model_core_fab_stage[1];
-    peer_start = peer_reset && !model_fab_peer_reset_last;
+    round = !model_core_fab_stage[1] || model_fab_lost_sees[1];
     answer = model_fab_sees[1];
     model_fab_sees <= {model_fab_sees[0], model_core_answer};
-    model_fab_peer_reset_last <= peer_reset;
+    model_fab_lost_sees <= {model_fab_lost_sees[0], model_core_lost};
     if (own_reset) begin
       model_fab_side <= HS_REQ;
-      model_fab_again <= model_fab_again | peer_reset;
     end else begin
       case (model_fab_side)
-        HS_RUN: if (peer_reset) model_fab_side <= HS_REQ;
-        HS_REQ: begin
-          if (answer) model_fab_side <= HS_HELD;
-          model_fab_again <= model_fab_again | peer_start;
-        end
-        HS_HELD: begin
-          if (!peer_reset) model_fab_side <= HS_WAIT;
-          model_fab_again <= model_fab_again | peer_start;
-        end
-        default: begin
-          if (!answer) begin
-            model_fab_side <= (model_fab_again || peer_reset) ? HS_REQ : HS_RUN;
-            model_fab_again <= 1'b0;
-          end else begin
-            model_fab_again <= model_fab_again | peer_start;
-          end
-        end
+        HS_RUN: if (round) model_fab_side <= HS_REQ;
+        HS_REQ: if (answer) model_fab_side <= HS_HELD;
+        HS_HELD: if (!round) model_fab_side <= HS_WAIT;
+        default: if (!answer) model_fab_side <= round ? HS_REQ : HS_RUN;
       endcase
     end
   end
@@ -145,9 +130,10 @@
   int          ahb_next_id = 0;
   logic        master_hsel = 1'b0;
   logic [1:0]  master_htrans = 2'b00;
+  bit          master_idle_at_once = 1'b1;  // fab_rst_n forces IDLE between edges, not only at the next one
 
-  assign ahb_hsel = fab_rst_n & master_hsel;
-  assign ahb_htrans = fab_rst_n ? master_htrans : 2'b00;
+  assign ahb_hsel = (fab_rst_n || !master_idle_at_once) & master_hsel;
+  assign ahb_htrans = (fab_rst_n || !master_idle_at_once) ? master_htrans : 2'b00;
   assign ahb_hready = ahb_hreadyout;
   assign ahb_hsize = 3'b010;
   assign ahb_hburst = 3'b000;
@@ -342,7 +328,9 @@
       ahb_wait_cycles = ahb_hreadyout ? 0 : ahb_wait_cycles + 1;
       if (ahb_wait_cycles == 500) fail("ahb_hreadyout low for 500 cycles");
     end else begin
-      ahb_error_first = 1'b0;
+      // The slave takes fab_rst_n some edges after the pin, so its first error cycle can come
+      // while the pin is low and the second after it rises.
+      ahb_error_first = ahb_hresp && !ahb_hreadyout;
       ahb_wait_cycles = 0;
     end
   end

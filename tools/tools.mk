@@ -30,5 +30,9 @@ SIM_TOP := --top
 SIM_LIBRARY := -v
 # Gate-level runs: cell models without timing checks
 SIM_GATE_FLAGS = -nospecify --threads $(THREADS)
+# RTL benches: time unit, include folder and macro definitions
+SIM_TIMESCALE := --timescale 1ns/1ps
+SIM_INCLUDE := -I
+SIM_DEFINE := +define+
 
 export SYNTH_TOOL PNR_TOOL EQUIV_TOOL PNR_HOOK PNR_STEPS SYNTH_EFFORT SYNTH_SLVT_PRICE PNR_EFFORT EQUIV_WALL

@@ -165,6 +165,19 @@ own-checks:
 	done; \
 	exit $$status
 
+# RESET EDGES WITH PROBES (outside CI)
+# The array bench's reset_edges run, built with probes on the request FIFO's push as well. The
+# sign-off command's bench may not look inside the design, so it runs without them.
+PROBES_DIR := $(CHECKS_DIR)/probes
+.PHONY: bench-probes
+bench-probes: $(CELL_MODELS)
+	@mkdir -p $(PROBES_DIR)
+	@$(SIM_CMD) $(SIM_TIMESCALE) $(SIM_LIBRARY) $(CELL_MODELS) $(RTL_FILES) \
+	  model/pe_model_pkg.sv tb/pe_array_tb.sv $(SIM_INCLUDE) tb $(SIM_TOP) pe_array_tb \
+	  $(SIM_DEFINE)PE_ARRAY_TB_PROBES +test=reset_edges > $(PROBES_DIR)/reset_edges.log 2>&1; \
+	  status=$$?; grep -E "^reset_edges|^BENCH" $(PROBES_DIR)/reset_edges.log | tail -5; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(PROBES_DIR)/reset_edges.log
+
 # TILE CLOCK CHAINS
 # Not a check: tries every candidate delay chain ahead of each tile's leaf buffer on the routed top,
 # one corner a session, and prints a table for flow/pe_array/cts.tcl that keeps both corners' spreads

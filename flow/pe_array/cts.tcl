@@ -57,18 +57,18 @@ set_dont_use $top(clock_gates)
 # .py), which tries each chain in place on the routed top with its extracted parasitics at SS and
 # at FF; it must be made again whenever the tree, the grid or the tile's clock changes.
 set tile_delays {
-  u_tile_x0_y0 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL}
-  u_tile_x0_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-  u_tile_x0_y2 {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_L}
-  u_tile_x0_y3 {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  u_tile_x1_y0 {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
-  u_tile_x1_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
-  u_tile_x1_y2 {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_SL}
-  u_tile_x1_y3 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-  u_tile_x2_y0 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
-  u_tile_x2_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
-  u_tile_x3_y0 {BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-  u_tile_x3_y1 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  u_tile_x0_y0 {BUFx4f_ASAP7_75t_R}
+  u_tile_x0_y1 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  u_tile_x0_y2 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  u_tile_x0_y3 {BUFx8_ASAP7_75t_L}
+  u_tile_x1_y0 {BUFx4f_ASAP7_75t_R}
+  u_tile_x1_y1 {BUFx8_ASAP7_75t_L}
+  u_tile_x1_y2 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L}
+  u_tile_x1_y3 {BUFx12f_ASAP7_75t_R}
+  u_tile_x2_y0 {BUFx12f_ASAP7_75t_R}
+  u_tile_x2_y1 {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  u_tile_x3_y0 {BUFx4f_ASAP7_75t_R}
+  u_tile_x3_y1 {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 }
 foreach {tile cells} $tile_delays {
   set pin_net [[[block] findITerm $tile/core_clk] getNet]
@@ -88,6 +88,46 @@ foreach {tile cells} $tile_delays {
       if {[$iterm isOutputSignal]} { set load "[[$iterm getInst] getName]/A" }
     }
     lappend added [lindex [split $load /] 0]
+  }
+  set_dont_touch [get_cells $added]
+}
+
+# GB CHANNEL GATES
+# Flat timing places the port budgets at the mean clock arrival over every register, the tiles'
+# included, about 100 ps later than this level's own timing, which sees the tiles through their
+# views. The gates' flops in the strip then launch gb_in_credit too early for its hold there (by
+# 21.5 ps at FF). Delay cells after each gate's synchroniser mend it. A gate changes only as the
+# core reset asserts and ends, so the delay costs no functional path.
+foreach side {0 1} {
+  set prefix "gen_notch*$side*.u_channel_reset_sync.*"
+  set gate_net ""
+  set load ""
+  foreach inst [[block] getInsts] {
+    if {![string match $prefix [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        if {![string match $prefix [[$sink getInst] getName]]} {
+          set gate_net [$iterm getNet]
+          set load "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$gate_net eq ""} {
+    error "no output net of the GB channel gate at notch edge $side"
+  }
+  set added {}
+  foreach cell $top(gate_delay_cells) {
+    set net [[[block] findITerm $load] getNet]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -buffer_name channel_gate_${side}_delay -net_name channel_gate_${side}_delayed
+    foreach iterm [[[[block] findITerm $load] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { lappend added [[$iterm getInst] getName] }
+    }
+  }
+  if {[llength $added] != [llength $top(gate_delay_cells)]} {
+    error "the delay cells after the GB channel gate at notch edge $side did not go in"
   }
   set_dont_touch [get_cells $added]
 }

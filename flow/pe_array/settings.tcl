@@ -72,9 +72,10 @@ set top(repair_corners) {SS FF}
 
 # REPAIR
 set top(setup_margin) 10              ;# ps kept for routed wires
-set top(hold_margin) 15               ;# ps; flat timing read a tile output to a GB port 12 ps worse at FF than the tile's view
+set top(hold_margin) 25               ;# ps; flat timing reads a tile output to a GB port 11 to 12 ps worse at FF than the tile's view, and hold across tile edges must keep 5 ps there
 set top(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set top(hold_buffer_percent) 40
+set top(gate_delay_cells) {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}   ;# after each GB channel gate, for flat hold at gb_in_credit
 
 # ROUTING
 set top(layer_adjustment) 0.25

@@ -110,7 +110,7 @@ foreach flavour {L SL R} {
 
 # THRESHOLD SWAP ON THE ROUTED DATABASE
 set tile(vt_swap_thresholds) {400 300 200 150 100 70 50 35 25 18}  ;# ps of setup slack through a cell, by round
-set tile(vt_swap_setup_margin) 10     ;# ps kept at SS on extracted wires
+set tile(vt_swap_setup_margin) 15     ;# ps kept at SS on extracted wires; flat timing reads the tile's worst paths up to 14.4 ps worse
 set tile(vt_swap_hold_margin) 8       ;# ps kept at SS and FF, or where hold stood if lower
 
 # ECO ON THE ROUTED DATABASE

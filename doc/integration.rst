@@ -106,10 +106,11 @@ clock          period                    pin                 shift mode  drives
 =============  ========================  ==================  ==========  ==================================
 
 The two clocks are asynchronous to each other, and both must run while either reset is
-asserted. The array builds a tree from each pin, so the chip delivers each clock to its
-pin only. The ``core_clk`` tree runs along the strip from the west pin and rises on M7 to the
-channels between tile rows. A short chain of delay buffers ahead of each tile's clock leaf
-evens the twelve tile clock pins. The plan's trunk to the inner corner of the L is not built.
+asserted. Each may run at any frequency up to the one in the table, in any ratio to the other.
+The array builds a tree from each pin, so the chip delivers each clock to its pin only. The
+``core_clk`` tree runs along the strip from the west pin and rises on M7 to the channels
+between tile rows. A short chain of delay buffers ahead of each tile's clock leaf evens the
+twelve tile clock pins. The plan's trunk to the inner corner of the L is not built.
 
 Insertion after the clock pin:
 
@@ -200,39 +201,46 @@ What the chip must meet at every port, in both modes:
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low, and their release need not be
-aligned to either clock. Each passes a two-stage synchroniser that asserts at once and releases
-after two edges of its clock, and ``scan_mode`` bypasses it so that the reset comes straight
-from its pin. At power-up both resets must be held for at least 4 cycles of
-``fab_clk`` (8 ns) with both clocks running, so that the reset handshake across the crossing
-starts from a known state.
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low, and neither edge need be
+aligned to either clock. Each passes a synchroniser that catches a pulse of any length and
+takes the reset at the second or third edge of its clock after the pin falls, and releases it
+at the third edge after the pin rises. ``scan_mode`` bypasses it so that a pin held high
+releases the reset. At power-up both resets must be held for at least 4 cycles of the slower
+clock with both clocks running, so that the reset handshake across the crossing starts from a
+known state. After that either reset may assert at any time and for any length from one cycle
+of its clock, also while the handshake of an earlier reset is still running.
 
 A core reset alone clears the strip (chain heads, registers, task tracker and the core side of
 the crossing), every tile, and the GB, which is in the core reset domain.
 
-* The strip leaves reset two ``core_clk`` edges after ``core_rst_n`` rises. The tiles follow the
-  configuration chain and enter and leave reset 2 to 5 cycles after the strip, row 0 first.
+* The strip leaves reset three ``core_clk`` edges after ``core_rst_n`` rises. The tiles follow
+  the configuration chain and enter and leave reset 2 to 5 cycles after the strip, row 0 first.
   Each chain head then sends its tiles their coordinates before any word from its FIFO.
 * Each notch edge has a separate synchroniser, without the scan bypass, that forces
-  ``gb_in_valid`` (into the tiles) and ``gb_in_credit`` to 0 as soon as ``core_rst_n`` asserts,
+  ``gb_in_valid`` (into the tiles) and ``gb_in_credit`` to 0 as soon as ``core_rst_n`` falls,
   and opens them again together with the strip.
 * ``gb_out_data``, ``gb_out_tag`` and ``gb_out_valid`` come straight from tile registers and are
   not gated. A tile that has not yet entered reset may still present a word, and the GB, which
   is then in reset, must ignore it.
 * Every register returns to 0 and ``irq`` falls. Transfers on the AHB-Lite port are answered
-  with ERROR (see AHB-Lite port), and requests not yet executed are discarded.
+  with ERROR (see AHB-Lite port) from the second or third ``fab_clk`` edge after
+  ``core_rst_n`` falls, and requests not yet executed are discarded, among them writes that
+  were answered OKAY before that edge.
 
 A fab reset alone clears the AHB-Lite slave, its side of the crossing and ``irq``. The
 registers, the tiles and the GB keep running. Every write answered OKAY before the reset is
-executed once, a write whose data phase was open is dropped, and a pending read is abandoned.
+executed once. A write whose data phase is open when ``fab_rst_n`` falls is executed at most
+once, if the slave takes it before its reset takes effect, and a pending read is abandoned.
 
 The first access after each reset:
 
 ==========================  ===========================================================================
 after                       first access
 ==========================  ===========================================================================
-either reset, AHB-Lite      ERROR in the first cycle after the release, and on every transfer until the
-                            handshake has completed in both domains. The host reads ID (offset 0x000,
+either reset, AHB-Lite      ERROR from the first ``fab_clk`` edge at which the reset pin is high until the
+                            handshake has completed in both domains, at most 40 ``fab_clk`` and 30
+                            ``core_clk`` cycles later (plus, after a fab reset, the time that the core
+                            takes to execute what was queued). The host reads ID (offset 0x000,
                             0x50450100) until it is answered OKAY, and only then writes.
 core reset, ``gb_in``       The GB leaves reset within one ``core_clk`` cycle of the strip, with zero
                             credits. The array returns 7 credits, one pulse a cycle, only after the
@@ -294,17 +302,25 @@ In resets the port answers as follows:
 =================================================================  ================================
 when                                                               answer
 =================================================================  ================================
-address phase while the fab side is not running, or the core side  two-cycle ERROR
-is in reset, including the first cycle after either reset ends
-data phase open when the core reset asserts                        ERROR from that cycle
-data phase open when the fab reset asserts                         abandoned
+address phase at a ``fab_clk`` edge while the fab link is down:    two-cycle ERROR
+from the edge at which the slave sees either reset (the second
+or third after the pin falls), through the first edge at which
+the pin is high, until the handshake has completed in both
+domains
+data phase open at the edge at which the slave sees a reset        ERROR from that edge
 any other 32-bit transfer                                          OKAY
 =================================================================  ================================
+
+A master that leaves reset at the first edge at which the pin is high and starts an address
+phase at the next edge is sampled while the slave's synchroniser still holds it in reset, and
+the slave answers it with a two-cycle ERROR. A write whose data phase is open when
+``fab_rst_n`` falls is executed at most once (see Resets).
 
 Scan
 ----
 
-Every flip-flop except the reset synchronisers' is a scan flop, and the array has 18 chains.
+Every flip-flop is a scan flop except those that a reset pin clears (each reset synchroniser's
+catch flop and the stages of the GB gates' synchronisers), and the array has 18 chains.
 Chain 4c + k runs from ``scan_in[4c+k]`` through chain k of each tile in column c, south to
 north, to ``scan_out[4c+k]``. The strip has one chain on each clock.
 

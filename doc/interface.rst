@@ -88,7 +88,9 @@ count of free entries (its credits).
 * A receiver returns its initial credits, one pulse a cycle, only after it has been out of
   reset for 16 consecutive cycles and holds its coordinates. The two ends of a link leave
   reset up to 7 cycles apart (four chain stages and the GB's window of one cycle each
-  way), so by then the sender's own 8-cycle window has closed and it counts them.
+  way), so by then the sender's own 8-cycle window has closed and it counts them. A tile
+  drives its first initial credit pulse at the 17th edge after ``rst_n`` is first sampled
+  high, or at the second edge after the edge that samples its COORD word if that is later.
 * The GB follows both reset rules on its side.
 * Every mesh port of a tile is registered at the tile boundary. Router outputs and credit
   outputs leave from registers, and inputs (data, tag, valid and credit) are captured in a
@@ -257,7 +259,8 @@ Stream buffer and instruction store
 
 The stream buffer holds four 16-bit words from broadcasts and is read only by the FU
 (B operand). The instruction store holds eight 32-bit instructions, written by
-configuration. In a cluster only the leader's store is read.
+configuration. A block wraps from entry 7 to entry 0. In a cluster only the leader's
+store is read.
 
 Instructions
 ~~~~~~~~~~~~
@@ -268,7 +271,8 @@ bits     field   meaning
 31:28    op      operation
 27       last    last instruction of its block
 26:22    rep     repeats minus one (1 to 32 operations)
-21       inc     A and B store addresses step each repeat; an ALU destination too
+21       inc     A and B store addresses step each repeat, and so does dst when
+                 an ALU result goes to the store; a routed result keeps its tag
 20:16    a       store address of A; first word of a SEND
 15       bs      B is popped from the stream buffer, one word a repeat
 14       keep    MAC: no drain at the end; the sum carries into the next MAC
@@ -299,8 +303,9 @@ op     name     operation
 * CAL blocks run ops 0 to 8, and a SEND there is a NOP. FLOW and ST blocks run SEND, and
   every other op there is a NOP.
 * An instruction with ``bs`` set waits in the issue stage while the stream buffer is
-  empty, and holds the engine's issue for every node of the cluster while it waits. A
-  program therefore grants a stream-popping node only while its stream is open.
+  empty, and holds the engine's issue for every node of the cluster while it waits. FLOW
+  and ST blocks run on. A program therefore grants a stream-popping node only while its
+  stream is open.
 * A MAC instruction drains at its end unless ``keep`` is set. The drain costs no issue
   slot, so back-to-back dot products run at one MAC a cycle. INT8 and BF16 accumulations
   must not be interleaved.
@@ -319,8 +324,8 @@ op     name     operation
   none of its results is in flight.
 * A BF16 drain result leaves after ALU results issued after it, so results of one engine
   are not in issue order.
-* A NOP with ``bs`` set pops nothing. SEND steps its address every word whatever ``inc``
-  says.
+* An instruction that behaves as a NOP neither waits for the stream buffer nor pops it,
+  and neither does a SEND. SEND steps its address every word whatever ``inc`` says.
 * Writing a context by configuration resets its fill pointer.
 * The store has no forwarding or interlock. An instruction that reads an entry written at
   an earlier instruction's W stage must issue at least 6 cycles after the writing repeat,
@@ -343,7 +348,9 @@ The FU pipeline is I, X1, X2, X3, X4, W. ALU and MAC8 results are written at W, 
 cycles after I. A BF16 drain result leaves the drain adder 12 cycles after the I stage of
 the instruction's last repeat. When that cycle is taken by an ALU or MAC8 result, the drain
 result waits one cycle in a holding register, and the FU delays a later issue only if that
-register would still be full. BF16-only and INT8-only streams therefore never stall.
+register would still be full, or while a routed result waits at W for the router to take the
+engine's earlier words. BF16-only and INT8-only streams therefore never stall while the router
+takes the engine's words.
 
 Clusters and scheduling
 -----------------------
@@ -431,7 +438,8 @@ A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
 1. START moves every node with instances > 0 of the schedulers at the current mode's leader
    slots to WAIT, with its arrival count per member set to ``operands`` and its
    acknowledgement count at 0. Other nodes, and every entry of a slot that leads no
-   cluster, stay IDLE.
+   cluster, stay IDLE. START loads each node's instance count from its kernel entry, which
+   keeps its value, so a node runs again at every START until its entry is rewritten.
 2. A word written into a context counts as an arrival for the node that owns the
    context, at that member. The node may enter CAL once every member's count is 0.
    Words that arrive before START, or while their node is in CAL or DRAIN, are not
@@ -455,13 +463,21 @@ A node moves through IDLE, WAIT, CAL, DRAIN, FLOW, ST and DONE.
    runs its block. FLOW and ST of different nodes share one fetch port, lowest node first,
    and a block runs to its end before another starts. A block ends when its last
    instruction has been handed over and every member's send unit is idle.
-6. At the end of an instance the instance count drops by one. At zero the node is DONE
-   and one node-done event is reported. Otherwise it goes to CAL at once if no arrival is
-   missing, else to WAIT.
+6. At the end of an instance the loaded instance count drops by one. At zero the node is
+   DONE and one node-done event is reported. Otherwise it goes to CAL at once if no arrival
+   is missing, else to WAIT.
 
 An acknowledgement for node n decrements that member's count for n, stopping at 0, so an
 acknowledgement that arrives while the count is 0 is lost. A consumer acknowledges only
 words that it has received, so this happens only to a program that breaks the rules.
+
+Completion counts node-done events and words, not acknowledgements, so an acknowledgement of
+the last task can still be on its way at done. One that reached its producer after that
+producer's first FLOW of the next task had loaded its count would release that FLOW early.
+The host therefore waits at least 2,900 ``core_clk`` cycles between done and the next START.
+Alone, an acknowledgement crosses the longest path (14 hops and 6 tile ports) in 25 cycles,
+and each of the other acknowledgements that can be in flight at done (at most 191, four an
+engine) holds it for at most one cycle at each of the 15 routers on that path.
 
 Tile reset
 ----------
@@ -473,9 +489,9 @@ outputs may stay valid for that one edge. The chain input stage follows ``rst_n`
 so a chain word sampled at the first edge with ``rst_n`` high is taken.
 
 A reset clears the schedulers (every node IDLE, kernel entries at 0 instances), the credit
-counters, buffers, fill pointers and stream enables. The instruction stores, contexts, operand stores,
-``OUT_SHIFT`` and MODE have no reset value, so a program writes every entry that it uses
-before START.
+counters, buffers, fill pointers, stream enables, ``OUT_SHIFT``, MODE and the coordinates.
+The instruction stores, contexts and operand stores have no reset value, so a program writes
+every entry that it uses before START.
 
 Configuration chain
 -------------------
@@ -518,21 +534,26 @@ kind   name     effect
 A tile applies a transfer addressed to its row, or to all rows, and applies nothing before
 it holds its coordinates. The count field of a COORD word is ignored, so the framing stays
 the same in every tile. Entry indices wrap at the size of their target (8 instructions, 4
-kernel nodes, 4 contexts, 32 operand-store entries). A transfer of kinds 1 to 7 addressed
-to a tile with any node outside IDLE and DONE is refused as a whole: nothing is written and
-one refusal event is reported.
+kernel nodes, 4 contexts, 32 operand-store entries). Fields and bits that a kind does not
+use are ignored (header fields, immediate bits above those defined, context-word bits 10:0,
+OPSTORE data bits 31:16 and the data words of kinds 5 to 7). A transfer of kinds 1 to 7
+addressed to a tile with any node outside IDLE and DONE is refused as a whole: nothing is
+written and one refusal event is reported.
 
 Status path
 -----------
 
-Each column has one status path of 8-bit events with a valid bit, moving north to south.
-A tile forwards the event from ``sts_in`` one cycle later and inserts its own only into an
-empty slot. Counts build up in wide counters and are sent in chunks of up to 63. A full chunk is
-sent at once, and a partial one after 15 cycles without a new word. A tile inserts at most
-one event of its own every second cycle, and a node-done event follows its node's end by
-one cycle, so a task's completion can trail its last word by about 17 cycles. A tile sends the
-stored-word count of its engines before any node-done event that follows those words, so
-that the tracker never sees a node done while its stored words are uncounted.
+Each column has one status path of 8-bit events with a valid bit, moving north to south. A
+tile forwards the event from ``sts_in`` one cycle later and inserts its own only into an
+empty slot. Counts build up in wide counters and are sent in chunks of up to 63. A full
+chunk is sent at once, and a partial one after 15 cycles without a new word, counted from
+the cycle after the last word. A partial channel-word chunk is therefore on ``sts_out`` 18
+cycles after the last word that it counts left through the GB port, or later if another
+event takes its slot. A tile inserts at most one event of its own every second cycle, and a
+node-done event follows its node's end by one cycle, so a task's completion can trail its
+last word by about 25 cycles. A tile sends the stored-word count of its engines before any
+node-done event that follows those words, so that the tracker never sees a node done while
+its stored words are uncounted.
 
 ==========  ======================  =============================================
 bits 7:6    event                   bits 5:0
@@ -576,7 +597,8 @@ The AHB-Lite slave runs on ``fab_clk``. Transfers cross into ``core_clk`` throug
 asynchronous FIFO with Gray pointers, and read data comes back through a second one. Writes
 are posted while the request FIFO has room. Reads hold ``ahb_hreadyout`` low until the data
 returns. The slave decodes ``HADDR[11:2]``. Unmapped addresses read 0, ignore writes and
-answer OKAY. A transfer with HSIZE other than 32 bits is answered with ERROR. A write
+answer OKAY. Write-only registers read 0, and bits that the table does not name read 0 and
+ignore writes. A transfer with HSIZE other than 32 bits is answered with ERROR. A write
 answered with ERROR has no effect. A core reset returns every register to 0.
 
 =============  ==============  ======  ==================================================
@@ -596,15 +618,16 @@ offset         name            access  meaning
 
 START is queued in every column's head FIFO behind the CFG_PUSH words written before it,
 so it reaches each tile after them. START clears NODES_DONE, STORED_WORDS, CHANNEL_WORDS and
-CFG_ERRORS (not done). Events that arrive in the cycle of START are dropped. The counters
-are 32 bits wide and wrap.
+CFG_ERRORS (not done or the refusal-seen bit, which only a write of 1 clears). Events that
+arrive in the cycle of START are dropped. The counters are 32 bits wide and wrap.
 
 A task completes when it is busy, NODES_DONE equals EXPECTED_NODES and STORED_WORDS equals
-CHANNEL_WORDS, so EXPECTED_NODES = 0 completes in the cycle after START. Done is then set,
-and ``irq`` is done AND IRQ_EN. Because the channel count is taken where the words leave
-the array, ``irq`` cannot rise while stored words are still on their way to the GB. A word
-that the GB addresses to a GB channel crosses the array and counts in CHANNEL_WORDS but
-never in STORED_WORDS, so the GB must not send such words while a task runs.
+CHANNEL_WORDS, so EXPECTED_NODES = 0 completes in the cycle after START. Completion clears
+busy and sets done, and ``irq`` is done AND IRQ_EN. Because the channel count is taken where
+the words leave the array, ``irq`` cannot rise while stored words are still on their way to
+the GB. A word that the GB addresses to a GB channel crosses the array and counts in
+CHANNEL_WORDS but never in STORED_WORDS, so the GB must not send such words while a task
+runs.
 
 After core reset the chain head of each column sends one COORD word per tile, row 0 first,
 and only then words from its FIFO.
@@ -613,9 +636,10 @@ Resets
 ------
 
 Each domain has its own asynchronous reset, synchronised with a ``scan_mode`` bypass.
-All other logic resets synchronously.
+All other logic resets synchronously, at a clock edge. A reset of either domain may assert
+at any time, also during the handshake of an earlier reset.
 
 The reset handshake across the crossing and the outcome of a transfer in each of its
 phases are given in ``doc/spec.rst`` (Resets of one domain). Until the handshake has
-completed, the slave answers every transfer with ERROR, and this includes a transfer in the
-first cycle after either reset ends.
+completed, the slave answers every transfer with ERROR, from the first ``fab_clk`` edge at
+which the reset pin is high until the handshake has completed in both domains.

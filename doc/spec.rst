@@ -93,6 +93,8 @@ Clocks and modes
 * ``core_clk`` runs at 850 MHz (1.17647 ns) and clocks every tile and most of the strip.
 * ``fab_clk`` runs at 500 MHz, asynchronous to ``core_clk``. It clocks the AHB-Lite slave
   and its side of the crossing.
+* Each clock may run at any frequency up to its rated one, in any ratio to the other. The
+  AHB-Lite port takes wait states while the request FIFO is full.
 * Two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and
   both clocks run at 100 MHz from their own ports. Capture uses the functional clocks and
   is timed in ``func``.
@@ -266,11 +268,16 @@ Resets of one domain
 --------------------
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous active-low inputs. Each passes a reset
-synchroniser (asynchronous assertion, release after two ``core_clk`` or ``fab_clk`` edges)
-that ``scan_mode`` bypasses. Everything else resets synchronously. The GB channels' gates
-have a synchroniser of their own at each notch edge, without the bypass, because they reset
-no register: the gate closes as ``core_rst_n`` asserts and opens two edges after its
-release, together with the strip.
+synchroniser in which the pin clears only a catch flop, and two plain stages behind it take the
+reset on their own clock. The reset therefore reaches the logic at a clock edge, the second
+after the pin falls (the third if the first sample is metastable), and is released at the
+third edge after the pin rises, and a pulse of any length is seen. ``scan_mode`` bypasses the
+synchroniser. Everything else resets synchronously, and no register or AHB-Lite output sees a
+pin before its synchroniser. The GB channels' gates have a synchroniser of their own at each
+notch edge, without the bypass, whose three stages the pin clears at once: the gate closes as
+``core_rst_n`` falls and opens together with the strip. A gate resets no register, and its fall
+can reach a running tile or the GB mid-cycle, which is safe because the same core reset clears
+both a few cycles later, before either uses what it sampled.
 
 A core reset alone clears the tiles, the chain heads, the registers and the task tracker.
 The tiles leave reset in chain order, 2 to 5 cycles after the strip (the chain head's
@@ -284,61 +291,97 @@ A fab reset alone clears the AHB-Lite slave and its side of the crossing. The re
 keep their values.
 
 Either reset starts a four-phase handshake across the crossing, so that neither side ever
-compares its pointer with a pointer the other side has cleared on its own. Each side has a
-registered request line, which reaches the other side through ``pe_sync``, and one of five
-states:
+compares its pointer with a pointer the other side has cleared on its own. The fab side
+requests and the core side answers, each on a registered line that reaches the other side
+through ``pe_sync``. Each side holds every level of its line until it has seen the other
+side answer it, so neither side can miss a level. A reset of either domain may assert at any
+time, also during the handshake of an earlier reset, and the handshake completes for resets
+of any length from one cycle of their clock, in any order and at any ratio of the two clocks.
+
+The fab side sees its own reset, a ``fab_clk`` copy of the core reset and the core side's lost
+line (below):
 
 =====  =======  ============  ==========================================================
 state  request  own pointers  entered when
 =====  =======  ============  ==========================================================
 RUN    0        live          normal operation
-REQ    1        frozen        the side's own reset is asserted
-HELD   1        cleared       in REQ, once the other side's request is seen
-ACK    1        cleared       in RUN, once the other side's request has been seen for 3
-                              cycles and (core side) the request FIFO is drained
-WAIT   0        cleared       HELD after the side's own reset has ended; RUN follows once
-                              the other side's request is low (ACK also returns to RUN then)
+REQ    1        frozen        in RUN, once either reset or lost is seen; throughout a fab
+                              reset; in WAIT, once the answer is seen low, if either reset
+                              or lost is still seen
+HELD   1        cleared       in REQ, once the answer is seen high
+WAIT   0        cleared       in HELD, once neither reset nor lost is seen; RUN follows
+                              once the answer is seen low
 =====  =======  ============  ==========================================================
 
-Outside RUN the pointer synchronisers are held in reset and the FIFOs read full and empty.
+The core side answers:
 
-* Fab reset alone. A push in progress is cut, the slave resets at the next ``fab_clk``
-  edge and its side enters REQ. The core side sees the request two edges later, waits two
-  more, executes what is queued until the FIFO is empty and enters ACK. The fab side moves
-  to HELD, to WAIT two edges after its reset ends, and both return to RUN once each sees
-  the other's request fall. Every write that was answered OKAY before the reset is
-  executed exactly once. A write whose data phase was open is dropped. A pending read is
-  abandoned, and the core may still execute it, which is harmless because reads have no
-  side effects.
-* Core reset alone. A ``fab_clk`` copy of the core reset drops at once, any open data
-  phase (a write waiting, a read pending, read data held) is answered with ERROR from that
-  cycle, and the GB channels' valid and credit are forced to 0. The fab side sees the
-  request, clears its requests and read data and enters ACK. Requests not yet executed are
-  discarded. The chain heads send the coordinates again after the core reset ends.
+=====  ======  ============  ===========================================================
+state  answer  own pointers  entered when
+=====  ======  ============  ===========================================================
+RUN    0       live          in ACK, once the request is seen low and the core reset has
+                             ended
+ACK    1       cleared       throughout a core reset; in RUN, once the request has been
+                             seen for 3 cycles and the request FIFO is drained
+=====  ======  ============  ===========================================================
+
+A core reset also raises the core side's registered lost line, which stays high until the
+core side has seen the request for 3 cycles in or after that reset. A lost side keeps its
+pointers cleared and its link down, and answers without draining. The fab side raises its
+request whenever it sees lost and holds it while lost is seen, so lost always ends, even where
+the fab side sees the whole core reset before the core side's own synchroniser asserts it.
+The link of a side is up in RUN alone, while neither reset is seen and, on either side, while
+lost is low. While the link is down the pointer synchronisers are held in reset and the FIFOs
+read full and empty.
+
+* Fab reset alone. The slave resets at the edge at which the fab reset takes effect and its
+  side enters REQ. The core side sees the request for three cycles, by which time the frozen
+  write pointer has crossed, executes what is queued until the FIFO is empty and answers.
+  The fab side moves to HELD, to WAIT once its reset has ended, and to RUN once the answer
+  falls. Every write that was answered OKAY is executed exactly once. A write whose data
+  phase is open when ``fab_rst_n`` falls is executed at most once: the slave takes it if it
+  ends at an earlier edge than the one at which the reset takes effect. A pending read is
+  abandoned, and the core may still execute it, which is harmless because reads have no side
+  effects.
+* Core reset alone. The core side enters ACK and is lost. The ``fab_clk`` copy of the core
+  reset takes the fab link down at the second or third ``fab_clk`` edge after ``core_rst_n``
+  falls, so a data phase still open then (a write waiting, a read pending, read data held)
+  is answered with ERROR, and the fab side enters REQ. Requests not yet executed are
+  discarded, among them writes that were answered OKAY before that edge. The GB channels'
+  valid and credit are forced to 0. The chain heads send the coordinates again after the
+  core reset ends.
 
 The outcome of an AHB-Lite transfer:
 
 ================================================================  ===============================
 when                                                              outcome
 ================================================================  ===============================
-address phase while the fab side is not in RUN, or the core side  two-cycle ERROR
-is in reset, including the first cycle after either reset ends
-data phase open when the core reset asserts                       ERROR from that cycle
-data phase open when the fab reset asserts                        abandoned
+address phase at a ``fab_clk`` edge while the fab link is down:   two-cycle ERROR
+from the edge at which the slave sees either reset (the second
+or third after the pin falls), through the first edge at which
+the pin is high, until the handshake has completed in both
+domains
+data phase open at the edge at which the slave sees a reset       ERROR from that edge
 HSIZE other than 32 bits                                          two-cycle ERROR
 any other                                                         OKAY (posted write, or read
                                                                   with wait states)
 ================================================================  ===============================
 
+A master that leaves reset at the first edge at which the pin is high and starts an address
+phase at the next edge is sampled while the slave's synchroniser still holds it in reset, and
+the slave answers it with a two-cycle ERROR. After the later of the two resets ends, the port
+answers OKAY within 40 ``fab_clk`` cycles and 30 ``core_clk`` cycles (about 115 ns at 850 and
+500 MHz), plus, after a fab reset, the time that the core takes to execute what was queued.
+
 Both clocks must run during reset, and at power-up both resets must be held for at least 4
 cycles of the slower clock so that the handshake starts from a known state. The ordering
-argument (a frozen pointer is seen before the acknowledgement, because the request changes
-at least one ``fab_clk`` cycle after the last push) is not shown by RTL simulation.
+argument (a frozen pointer is seen before the answer, because the request changes at least
+one ``fab_clk`` cycle after the last push) is not shown by RTL simulation.
 
 Scan and clock gating
 ---------------------
 
-* Every flip-flop but those of the reset synchronisers is a scan flop. ASAP7's
+* Every flip-flop is a scan flop but those that a reset pin clears (each synchroniser's
+  catch flop and the GB gates' stages). ASAP7's
   ``SDFHx1`` has only a QN output, so the chains invert. There is no ASAP7 scan flop with
   an asynchronous reset, which is why the design resets synchronously.
 * Clock gates are instantiated through ``pe_clock_gate`` around ``ICGx1``, with SE on

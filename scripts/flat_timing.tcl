@@ -106,12 +106,19 @@ report_checks -path_delay max -through $boundary -format full_clock_expanded > $
 report_checks -path_delay min -through $boundary -format full_clock_expanded > $::env(OUT_DIR)/flat_${mode}_${corner}_hold.rpt
 
 # VERDICT
-# Setup is judged at the slow corner, hold at both.
+# Setup is judged at the slow corner, hold at both. In func mode hold across the tile edges must
+# also keep a floor, which proves the tile's minimum input delay (specification, Tile ports and
+# budgets).
+set edge_hold_floor [expr {[info exists ::env(EDGE_HOLD_FLOOR)] ? $::env(EDGE_HOLD_FLOOR) : 5.0}]
 lassign [dict get $crossing max] cross_setup setup_from setup_to
 lassign [dict get $crossing min] cross_hold hold_from hold_to
 set text [format "hold WNS %.1f ps TNS %.1f ps, across tiles %.1f ps (%s -> %s)" \
   $worst_hold $total_hold $cross_hold $hold_from $hold_to]
 set ok [expr {$worst_hold >= 0}]
+if {$mode eq "func"} {
+  append text [format ", at least %.1f ps across tiles" $edge_hold_floor]
+  set ok [expr {$ok && $cross_hold >= $edge_hold_floor}]
+}
 if {$corner eq "SS"} {
   set text [format "setup WNS %.1f ps TNS %.1f ps, across tiles %.1f ps (%s -> %s); %s" \
     $worst_setup $total_setup $cross_setup $setup_from $setup_to $text]

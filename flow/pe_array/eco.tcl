@@ -26,7 +26,17 @@ corner_slacks $results/eco.txt
 set setup [worst_slack SS max]
 set hold [tcl::mathfunc::min [worst_slack SS min] [worst_slack FF min]]
 
-if {$setup >= $top(eco_setup_margin) && $hold >= $top(eco_hold_margin)} {
+# SCAN ENABLE
+# Both modes hold scan_en and scan_mode by case analysis, which hides their nets' slew from the
+# timer, while sign-off checks it on the routed wires. Placement buffers them on estimated wires,
+# and one routed branch of scan_en came out 23% over the limit, so they are read here with the
+# case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set slew_faults [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_line $results/eco.txt "slew violations with scan_en and scan_mode free: $slew_faults"
+
+if {$setup >= $top(eco_setup_margin) && $hold >= $top(eco_hold_margin) && $slew_faults == 0} {
   report_line $results/eco.txt [format "ECO: nothing to repair (setup %.2f ps against %d, hold %.2f ps against %d)" \
     $setup $top(eco_setup_margin) $hold $top(eco_hold_margin)]
   # Extraction would drop the router's patches from the database in memory, so the routed one is
@@ -45,6 +55,9 @@ if {$setup >= $top(eco_setup_margin) && $hold >= $top(eco_hold_margin)} {
   remove_fillers
   set before [net_signatures]
   global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_electrical
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin $top(eco_setup_margin)
   unset_dont_use $top(hold_cells)
   repair_timing -hold -hold_margin $top(eco_hold_margin) -max_buffer_percent $top(hold_buffer_percent)

@@ -21,8 +21,8 @@ Levels
 =======  ==========  ======  ================  =============  ================  ===========  ========================
 level    module      copies  planned size      synthesis      final, no fill    signal       supply
 =======  ==========  ======  ================  =============  ================  ===========  ========================
-tile     pe_tile     12      65,000 cells      65,208 cells   75,740 cells      M1 to M5     M1, M2, M5, M6 (pins M6)
-top      pe_array    1       12,000 own        3,816 own      17,130 own        M1 to M7     M8 and M9 over all
+tile     pe_tile     12      65,000 cells      65,011 cells   74,945 cells      M1 to M5     M1, M2, M5, M6 (pins M6)
+top      pe_array    1       12,000 own        3,806 own      17,579 own        M1 to M7     M8 and M9 over all
 =======  ==========  ======  ================  =============  ================  ===========  ========================
 
 The plan first put the tile at 30,000 cells. The first synthesis (``runs/synthesis_01.rst``)
@@ -30,61 +30,62 @@ showed that the four function units alone take about 22,000 cells and the four r
 the acknowledgement lane added later, about 20,000, so no operand-store depth brings the tile
 near that figure: the nearest depth would be 8, below the workload's floor of 12, and
 ``OPERAND_DEPTH`` stays at 16. The tile is planned at 65,000 cells from then on, which is the
-figure above. The top's own logic needs 3,816 cells, and nothing was added to reach its
+figure above. The top's own logic needs 3,806 cells, and nothing was added to reach its
 estimate of 12,000. The final column counts taps but no fill or decaps, and the top's own
-figure leaves out the tiles. The whole array places about 926,000 such cells.
+figure leaves out the tiles. The whole array places about 917,000 such cells.
 
 The cells of each level by unit at synthesis, and the cells that layout adds, are below, as
 ``scripts/cell_counts.py`` counts them in the synthesized netlist and the final DEF of the layout
-of commit fd6a0a4 (``runs/signoff_06.rst``; release 1.0's layout, that of commit c04f721, had
-3,102 hold cells and 2,421 clock cells in the tile, and 1,871 and 825 at the top). A
-synthesized cell that layout removed or renamed counts at synthesis only. Repair covers the
+of commit fa21ea7 (release 1.0's layout, that of commit c04f721, had 3,102 hold cells and 2,421
+clock cells in the tile, and 1,871 and 825 at the top; that of fd6a0a4 had 1,791 hold cells in
+the tile and 1,723 at the top). A synthesized cell that layout removed or renamed counts at
+synthesis only. Repair covers the
 setup, slew, load and fanout buffers and the inverter pairs of timing repair.
 
 ====================================================  ========
 cells of pe_tile                                         count
 ====================================================  ========
-function units                                          22,264
-routers                                                 20,164
+function units                                          22,152
+routers                                                 20,196
 operand stores                                           5,252
 stream buffers                                             624
 instruction stores                                       2,216
-rest of the engines (issue, send, inject, contexts)      7,132
-schedulers and mode engine                               6,415
+rest of the engines (issue, send, inject, contexts)      7,000
+schedulers and mode engine                               6,430
 chain node                                                 679
 tile ports and resets                                      462
-synthesis, total                                        65,208
-added in layout: hold cells                              1,791
-added in layout: clock tree and clock delays             2,372
-added in layout: port buffers                              473
+synthesis, total                                        65,011
+added in layout: hold cells                              2,342
+added in layout: clock tree and clock delays             2,447
+added in layout: port buffers                              285
 added in layout: scan lockup latches                         4
 added in layout: taps                                    2,282
-added in layout: fill and decaps                        89,648
-added in layout: timing and electrical repair            3,414
-synthesized cells in the final layout                   64,160
-final layout, total                                    164,144
+added in layout: fill and decaps                        89,349
+added in layout: timing and electrical repair            2,827
+synthesized cells in the final layout                   64,758
+final layout, total                                    164,294
 ====================================================  ========
 
 ====================================================  ========
 cells of pe_array                                        count
 ====================================================  ========
-AHB-Lite slave and registers                               134
-crossing FIFOs and handshakes                              486
+AHB-Lite slave and registers                               133
+crossing FIFOs and handshakes                              485
 configuration chain heads                                  712
 task tracker                                               189
-GB channel gates                                            10
-reset synchronisers                                         21
-strip logic that synthesis merged across modules         2,264
-synthesis, total                                         3,816
-added in layout: hold cells                              1,723
-added in layout: clock tree and clock delays               890
-added in layout: port buffers                              289
+GB channel gates                                            14
+reset synchronisers                                         27
+strip logic that synthesis merged across modules         2,246
+synthesis, total                                         3,806
+added in layout: hold cells                              2,242
+added in layout: clock tree and clock delays               880
+added in layout: port buffers                              398
 added in layout: scan lockup latches                         2
-added in layout: taps                                    9,603
-added in layout: fill and decaps                        51,868
-added in layout: timing and electrical repair              778
-synthesized cells in the final layout                    3,770
-final layout, total                                     68,923
+added in layout: taps                                    9,589
+added in layout: fill and decaps                        52,662
+added in layout: timing and electrical repair              701
+synthesized cells in the final layout                    3,767
+final layout, total                                     70,241
 ====================================================  ========
 
 Clocks and modes
@@ -209,37 +210,36 @@ port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
 
 For hold, input data may change 15 ps before the mean clock arrival inside the tile (a
 minimum input delay of -15 ps). The tile pays that margin beside its own port registers,
-because the wires between facing tiles carry no top cells. The figure comes from the routed
-top built on the final tile of release 1.1 (``make tile-input-budget``,
-``runs/pe_array_clock_03.rst``). For every tile input under the budget it takes the time at
-which the input's data may change, counted from the tile's mean register arrival as the
-minimum input delay counts it::
+because the wires between facing tiles carry no top cells. The figures below come from the
+routed top of the layouts of commit fa21ea7 (``make tile-input-budget``). For every tile input
+under the budget it takes the time at which the input's data may change, counted from the
+tile's mean register arrival as the minimum input delay counts it::
 
    offset = early data arrival at the pin
             - (late arrival at the tile's clock pin - credit for the common clock path)
-            - the tile's mean register insertion (294.4 ps at SS, 178.4 ps at FF)
+            - the tile's mean register insertion (269.7 ps at SS, 165.7 ps at FF)
 
 Both arrivals carry the 5% derates of every clock and data cell below the common point of the
-two clock paths; the credit takes back the part above it (13.4 ps at SS between facing tiles
-of row 0, 27.7 ps between a chain head in the strip and tile x2_y0). The worst input of each
-kind of driver:
+two clock paths; the credit takes back the part above it (14.9 ps at SS between facing tiles,
+32.6 ps between a chain head in the strip and tile x0_y0). The worst input of each kind of
+driver:
 
 =====================================  ==============  ==============  =========================
 driver                                 offset at SS    offset at FF    hold repaired by
 =====================================  ==============  ==============  =========================
-a neighbour tile's output registers    +19.9 ps        +9.2 ps         the tile (no top cells)
-the strip's registers (chain heads)    -38.8 ps        -36.5 ps        the top, in the strip
-the GB ports                           -133.8 ps       -67.7 ps        the top, beside the ports
+a neighbour tile's output registers    +36.4 ps        +10.0 ps        the tile (no top cells)
+the strip's registers (chain heads)    +6.0 ps         +1.4 ps         the top, in the strip
+the GB ports                           -75.7 ps        -33.0 ps        the top, beside the ports
 =====================================  ==============  ==============  =========================
 
 Only the neighbour links have no row at the top for a hold buffer, so the budget must lie
-below their worst offset, +9.2 ps at FF. The budget of -15 ps leaves 24.2 ps for the tile
+below their worst offset, +10.0 ps at FF. The budget of -15 ps leaves 25.0 ps for the tile
 clock pins at the top, which may move within their 20 ps limit whenever the top's tree or its
-delay chains are built again (their spread on this top is 13.9 ps at SS and 6.7 ps at FF in
-the flow's report), and for the routed wires of the top's ECO. The strip's registers and the
-GB ports come earlier than the budget, and the top pads those paths on its own side, where
-rows stand. The proof is flat timing across the tile edges, which must hold at least +5 ps at
-SS and at FF (``own_flat_func_SS``, ``own_flat_func_FF``).
+delay chains are built again (their spread on this top is 10.1 ps at SS and at FF), and for the
+routed wires of the top's ECO. The GB ports come earlier than the budget, and the top pads
+those paths on its own side, where rows stand. The proof is flat timing across the tile edges,
+which must hold at least +5 ps at SS and at FF (``own_flat_func_SS``, ``own_flat_func_FF``):
++58.0 ps and +34.0 ps on these layouts.
 
 Top
 ---
@@ -409,8 +409,9 @@ Tile
   ``(9,395.6 + 62.1) / 0.58 = 16,306`` um2, 127.98 x 127.44 um (472 rows), and with two rows
   of margin the die is 129.06 x 128.52 um (``runs/pe_tile_place_01.rst``). The same rule on
   the netlist of commit 0e9bef0 gives 128.25 x 128.52 um (``runs/ci_01.rst``). With the
-  router's acknowledgement lane (65,208 cells after synthesis) it gives 138.19 x 137.70 um
-  (``runs/pe_tile_route_01.rst``).
+  router's acknowledgement lane (65,208 cells after synthesis) it gave 138.19 x 137.70 um
+  (``runs/pe_tile_route_01.rst``), and on the RTL of the routed-result hold (65,011 cells) it
+  gives 137.92 x 137.70 um (``runs/repairs_01.rst``).
 * Each engine takes its quadrant. Its router sits at the tile's outer corner beside its
   two lanes, the operand store and the FU lie between the router and the centre, and the
   FU's issue stage faces the centre.

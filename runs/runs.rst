@@ -44,6 +44,9 @@ pe_array_clock_03     pe_array  GDS               +109.9 core_clk  0         +14
 signoff_06            pe_tile   whole sign-off    +20.8            0         +9.1   0         0    19,028 die
 signoff_06            pe_array  --only runs       +120.8 core_clk  0         +13.9  0         --   343,521 die
 drc_windows_02        both      DRC draws         --               --        --     --        0    --
+repairs_01            pe_tile   whole sign-off    +21.5            0         +9.0   0         0    18,991 die
+repairs_01            pe_array  whole sign-off    +155.9 core_clk  0         +19.1  0         0    343,012 die
+drc_windows_03        both      DRC draws         --               --        --     --        0    --
 signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
 signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
 signoff_05            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
@@ -104,3 +107,10 @@ its tile clock chains, now of three flavours, picked again; the tile input hold 
 comes from that top (``pe_array_clock_03``). The tile's whole sign-off run on these layouts passes,
 and the top's runs of every check but DRC pass (``signoff_06``); DRC drew 184 of the tile's windows and two draws at the top
 (``drc_windows_02``). The new rows give hold at FF.
+
+After that work, four faults in the RTL were mended: the reset handshake across the host crossing,
+resets used as data while they asserted asynchronously, and routed results limited to four in
+flight; flat timing's hold floor across tile edges became a judged check. Both levels were laid out
+again on the mended RTL (tile of fa21ea7, top of 2e84d9f), with delay cells after the GB gates, a
+larger top hold margin, a tile swap margin of 15 ps and the tile clock chains picked again, and
+both whole sign-off runs pass (``repairs_01``); DRC drew further windows of each (``drc_windows_03``).

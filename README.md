@@ -10,7 +10,7 @@ clusters of one, two or four.
 
 ![pe_array floorplan](doc/images/pe_array_floorplan.png)
 
-The top's floorplan, drawn from its GDS: the L (582.82 x 589.41 um), the twelve tiles with
+The top's floorplan, drawn from its GDS on main (layout of commit 2e84d9f): the L (581.96 x 589.41 um), the twelve tiles with
 6 um channels between them, the top's own cells (orange) in the strip along the south edge, the
 ring and the channel rows, and the notch left to the GB in the north-east.
 
@@ -21,11 +21,15 @@ and both equivalence proofs passed (`runs/signoff_05.rst`). `make release` on th
 layouts are those of the earlier sign-off of record on commit c04f721 (`runs/signoff_04.rst`),
 byte for byte apart from the GDS time stamps. Later commits change benches, checks and documents.
 
-**Main after release 1.0 holds the work toward release 1.1, which is not released.** It brings
-the tile's clock skew and hold cells down at their causes and recovers power by a threshold swap
-after routing; its layouts are those of commit fd6a0a4 (later commits change documents and the
-list of open items only), and its figures are in "Work toward release 1.1" below. Release 1.1 itself, one `make signoff` on a
-clean checkout with `make release` and CI on that commit, is open.
+**Main after release 1.0 is not released.** It holds the work toward release 1.1 (the tile's
+clock skew, hold cells and power) and the repairs that came after it: resets that reach the
+logic only at clock edges, a reset handshake across the host crossing that completes for any
+sequence of resets at any clock ratio, routed results at one a cycle, and a hold floor across
+the tile edges that flat timing now judges. Both levels were laid out again on the repaired RTL:
+the tile's layout is that of commit fa21ea7 and the top's that of commit 2e84d9f (later commits
+change documents, run records and the list of open items only). Its figures are in "Main after
+release 1.0" below, from a whole sign-off run of each level on these layouts (`runs/repairs_01.rst`).
+No release was made from main: release 1.1 was deferred for the repairs.
 
 ## Targets and results of release 1.0
 
@@ -67,133 +71,101 @@ c04f721. Mutant draws other than the default one, later benches and the further 
 | power, workload at TT | reported | tile 15.43 mW; array 186.3 mW | both runs |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from one `make signoff` on 0b85ce2, and `signoff run --release` SIGNOFF PASS at both | `runs/signoff_05.rst`, `runs/release_01.rst` |
 
-## Work toward release 1.1
+## Main after release 1.0
 
-Figures of the layouts of commit fd6a0a4, built in one build folder with 6 threads (a clean clone
-of the same commit built the same tile DEF byte for byte with 4). The tile's are from one whole
-sign-off run of the tile, `signoff run signoff/pe_tile.toml -j 4 --record` (SIGNOFF PASS), the
-top's from `--only` runs of the top that leave out DRC, each named, and from `make own-checks`.
-No `make signoff` on a clean checkout and no release run were made on these layouts.
+Figures of main's layouts (tile of commit fa21ea7, top of commit 2e84d9f), built in one build
+folder with 6 and 8 threads. The sign-off figures are from one whole run of each level on these
+layouts, `signoff run signoff/pe_tile.toml -j 4 --record` and `signoff run signoff/pe_array.toml
+-j 10 --record`, both SIGNOFF PASS; the rest from `make own-checks` and the flow's reports on the
+same layouts. These runs were made in the build folder of the work, not by one `make signoff` on a
+clean checkout.
 
-| target | specification | release 1.0 | main (fd6a0a4) | from |
+| target | specification | release 1.0 | main | from |
 |---|---|---|---|---|
-| tile register clock skew | at most 40 ps at SS and FF | 68.6 ps | 39.4 ps (sign-off, worst corner); 38.6 ps SS, 38.4 ps FF on extracted wires | tile run; flow report; `runs/pe_tile_clock_01.rst` |
-| hold cells in the tile | fewer than 2,000, aim 1,500 | 3,102 | 1,791 (488 port budget, 509 scan links, 38 latches and outputs, 756 other) | `make tile-hold-cells` |
-| tile input hold budget | from measured figures | -60 ps | -15 ps; neighbour links +19.9 ps SS, +9.2 ps FF | `make tile-input-budget`, `doc/spec.rst` |
-| tile clock pins at the top | within 20 ps at SS and FF | 19.7 / 15.1 ps | 12.1 / 7.7 ps | `own_clock_spread_*` |
-| tile setup at SS | no negative slack | +32.8 ps | +20.8 ps (TT +204.5, FF +267.9); the swap spent 12.4 ps of the flow's +22.6 ps | tile run; `runs/pe_tile_power_01.rst` |
-| tile hold at SS and FF | no negative slack | +22.2 / +9.25 ps | +27.8 / +9.1 ps (TT +17.5) | tile run |
-| top setup and hold | no negative slack | setup +88.2 ps SS; hold +32.8 SS, +13.5 FF | setup +120.8 ps SS, +230.9 TT, +297.3 FF; hold +31.2 SS, +22.8 TT, +13.9 FF | top `--only` run (slack) |
-| flat timing | no negative slack; hold across tile edges at least +5 ps | setup +30.4 ps SS; hold +9.9 ps FF inside tiles, +29.8 ps FF across edges | setup +10.2 ps SS; hold +9.3 ps FF inside tiles, +16.4 ps FF and +63.0 ps SS across edges | `own_flat_*` |
-| tile power, workload at TT | aim at most 14.66 mW | 15.43 mW | 14.72 mW (-4.6%) | tile run; `runs/pe_tile_power_01.rst` |
-| array power, workload at TT | reported | 186.3 mW | 177.8 mW (twelve tiles of 14.72 mW and the top) | top `--only` run (power) |
-| tile static IR drop | at most 1.0% | 0.52%; own check at 0.2: 0.60% VDD, 0.95% VSS | 0.49%; own check at 0.2: 0.73% VDD, 1.06% VSS (fails) | tile run, `own_ir_pe_tile` |
-| top static IR drop | at most 2.0% | 0.61%; own check 1.14% VDD, 1.59% VSS | 0.58%; own check 0.83% VDD, 1.48% VSS | top `--only` run (ir), `own_ir_pe_array` |
-| SLVT share | at most 28% | tile 3.58%, top 0.70%, array 3.55% | tile 3.59%, top 1.83%, array 3.58% | `own_slvt_*` |
-| die area goals | tile at most 19,220 um2, top at most 347,000 um2 | 19,028.2 and 343,521 um2 | the same | tile run; top `--only` run (placement, bench, goals) |
-| tile utilization | 58% at the floorplan | 57.99% | 57.99%; 61.31% routed | `own_utilization_*` |
+| array throughput | 48 MAC a cycle | 48.00 | 48.00; tile 4.00 | benches of both runs |
+| tile setup at SS | no negative slack | +32.8 ps | +21.5 ps (TT +173.8, FF +252.3) | tile run |
+| tile hold at SS and FF | no negative slack | +22.2 / +9.25 ps | +26.7 / +9.0 ps (TT +17.0) | tile run |
+| top setup and hold | no negative slack | setup +88.2 ps SS; hold +32.8 SS, +13.5 FF | setup +155.9 ps SS, +253.7 TT, +311.4 FF; hold +45.7 SS, +29.5 TT, +19.1 FF | top run |
+| flat timing | no negative slack; hold across tile edges at least +5 ps | setup +30.4 ps SS; hold +9.9 ps FF inside tiles, +29.8 ps FF across edges | setup +11.1 ps SS; hold +9.0 ps FF; across tile edges +58.0 ps SS, +33.0 ps FF | `own_flat_*` |
+| tile clock pins at the top | within 20 ps | 19.7 / 15.1 ps | 10.1 / 10.1 ps | `own_clock_spread_*` |
+| clock slew at the tile clock pins | at most 60 ps | 25.4 to 47.9 ps SS | 42.4 to 45.2 ps SS, 22.4 to 24.3 ps FF | `own_clock_slew_*` |
+| tile register clock skew | reported (aim 40 ps, not met) | 68.6 ps | 59.5 ps (sign-off); 48.3 / 59.0 ps SS / FF in the flow | tile run, flow report |
+| hold cells in the tile | aim fewer than 2,000 (not met) | 3,102 | 2,342 (919 port budget, 530 scan links, 21 latches and outputs, 872 other) | `make tile-hold-cells` |
+| tile input hold budget | from measured figures | -60 ps | -15 ps; neighbour links +36.4 ps SS, +10.0 ps FF | `make tile-input-budget`, `doc/spec.rst` |
+| tile static IR drop | at most 1.0% | 0.52%; own check at 0.2: 0.60% VDD, 0.95% VSS | 0.49%; own check at 0.2: 0.71% VDD, 0.98% VSS | tile run, `own_ir_pe_tile` |
+| top static IR drop, at the bumps | at most 2.0% | 0.61%; own check 1.14% VDD, 1.59% VSS | 0.59%; own check 0.79% VDD, 1.54% VSS | top run, `own_ir_pe_array` |
+| power, workload at TT | reported; tile aim 14.66 mW | tile 15.43 mW; array 186.3 mW | tile 14.72 mW; array 177.8 mW | both runs |
+| die area goals | tile at most 19,220 um2, top at most 347,000 um2 | 19,028.2 and 343,521 um2 | 18,991.0 and 343,012 um2 | `goals` of both runs |
+| tile utilization | 58% at the floorplan | 57.99% | 57.99%; 61.43% routed, without fill | `own_utilization_*` |
+| tile size | 65,000 cells planned, 90,000 at most | 65,208 (synthesis), 73,458 placed | 65,011 (synthesis), 72,663 placed | tile run |
+| top's own size | 12,000 cells planned | 3,816 (synthesis), 7,527 placed | 3,806 (synthesis), 8,013 placed | top run |
 | slice registers within 2 um | through routing | 0.000 um | 0.000 um | `own_slices_pe_tile` |
-| channels | at most 10 um | 6.006 to 6.012 um | the same | `own_channels_pe_array` |
-| scan shift, four-state reset | every chain; none unknown | pass | pass (4 tile chains, 18 array chains) | `own_scan_*`, `own_reset_x` |
-| routed netlists against the RTL | equivalent | both | both | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
-| throughput | 48 MAC a cycle | 48.00 | 48.00; tile 4.00 | benches of the runs |
-| DRC on the new layouts | no judged marker, every window drawn | tile 186 of 196, top 697 of 3,481 (layout of c04f721) | 0 judged markers; tile 184 of 196 in sixteen draws, top two draws of 697 windows (at least 946 distinct) | `runs/drc_windows_02.rst` |
-| placed standard cells | -- | tile 73,458, top 7,527 | tile 72,214, top 7,440 | own checks, top run |
+| SLVT share | at most 28% of cells | tile 3.58%, top 0.70%, array 3.55% | tile 7.77%, top 3.07%, array 7.72% | `own_slvt_*` |
+| channels between tiles | at most 10 um | 6.006 to 6.012 um | 6.012 to 6.084 um | `own_channels_pe_array` |
+| scan shift through every chain | all chains | pass | pass (4 tile chains, 18 array chains) | `own_scan_*` |
+| control outputs after reset, four states | none unknown | none unknown | none unknown | `own_reset_x` |
+| routed netlists against the RTL | equivalent | both | both EQUIVALENT | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
+| mutants caught | 85% and 70% | tile 100% and 95.0%; array 96.7% and 90.0% | tile 100% and 95.0%; array 96.7% and 90.0% (survivors 12 and 90, argued in `runs/mutants_01.rst`) | both runs |
+| coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.96% | tile 99.17% and 99.34%; array 98.36% and 97.35% | both runs |
+| DRC | no judged marker | tile 186 of 196, top 697 of 3,481 windows | 0 on every window drawn; see `runs/drc_windows_03.rst` | both runs and further draws |
+| reset sequences | handshake completes, OKAY within 40 `fab_clk` and 30 `core_clk` cycles | not tested | 128 trials at 850/500, 200/500 and 200/50 MHz pass, worst 55 `fab_clk` cycles (57 at four times the density) | array bench `reset_*` runs |
+| routed results | one a cycle | four per 7 or 14 cycles | one a cycle (ALU, MAC8, MACBF) | tile bench `routed_rate` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | both runs |
 
 ## Status
 
-Closed on main after release 1.0 (the layouts of fd6a0a4; not released):
+Closed on main after release 1.0:
 
-- The bench of commit 6a9688b is locked for this work, and the open items moved from
-  `signoff/pending` to `tb/pending` unchanged, beside it.
-- Where the tile's power goes: a table by group on the layout of release 1.0 (15.428 mW, the
-  sign-off figure; the clock network takes two thirds), and again on the new tile
-  (`make power-table`, `runs/pe_tile_power_01.rst`).
-- Tile clock skew from 68.6 to 39.4 ps (worst corner; 38.6 / 38.4 ps at SS / FF on extracted
-  wires): gates at their registers' centroids and counted as leaves of the tree, late gates moved
-  up a stage, early leaves padded, chains stitched latest leaf first (`runs/pe_tile_clock_01.rst`).
-- Hold cells from 3,102 to 1,791, with the tile input hold budget derived again from the routed
-  top (-15 ps; the arithmetic is in `doc/spec.rst`, Tile ports and budgets); flat hold across tile
-  edges +63.0 ps at SS and +16.4 ps at FF.
-- The top's tree is bounded to 100 um between cells and its tile clock chains, now of three
-  threshold flavours, were picked again on the final tile: the tile clock pins lie within 12.1 ps
-  at SS and 7.7 ps at FF (`runs/pe_array_clock_03.rst`).
-- A threshold swap on the routed tile (59,470 cells to RVT) took the tile's workload power from
-  15.43 to 14.72 mW and spent 12.4 ps of setup in the flow's timing (sign-off +20.8 ps); it keeps
-  the clock cells, the scan links between tiles (DR-25) and two cells that flat timing lists.
-- DRC on the new layouts: the tile in sixteen draws (184 of 196 windows; the 12 never drawn are
-  listed) and the top in two draws of 697 windows, none with a judged marker
-  (`runs/drc_windows_02.rst`).
-- The review's rows DR-22 to DR-26 stand in `doc/design_review.rst`. No RTL changed.
-- CI passed on clean clones of fd6a0a4 (1,242 s) and f8dcbfb (1,822 s) with an empty home folder.
+- Reset handshake: a short core reset during the previous reset's handshake, and a core reset a
+  few nanoseconds after a fab reset, no longer leave the port answering ERROR. The fab side
+  requests, the core side answers, and a lost line from the core side keeps every level held until
+  it is answered, at any clock ratio (`doc/spec.rst`, Resets of one domain). The array bench's
+  `reset_repeat` and `reset_order` runs sweep both cases and their mirror over three clock phases
+  and three ratios; they fail on the RTL before the mend (`runs/repairs_01.rst`).
+- Reset assertion: every register behind a reset synchroniser resets at a clock edge, and no
+  AHB-Lite output or fab_clk register sees a reset pin; the GB channel gates alone fall with the
+  pin, which the specification argues safe. The `reset_edges` run checks that the AHB-Lite outputs
+  change only at `fab_clk` edges, and `make bench-probes` (outside CI) checks the request FIFO's
+  push too, which the sign-off bench may not watch.
+- Routed results leave at one a cycle: the FU holds while a routed result finds its queue entry
+  full, in place of reserving entries at issue (tile bench `routed_rate`).
+- Flat timing judges hold across the tile edges against its 5 ps floor in func mode.
+- The interface note, the specification and the integration notes state the rules that a reader
+  had to guess (a wait of 2,900 `core_clk` cycles between done and the next START is derived by
+  argument, not simulated).
+- Both levels laid out again on this RTL and signed off, with the changes that flat timing and
+  the top's checks asked for (`runs/repairs_01.rst`): delay cells after the GB channel gates, the
+  top's hold margin at 25 ps, the tile's threshold swap keeping 15 ps, the tile clock chains
+  picked again, and the top ECO repairing the scan enable's slew.
+- Earlier on main: the tile's power by group and a threshold swap after routing
+  (`runs/pe_tile_power_01.rst`), the tile's clock tree balanced at its causes and the tile input
+  budget derived again (`runs/pe_tile_clock_01.rst`, `runs/pe_array_clock_03.rst`).
 
-Closed in release 1.0:
-
-- Release 1.0 (commit 0b85ce2, `doc/release_1.0.rst`): one `make signoff` on a clean checkout
-  built both levels to GDS with their ECO stages and gave SIGNOFF PASS at both levels, with every
-  own check and both equivalence proofs passing (`runs/signoff_05.rst`); `make release` gave
-  SIGNOFF PASS at both levels on the same layouts (`runs/release_01.rst`); CI passed on a clean
-  clone. The layouts equal those of the sign-off of record on c04f721 (`runs/signoff_04.rst`).
-  The outline goals on die area are met.
-- Tile hold and scan: the chains are stitched again after the clock tree in the order of its
-  leaves; hold cells fell from 9,385 to 3,102, and hold at FF rose from +0.35 to +9.25 ps in the
-  tile's own run and from +1.5 to +9.9 ps in flat timing; setup holds at SS and no slice register
-  moved (`runs/pe_tile_hold_01.rst`). The routed scan check traces every chain through its hold
-  buffers and holds it to the leaf order.
-- An ECO stage on the routed database of each level repairs setup and hold on extracted wires and
-  routes the changed nets again; it did real work on the tile (+7.31 to +9.86 ps at FF) and found
-  nothing to repair at the top.
-- The router's own commands and options stand in `tools/pnr_steps.tcl`, and the layout scripts
-  use OpenROAD's commands; every stage's output was unchanged (`runs/flow_steps_01.rst`).
-- Hand-off views are read back (`make views-check`, `make views-timing`): LEF pins against the GDS,
-  both routed netlists against the RTL, every SPEF net annotated, the tile's Liberty against flat
-  timing (`runs/views_01.rst`). `doc/integration.rst` gives the chip team the outline, pins, port
-  timing, clocks, resets, GB link, AHB-Lite, scan, power and the views.
-- Bench strength: tests for the survivors of the tile's seed-17 and seed-29 draws
-  (`runs/mutants_02.rst`, `runs/mutants_04.rst`) and of the array's seed-17 and seed-29 draws
-  (`runs/mutants_03.rst`), and for control mutant 91 of the array's default draw, which the
-  release's bench let survive; the array's seed-29 draw now catches 93.3% and 90.0%; `turns`
-  reports the DR-17 copy as a hang, a DR-21 copy puts one code on two crossing trees, and
-  `make seeded-faults` keeps both copies (`runs/review_cases_02.rst`).
-- The two reports of the tile clock pin arrivals at the top differ by the timing derates: the
-  flow's report gives the midpoint of the early and late arrivals (422.6 to 441.6 ps at SS), the
-  own check the late arrival (449.6 to 469.3 ps), as `doc/integration.rst` now says.
-- The specification gives both levels' cells by unit at synthesis and those that layout adds, and
-  plans the tile at 65,000 cells in place of the first estimate of 30,000.
+Closed in release 1.0 (commit 0b85ce2, `doc/release_1.0.rst`): one `make signoff` on a clean
+checkout gave SIGNOFF PASS at both levels with every own check and both equivalence proofs
+(`runs/signoff_05.rst`), `make release` gave SIGNOFF PASS at both levels (`runs/release_01.rst`),
+and CI passed on a clean clone.
 
 Open (those marked * stand in `tb/pending` with their figures; no check of the sign-off command fails):
 
-- Release 1.1: one `make signoff` on a clean checkout of one commit, `make release` and CI on it,
-  and the release note, are not done.
-- \* The tile's workload power is 14.72 mW against the aim of 14.66 mW (5% below release 1.0's
-  15.43). The swap is bounded by setup at SS and by flat timing; all cells at RVT would give
-  14.56 mW, and two thirds of the power is the clock network, set by the registers and the
-  clock-gate enables of the RTL (`runs/pe_tile_power_01.rst`).
-- \* The project's own static drop check at activity 0.2 fails on the tile: 1.06% on VSS against
-  1.0%, at a cluster of clock cells below gates placed at their registers' centroids. Stepping the
-  gates apart passed it (0.90%) but took the hold cells to 2,303 or setup below zero; the sign-off
-  command's drop at the workload is 0.49% (`runs/pe_tile_clock_01.rst`).
-- The tile has 1,791 hold cells against the aim of 1,500: 509 on scan links between units and 756
-  on paths between gated branches.
-- \* DRC on the new layouts covers only the windows drawn: at the tile 184 of 196 in sixteen draws,
-  at the top two draws of 697 windows each (at least 946 distinct of 3,481), all without a judged
-  marker. The rest of each die is unchecked (`runs/drc_windows_02.rst`). Release 1.0's coverage of its own layouts is in
-  `runs/drc_windows_01.rst`.
-- \* The array bench took 44.2 s in the release run of the top, over the plan's 40 s, on a loaded
-  machine. The bench of commit 6a9688b is 245 core clock cycles shorter (27,042) and took 43.9 s
-  and 39.2 s in two runs under loads of about 16 and 10 to 20 on 15 cores, and 40.5 s in the CI
-  run of d4ba29a, which shared the machine with the layout flow only; no run on an idle machine
-  was recorded.
-- The array's seed-17 draw was not run again after its tests; counting its survivors alone it
-  now catches 86.7% and 90.0%.
-- The plan's clock trunk to the inner corner of the L is not built. With the clock port on the
-  west edge it would lengthen every branch of the tree; this was worked out from the floorplan.
-- Surviving mutants argued rather than tested: array 12 and 90 of the default draw
-  (`runs/mutants_01.rst`), six of the array's seed-17 draw and 6, 23, 92 and 108 of its seed-29
-  draw (`runs/mutants_03.rst`), tile 102
+- No release was made from main; release 1.1 (one `make signoff` on a clean checkout of one
+  commit, `make release`, CI on that commit and its release note) was deferred for the repairs.
+- \* The tile's workload power is 14.72 mW against the aim of 14.66 mW.
+- \* DRC on the new layouts covers only the windows drawn (`runs/drc_windows_03.rst`).
+- The tile's register clock skew went back up from 39.4 ps (layouts of fd6a0a4) to 59.5 ps, and
+  its hold cells from 1,791 to 2,342, with the FU's new hold enables; the clock-tree steps ran
+  unchanged and were not worked on again. Both were aims of release 1.1's work, not targets of
+  release 1.0, which had 68.6 ps and 3,102.
+- The integration notes' outline and pin figures are release 1.0's; main's tile is 0.27 um
+  narrower, so main's views would need those figures again before a hand-off.
+- The array bench's twelve runs took 25.2 s in the top's run (Verilator wall time, summed), under
+  the plan's 40 s, on a machine shared with DRC runs; release 1.0's run took 44.2 s under load.
+- The array's seed-17 draw was not run again after its tests; surviving mutants argued rather
+  than tested: array 12 and 90 of the default draw (`runs/mutants_01.rst`), six of the array's
+  seed-17 draw and 6, 23, 92 and 108 of its seed-29 draw (`runs/mutants_03.rst`), tile 102
   (`runs/mutants_01.rst`) and tile 7 of seed 17 (`runs/mutants_02.rst`).
-- The top's worst setup path is the half-cycle scan link between tiles (+120.8 ps at SS on main,
-  +88.2 ps in release 1.0).
+- The plan's clock trunk to the inner corner of the L is not built; with the clock port on the
+  west edge it would lengthen every branch of the tree.
 
 ## Building
 
@@ -211,6 +183,7 @@ Open (those marked * stand in `tb/pending` with their figures; no check of the s
 | `make tile-hold-cells`, `make tile-input-budget` | the routed tile's hold cells by cause; the tile inputs' hold offsets on the routed top |
 | `make flat-vt-keep` | adds to `flow/pe_tile/vt_keep.txt` the cells that the tile's threshold swap keeps for flat timing |
 | `make seeded-faults` | the review cases' seeded faults, each caught by its bench run |
+| `make bench-probes` | the array bench's `reset_edges` run with probes on the request FIFO's push (outside CI) |
 | `make model`, `make model-check` | the link-protocol models (needs `rumur`); the reference model's arithmetic |
 
 The test command is `make ci`, which `.ci/run` calls (runs on clean clones with an empty home folder passed: on commit fd6a0a4 in 1,242 s and on

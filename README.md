@@ -107,7 +107,7 @@ clean checkout.
 | routed netlists against the RTL | equivalent | both | both EQUIVALENT | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
 | mutants caught | 85% and 70% | tile 100% and 95.0%; array 96.7% and 90.0% | tile 100% and 95.0%; array 96.7% and 90.0% (survivors 12 and 90, argued in `runs/mutants_01.rst`) | both runs |
 | coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.96% | tile 99.17% and 99.34%; array 98.36% and 97.35% | both runs |
-| DRC | no judged marker | tile 186 of 196, top 697 of 3,481 windows | 0 on every window drawn; see `runs/drc_windows_03.rst` | both runs and further draws |
+| DRC | no judged marker | tile 186 of 196, top 697 of 3,481 windows | 0 on every window drawn: tile 174 of 196 in eleven draws, top two draws of 697 (at least 950 distinct) | both runs and further draws, `runs/drc_windows_03.rst` |
 | reset sequences | handshake completes, OKAY within 40 `fab_clk` and 30 `core_clk` cycles | not tested | 128 trials at 850/500, 200/500 and 200/50 MHz pass, worst 55 `fab_clk` cycles (57 at four times the density) | array bench `reset_*` runs |
 | routed results | one a cycle | four per 7 or 14 cycles | one a cycle (ALU, MAC8, MACBF) | tile bench `routed_rate` |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | both runs |
@@ -151,7 +151,9 @@ Open (those marked * stand in `tb/pending` with their figures; no check of the s
 - No release was made from main; release 1.1 (one `make signoff` on a clean checkout of one
   commit, `make release`, CI on that commit and its release note) was deferred for the repairs.
 - \* The tile's workload power is 14.72 mW against the aim of 14.66 mW.
-- \* DRC on the new layouts covers only the windows drawn (`runs/drc_windows_03.rst`).
+- \* DRC on the new layouts covers only the windows drawn: at the tile 174 of 196 in eleven draws,
+  at the top two draws of 697 windows (at least 950 distinct of 3,481), all without a judged
+  marker. The rest of each die is unchecked (`runs/drc_windows_03.rst`).
 - The tile's register clock skew went back up from 39.4 ps (layouts of fd6a0a4) to 59.5 ps, and
   its hold cells from 1,791 to 2,342, with the FU's new hold enables; the clock-tree steps ran
   unchanged and were not worked on again. Both were aims of release 1.1's work, not targets of
@@ -186,9 +188,8 @@ Open (those marked * stand in `tb/pending` with their figures; no check of the s
 | `make bench-probes` | the array bench's `reset_edges` run with probes on the request FIFO's push (outside CI) |
 | `make model`, `make model-check` | the link-protocol models (needs `rumur`); the reference model's arithmetic |
 
-The test command is `make ci`, which `.ci/run` calls (runs on clean clones with an empty home folder passed: on commit fd6a0a4 in 1,242 s and on
-commit f8dcbfb, the last that changes more than documents, in 1,822 s, both sharing the machine
-with sign-off runs). It runs `signoff lock`, the
+The test command is `make ci`, which `.ci/run` calls. On a clean clone of commit 4fc3938, with an
+empty home folder and 4 threads, it passed in 1,113 s, sharing the machine with DRC runs. It runs `signoff lock`, the
 model's self-check, the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks on both levels, and the flow of both levels through global placement with the floorplan
 and scan checks (the tile through routing, its threshold swap and its views first, since the top is placed against the tile's

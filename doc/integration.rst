@@ -316,8 +316,11 @@ any other 32-bit transfer                                          OKAY
 
 A master that leaves reset at the first edge at which the pin is high and starts an address
 phase at the next edge is sampled while the slave's synchroniser still holds it in reset, and
-the slave answers it with a two-cycle ERROR. A write whose data phase is open when
-``fab_rst_n`` falls is executed at most once (see Resets).
+the slave answers it with a two-cycle ERROR. The bus interconnect, reset by the same pin, no
+longer waits on this slave, which may then still show the data phase that the reset abandoned,
+or its first error cycle: the new transfer takes the first error cycle of its own ERROR, and the
+abandoned phase ends there. A write whose data phase is open when ``fab_rst_n`` falls is
+executed at most once (see Resets).
 
 Scan
 ----

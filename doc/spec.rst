@@ -368,9 +368,12 @@ any other                                                         OKAY (posted w
 
 A master that leaves reset at the first edge at which the pin is high and starts an address
 phase at the next edge is sampled while the slave's synchroniser still holds it in reset, and
-the slave answers it with a two-cycle ERROR. After the later of the two resets ends, the port
-answers OKAY within 40 ``fab_clk`` cycles and 30 ``core_clk`` cycles (about 115 ns at 850 and
-500 MHz), plus, after a fab reset, the time that the core takes to execute what was queued.
+the slave answers it with a two-cycle ERROR. The bus interconnect, reset by the same pin, no
+longer waits on this slave, which may then still show the data phase that the reset abandoned,
+or its first error cycle: the new transfer takes the first error cycle of its own ERROR, and the
+abandoned phase ends there. After the later of the two resets ends, the port answers OKAY within
+40 ``fab_clk`` cycles and 30 ``core_clk`` cycles (about 115 ns at 850 and 500 MHz), plus, after
+a fab reset, the time that the core takes to execute what was queued.
 
 Both clocks must run during reset, and at power-up both resets must be held for at least 4
 cycles of the slower clock so that the handshake starts from a known state. The ordering

@@ -101,16 +101,19 @@ module pe_ahb_slave (
     endcase
   end
 
-  // The synchronised reset is released three edges after the port. A transfer sampled in that
-  // window is answered with ERROR rather than dropped behind an OKAY, and its second error
-  // cycle is kept even while the reset lasts. A data phase open when the reset takes effect has
-  // shown its first error cycle, since the link dropped with it.
+  // The synchronised reset is taken two or three edges after the pin falls and released three
+  // edges after it rises. A transfer sampled in that window is answered with a two-cycle ERROR
+  // rather than dropped behind an OKAY, and its second error cycle is kept even while the reset
+  // lasts. A transfer can be sampled there while this slave still shows an open data phase or
+  // its first error cycle only if the bus was reset with the master and no longer waits on this
+  // slave, so that phase was abandoned, and the new transfer takes the first error cycle. A data
+  // phase still open otherwise has shown its first error cycle, since the link dropped with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (state_q == ERROR_FIRST || live_phase) begin
-        state_q <= ERROR_SECOND;
-      end else if (transfer) begin
+      if (transfer) begin
         state_q <= ERROR_FIRST;
+      end else if (state_q == ERROR_FIRST || live_phase) begin
+        state_q <= ERROR_SECOND;
       end else begin
         state_q <= IDLE;
       end

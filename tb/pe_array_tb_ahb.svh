@@ -134,10 +134,25 @@
 
   assign ahb_hsel = (fab_rst_n || !master_idle_at_once) & master_hsel;
   assign ahb_htrans = (fab_rst_n || !master_idle_at_once) ? master_htrans : 2'b00;
-  assign ahb_hready = ahb_hreadyout;
   assign ahb_hsize = 3'b010;
   assign ahb_hburst = 3'b000;
   assign ahb_hprot = 4'b0011;
+
+  // BUS MULTIPLEXOR
+  // The interconnect's data-phase select, reset by fab_rst_n with the master at each edge at
+  // which the pin is low. It follows this slave from an address phase that selects it, and
+  // otherwise the default slave, which answers HREADY high and OKAY. After a fab reset HREADY is
+  // therefore high from the first edge, whatever this slave still drives, as the specification's
+  // case of a master that starts at once after the reset needs (Resets of one domain).
+  logic bus_select_q = 1'b0;
+  logic bus_hresp;
+
+  always @(posedge fab_clk)
+    if (!fab_rst_n) bus_select_q <= 1'b0;
+    else if (ahb_hready) bus_select_q <= ahb_hsel;
+
+  assign ahb_hready = bus_select_q ? ahb_hreadyout : 1'b1;
+  assign bus_hresp = bus_select_q & ahb_hresp;
 
   task automatic ahb_drive(bit busy, ahb_op_t op);
     master_hsel <= busy;
@@ -165,11 +180,11 @@
       ahb_drive(ahb_probe_armed, ahb_probe_op);
     end else begin
       ahb_probe_armed = 1'b0;
-      if (ahb_hreadyout) begin
+      if (ahb_hready) begin
         if (ahb_data_busy) begin
-          ahb_resp[ahb_data_op.id] = ahb_hresp ? RESP_ERROR : RESP_OKAY;
+          ahb_resp[ahb_data_op.id] = bus_hresp ? RESP_ERROR : RESP_OKAY;
           ahb_rdata[ahb_data_op.id] = ahb_hrdata;
-          if (!ahb_hresp && !ahb_link_was_up[ahb_data_op.id])
+          if (!bus_hresp && !ahb_link_was_up[ahb_data_op.id])
             fail($sformatf("transfer %0d to %h answered OKAY, its address phase came before the handshake could end",
                            ahb_data_op.id, ahb_data_op.address));
         end
@@ -314,23 +329,32 @@
   endtask
 
   // AHB PROTOCOL MONITOR
+  // ERROR responses are judged as the master sees them, through the multiplexor: a cycle with
+  // HREADY high and HRESP high must follow one with HREADY low and HRESP high, and that one must
+  // be followed by the second. ahb_error_faults counts the misses for the reset sweeps.
   bit ahb_error_first = 1'b0;
   int ahb_wait_cycles = 0;
+  int ahb_error_faults = 0;
+
+  function automatic void ahb_error_fault(string message);
+    ahb_error_faults++;
+    fail(message);
+  endfunction
 
   always @(posedge fab_clk) begin
     if (fab_rst_n) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("AHB response or irq unknown out of reset");
-      if (ahb_error_first && !(ahb_hresp && ahb_hreadyout))
-        fail("ERROR response lasted one cycle");
-      if (ahb_hresp && ahb_hreadyout && !ahb_error_first)
-        fail("ERROR response without its first cycle");
-      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+      if (ahb_error_first && !(bus_hresp && ahb_hready))
+        ahb_error_fault("ERROR response lasted one cycle");
+      if (bus_hresp && ahb_hready && !ahb_error_first)
+        ahb_error_fault("ERROR response without its first cycle");
+      ahb_error_first = bus_hresp && !ahb_hready;
       ahb_wait_cycles = ahb_hreadyout ? 0 : ahb_wait_cycles + 1;
       if (ahb_wait_cycles == 500) fail("ahb_hreadyout low for 500 cycles");
     end else begin
-      // The slave takes fab_rst_n some edges after the pin, so its first error cycle can come
-      // while the pin is low and the second after it rises.
-      ahb_error_first = ahb_hresp && !ahb_hreadyout;
+      // An edge with the pin low resets the master and the multiplexor, which abandon the
+      // transfer in flight, so no ERROR response runs on across it.
+      ahb_error_first = 1'b0;
       ahb_wait_cycles = 0;
     end
   end

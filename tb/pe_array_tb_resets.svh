@@ -340,6 +340,76 @@
     if (failures > 0) fail($sformatf("%s: %0d of %0d trials failed, offsets in ns:%s", where, failures, count, failed));
   endtask
 
+  // SHORT FAB RESETS DURING A READ
+  // Trial k drops fab_rst_n at a random point of a fab_clk cycle, while a read of ID waits for
+  // its data, for a random length of one to two cycles. The master and the multiplexor leave
+  // reset with the pin, and the master's first transfer, a read of ID, is sampled at the edge
+  // after the first edge at which the pin is high, while the slave's synchronised reset still
+  // lasts, so it must be answered ERROR. In about half the trials the pin is high again at the
+  // second edge after its fall. The protocol monitor judges every ERROR that the master sees;
+  // a trial fails on a miss there, on any other answer to the first read, or on no OKAY within
+  // the bound.
+  task automatic short_reset_sweep(int count);
+    int id;
+    int first_id;
+    int latency;
+    int failures;
+    int faults;
+    int early_release;
+    realtime offset;
+    realtime length;
+    realtime released_at;
+    ahb_resp_t resp;
+    logic [31:0] rdata;
+    longint start_cycle;
+    string verdict;
+    string failed;
+    string where;
+
+    start_cycle = core_cycle;
+    where = $sformatf("fab reset of 1 to 2 cycles during a read, %s", clocks_name());
+    count = count * sweep_density;
+    failures = 0;
+    early_release = 0;
+    failed = "";
+    for (int k = 0; k < count; k++) begin
+      offset = 0.02 + (random32() % 1000) / 1000.0 * (fab_period_ns - 0.04);
+      length = (1.0 + (random32() % 1001) / 1000.0) * fab_period_ns;
+      if (offset + length < 2.0 * fab_period_ns) early_release++;
+      faults = ahb_error_faults;
+      latency = 0;
+      trials_run++;
+      host.issue(1'b0, REG_ID, 32'd0, id);
+      do begin
+        @(posedge fab_clk);
+        #0.01;
+      end while (!(ahb_data_busy && ahb_data_op.id == 16'(id) && !ahb_hreadyout));
+      #(offset - 0.01) drive_reset(1'b1, 1'b0);
+      #(length) drive_reset(1'b1, 1'b1);
+      released_at = $realtime;
+      host.issue(1'b0, REG_ID, 32'd0, first_id);
+      host.wait_for(first_id, resp, rdata);
+      if (resp != RESP_ERROR) verdict = $sformatf("the first read after the reset answered %s", resp.name());
+      else verdict = "";
+      if (verdict == "") await_okay(released_at, latency, verdict);
+      if (ahb_error_faults != faults && verdict == "") verdict = "an ERROR response broke the protocol";
+      if (verdict != "") begin
+        failures++;
+        failed = {failed, $sformatf(" %0.3f/%0.3f", offset, length)};
+        $display("%s: fall %0.3f ns after a rise, %0.3f ns long: %s", where, offset, length, verdict);
+        if (resp != RESP_ERROR || latency < 0) restart_port(where);
+      end else if (latency > okay_worst) begin
+        okay_worst = latency;
+        okay_worst_where = $sformatf("%s, fall at %0.3f ns, %0.3f ns long", where, offset, length);
+      end
+      while (ahb_queue.size() > 0 || ahb_address_busy || ahb_data_busy) @(posedge fab_clk);
+    end
+    $display("%s: %0d trials, %0d with the pin high at the second edge after the fall, %0d core_clk cycles", where,
+             count, early_release, core_cycle - start_cycle);
+    if (failures > 0) fail($sformatf("%s: %0d of %0d trials failed, fall offset/length in ns:%s", where, failures, count,
+                                     failed));
+  endtask
+
   // The bus changes only at fab_clk edges here, so that every move off an edge is the design's
   task automatic run_reset_edges();
     realtime core_ns;
@@ -350,10 +420,12 @@
 
     edge_sweep(1'b0, 6);
     edge_sweep(1'b1, 6);
+    short_reset_sweep(16);
 
     set_clocks(5.0, 2.0);
     edge_sweep(1'b0, 4);
     edge_sweep(1'b1, 4);
+    short_reset_sweep(8);
 
     finish_trials("reset_edges", core_ns);
     edge_watch = 1'b0;

@@ -57,18 +57,18 @@ set_dont_use $top(clock_gates)
 # .py), which tries each chain in place on the routed top with its extracted parasitics at SS and
 # at FF; it must be made again whenever the tree, the grid or the tile's clock changes.
 set tile_delays {
-  u_tile_x0_y0 {BUFx4f_ASAP7_75t_R}
-  u_tile_x0_y1 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  u_tile_x0_y2 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-  u_tile_x0_y3 {BUFx8_ASAP7_75t_L}
-  u_tile_x1_y0 {BUFx4f_ASAP7_75t_R}
-  u_tile_x1_y1 {BUFx8_ASAP7_75t_L}
-  u_tile_x1_y2 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L}
-  u_tile_x1_y3 {BUFx12f_ASAP7_75t_R}
-  u_tile_x2_y0 {BUFx12f_ASAP7_75t_R}
-  u_tile_x2_y1 {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-  u_tile_x3_y0 {BUFx4f_ASAP7_75t_R}
-  u_tile_x3_y1 {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  u_tile_x0_y0 {BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+  u_tile_x0_y1 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  u_tile_x0_y2 {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  u_tile_x0_y3 {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+  u_tile_x1_y0 {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+  u_tile_x1_y1 {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  u_tile_x1_y2 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+  u_tile_x1_y3 {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_R}
+  u_tile_x2_y0 {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R}
+  u_tile_x2_y1 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R}
+  u_tile_x3_y0 {BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  u_tile_x3_y1 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 }
 foreach {tile cells} $tile_delays {
   set pin_net [[[block] findITerm $tile/core_clk] getNet]

@@ -22,7 +22,7 @@ Levels
 level    module      copies  planned size      synthesis      final, no fill    signal       supply
 =======  ==========  ======  ================  =============  ================  ===========  ========================
 tile     pe_tile     12      65,000 cells      65,011 cells   74,945 cells      M1 to M5     M1, M2, M5, M6 (pins M6)
-top      pe_array    1       12,000 own        3,806 own      17,579 own        M1 to M7     M8 and M9 over all
+top      pe_array    1       12,000 own        3,811 own      17,270 own        M1 to M7     M8 and M9 over all
 =======  ==========  ======  ================  =============  ================  ===========  ========================
 
 The plan first put the tile at 30,000 cells. The first synthesis (``runs/synthesis_01.rst``)
@@ -30,17 +30,17 @@ showed that the four function units alone take about 22,000 cells and the four r
 the acknowledgement lane added later, about 20,000, so no operand-store depth brings the tile
 near that figure: the nearest depth would be 8, below the workload's floor of 12, and
 ``OPERAND_DEPTH`` stays at 16. The tile is planned at 65,000 cells from then on, which is the
-figure above. The top's own logic needs 3,806 cells, and nothing was added to reach its
+figure above. The top's own logic needs 3,811 cells, and nothing was added to reach its
 estimate of 12,000. The final column counts taps but no fill or decaps, and the top's own
 figure leaves out the tiles. The whole array places about 917,000 such cells.
 
 The cells of each level by unit at synthesis, and the cells that layout adds, are below, as
-``scripts/cell_counts.py`` counts them in the synthesized netlist and the final DEF of the layout
-of commit fa21ea7 (release 1.0's layout, that of commit c04f721, had 3,102 hold cells and 2,421
-clock cells in the tile, and 1,871 and 825 at the top; that of fd6a0a4 had 1,791 hold cells in
-the tile and 1,723 at the top). A synthesized cell that layout removed or renamed counts at
-synthesis only. Repair covers the
-setup, slew, load and fanout buffers and the inverter pairs of timing repair.
+``scripts/cell_counts.py`` counts them in the synthesized netlist and the final DEF of the tile
+of commit fa21ea7 and the top of commit 8846019 (release 1.0's layout, that of commit c04f721,
+had 3,102 hold cells and 2,421 clock cells in the tile, and 1,871 and 825 at the top; that of
+fd6a0a4 had 1,791 hold cells in the tile and 1,723 at the top). A synthesized cell that layout
+removed or renamed counts at synthesis only. Repair covers the setup, slew, load and fanout
+buffers and the inverter pairs of timing repair.
 
 ====================================================  ========
 cells of pe_tile                                         count
@@ -75,17 +75,17 @@ configuration chain heads                                  712
 task tracker                                               189
 GB channel gates                                            14
 reset synchronisers                                         27
-strip logic that synthesis merged across modules         2,246
-synthesis, total                                         3,806
-added in layout: hold cells                              2,242
-added in layout: clock tree and clock delays               880
-added in layout: port buffers                              398
+strip logic that synthesis merged across modules         2,251
+synthesis, total                                         3,811
+added in layout: hold cells                              2,052
+added in layout: clock tree and clock delays               856
+added in layout: port buffers                              321
 added in layout: scan lockup latches                         2
 added in layout: taps                                    9,589
-added in layout: fill and decaps                        52,662
-added in layout: timing and electrical repair              701
-synthesized cells in the final layout                    3,767
-final layout, total                                     70,241
+added in layout: fill and decaps                        52,628
+added in layout: timing and electrical repair              673
+synthesized cells in the final layout                    3,777
+final layout, total                                     69,898
 ====================================================  ========
 
 Clocks and modes
@@ -211,7 +211,7 @@ port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
 For hold, input data may change 15 ps before the mean clock arrival inside the tile (a
 minimum input delay of -15 ps). The tile pays that margin beside its own port registers,
 because the wires between facing tiles carry no top cells. The figures below come from the
-routed top of the layouts of commit fa21ea7 (``make tile-input-budget``). For every tile input
+routed top of commit 8846019 (``make tile-input-budget``). For every tile input
 under the budget it takes the time at which the input's data may change, counted from the
 tile's mean register arrival as the minimum input delay counts it::
 
@@ -220,26 +220,27 @@ tile's mean register arrival as the minimum input delay counts it::
             - the tile's mean register insertion (269.7 ps at SS, 165.7 ps at FF)
 
 Both arrivals carry the 5% derates of every clock and data cell below the common point of the
-two clock paths; the credit takes back the part above it (14.9 ps at SS between facing tiles,
-32.6 ps between a chain head in the strip and tile x0_y0). The worst input of each kind of
+two clock paths; the credit takes back the part above it (19.4 ps at SS between facing tiles,
+40.5 ps between a chain head in the strip and tile x0_y0). The worst input of each kind of
 driver:
 
 =====================================  ==============  ==============  =========================
 driver                                 offset at SS    offset at FF    hold repaired by
 =====================================  ==============  ==============  =========================
-a neighbour tile's output registers    +36.4 ps        +10.0 ps        the tile (no top cells)
-the strip's registers (chain heads)    +6.0 ps         +1.4 ps         the top, in the strip
-the GB ports                           -75.7 ps        -33.0 ps        the top, beside the ports
+a neighbour tile's output registers    +32.2 ps        +12.1 ps        the tile (no top cells)
+the strip's registers (chain heads)    -41.3 ps        -38.1 ps        the top, in the strip
+the GB ports                           -148.2 ps       -91.9 ps        the top, beside the ports
 =====================================  ==============  ==============  =========================
 
-Only the neighbour links have no row at the top for a hold buffer, so the budget must lie
-below their worst offset, +10.0 ps at FF. The budget of -15 ps leaves 25.0 ps for the tile
-clock pins at the top, which may move within their 20 ps limit whenever the top's tree or its
-delay chains are built again (their spread on this top is 10.1 ps at SS and at FF), and for the
-routed wires of the top's ECO. The GB ports come earlier than the budget, and the top pads
-those paths on its own side, where rows stand. The proof is flat timing across the tile edges,
-which must hold at least +5 ps at SS and at FF (``own_flat_func_SS``, ``own_flat_func_FF``):
-+58.0 ps and +34.0 ps on these layouts.
+Only the neighbour links have no row at the top for a hold buffer, so the budget must lie below
+their worst offset, +12.1 ps at FF. The budget of -15 ps leaves 27.1 ps for the tile clock pins
+at the top, which may move within their 20 ps limit whenever the top's tree or its delay chains
+are built again (their spread on this top is 13.3 ps at SS and 13.2 ps at FF), and for the
+routed wires of the top's ECO. The strip's registers and the GB ports come earlier than the
+budget, and the top pads those paths on its own side, where rows stand. The proof is flat
+timing across the tile edges, which must hold at least +5 ps at SS and at FF
+(``own_flat_func_SS``, ``own_flat_func_FF``): +62.1 ps and +13.4 ps on this layout, both on a
+tile's output to ``gb_out_tag[9]``.
 
 Top
 ---

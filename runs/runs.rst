@@ -47,6 +47,8 @@ drc_windows_02        both      DRC draws         --               --        -- 
 repairs_01            pe_tile   whole sign-off    +21.5            0         +9.0   0         0    18,991 die
 repairs_01            pe_array  whole sign-off    +155.9 core_clk  0         +19.1  0         0    343,012 die
 drc_windows_03        both      DRC draws         --               --        --     --        0    --
+repairs_02            pe_tile   whole sign-off    +21.5            0         +9.0   0         0    18,991 die
+repairs_02            pe_array  whole sign-off    +123.8 core_clk  0         +22.5  0         0    343,012 die
 signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
 signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
 signoff_05            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
@@ -114,3 +116,10 @@ flight; flat timing's hold floor across tile edges became a judged check. Both l
 again on the mended RTL (tile of fa21ea7, top of 2e84d9f), with delay cells after the GB gates, a
 larger top hold margin, a tile swap margin of 15 ps and the tile clock chains picked again, and
 both whole sign-off runs pass (``repairs_01``); DRC drew further windows of each (``drc_windows_03``).
+
+After that, the AHB-Lite slave gave the first transfer after a short fab reset an ERROR without
+its first cycle; a transfer sampled during the synchronised reset now takes the first error
+cycle, and the array bench models the bus interconnect's select, reset with the master. The top
+was laid out again on the mended RTL (commit 8846019) with its tile clock chains picked again,
+and both whole sign-off runs pass on the tile of fa21ea7 and that top; DRC drew a second seed at
+the top (``repairs_02``).

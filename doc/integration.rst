@@ -256,7 +256,8 @@ core reset, ``gb_out``      The GB drops every word and credit that arrives in i
 
 The array bench's ``core_reset`` and ``fab_reset`` runs (resets of 1, 2 or 3 and 20 cycles, during
 a read and during a write burst, with an access in the first cycle after the release and GB
-words offered at once) passed in the top's run on the RTL and on the synthesized and final
+words offered at once, and resets of one cycle 8 to 25 cycles after a word left through a GB
+channel, after which every register must read 0) passed in the top's run on the RTL and on the synthesized and final
 netlists.
 
 GB link at the notch

@@ -282,7 +282,10 @@ both a few cycles later, before either uses what it sampled.
 
 A core reset alone clears the tiles, the chain heads, the registers and the task tracker.
 The tiles leave reset in chain order, 2 to 5 cycles after the strip (the chain head's
-register and the tile's own registered reset). Every sender in the array and the GB starts
+register and the tile's own registered reset). The task tracker takes the columns' status
+events from one edge after the rest of the strip leaves reset, because after a one-cycle core
+reset a column's row 0 may still present an event from before its own reset at the strip's
+first edge out of reset; so every register reads 0 after a core reset of any length. Every sender in the array and the GB starts
 with zero credits, and every receiver returns credits only once it has been out of reset
 for 8 cycles and holds its coordinates, so no word is lost to a tile that is still in
 reset. The top also holds the GB channels' valid and credit at 0 while the strip is in

@@ -26,14 +26,22 @@ module pe_task_tracker (
   localparam logic [1:0] EVENT_REFUSED = 2'b11;
 
   // CAPTURE
+  // A column's row 0 takes a core reset two edges after the strip (the chain head's register,
+  // then the tile's own) and leaves it two edges after the strip. A one-cycle core reset holds
+  // the strip for two edges only, so at the strip's first edge out of reset row 0's status
+  // register may still hold an event from before its own reset. The capture therefore stays
+  // closed for one more edge, after which it takes only what row 0 sent from its reset on.
+  logic            capture_open_q;
   logic [3:0]      event_valid_q;
   logic [3:0][7:0] event_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_valid_q <= '0;
+      capture_open_q <= 1'b0;
+      event_valid_q  <= '0;
     end else begin
-      event_valid_q <= sts_valid;
+      capture_open_q <= 1'b1;
+      event_valid_q  <= capture_open_q ? sts_valid : '0;
     end
   end
 

@@ -587,6 +587,7 @@
              gb_stale_words, gb_stale_credits);
     core_reset_on_read_data();
     core_reset_on_loopback();
+    core_reset_after_channel_word();
   endtask
 
   // Words that the GB presents in the cycle in which core_rst_n asserts reach tiles that still
@@ -623,6 +624,90 @@
     host.await_handshake(where, errors);
     check_quiet(where);
     reset_marker_armed = 1'b0;
+  endtask
+
+  // A partial channel-word chunk is on sts_out 18 cycles after the word that it counts left
+  // through the GB port, and the tiles take a core reset 2 to 5 cycles after the strip, so the
+  // chunk of a word that left shortly before a short core reset may still be on its way to the
+  // strip as the strip leaves reset. Outside a task, trial k sends one word from a GB channel to a
+  // GB channel on the south edge of the notch, and drops core_rst_n for one core_clk cycle at a
+  // random phase of the cycle that begins 8 + k core_clk edges after the edge at which the word
+  // left. Every register must then read 0, and ID its value.
+  localparam logic [31:0] ZERO_REGISTERS [12] = '{REG_CTRL, REG_STATUS, REG_IRQ_EN, REG_EXPECTED_NODES,
+                                                  REG_NODES_DONE, REG_STORED_WORDS, REG_CHANNEL_WORDS,
+                                                  REG_CFG_ERRORS, REG_CFG_PUSH, REG_CFG_PUSH + 32'h4,
+                                                  REG_CFG_PUSH + 32'h8, REG_CFG_PUSH + 32'hC};
+
+  task automatic core_reset_after_channel_word();
+    int from;
+    int to;
+    int errors;
+    int failures;
+    int count;
+    int ids [$];
+    int id;
+    longint left_at;
+    realtime phase;
+    logic [15:0] word;
+    ahb_resp_t resp;
+    logic [31:0] rdata;
+    string where;
+    string verdict;
+    string failed;
+
+    where = "core reset of one cycle after a channel word";
+    failures = 0;
+    count = 0;
+    failed = "";
+    gb_release_delay = 2;
+    for (int delay = 8; delay <= 25; delay++) begin
+      count++;
+      from = int'(random32() % CHANNELS);
+      to = 4 + int'(random32() % 4);
+      if (to == from) to = 4 + (to - 3) % 4;
+      word = random16();
+      gb_offer(from, word, gb_tag(to, 1));
+      results.expect_word(ENGINES + from, gb_tag(to, 1), word);
+      wait_arrivals(1000, where);
+      #0.01;
+      left_at = last_arrival_cycle;
+      while (core_cycle < left_at + delay) begin
+        @(posedge core_clk);
+        #0.01;
+      end
+      phase = 0.05 + (random32() % 1000) / 1000.0 * (core_period_ns - 0.1);
+      #(phase) core_rst_n = 1'b0;
+      results.clear();
+      gb_flush();
+      irq_expected = 1'b0;
+      #(core_period_ns) core_rst_n = 1'b1;
+      host.await_handshake(where, errors);
+
+      verdict = "";
+      ids.delete();
+      host.issue(1'b0, REG_ID, 32'd0, id);
+      ids.push_back(id);
+      foreach (ZERO_REGISTERS[k]) begin
+        host.issue(1'b0, ZERO_REGISTERS[k], 32'd0, id);
+        ids.push_back(id);
+      end
+      foreach (ids[k]) begin
+        host.wait_for(ids[k], resp, rdata);
+        if (resp != RESP_OKAY) verdict = {verdict, $sformatf(" read %0d answered %s", k, resp.name())};
+        else if (k == 0 && rdata !== ID_VALUE) verdict = {verdict, $sformatf(" ID %h", rdata)};
+        else if (k > 0 && rdata !== 32'h0) verdict = {verdict, $sformatf(" %h reads %h", ZERO_REGISTERS[k - 1], rdata)};
+      end
+      if (verdict != "") begin
+        failures++;
+        failed = {failed, $sformatf(" %0d", delay)};
+        $display("%s: channel %0d to %0d, pin low %0d edges and %0.3f ns after the word left:%s", where, from, to,
+                 delay, phase, verdict);
+      end
+    end
+    check_quiet(where);
+    $display("%s: %0d trials, %0d failed", where, count, failures);
+    if (failures > 0) fail($sformatf("%s: %0d of %0d trials failed, delays in core_clk cycles:%s", where, failures,
+                                     count, failed));
   endtask
 
   // A read's data is held in the one cycle that ends its data phase. A core reset that falls in

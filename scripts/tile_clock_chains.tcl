@@ -68,9 +68,9 @@ if {[llength $present] > 0} {
 }
 
 # CANDIDATES
-# Every chain of one, two or three buffers from the cells below, first listed nearest the leaf. The
-# three threshold flavours scale apart between the corners, as wires and cells do, so a mix of them
-# moves a pin's slow and fast arrivals by different ratios.
+# Every chain of one, two or three buffers from the cells below, first listed nearest the leaf, and
+# the chains of four further down. The three threshold flavours scale apart between the corners, as
+# wires and cells do, so a mix of them moves a pin's slow and fast arrivals by different ratios.
 set sizes {}
 foreach flavour {L R SL} {
   foreach size {BUFx2 BUFx4f BUFx8 BUFx12f} { lappend sizes ${size}_ASAP7_75t_$flavour }
@@ -79,6 +79,13 @@ set chains {}
 foreach a $sizes { lappend chains [list $a] }
 foreach a $sizes { foreach b $sizes { lappend chains [list $a $b] } }
 foreach a $sizes { foreach b $sizes { foreach c $sizes { lappend chains [list $a $b $c] } } }
+# Chains of four take only the two cells of each end of the range of slow-to-fast delay ratios, so
+# that the fourth cell adds the most reach in t_SS - 1.8 t_FF, for trees whose pins differ in it by
+# more than three cells can mend.
+set extremes {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+foreach a $extremes { foreach b $extremes { foreach c $extremes { foreach d $extremes {
+  lappend chains [list $a $b $c $d]
+} } } }
 
 set count 0
 foreach tile $tiles {

@@ -44,8 +44,13 @@ detailed_placement
 # for a buffer, and others over 30 to 70 um; wire delay scales between the corners apart from cell
 # delay, so those pins came 40 to 60 ps later at FF, relative to SS, than the rest, which no delay
 # chain ahead of a leaf can undo. Bounded, every branch is mostly cells.
+# The root and the cells above the leaves are the strongest buffers. Left to pick them, the tree
+# builder drove wires of 150 to 300 um with cells of sizes 1 to 5 once the netlist changed by a few
+# cells, and the tile pins then came apart between the corners by more than the delay chains could
+# mend (runs/repairs_03.rst).
 unset_dont_use $top(clock_gates)
-build_clock_tree $top(clock_max_skew) $top(clock_max_slew) -distance_between_buffers $top(clock_buffer_distance)
+build_clock_tree $top(clock_max_skew) $top(clock_max_slew) -distance_between_buffers $top(clock_buffer_distance) \
+  -root_buf $top(clock_root_cell) -tree_buf $top(clock_tree_cell)
 set_dont_use $top(clock_gates)
 
 # TILE CLOCK PINS
@@ -57,18 +62,18 @@ set_dont_use $top(clock_gates)
 # .py), which tries each chain in place on the routed top with its extracted parasitics at SS and
 # at FF; it must be made again whenever the tree, the grid or the tile's clock changes.
 set tile_delays {
-  u_tile_x0_y0 {BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-  u_tile_x0_y1 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  u_tile_x0_y0 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  u_tile_x0_y1 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L}
   u_tile_x0_y2 {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-  u_tile_x0_y3 {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
-  u_tile_x1_y0 {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_R}
-  u_tile_x1_y1 {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  u_tile_x1_y2 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
-  u_tile_x1_y3 {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_R}
-  u_tile_x2_y0 {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R}
-  u_tile_x2_y1 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R}
-  u_tile_x3_y0 {BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-  u_tile_x3_y1 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  u_tile_x0_y3 {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_SL}
+  u_tile_x1_y0 {BUFx8_ASAP7_75t_R}
+  u_tile_x1_y1 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  u_tile_x1_y2 {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R}
+  u_tile_x1_y3 {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  u_tile_x2_y0 {BUFx4f_ASAP7_75t_R}
+  u_tile_x2_y1 {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  u_tile_x3_y0 {BUFx4f_ASAP7_75t_R}
+  u_tile_x3_y1 {BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 }
 foreach {tile cells} $tile_delays {
   set pin_net [[[block] findITerm $tile/core_clk] getNet]

@@ -67,6 +67,8 @@ set top(strip_chains) {16 core_clk 17 fab_clk}
 set top(clock_max_skew) 25            ;# ps, the tree's own skew with a reserve for routing
 set top(clock_max_slew) 50            ;# ps at the register pins, slow corner
 set top(clock_buffer_distance) 100     ;# um, longest wire between two cells of the tree
+set top(clock_root_cell) BUFx16f_ASAP7_75t_L   ;# the tree's root
+set top(clock_tree_cell) BUFx16f_ASAP7_75t_L   ;# the tree's cells above its leaves
 set top(clock_gates) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set top(repair_corners) {SS FF}
 

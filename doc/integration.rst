@@ -13,7 +13,7 @@ levels. Its two whole sign-off runs are called the tile's run and the top's run 
 reports were read in the build of the same run, and own checks are named by their key in its
 ``make own-checks``. Release 1.0 (commit 0b85ce2, ``doc/release_1.0.rst``) has the same layouts
 and views, so these figures are the release's. Main after release 1.0 is laid out again (tile of
-commit fa21ea7, top of 8846019): its tile is 137.916 um wide, and its outline, tile places and
+commit fa21ea7, top of 74f0383): its tile is 137.916 um wide, and its outline, tile places and
 pins move with that, so the outline and pin figures below hold for release 1.0 alone. The reset,
 AHB-Lite and clock rules of this document are main's.
 

@@ -30,13 +30,13 @@ showed that the four function units alone take about 22,000 cells and the four r
 the acknowledgement lane added later, about 20,000, so no operand-store depth brings the tile
 near that figure: the nearest depth would be 8, below the workload's floor of 12, and
 ``OPERAND_DEPTH`` stays at 16. The tile is planned at 65,000 cells from then on, which is the
-figure above. The top's own logic needs 3,811 cells, and nothing was added to reach its
+figure above. The top's own logic needs 3,805 cells, and nothing was added to reach its
 estimate of 12,000. The final column counts taps but no fill or decaps, and the top's own
 figure leaves out the tiles. The whole array places about 917,000 such cells.
 
 The cells of each level by unit at synthesis, and the cells that layout adds, are below, as
 ``scripts/cell_counts.py`` counts them in the synthesized netlist and the final DEF of the tile
-of commit fa21ea7 and the top of commit 8846019 (release 1.0's layout, that of commit c04f721,
+of commit fa21ea7 and the top of commit 74f0383 (release 1.0's layout, that of commit c04f721,
 had 3,102 hold cells and 2,421 clock cells in the tile, and 1,871 and 825 at the top; that of
 fd6a0a4 had 1,791 hold cells in the tile and 1,723 at the top). A synthesized cell that layout
 removed or renamed counts at synthesis only. Repair covers the setup, slew, load and fanout
@@ -72,20 +72,20 @@ cells of pe_array                                        count
 AHB-Lite slave and registers                               133
 crossing FIFOs and handshakes                              485
 configuration chain heads                                  712
-task tracker                                               189
+task tracker                                               190
 GB channel gates                                            14
 reset synchronisers                                         27
-strip logic that synthesis merged across modules         2,251
-synthesis, total                                         3,811
-added in layout: hold cells                              2,052
-added in layout: clock tree and clock delays               856
-added in layout: port buffers                              321
+strip logic that synthesis merged across modules         2,244
+synthesis, total                                         3,805
+added in layout: hold cells                              2,203
+added in layout: clock tree and clock delays               888
+added in layout: port buffers                              282
 added in layout: scan lockup latches                         2
 added in layout: taps                                    9,589
-added in layout: fill and decaps                        52,628
-added in layout: timing and electrical repair              673
-synthesized cells in the final layout                    3,777
-final layout, total                                     69,898
+added in layout: fill and decaps                        52,686
+added in layout: timing and electrical repair              722
+synthesized cells in the final layout                    3,774
+final layout, total                                     70,146
 ====================================================  ========
 
 Clocks and modes
@@ -211,7 +211,7 @@ port buffer and wire keep ``T - 0.47 - (T - 0.65) = 0.18`` ns.
 For hold, input data may change 15 ps before the mean clock arrival inside the tile (a
 minimum input delay of -15 ps). The tile pays that margin beside its own port registers,
 because the wires between facing tiles carry no top cells. The figures below come from the
-routed top of commit 8846019 (``make tile-input-budget``). For every tile input
+routed top of commit 74f0383 (``make tile-input-budget``). For every tile input
 under the budget it takes the time at which the input's data may change, counted from the
 tile's mean register arrival as the minimum input delay counts it::
 
@@ -220,27 +220,27 @@ tile's mean register arrival as the minimum input delay counts it::
             - the tile's mean register insertion (269.7 ps at SS, 165.7 ps at FF)
 
 Both arrivals carry the 5% derates of every clock and data cell below the common point of the
-two clock paths; the credit takes back the part above it (19.4 ps at SS between facing tiles,
-40.5 ps between a chain head in the strip and tile x0_y0). The worst input of each kind of
+two clock paths; the credit takes back the part above it (31.6 ps at SS on the worst link between
+facing tiles, 36.4 ps between a chain head in the strip and tile x0_y0). The worst input of each kind of
 driver:
 
 =====================================  ==============  ==============  =========================
 driver                                 offset at SS    offset at FF    hold repaired by
 =====================================  ==============  ==============  =========================
-a neighbour tile's output registers    +32.2 ps        +12.1 ps        the tile (no top cells)
-the strip's registers (chain heads)    -41.3 ps        -38.1 ps        the top, in the strip
-the GB ports                           -148.2 ps       -91.9 ps        the top, beside the ports
+a neighbour tile's output registers    +40.9 ps        +10.8 ps        the tile (no top cells)
+the strip's registers (chain heads)    -8.5 ps         -10.9 ps        the top, in the strip
+the GB ports                           -96.7 ps        -52.3 ps        the top, beside the ports
 =====================================  ==============  ==============  =========================
 
 Only the neighbour links have no row at the top for a hold buffer, so the budget must lie below
-their worst offset, +12.1 ps at FF. The budget of -15 ps leaves 27.1 ps for the tile clock pins
+their worst offset, +10.8 ps at FF. The budget of -15 ps leaves 25.8 ps for the tile clock pins
 at the top, which may move within their 20 ps limit whenever the top's tree or its delay chains
-are built again (their spread on this top is 13.3 ps at SS and 13.2 ps at FF), and for the
+are built again (their spread on this top is 11.7 ps at SS and 6.9 ps at FF), and for the
 routed wires of the top's ECO. The strip's registers and the GB ports come earlier than the
 budget, and the top pads those paths on its own side, where rows stand. The proof is flat
 timing across the tile edges, which must hold at least +5 ps at SS and at FF
-(``own_flat_func_SS``, ``own_flat_func_FF``): +62.1 ps and +13.4 ps on this layout, both on a
-tile's output to ``gb_out_tag[9]``.
+(``own_flat_func_SS``, ``own_flat_func_FF``): +76.4 ps and +34.5 ps on this layout, at SS from
+``scan_in[1]`` into tile x0_y0 and at FF from ``gb_in_tag[54]`` into tile x3_y1.
 
 Top
 ---
@@ -460,8 +460,10 @@ Top
   west edge a trunk to the inner corner lengthens every path: the farthest sink, the east
   end of the strip, lies about 870 um of wire from the port through the corner and about
   600 um directly. The tree builder's tree from the port uses the channel rows for its
-  buffers. A short chain of delay buffers ahead of each tile's clock leaf evens the tile
-  clock pins (``make tile-clock-chains``, ``runs/pe_array_clock_02.rst``). Because
+  buffers, with BUFx16f for its root and every level above the leaves, so that its long
+  wires are driven hard and each branch is mostly cells (``runs/repairs_03.rst``). A short
+  chain of one to four delay buffers ahead of each tile's clock leaf evens the tile clock
+  pins (``make tile-clock-chains``, ``runs/pe_array_clock_02.rst``). Because
   cell delay is about 1.8 times larger at SS than at FF and wire delay is not, the
   quantity ``t_SS - 1.8 t_FF`` of each pin moves with wire alone, and 20 ps at both
   corners needs its spread over the twelve pins within 20 + 1.8 x 20 = 56 ps.

@@ -49,6 +49,8 @@ repairs_01            pe_array  whole sign-off    +155.9 core_clk  0         +19
 drc_windows_03        both      DRC draws         --               --        --     --        0    --
 repairs_02            pe_tile   whole sign-off    +21.5            0         +9.0   0         0    18,991 die
 repairs_02            pe_array  whole sign-off    +123.8 core_clk  0         +22.5  0         0    343,012 die
+repairs_03            pe_tile   whole sign-off    +21.5            0         +9.0   0         0    18,991 die
+repairs_03            pe_array  whole sign-off    +116.0 core_clk  0         +22.1  0         0    343,012 die
 signoff_04            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
 signoff_04            pe_array  whole sign-off    +88.2 core_clk   0         +13.5  0         0    343,521 die
 signoff_05            pe_tile   whole sign-off    +32.8            0         +9.3   0         0    19,028 die
@@ -123,3 +125,10 @@ cycle, and the array bench models the bus interconnect's select, reset with the 
 was laid out again on the mended RTL (commit 8846019) with its tile clock chains picked again,
 and both whole sign-off runs pass on the tile of fa21ea7 and that top; DRC drew a second seed at
 the top (``repairs_02``).
+
+After that, a one-cycle core reset let the task tracker count a status event that a tile had sent
+before its own reset; the tracker's capture now opens one edge after the rest of the strip
+leaves reset, and the array bench reads every register after 18 such resets. The top was laid
+out again on the mended RTL (commit 74f0383) with the strongest cells for its tree's root and
+inner levels and its tile clock chains, of up to four cells, picked again; both whole sign-off
+runs pass on the tile of fa21ea7 and that top (``repairs_03``).

@@ -166,9 +166,22 @@ DRC windows
 
 The tile's layout is that of fa21ea7, whose windows ``runs/drc_windows_03.rst`` gives. At the
 top, the whole run drew seed 0: PASS, 697 windows, 0 judged markers; it counts 348,218 markers in
-the 17 rules that stock blocks break too, which the command does not judge. A draw of seed 1 in
-a folder of its own (``signoff run signoff/pe_array.toml --only drc --seed 1 -j 4 --out <folder>``)
-had not ended when this record was written. The windows never drawn are unchecked.
+the 17 rules that stock blocks break too, which the command does not judge. A further draw in a
+folder of its own::
+
+   signoff run signoff/pe_array.toml --only drc --seed 1 -j 4 --out <folder of its own>
+
+=====  ===================================  ==========================
+seed   result                               windows placed by the script
+=====  ===================================  ==========================
+0      PASS, 0 judged markers (whole run)   566
+1      PASS, 0 judged markers, 175 min      550
+=====  ===================================  ==========================
+
+``scripts/drc_windows.py 59 59 581.958 589.410`` on both folders places 944 distinct windows of
+3,481, with the undercount that ``runs/drc_windows_03.rst`` describes; it prints the windows
+never drawn, which are unchecked. The seed-1 draw counts 333,008 markers in the rules that the
+command does not judge.
 
 CI
 --

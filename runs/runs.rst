@@ -131,4 +131,4 @@ before its own reset; the tracker's capture now opens one edge after the rest of
 leaves reset, and the array bench reads every register after 18 such resets. The top was laid
 out again on the mended RTL (commit 74f0383) with the strongest cells for its tree's root and
 inner levels and its tile clock chains, of up to four cells, picked again; both whole sign-off
-runs pass on the tile of fa21ea7 and that top (``repairs_03``).
+runs pass on the tile of fa21ea7 and that top; DRC drew a second seed at the top (``repairs_03``).

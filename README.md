@@ -110,7 +110,7 @@ were made in the build folder of the work, not by one `make signoff` on a clean 
 | routed netlists against the RTL | equivalent | both | both EQUIVALENT | `make equiv-routed-pe_tile`, `make equiv-pe_array` |
 | mutants caught | 85% and 70% | tile 100% and 95.0%; array 96.7% and 90.0% | tile 100% and 95.0%; array 96.7% and 90.0% (survivors 12 and 90, argued in `runs/mutants_01.rst`, and 109, untested, `runs/repairs_02.rst`) | both runs |
 | coverage of lines and branches | 90% | tile 99.18% and 99.33%; array 97.21% and 96.96% | tile 99.17% and 99.34%; array 98.36% and 97.36% | both runs |
-| DRC | no judged marker | tile 186 of 196, top 697 of 3,481 windows | 0 on every window drawn: tile 174 of 196 in eleven draws, top 697 in one draw | both runs and further draws, `runs/drc_windows_03.rst`, `runs/repairs_03.rst` |
+| DRC | no judged marker | tile 186 of 196, top 697 of 3,481 windows | 0 on every window drawn: tile 174 of 196 in eleven draws, top two draws of 697 (at least 944 distinct) | both runs and further draws, `runs/drc_windows_03.rst`, `runs/repairs_03.rst` |
 | reset sequences | handshake completes, OKAY within 40 `fab_clk` and 30 `core_clk` cycles | not tested | 152 trials at 850/500, 200/500 and 200/50 MHz pass, 24 of them fab resets of 1 to 2 cycles during a read with every ERROR judged as the master sees it; worst 55 `fab_clk` cycles (57 at four times the density) | array bench `reset_*` runs |
 | registers after a core reset | every register 0 (interface note, Registers) | not tested | 0 after 18 one-cycle core resets 8 to 25 cycles after a word left through a GB channel, and after resets of 1, 2 and 20 cycles | array bench `core_reset` |
 | routed results | one a cycle | four per 7 or 14 cycles | one a cycle (ALU, MAC8, MACBF) | tile bench `routed_rate` |
@@ -171,8 +171,8 @@ Open (those marked * stand in `tb/pending` with their figures; no check of the s
   commit, `make release`, CI on that commit and its release note) was deferred for the repairs.
 - \* The tile's workload power is 14.72 mW against the aim of 14.66 mW.
 - \* DRC on main's layouts covers only the windows drawn: at the tile of fa21ea7 174 of 196 in
-  eleven draws (`runs/drc_windows_03.rst`), at the top of 74f0383 the whole run's draw of 697
-  windows of 3,481 (`runs/repairs_03.rst`), all without a judged marker. The rest of each die is
+  eleven draws (`runs/drc_windows_03.rst`), at the top of 74f0383 two draws of 697 windows (at
+  least 944 distinct of 3,481, `runs/repairs_03.rst`), all without a judged marker. The rest of each die is
   unchecked. The row in `tb/pending` still names the top of 8846019, whose two draws covered at
   least 952 windows; that top is no longer main's.
 - The tile's register clock skew went back up from 39.4 ps (layouts of fd6a0a4) to 59.5 ps, and
